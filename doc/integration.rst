@@ -1,0 +1,133 @@
+Integration notes
+=================
+
+``hagfish_home`` is placed once per directory bank, between the directory on its
+west side, the mesh stop on its north side and the memory side of the slice on
+its south side. These notes list what the chip and the neighbours must provide.
+Port behaviour is specified in :doc:`interface`, and sizes and budgets in
+:doc:`specification`.
+
+Port timing
+-----------
+
+Every port is timed against a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. The
+port budgets of :doc:`specification`, section Timing budgets, are the delays
+outside the block, counted from the mean clock arrival at home's registers. A
+neighbour meets them from its own registers when its clock arrives at the same
+time, so no port needs a skew adjustment.
+
+The neighbours must therefore be built to home's insertion delay. Home's limit
+is 350 ps at SS, and its tree is planned at about 285 ps. The mean insertion
+measured at each corner is handed off with the database, and the directory and
+mesh-stop neighbours take that figure as their own target.
+
+``rst_home_n`` is asserted asynchronously and has no timing budget. Its release
+is synchronised inside home. The chip must keep ``clk_home`` running while
+``rst_home_n`` is low, for at least 2 rising edges.
+
+Supply
+------
+
+The block's supply pins are its M9 straps. The chip's bumps land on them at a
+pitch of 40 um in both directions for each net, the VSS array offset by 20 um in
+x from the VDD array. On the 250 by 125 um outline that is 18 bumps per net, at
+x = 15, 55, ... 215 um for VDD and x = 35, 75, ... 235 um for VSS, and
+y = 22.5, 62.5 and 102.5 um for both. Each bump sits on a 16 um pad and feeds the
+M9 straps of its own net under that pad, two straps at their 8 um pitch.
+
+Home's IR analysis feeds each net at those points only, with the bumps taken as
+ideal. The block's limit of 2.5% of the supply per rail is the drop from a bump
+to the worst cell. The drop in the package, the bumps and any redistribution
+layer above M9 adds to it, so the chip must hold its own share to its total
+limit less 2.5%. No bump over the south band may be left out, because that band
+carries the most current.
+
+What the neighbours must guarantee
+----------------------------------
+
+Directory:
+
+* Results reach home in lookup order. The directory removes the owner when it
+  looks up an ``EVICT``, so every request that still names that owner is taken by
+  home before the ``EVICT``.
+* A request never names the requester's own cluster as owner. Under the hold
+  rule below that cluster would hold its own forward, and the request would time
+  out.
+* A ``READ_SHARED`` carries an empty sharer vector when the sharers may keep the
+  line, because home invalidates every sharer it is given.
+* ``CONFIG`` limits do not exceed the buffers of the neighbour that returns the
+  credits.
+
+Clusters, through the mesh stop:
+
+* A cluster has at most two evictions to one home slice outstanding, from its
+  ``EVICT`` to its ``WB_DONE``. With 64 clusters that is at most 128 lines, so an
+  arriving line always finds a slot. An ``EVICT`` that ends with ``ERR_TIMEOUT``
+  may leave its line in a slot, and is a fault that only a reset of home clears.
+* A cluster that has its own request outstanding for a line holds every probe for
+  that line until both its data and its completion have arrived. Ownership can
+  pass to a requester whose data is still in flight, and this rule keeps the next
+  forward behind that data.
+* Every probe gets exactly one response with the probe's home entry: ``INV_ACK``
+  for ``INV``, and ``FWD_DONE`` or ``FWD_EVICTED`` for a forward. Kind 3 is never
+  sent.
+
+Credits:
+
+* The mesh stop sends responses only against the credits home has granted on
+  each ``snp_rsp{q}_credit``, 8 per port. Home never stalls a response port.
+* The memory side sends lines only against the data credits home has granted,
+  at most 8 outstanding.
+* Every neighbour returns each egress credit of home once it has taken the
+  transfer out of its buffer, without waiting for anything from home. A
+  ``CONFIG`` waits until every egress credit is back, so a credit held back
+  stops the ``CONFIG`` and every request behind it.
+
+Memory side:
+
+* A completion with source memory is the request for that memory read. The
+  memory side must serve it after every drain of that line that left
+  ``dat_out`` before the completion left ``cpl``.
+* Forward-class and drain-class lines use separate credits, and forwards must
+  not wait behind drains in the neighbour's buffers.
+
+Reset:
+
+* While ``home_up`` is low, every neighbour drops the transfers it holds to and
+  from home, sends none, clears the credits it holds towards home and returns no
+  credit to home, as in :doc:`interface`, section Reset and home_up.
+* A reset of home alone loses the transactions in flight, the buffered lines and
+  the configuration. The chip's reset sequence must bring the directory and the
+  clusters back into step for those lines, and send the ``CONFIG`` again if it had
+  changed the reset values.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clock and use
+   * - functional
+     - 0
+     - 0
+     - 1.25 ns; both test inputs must be held low
+   * - scan shift
+     - 1
+     - 1
+     - 10 ns, 100 MHz; every clock gate is open
+   * - capture
+     - 1
+     - 0
+     - one pulse at the tester's rate, within the functional timing
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` on the east edge, about
+1,060 flops each, and are stitched after placement, so their order is in the
+netlist handed off and not in the RTL. In ``test_mode`` the reset synchroniser is
+bypassed and ``rst_home_n`` drives the reset directly, so the tester controls it.
+The two synchroniser flops are not on a chain. The macros are not scanned. The
+scan ports are timed in the shift mode only.

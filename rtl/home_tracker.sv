@@ -1,0 +1,969 @@
+// Transaction tracker with allocation, chain links, ack counters, timeouts and the payload memory.
+module home_tracker #(
+  parameter int TRACKER_ENTRIES = 96
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_enable,
+
+  // REQUEST STAGE
+  input  logic                         request_valid,
+  output logic                         request_advance,
+  input  logic [2:0]                   request_opcode,
+  input  logic [39:0]                  request_address,
+  input  logic [7:0]                   request_core,
+  input  logic [7:0]                   request_tag,
+  input  logic                         request_owner_valid,
+  input  logic [5:0]                   request_owner_cluster,
+  input  logic [63:0]                  request_sharers,
+  input  logic [13:0]                  request_hash,
+
+  // CONFIGURATION
+  input  logic [3:0]                   quadrant_enable,
+  input  logic [7:0]                   timeout_units,
+  input  logic                         timeout_tick,
+  input  logic                         probe_idle,
+  input  logic                         completion_idle,
+  input  logic                         buffer_idle,
+  output logic                         config_apply,
+
+  // PROBE PUSH
+  output logic                         push_valid,
+  input  logic                         push_ready,
+  output logic [6:0]                   push_entry,
+  output logic [39:0]                  push_address,
+  output logic [7:0]                   push_core,
+  output logic [7:0]                   push_tag,
+  output logic [63:0]                  push_inv_mask,
+  output logic                         push_forward,
+  output logic [1:0]                   push_forward_kind,
+  output logic [5:0]                   push_forward_cluster,
+
+  // CONFLICT QUEUE
+  output logic                         queue_write,
+  output logic [6:0]                   queue_write_entry,
+  output logic [63:0]                  queue_write_sharers,
+  output logic                         queue_read,
+  output logic [6:0]                   queue_read_entry,
+  input  logic [63:0]                  queue_read_sharers,
+
+  // RESPONSE HITS
+  input  logic [4*TRACKER_ENTRIES-1:0] ack_hits,
+  input  logic [TRACKER_ENTRIES-1:0]   forward_done_hits,
+  input  logic [TRACKER_ENTRIES-1:0]   forward_evicted_hits,
+  input  logic [TRACKER_ENTRIES-1:0]   search_again_hits,
+  input  logic                         fast_search_valid,
+  input  logic [6:0]                   fast_search_entry,
+  output logic                         fast_search_grant,
+
+  // COMPLETION PUSH
+  input  logic                         completion_space,
+  output logic                         completion_push,
+  output logic [3:0]                   completion_status,
+  output logic [1:0]                   completion_source,
+  output logic [7:0]                   completion_core,
+  output logic [7:0]                   completion_tag,
+  output logic [39:0]                  completion_address,
+
+  // LINE ARRIVAL
+  input  logic                         arrival_valid,
+  input  logic [39:0]                  arrival_address,
+  input  logic [5:0]                   arrival_cluster,
+
+  // SLOT SEARCH
+  output logic                         search_valid,
+  output logic [6:0]                   search_entry,
+  output logic [39:0]                  search_address,
+  output logic [5:0]                   search_cluster,
+  output logic [7:0]                   search_core,
+  output logic [7:0]                   search_tag,
+  input  logic                         result_valid,
+  input  logic [6:0]                   result_entry,
+  input  logic                         result_hit,
+  input  logic [6:0]                   result_slot,
+  output logic                         result_forward,
+  output logic                         result_drain,
+
+  // BUFFER JOBS
+  input  logic                         forward_space,
+  input  logic                         forward_empty,
+  input  logic                         drain_space,
+  output logic                         forward_push,
+  output logic [6:0]                   forward_slot,
+  output logic [6:0]                   forward_entry,
+  output logic [39:0]                  forward_address,
+  output logic [7:0]                   forward_core,
+  output logic [7:0]                   forward_tag,
+  input  logic                         sent_valid,
+  input  logic [6:0]                   sent_entry
+);
+
+  localparam int N = TRACKER_ENTRIES;
+
+  localparam logic [2:0] OP_READ_SHARED = 3'd0;
+  localparam logic [2:0] OP_READ_UNIQUE = 3'd1;
+  localparam logic [2:0] OP_UPGRADE     = 3'd2;
+  localparam logic [2:0] OP_EVICT       = 3'd3;
+  localparam logic [2:0] OP_CONFIG      = 3'd4;
+
+  localparam logic [3:0] STATUS_OK              = 4'd0;
+  localparam logic [3:0] STATUS_WB_DONE         = 4'd1;
+  localparam logic [3:0] STATUS_CONFIG_DONE     = 4'd2;
+  localparam logic [3:0] STATUS_TIMEOUT         = 4'd8;
+  localparam logic [3:0] STATUS_OWNER_DISABLED  = 4'd9;
+  localparam logic [3:0] STATUS_OPCODE          = 4'd10;
+
+  localparam logic [1:0] SOURCE_NONE   = 2'd0;
+  localparam logic [1:0] SOURCE_OWNER  = 2'd1;
+  localparam logic [1:0] SOURCE_BUFFER = 2'd2;
+  localparam logic [1:0] SOURCE_MEMORY = 2'd3;
+
+  localparam logic [1:0] USER_FORWARD    = 2'd0;
+  localparam logic [1:0] USER_SEARCH     = 2'd1;
+  localparam logic [1:0] USER_COMPLETION = 2'd2;
+  localparam logic [1:0] USER_RESTART    = 2'd3;
+
+  // HELPERS
+  function automatic logic [N-1:0] lowest_one(input logic [N-1:0] vector);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      lowest_one[i] = vector[i] & ~seen;
+      seen = seen | vector[i];
+    end
+  endfunction
+
+  function automatic logic [6:0] encode(input logic [N-1:0] onehot);
+    encode = 7'd0;
+    for (int i = 0; i < N; i++) begin
+      if (onehot[i]) begin
+        encode = encode | 7'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [N-1:0] decode(input logic [6:0] index);
+    for (int i = 0; i < N; i++) begin
+      decode[i] = index == 7'(i);
+    end
+  endfunction
+
+  function automatic logic [6:0] popcount16(input logic [15:0] vector);
+    popcount16 = 7'd0;
+    for (int i = 0; i < 16; i++) begin
+      popcount16 = popcount16 + 7'(vector[i]);
+    end
+  endfunction
+
+  // ENTRY STATE
+  logic [N-1:0] entry_valid;            // allocated, out of the free pool
+  logic [N-1:0] entry_tail;             // newest entry of its hash chain
+  logic [N-1:0] entry_has_next;
+  logic [6:0]   entry_next [N];
+  logic [13:0]  entry_tag [N];
+  logic [5:0]   entry_cluster [N];      // owner cluster, or the evicting cluster of an EVICT
+  logic [N-1:0] entry_owner_valid;
+  logic [N-1:0] entry_evict;
+  logic [6:0]   entry_count [N];        // pending acks
+  logic [N-1:0] entry_done;             // every probe answered
+  logic [N-1:0] entry_forward_done;
+  logic [N-1:0] entry_forward_evicted;
+  logic [N-1:0] entry_need_line;        // waits for its buffer slot
+  logic [N-1:0] entry_again;            // slot search requested
+  logic [N-1:0] entry_has_slot;
+  logic [6:0]   entry_slot [N];
+  logic [N-1:0] entry_forward_issued;
+  logic [N-1:0] entry_line_sent;
+  logic [N-1:0] entry_immediate;        // completes without probes or data
+  logic [N-1:0] entry_owner_error;
+  logic [N-1:0] entry_timed_out;
+  logic [N-1:0] entry_completed;        // completion sent, kept only for late acks
+  logic [N-1:0] entry_timer_active;
+  logic [7:0]   entry_timer [N];
+  logic [N-1:0] entry_restart;          // predecessor done, waiting to start
+
+  // PAYLOAD READ RETURN
+  logic         read_valid;
+  logic [1:0]   read_user;
+  logic [6:0]   read_entry;
+  logic [6:0]   read_slot;
+  logic [5:0]   read_cluster;
+  logic         read_owner_valid;
+  logic         read_timed_out;
+  logic         read_owner_error;
+  logic         read_forward_done;
+  logic         read_forward_evicted;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]  payload_read_data;      // bits [63:59] are spare
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         read_forward_return;
+  logic         read_search_return;
+  logic         read_completion_return;
+  logic         read_restart_return;
+  logic [N-1:0] release_onehot;
+
+  assign read_forward_return    = read_valid & (read_user == USER_FORWARD);
+  assign read_search_return     = read_valid & (read_user == USER_SEARCH);
+  assign read_completion_return = read_valid & (read_user == USER_COMPLETION);
+  assign read_restart_return    = read_valid & (read_user == USER_RESTART);
+  assign release_onehot         = decode(read_entry) & {N{read_completion_return}};
+
+  // STAGE 1: MATCH AND ALLOCATE
+  logic         request_config;
+  logic         request_chain;
+  logic [5:0]   request_cluster;
+  logic [N-1:0] tag_match;
+  logic [N-1:0] free_onehot;
+  logic [6:0]   free_entry;
+  logic         tracker_full;
+  logic         tracker_empty;
+  logic         link;
+  logic         stage2_ready;
+  logic         restart_valid;
+  logic [N-1:0] allocate;
+  logic [N-1:0] link_onehot;
+  logic [N-1:0] untail;
+
+  assign request_config  = request_opcode == OP_CONFIG;
+  assign request_chain   = ~request_config;
+  assign request_cluster = (request_opcode == OP_EVICT) ? request_core[7:2] : request_owner_cluster;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      tag_match[e] = entry_valid[e] & entry_tail[e] & (entry_tag[e] == request_hash);
+    end
+  end
+
+  assign free_onehot   = lowest_one(~entry_valid);
+  assign free_entry    = encode(free_onehot);
+  assign tracker_full  = &entry_valid;
+  assign tracker_empty = ~|entry_valid;
+
+  // A tail that is released in this same cycle has already read its empty link, so the new request starts at once instead of linking.
+  assign link = request_chain & (|tag_match) & ~(|(tag_match & release_onehot));
+
+  assign request_advance = request_valid & stage2_ready & ~restart_valid & (request_config ? (tracker_empty & probe_idle & completion_idle & buffer_idle) : ~tracker_full);
+  assign config_apply    = request_advance & request_config;
+  assign allocate        = free_onehot & {N{request_advance}};
+  assign link_onehot     = tag_match & {N{request_advance & link}};
+  assign untail          = tag_match & {N{request_advance & request_chain}};
+
+  // REQUEST RECORD
+  typedef struct packed {
+    logic [6:0]  entry;
+    logic        active;
+    logic        fresh;      // payload not yet written
+    logic [2:0]  opcode;
+    logic [39:0] address;
+    logic [7:0]  core;
+    logic [7:0]  tag;
+    logic        owner_valid;
+    logic [5:0]  cluster;    // owner cluster, or the evicting cluster of an EVICT
+    logic [63:0] sharers;
+  } record_t;
+
+  localparam int RECORD_BITS  = $bits(record_t);
+  localparam int GROUP_BITS   = 35;   // flops behind one clock gate
+  localparam int GROUPS       = (RECORD_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
+  // RESTART REGISTER
+  record_t      restart;
+  record_t      restart_next;
+  logic         stage2_take_restart;
+
+  // STAGE 2: ACTIVATE
+  record_t      stage2;
+  record_t      stage2_next;
+  logic         stage2_load;
+  logic         stage2_valid;
+  logic         stage2_fire;
+
+  assign stage2_take_restart = restart_valid & stage2_ready;
+  assign stage2_ready        = ~stage2_valid | stage2_fire;
+  assign stage2_load         = stage2_take_restart | request_advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end else if (stage2_load) begin
+      stage2_valid <= 1'b1;
+    end else if (stage2_fire) begin
+      stage2_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (stage2_take_restart) begin
+      stage2_next = restart;
+    end else begin
+      stage2_next.entry       = free_entry;
+      stage2_next.active      = ~link;
+      stage2_next.fresh       = 1'b1;
+      stage2_next.opcode      = request_opcode;
+      stage2_next.address     = request_config ? 40'd0 : request_address;
+      stage2_next.core        = request_core;
+      stage2_next.tag         = request_tag;
+      stage2_next.owner_valid = request_owner_valid;
+      stage2_next.cluster     = request_cluster;
+      stage2_next.sharers     = request_sharers;
+    end
+  end
+
+  // Record registers, in gated groups
+  logic         restart_load;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_record
+    localparam int LOW   = g * GROUP_BITS;
+    localparam int WIDTH = (LOW + GROUP_BITS > RECORD_BITS) ? (RECORD_BITS - LOW) : GROUP_BITS;
+
+    logic             stage2_clk;
+    logic             restart_clk;
+    logic [WIDTH-1:0] stage2_group;
+    logic [WIDTH-1:0] restart_group;
+
+    home_clock_gate u_stage2_gate (
+      .clk         (clk),
+      .enable      (stage2_load),
+      .test_enable (test_enable),
+      .gated_clk   (stage2_clk)
+    );
+
+    home_clock_gate u_restart_gate (
+      .clk         (clk),
+      .enable      (restart_load),
+      .test_enable (test_enable),
+      .gated_clk   (restart_clk)
+    );
+
+    always_ff @(posedge stage2_clk) begin
+      stage2_group <= stage2_next[LOW +: WIDTH];
+    end
+
+    always_ff @(posedge restart_clk) begin
+      restart_group <= restart_next[LOW +: WIDTH];
+    end
+
+    assign stage2[LOW +: WIDTH]  = stage2_group;
+    assign restart[LOW +: WIDTH] = restart_group;
+  end
+
+  // Stage 2 fields
+  logic [6:0]   stage2_entry;
+  logic         stage2_active;
+  logic         stage2_fresh;
+  logic [2:0]   stage2_opcode;
+  logic [39:0]  stage2_address;
+  logic [7:0]   stage2_core;
+  logic [7:0]   stage2_tag;
+  logic         stage2_owner_valid;
+  logic [5:0]   stage2_cluster;
+  logic [63:0]  stage2_sharers;
+
+  assign stage2_entry       = stage2.entry;
+  assign stage2_active      = stage2.active;
+  assign stage2_fresh       = stage2.fresh;
+  assign stage2_opcode      = stage2.opcode;
+  assign stage2_address     = stage2.address;
+  assign stage2_core        = stage2.core;
+  assign stage2_tag         = stage2.tag;
+  assign stage2_owner_valid = stage2.owner_valid;
+  assign stage2_cluster     = stage2.cluster;
+  assign stage2_sharers     = stage2.sharers;
+
+  // Opcode classes
+  logic         stage2_read;
+  logic         stage2_probing;
+  logic         stage2_evict;
+  logic         stage2_immediate_opcode;
+  logic         stage2_forward;
+  logic         stage2_owner_error;
+
+  assign stage2_read             = (stage2_opcode == OP_READ_SHARED) | (stage2_opcode == OP_READ_UNIQUE);
+  assign stage2_probing          = stage2_read | (stage2_opcode == OP_UPGRADE);
+  assign stage2_evict            = stage2_opcode == OP_EVICT;
+  assign stage2_immediate_opcode = ~stage2_probing & ~stage2_evict;
+  assign stage2_forward          = stage2_read & stage2_owner_valid;
+  assign stage2_owner_error      = stage2_forward & ~quadrant_enable[stage2_cluster[5:4]];
+
+  // Sharer split
+  logic [63:0]  requester_bit;
+  logic [63:0]  owner_bit;
+  logic [63:0]  enable_mask;
+  logic [63:0]  inv_mask;
+  logic [6:0]   probe_count;
+  logic         needs_push;
+  logic         activate_probing;
+
+  assign requester_bit = 64'd1 << stage2_core[7:2];
+  assign owner_bit     = stage2_forward ? (64'd1 << stage2_cluster) : 64'd0;
+  assign enable_mask   = {{16{quadrant_enable[3]}}, {16{quadrant_enable[2]}}, {16{quadrant_enable[1]}}, {16{quadrant_enable[0]}}};
+  assign inv_mask      = stage2_sharers & ~requester_bit & ~owner_bit & enable_mask;
+  assign probe_count   = popcount16(inv_mask[15:0]) + popcount16(inv_mask[31:16]) + popcount16(inv_mask[47:32]) + popcount16(inv_mask[63:48]) + 7'(stage2_forward);
+
+  assign activate_probing = stage2_active & stage2_probing & ~stage2_owner_error;
+  assign needs_push       = activate_probing & ((|inv_mask) | stage2_forward);
+  assign stage2_fire      = stage2_valid & (~needs_push | push_ready);
+
+  assign push_valid           = stage2_valid & needs_push;
+  assign push_entry           = stage2_entry;
+  assign push_address         = stage2_address;
+  assign push_core            = stage2_core;
+  assign push_tag             = stage2_tag;
+  assign push_inv_mask        = inv_mask;
+  assign push_forward         = stage2_forward;
+  assign push_forward_kind    = (stage2_opcode == OP_READ_SHARED) ? 2'd1 : 2'd2;
+  assign push_forward_cluster = stage2_cluster;
+
+  // Waiting requests park their sharers
+  assign queue_write         = stage2_valid & ~stage2_active;
+  assign queue_write_entry   = stage2_entry;
+  assign queue_write_sharers = stage2_sharers;
+
+  // Activation values
+  logic [N-1:0] activate;
+  logic         search_direct;
+  logic [6:0]   activate_count;
+  logic         activate_done;
+  logic         activate_immediate;
+  logic         activate_timer;
+  logic         activate_again;
+
+  assign search_direct      = stage2_fire & stage2_active & stage2_evict & ~read_search_return;
+  assign activate           = decode(stage2_entry) & {N{stage2_fire & stage2_active}};
+  assign activate_count     = activate_probing ? probe_count : 7'd0;
+  assign activate_done      = activate_probing & ~needs_push;
+  assign activate_immediate = stage2_owner_error | stage2_immediate_opcode;
+  assign activate_timer     = activate_probing | stage2_evict;
+  assign activate_again     = stage2_evict & ~search_direct;
+
+  // PAYLOAD MEMORY
+  // Layout follows the request: opcode [2:0], address [42:3], core [50:43], tag [58:51].
+  logic         payload_write;
+  logic [63:0]  payload_write_data;
+  logic         payload_read;
+  logic [6:0]   payload_read_address;
+
+  assign payload_write      = stage2_valid & stage2_fresh & stage2_fire;
+  assign payload_write_data = {5'd0, stage2_tag, stage2_core, stage2_address, stage2_opcode};
+
+  home_sram_2p_128x64 u_payload (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (payload_write),
+    .write_address (stage2_entry),
+    .write_data    (payload_write_data),
+    .read_enable   (payload_read),
+    .read_address  (payload_read_address),
+    .read_data     (payload_read_data)
+  );
+
+  // PAYLOAD READ ARBITRATION
+  // One read a cycle: forward headers, then slot searches, then completions, then restarts.
+  logic [N-1:0] forward_candidates;
+  logic [N-1:0] again_candidates;
+  logic [N-1:0] completion_candidates;
+  logic [N-1:0] forward_pick;
+  logic [N-1:0] again_pick;
+  logic [N-1:0] completion_pick;
+  logic [N-1:0] restart_pick;
+  logic         grant_forward;
+  logic         grant_fast;
+  logic         grant_again;
+  logic         grant_completion;
+  logic         grant_restart;
+  logic [N-1:0] read_select;
+  logic [N-1:0] forward_grant_onehot;
+  logic [N-1:0] again_grant_onehot;
+  logic [N-1:0] completion_grant_onehot;
+  logic [N-1:0] restart_grant_onehot;
+
+  assign forward_candidates    = entry_done & entry_forward_evicted & entry_has_slot & ~entry_forward_issued & ~entry_timed_out & ~entry_completed;
+  assign again_candidates      = entry_again & entry_need_line & ~(entry_evict & {N{~drain_space}});
+  assign completion_candidates = entry_valid & ~entry_completed & (entry_immediate | entry_timed_out | (entry_done & (~entry_forward_evicted | entry_line_sent)) | (entry_evict & entry_line_sent));
+
+  assign forward_pick    = lowest_one(forward_candidates);
+  assign again_pick      = lowest_one(again_candidates);
+  assign completion_pick = lowest_one(completion_candidates);
+  assign restart_pick    = lowest_one(entry_restart);
+
+  // A restart that lost to a completion goes ahead of the next one, so a steady stream of completions cannot hold a chain back.
+  logic         want_completion;
+  logic         want_restart;
+  logic         restart_first;
+
+  assign want_completion  = (|completion_candidates) & completion_space;
+  assign want_restart     = (|entry_restart) & ~restart_valid & ~read_restart_return & ~queue_write;
+  assign grant_forward    = (|forward_candidates) & forward_empty & ~read_forward_return;
+  assign grant_fast       = ~grant_forward & fast_search_valid;
+  assign grant_again      = ~grant_forward & ~fast_search_valid & (|again_candidates);
+  assign grant_completion = ~grant_forward & ~fast_search_valid & ~(|again_candidates) & want_completion & ~(restart_first & want_restart);
+  assign grant_restart    = ~grant_forward & ~fast_search_valid & ~(|again_candidates) & ~grant_completion & want_restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_first <= 1'b0;
+    end else if (grant_restart) begin
+      restart_first <= 1'b0;
+    end else if (grant_completion & want_restart) begin
+      restart_first <= 1'b1;
+    end
+  end
+
+  assign fast_search_grant = grant_fast;
+
+  always_comb begin
+    if (grant_forward) begin
+      read_select = forward_pick;
+    end else if (grant_fast) begin
+      read_select = decode(fast_search_entry);
+    end else if (grant_again) begin
+      read_select = again_pick;
+    end else if (grant_completion) begin
+      read_select = completion_pick;
+    end else begin
+      read_select = restart_pick;
+    end
+  end
+
+  assign payload_read         = grant_forward | grant_fast | grant_again | grant_completion | grant_restart;
+  assign payload_read_address = encode(read_select);
+  assign queue_read           = grant_restart;
+  assign queue_read_entry     = payload_read_address;
+
+  assign forward_grant_onehot    = forward_pick & {N{grant_forward}};
+  assign again_grant_onehot      = again_pick & {N{grant_again}};
+  assign completion_grant_onehot = completion_pick & {N{grant_completion}};
+  assign restart_grant_onehot    = restart_pick & {N{grant_restart}};
+
+  // Side fields of the selected entry
+  logic [6:0]   select_slot;
+  logic [5:0]   select_cluster;
+  logic         select_owner_valid;
+  logic         select_timed_out;
+  logic         select_owner_error;
+  logic         select_forward_done;
+  logic         select_forward_evicted;
+
+  always_comb begin
+    select_slot    = 7'd0;
+    select_cluster = 6'd0;
+    for (int e = 0; e < N; e++) begin
+      select_slot    = select_slot | (entry_slot[e] & {7{read_select[e]}});
+      select_cluster = select_cluster | (entry_cluster[e] & {6{read_select[e]}});
+    end
+  end
+
+  assign select_owner_valid     = |(read_select & entry_owner_valid);
+  assign select_timed_out       = |(read_select & entry_timed_out);
+  assign select_owner_error     = |(read_select & entry_owner_error);
+  assign select_forward_done    = |(read_select & entry_forward_done);
+  assign select_forward_evicted = |(read_select & entry_forward_evicted);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= payload_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (payload_read) begin
+      read_entry           <= payload_read_address;
+      read_slot            <= select_slot;
+      read_cluster         <= select_cluster;
+      read_owner_valid     <= select_owner_valid;
+      read_timed_out       <= select_timed_out;
+      read_owner_error     <= select_owner_error;
+      read_forward_done    <= select_forward_done;
+      read_forward_evicted <= select_forward_evicted;
+      if (grant_forward) begin
+        read_user <= USER_FORWARD;
+      end else if (grant_fast | grant_again) begin
+        read_user <= USER_SEARCH;
+      end else if (grant_completion) begin
+        read_user <= USER_COMPLETION;
+      end else begin
+        read_user <= USER_RESTART;
+      end
+    end
+  end
+
+  // FORWARD HEADER RETURN
+  logic [2:0]   payload_opcode;
+  logic [39:0]  payload_address;
+  logic [7:0]   payload_core;
+  logic [7:0]   payload_tag;
+
+  assign payload_opcode  = payload_read_data[2:0];
+  assign payload_address = payload_read_data[42:3];
+  assign payload_core    = payload_read_data[50:43];
+  assign payload_tag     = payload_read_data[58:51];
+
+  assign forward_push    = read_forward_return;
+  assign forward_slot    = read_slot;
+  assign forward_entry   = read_entry;
+  assign forward_address = payload_address;
+  assign forward_core    = payload_core;
+  assign forward_tag     = payload_tag;
+
+  // COMPLETION RETURN
+  assign completion_push    = read_completion_return;
+  assign completion_core    = payload_core;
+  assign completion_tag     = payload_tag;
+  assign completion_address = payload_address;
+
+  always_comb begin
+    completion_source = SOURCE_NONE;
+    if (read_timed_out) begin
+      completion_status = STATUS_TIMEOUT;
+    end else if (read_owner_error) begin
+      completion_status = STATUS_OWNER_DISABLED;
+    end else begin
+      case (payload_opcode)
+        OP_READ_SHARED, OP_READ_UNIQUE: begin
+          completion_status = STATUS_OK;
+          if (read_forward_evicted) begin
+            completion_source = SOURCE_BUFFER;
+          end else if (read_forward_done) begin
+            completion_source = SOURCE_OWNER;
+          end else begin
+            completion_source = SOURCE_MEMORY;
+          end
+        end
+        OP_UPGRADE: completion_status = STATUS_OK;
+        OP_EVICT:   completion_status = STATUS_WB_DONE;
+        OP_CONFIG:  completion_status = STATUS_CONFIG_DONE;
+        default:    completion_status = STATUS_OPCODE;
+      endcase
+    end
+  end
+
+  // RESTART RETURN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_valid <= 1'b0;
+    end else if (read_restart_return) begin
+      restart_valid <= 1'b1;
+    end else if (stage2_take_restart) begin
+      restart_valid <= 1'b0;
+    end
+  end
+
+  assign restart_load             = read_restart_return;
+  assign restart_next.entry       = read_entry;
+  assign restart_next.active      = 1'b1;
+  assign restart_next.fresh       = 1'b0;
+  assign restart_next.opcode      = payload_opcode;
+  assign restart_next.address     = payload_address;
+  assign restart_next.core        = payload_core;
+  assign restart_next.tag         = payload_tag;
+  assign restart_next.owner_valid = read_owner_valid;
+  assign restart_next.cluster     = read_cluster;
+  assign restart_next.sharers     = queue_read_sharers;
+
+  // SEARCH KEY
+  // A key read from the payload memory wins over an EVICT starting in stage 2, which then asks for a later search.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_valid <= 1'b0;
+    end else begin
+      search_valid <= read_search_return | search_direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_search_return) begin
+      search_entry   <= read_entry;
+      search_address <= payload_address;
+      search_cluster <= read_cluster;
+      search_core    <= payload_core;
+      search_tag     <= payload_tag;
+    end else if (search_direct) begin
+      search_entry   <= stage2_entry;
+      search_address <= stage2_address;
+      search_cluster <= stage2_cluster;
+      search_core    <= stage2_core;
+      search_tag     <= stage2_tag;
+    end
+  end
+
+  // SEARCH RESULT
+  logic [N-1:0] result_onehot;
+  logic         result_need;
+  logic         result_evict;
+  logic         result_done;
+  logic         result_link;
+  logic         result_retry;
+  logic [N-1:0] slot_link;
+  logic [N-1:0] retry_onehot;
+  logic [N-1:0] direct_forward_onehot;
+
+  assign result_onehot = decode(result_entry) & {N{result_valid}};
+  assign result_need   = |(result_onehot & entry_need_line);
+  assign result_evict  = |(result_onehot & entry_evict);
+  assign result_done   = |(result_onehot & entry_done);
+
+  // An EVICT takes its slot only when the drain queue has room, otherwise it searches again.
+  assign result_link    = result_need & result_hit & (~result_evict | drain_space);
+  assign result_retry   = result_need & result_hit & result_evict & ~drain_space;
+  assign result_drain   = result_link & result_evict;
+  assign result_forward = result_link & ~result_evict & result_done & forward_space & ~forward_push;
+
+  assign slot_link             = result_onehot & {N{result_link}};
+  assign retry_onehot          = result_onehot & {N{result_retry}};
+  assign direct_forward_onehot = result_onehot & {N{result_forward}};
+
+  // LINE ARRIVAL MATCH
+  // A line that meets an entry waiting for it only asks for a new search, which makes the full address compare.
+  logic [13:0]  arrival_hash;
+  logic [N-1:0] arrival_match;
+
+  assign arrival_hash = arrival_address[13:0] ^ arrival_address[27:14] ^ {2'b00, arrival_address[39:28]};
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      arrival_match[e] = arrival_valid & entry_need_line[e] & (entry_tag[e] == arrival_hash) & (entry_cluster[e] == arrival_cluster);
+    end
+  end
+
+  // RELEASE OF THE CHAIN SUCCESSOR
+  logic         release_has_next;
+  logic [6:0]   release_next;
+  logic [N-1:0] restart_set;
+
+  always_comb begin
+    release_next = 7'd0;
+    for (int e = 0; e < N; e++) begin
+      release_next = release_next | (entry_next[e] & {7{release_onehot[e]}});
+    end
+  end
+
+  assign release_has_next = |(release_onehot & entry_has_next);
+  assign restart_set      = decode(release_next) & {N{release_has_next}};
+
+  // ENTRY UPDATE
+  logic [N-1:0] sent_onehot;
+  logic [N-1:0] legitimate;
+  logic [N-1:0] retire;
+  logic [N-1:0] fire;
+  logic [2:0]   hit_count [N];
+
+  assign sent_onehot = decode(sent_entry) & {N{sent_valid}};
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      hit_count[e]  = 3'(ack_hits[e]) + 3'(ack_hits[N + e]) + 3'(ack_hits[2*N + e]) + 3'(ack_hits[3*N + e]);
+      legitimate[e] = (entry_count[e] != 7'd0) & ~entry_timed_out[e] & ~entry_completed[e];
+      retire[e]     = entry_completed[e] & (entry_count[e] == 7'd0);
+      fire[e]       = entry_timer_active[e] & (entry_timer[e] == 8'd0) & ((entry_count[e] != 7'd0) | entry_need_line[e]) & ~entry_timed_out[e] & ~entry_completed[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid           <= '0;
+      entry_tail            <= '0;
+      entry_has_next        <= '0;
+      entry_done            <= '0;
+      entry_forward_done    <= '0;
+      entry_forward_evicted <= '0;
+      entry_need_line       <= '0;
+      entry_again           <= '0;
+      entry_has_slot        <= '0;
+      entry_forward_issued  <= '0;
+      entry_line_sent       <= '0;
+      entry_immediate       <= '0;
+      entry_owner_error     <= '0;
+      entry_timed_out       <= '0;
+      entry_completed       <= '0;
+      entry_timer_active    <= '0;
+      entry_restart         <= '0;
+      for (int e = 0; e < N; e++) begin
+        entry_count[e] <= 7'd0;
+        entry_timer[e] <= 8'd0;
+      end
+    end else begin
+      for (int e = 0; e < N; e++) begin
+
+        // Allocation and retirement
+        if (allocate[e]) begin
+          entry_valid[e] <= 1'b1;
+        end else if (retire[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
+
+        // Chain
+        if (allocate[e]) begin
+          entry_tail[e] <= request_chain;
+        end else if (untail[e] | release_onehot[e]) begin
+          entry_tail[e] <= 1'b0;
+        end
+
+        if (allocate[e]) begin
+          entry_has_next[e] <= 1'b0;
+        end else if (link_onehot[e]) begin
+          entry_has_next[e] <= 1'b1;
+        end
+
+        if (allocate[e]) begin
+          entry_restart[e] <= 1'b0;
+        end else if (restart_set[e]) begin
+          entry_restart[e] <= 1'b1;
+        end else if (restart_grant_onehot[e]) begin
+          entry_restart[e] <= 1'b0;
+        end
+
+        // Ack counter
+        if (activate[e]) begin
+          entry_count[e] <= activate_count;
+        end else if (entry_count[e] > 7'(hit_count[e])) begin
+          entry_count[e] <= entry_count[e] - 7'(hit_count[e]);
+        end else begin
+          entry_count[e] <= 7'd0;
+        end
+
+        if (allocate[e]) begin
+          entry_done[e] <= 1'b0;
+        end else if (activate[e]) begin
+          entry_done[e] <= activate_done;
+        end else if ((entry_count[e] != 7'd0) & (entry_count[e] <= 7'(hit_count[e]))) begin
+          entry_done[e] <= 1'b1;
+        end
+
+        // Forward notices
+        if (allocate[e]) begin
+          entry_forward_done[e] <= 1'b0;
+        end else if (legitimate[e] & forward_done_hits[e]) begin
+          entry_forward_done[e] <= 1'b1;
+        end
+
+        if (allocate[e]) begin
+          entry_forward_evicted[e] <= 1'b0;
+        end else if (legitimate[e] & forward_evicted_hits[e] & ~entry_evict[e]) begin
+          entry_forward_evicted[e] <= 1'b1;
+        end
+
+        // Slot wait and search requests
+        if (allocate[e]) begin
+          entry_need_line[e] <= 1'b0;
+        end else if (activate[e]) begin
+          entry_need_line[e] <= stage2_evict;
+        end else if (fire[e] | slot_link[e]) begin
+          entry_need_line[e] <= 1'b0;
+        end else if (legitimate[e] & forward_evicted_hits[e] & ~entry_evict[e]) begin
+          entry_need_line[e] <= 1'b1;
+        end
+
+        if (allocate[e]) begin
+          entry_again[e] <= 1'b0;
+        end else if ((activate[e] & activate_again) | arrival_match[e] | retry_onehot[e] | (legitimate[e] & search_again_hits[e] & ~entry_evict[e])) begin
+          entry_again[e] <= 1'b1;
+        end else if (again_grant_onehot[e]) begin
+          entry_again[e] <= 1'b0;
+        end
+
+        if (allocate[e]) begin
+          entry_has_slot[e] <= 1'b0;
+        end else if (slot_link[e]) begin
+          entry_has_slot[e] <= 1'b1;
+        end
+
+        // Line out
+        if (allocate[e]) begin
+          entry_forward_issued[e] <= 1'b0;
+        end else if (forward_grant_onehot[e] | direct_forward_onehot[e]) begin
+          entry_forward_issued[e] <= 1'b1;
+        end
+
+        if (allocate[e]) begin
+          entry_line_sent[e] <= 1'b0;
+        end else if (sent_onehot[e]) begin
+          entry_line_sent[e] <= 1'b1;
+        end
+
+        // Completion status
+        if (allocate[e]) begin
+          entry_immediate[e] <= 1'b0;
+        end else if (activate[e]) begin
+          entry_immediate[e] <= activate_immediate;
+        end
+
+        if (allocate[e]) begin
+          entry_owner_error[e] <= 1'b0;
+        end else if (activate[e]) begin
+          entry_owner_error[e] <= stage2_owner_error;
+        end
+
+        if (allocate[e]) begin
+          entry_timed_out[e] <= 1'b0;
+        end else if (fire[e]) begin
+          entry_timed_out[e] <= 1'b1;
+        end
+
+        if (completion_grant_onehot[e]) begin
+          entry_completed[e] <= 1'b1;
+        end else if (retire[e]) begin
+          entry_completed[e] <= 1'b0;
+        end
+
+        // Timeout
+        if (allocate[e]) begin
+          entry_timer_active[e] <= 1'b0;
+        end else if (activate[e]) begin
+          entry_timer_active[e] <= activate_timer;
+        end else if (fire[e] | completion_grant_onehot[e]) begin
+          entry_timer_active[e] <= 1'b0;
+        end
+
+        if (activate[e]) begin
+          entry_timer[e] <= timeout_units;
+        end else if (timeout_tick & entry_timer_active[e] & (entry_timer[e] != 8'd0)) begin
+          entry_timer[e] <= entry_timer[e] - 8'd1;
+        end
+
+      end
+    end
+  end
+
+  // Chain link and slot number
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (link_onehot[e]) begin
+        entry_next[e] <= free_entry;
+      end
+      if (slot_link[e]) begin
+        entry_slot[e] <= result_slot;
+      end
+    end
+  end
+
+  // Fields written once at allocation, one clock gate per entry
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    logic        fields_clk;
+    logic [13:0] tag_field;
+    logic [5:0]  cluster_field;
+    logic        owner_valid_field;
+    logic        evict_field;
+
+    home_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (allocate[e]),
+      .test_enable (test_enable),
+      .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      tag_field         <= request_hash;
+      cluster_field     <= request_cluster;
+      owner_valid_field <= request_owner_valid;
+      evict_field       <= request_opcode == OP_EVICT;
+    end
+
+    assign entry_tag[e]         = tag_field;
+    assign entry_cluster[e]     = cluster_field;
+    assign entry_owner_valid[e] = owner_valid_field;
+    assign entry_evict[e]       = evict_field;
+  end
+
+endmodule

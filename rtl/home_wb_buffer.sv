@@ -1,0 +1,632 @@
+// Writeback buffer with slot headers and their search, read scheduling, correction and the data ports.
+module home_wb_buffer (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_enable,
+  input  logic          home_up,
+
+  // DATA INGRESS
+  input  logic          dat_in_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]   dat_in_hdr,   // bits [63:48] and the upper kind bit are not used
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [575:0]  dat_in_data,
+  output logic          dat_in_credit,
+
+  // DATA EGRESS
+  output logic          dat_out_valid,
+  output logic [63:0]   dat_out_hdr,
+  output logic [575:0]  dat_out_data,
+  input  logic [1:0]    dat_out_credit,
+
+  // CREDITS
+  input  logic [4:0]    forward_limit,
+  input  logic [4:0]    drain_limit,
+  input  logic          credit_load,
+  output logic          idle,
+
+  // LINE ARRIVAL
+  output logic          arrival_valid,
+  output logic [39:0]   arrival_address,
+  output logic [5:0]    arrival_cluster,
+
+  // SLOT SEARCH
+  input  logic          search_valid,
+  input  logic [6:0]    search_entry,
+  input  logic [39:0]   search_address,
+  input  logic [5:0]    search_cluster,
+  input  logic [7:0]    search_core,
+  input  logic [7:0]    search_tag,
+  output logic          result_valid,
+  output logic [6:0]    result_entry,
+  output logic          result_hit,
+  output logic [6:0]    result_slot,
+  input  logic          result_forward,
+  input  logic          result_drain,
+
+  // JOBS FROM THE TRACKER
+  output logic          forward_space,
+  output logic          forward_empty,
+  output logic          drain_space,
+  input  logic          forward_push,
+  input  logic [6:0]    forward_slot,
+  input  logic [6:0]    forward_entry,
+  input  logic [39:0]   forward_address,
+  input  logic [7:0]    forward_core,
+  input  logic [7:0]    forward_tag,
+  output logic          sent_valid,
+  output logic [6:0]    sent_entry
+);
+
+  localparam int SLOTS         = 128;
+  localparam int GROUPS        = 16;      // clock gate groups of a 576-bit register
+  localparam int GROUP_BITS    = 36;
+  localparam int FORWARD_DEPTH = 2;
+  localparam int DRAIN_DEPTH   = 4;
+
+  localparam logic [1:0] OUT_FORWARD     = 2'd0;
+  localparam logic [1:0] OUT_DRAIN_DIRTY = 2'd1;
+  localparam logic [1:0] OUT_DRAIN_CLEAN = 2'd2;
+
+  // INGRESS REGISTER
+  logic          ingress_valid;
+  logic          ingress_clean;
+  logic [575:0]  ingress_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ingress_valid <= 1'b0;
+    end else begin
+      ingress_valid <= dat_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dat_in_valid) begin
+      ingress_clean   <= dat_in_hdr[0];
+      arrival_address <= dat_in_hdr[41:2];
+      arrival_cluster <= dat_in_hdr[47:42];
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_ingress
+    logic                  group_clk;
+    logic [GROUP_BITS-1:0] group_data;
+
+    home_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (dat_in_valid),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_data <= dat_in_data[g*GROUP_BITS +: GROUP_BITS];
+    end
+
+    assign ingress_data[g*GROUP_BITS +: GROUP_BITS] = group_data;
+  end
+
+  assign arrival_valid = ingress_valid;
+
+  // SLOT ALLOCATION
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_free_first;
+  logic [SLOTS-1:0] header_write;
+  logic [6:0]       write_slot;
+  logic             seen_free;
+
+  always_comb begin
+    seen_free  = 1'b0;
+    write_slot = 7'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_free_first[s] = ~slot_valid[s] & ~seen_free;
+      seen_free          = seen_free | ~slot_valid[s];
+      if (slot_free_first[s]) begin
+        write_slot = write_slot | 7'(s);
+      end
+    end
+  end
+
+  assign header_write = slot_free_first & {SLOTS{ingress_valid}};
+
+  // SLOT HEADERS
+  logic [39:0] header_address [SLOTS];
+  logic [5:0]  header_cluster [SLOTS];
+  logic        header_clean [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic        header_clk;
+    logic [39:0] address_field;
+    logic [5:0]  cluster_field;
+    logic        clean_field;
+
+    home_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (header_write[s]),
+      .test_enable (test_enable),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      address_field <= arrival_address;
+      cluster_field <= arrival_cluster;
+      clean_field   <= ingress_clean;
+    end
+
+    assign header_address[s] = address_field;
+    assign header_cluster[s] = cluster_field;
+    assign header_clean[s]   = clean_field;
+  end
+
+  // LINE STORE
+  logic         issue;
+  logic [6:0]   issue_slot;
+  logic [575:0] macro_read_data;
+
+  home_sram_2p_128x64 u_wb0 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (ingress_valid),
+    .write_address (write_slot),
+    .write_data    (ingress_data[63:0]),
+    .read_enable   (issue),
+    .read_address  (issue_slot),
+    .read_data     (macro_read_data[63:0])
+  );
+
+  home_sram_2p_128x64 u_wb1 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (ingress_valid),
+    .write_address (write_slot),
+    .write_data    (ingress_data[127:64]),
+    .read_enable   (issue),
+    .read_address  (issue_slot),
+    .read_data     (macro_read_data[127:64])
+  );
+
+  home_sram_2p_128x64 u_wb2 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (ingress_valid),
+    .write_address (write_slot),
+    .write_data    (ingress_data[191:128]),
+    .read_enable   (issue),
+    .read_address  (issue_slot),
+    .read_data     (macro_read_data[191:128])
+  );
+
+  home_sram_2p_128x64 u_wb3 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (ingress_valid),
+    .write_address (write_slot),
+    .write_data    (ingress_data[255:192]),
+    .read_enable   (issue),
+    .read_address  (issue_slot),
+    .read_data     (macro_read_data[255:192])
+  );
+
+  home_sram_2p_128x64 u_wb4 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (ingress_valid),
+    .write_address (write_slot),
+    .write_data    (ingress_data[319:256]),
+    .read_enable   (issue),
+    .read_address  (issue_slot),
+    .read_data     (macro_read_data[319:256])
+  );
+
+  home_sram_2p_128x64 u_wb5 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (ingress_valid),
+    .write_address (write_slot),
+    .write_data    (ingress_data[383:320]),
+    .read_enable   (issue),
+    .read_address  (issue_slot),
+    .read_data     (macro_read_data[383:320])
+  );
+
+  home_sram_2p_128x64 u_wb6 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (ingress_valid),
+    .write_address (write_slot),
+    .write_data    (ingress_data[447:384]),
+    .read_enable   (issue),
+    .read_address  (issue_slot),
+    .read_data     (macro_read_data[447:384])
+  );
+
+  home_sram_2p_128x64 u_wb7 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (ingress_valid),
+    .write_address (write_slot),
+    .write_data    (ingress_data[511:448]),
+    .read_enable   (issue),
+    .read_address  (issue_slot),
+    .read_data     (macro_read_data[511:448])
+  );
+
+  // Check bytes of all eight words
+  home_sram_2p_128x64 u_wb8 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .write_enable  (ingress_valid),
+    .write_address (write_slot),
+    .write_data    (ingress_data[575:512]),
+    .read_enable   (issue),
+    .read_address  (issue_slot),
+    .read_data     (macro_read_data[575:512])
+  );
+
+  // DATA CREDITS
+  // A credit is granted only while free slots exceed the credits outstanding, which include lines not yet written.
+  logic [7:0] free_count;
+  logic [3:0] credits_outstanding;
+  logic       grant;
+  logic       drain_issue;
+
+  assign grant = home_up & (credits_outstanding != 4'd8) & (free_count > {4'd0, credits_outstanding});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count          <= 8'd128;
+      credits_outstanding <= 4'd0;
+      dat_in_credit       <= 1'b0;
+    end else begin
+      free_count          <= free_count - 8'(ingress_valid) + 8'(drain_issue);
+      credits_outstanding <= credits_outstanding + 4'(grant) - 4'(ingress_valid);
+      dat_in_credit       <= grant;
+    end
+  end
+
+  // SEARCH COMPARE
+  logic [SLOTS-1:0] compare_hit;
+  logic [SLOTS-1:0] hit_vector;
+  logic [39:0]      hit_address;
+  logic [5:0]       hit_cluster;
+  logic [7:0]       hit_core;
+  logic [7:0]       hit_tag;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      compare_hit[s] = slot_valid[s] & (header_address[s] == search_address) & (header_cluster[s] == search_cluster);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= search_valid;
+    end
+  end
+
+  // Compare result and key, in gated groups
+  localparam int HIT_BITS   = SLOTS + 69;
+  localparam int HIT_GROUPS = (HIT_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
+  logic [HIT_BITS-1:0] hit_next;
+  logic [HIT_BITS-1:0] hit_stage;
+
+  assign hit_next = {compare_hit, search_entry, search_address, search_cluster, search_core, search_tag};
+
+  for (genvar g = 0; g < HIT_GROUPS; g++) begin : g_hit
+    localparam int LOW   = g * GROUP_BITS;
+    localparam int WIDTH = (LOW + GROUP_BITS > HIT_BITS) ? (HIT_BITS - LOW) : GROUP_BITS;
+
+    logic             group_clk;
+    logic [WIDTH-1:0] group_data;
+
+    home_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (search_valid),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_data <= hit_next[LOW +: WIDTH];
+    end
+
+    assign hit_stage[LOW +: WIDTH] = group_data;
+  end
+
+  assign {hit_vector, result_entry, hit_address, hit_cluster, hit_core, hit_tag} = hit_stage;
+
+  // SEARCH RESULT
+  // At most one valid slot holds a given line and cluster, so the hit vector is one-hot and an OR encoder is enough.
+  logic result_clean;
+
+  always_comb begin
+    result_slot  = 7'd0;
+    result_clean = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (hit_vector[s]) begin
+        result_slot = result_slot | 7'(s);
+      end
+      result_clean = result_clean | (hit_vector[s] & header_clean[s]);
+    end
+  end
+
+  assign result_hit = |hit_vector;
+
+  // FORWARD QUEUE
+  typedef struct packed {
+    logic [6:0]  slot;
+    logic [6:0]  entry;
+    logic [39:0] address;
+    logic [7:0]  core;
+    logic [7:0]  tag;
+  } forward_job_t;
+
+  forward_job_t forward_queue [FORWARD_DEPTH];
+  forward_job_t forward_in;
+  forward_job_t forward_head;
+  logic [1:0]   forward_count;
+  logic         forward_in_valid;
+  logic         forward_head_valid;
+  logic         forward_issue;
+  logic         forward_pop;
+  logic         forward_store;
+  logic [4:0]   forward_credits;
+
+  assign forward_in_valid = forward_push | result_forward;
+
+  always_comb begin
+    if (forward_push) begin
+      forward_in.slot    = forward_slot;
+      forward_in.entry   = forward_entry;
+      forward_in.address = forward_address;
+      forward_in.core    = forward_core;
+      forward_in.tag     = forward_tag;
+    end else begin
+      forward_in.slot    = result_slot;
+      forward_in.entry   = result_entry;
+      forward_in.address = hit_address;
+      forward_in.core    = hit_core;
+      forward_in.tag     = hit_tag;
+    end
+  end
+
+  // An empty queue passes its input straight to the read, which keeps the forward from a search within its latency.
+  assign forward_head_valid = (forward_count != 2'd0) | forward_in_valid;
+  assign forward_head       = (forward_count != 2'd0) ? forward_queue[0] : forward_in;
+  assign forward_issue      = forward_head_valid & (forward_credits != 5'd0);
+  assign forward_pop        = forward_issue & (forward_count != 2'd0);
+  assign forward_store      = forward_in_valid & ~(forward_issue & (forward_count == 2'd0));
+  assign forward_space      = forward_count < 2'(FORWARD_DEPTH);
+  assign forward_empty      = forward_count == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_count <= 2'd0;
+    end else begin
+      forward_count <= forward_count + 2'(forward_store) - 2'(forward_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FORWARD_DEPTH; i++) begin
+      if (forward_store & (2'(i) == forward_count - 2'(forward_pop))) begin
+        forward_queue[i] <= forward_in;
+      end else if (forward_pop & (i < FORWARD_DEPTH - 1)) begin
+        forward_queue[i] <= forward_queue[(i + 1) % FORWARD_DEPTH];
+      end
+    end
+  end
+
+  // DRAIN QUEUE
+  typedef struct packed {
+    logic [6:0]  slot;
+    logic [6:0]  entry;
+    logic [39:0] address;
+    logic [5:0]  cluster;
+    logic        clean;
+  } drain_job_t;
+
+  drain_job_t drain_queue [DRAIN_DEPTH];
+  drain_job_t drain_in;
+  drain_job_t drain_head;
+  logic [2:0] drain_count;
+  logic       drain_head_valid;
+  logic       drain_pop;
+  logic       drain_store;
+  logic [4:0] drain_credits;
+
+  assign drain_in.slot    = result_slot;
+  assign drain_in.entry   = result_entry;
+  assign drain_in.address = hit_address;
+  assign drain_in.cluster = hit_cluster;
+  assign drain_in.clean   = result_clean;
+
+  assign drain_head_valid = (drain_count != 3'd0) | result_drain;
+  assign drain_head       = (drain_count != 3'd0) ? drain_queue[0] : drain_in;
+  assign drain_issue      = ~forward_issue & drain_head_valid & (drain_credits != 5'd0);
+  assign drain_pop        = drain_issue & (drain_count != 3'd0);
+  assign drain_store      = result_drain & ~(drain_issue & (drain_count == 3'd0));
+  assign drain_space      = drain_count < 3'(DRAIN_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_count <= 3'd0;
+    end else begin
+      drain_count <= drain_count + 3'(drain_store) - 3'(drain_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DRAIN_DEPTH; i++) begin
+      if (drain_store & (3'(i) == drain_count - 3'(drain_pop))) begin
+        drain_queue[i] <= drain_in;
+      end else if (drain_pop & (i < DRAIN_DEPTH - 1)) begin
+        drain_queue[i] <= drain_queue[(i + 1) % DRAIN_DEPTH];
+      end
+    end
+  end
+
+  // READ SCHEDULING
+  // Forwards go ahead of drains. Credits are taken when the read starts, so the read pipeline never stalls.
+  assign issue      = forward_issue | drain_issue;
+  assign issue_slot = forward_issue ? forward_head.slot : drain_head.slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid      <= '0;
+      forward_credits <= 5'd0;
+      drain_credits   <= 5'd0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (header_write[s]) begin
+          slot_valid[s] <= 1'b1;
+        end else if (drain_issue & (drain_head.slot == 7'(s))) begin
+          slot_valid[s] <= 1'b0;
+        end
+      end
+      if (credit_load) begin
+        forward_credits <= forward_limit;
+        drain_credits   <= drain_limit;
+      end else begin
+        forward_credits <= forward_credits - 5'(forward_issue) + 5'(dat_out_credit[0]);
+        drain_credits   <= drain_credits - 5'(drain_issue) + 5'(dat_out_credit[1]);
+      end
+    end
+  end
+
+  // READ PIPELINE
+  logic         read_valid;
+  logic         read_drain;
+  logic [1:0]   read_kind;
+  logic [6:0]   read_entry;
+  logic [39:0]  read_address;
+  logic [7:0]   read_core;
+  logic [7:0]   read_tag;
+  logic         data_valid;
+  logic         data_drain;
+  logic [1:0]   data_kind;
+  logic [6:0]   data_entry;
+  logic [39:0]  data_address;
+  logic [7:0]   data_core;
+  logic [7:0]   data_tag;
+  logic [575:0] data_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward_issue) begin
+      read_drain   <= 1'b0;
+      read_kind    <= OUT_FORWARD;
+      read_entry   <= forward_head.entry;
+      read_address <= forward_head.address;
+      read_core    <= forward_head.core;
+      read_tag     <= forward_head.tag;
+    end else if (drain_issue) begin
+      read_drain   <= 1'b1;
+      read_kind    <= drain_head.clean ? OUT_DRAIN_CLEAN : OUT_DRAIN_DIRTY;
+      read_entry   <= drain_head.entry;
+      read_address <= drain_head.address;
+      read_core    <= {2'b00, drain_head.cluster};
+      read_tag     <= 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      data_drain   <= read_drain;
+      data_kind    <= read_kind;
+      data_entry   <= read_entry;
+      data_address <= read_address;
+      data_core    <= read_core;
+      data_tag     <= read_tag;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read
+    logic                  group_clk;
+    logic [GROUP_BITS-1:0] group_data;
+
+    home_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_valid),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_data <= macro_read_data[g*GROUP_BITS +: GROUP_BITS];
+    end
+
+    assign data_word[g*GROUP_BITS +: GROUP_BITS] = group_data;
+  end
+
+  // CORRECTION
+  logic [575:0] corrected;
+  logic [7:0]   double_error;
+
+  for (genvar k = 0; k < 8; k++) begin : g_word
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic single_error;   // corrected silently
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    home_secded_dec u_decoder (
+      .data_in      (data_word[64*k +: 64]),
+      .check_in     (data_word[512 + 8*k +: 8]),
+      .data_out     (corrected[64*k +: 64]),
+      .check_out    (corrected[512 + 8*k +: 8]),
+      .single_error (single_error),
+      .double_error (double_error[k])
+    );
+  end
+
+  // EGRESS REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dat_out_valid <= 1'b0;
+      sent_valid    <= 1'b0;
+    end else begin
+      dat_out_valid <= data_valid;
+      sent_valid    <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
+      dat_out_hdr <= {4'd0, |double_error, data_drain, data_tag, data_core, data_address, data_kind};
+      sent_entry  <= data_entry;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_egress
+    logic                  group_clk;
+    logic [GROUP_BITS-1:0] group_data;
+
+    home_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_valid),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_data <= corrected[g*GROUP_BITS +: GROUP_BITS];
+    end
+
+    assign dat_out_data[g*GROUP_BITS +: GROUP_BITS] = group_data;
+  end
+
+  assign idle = (forward_credits == forward_limit) & (drain_credits == drain_limit) & (forward_count == 2'd0) & (drain_count == 3'd0) & ~read_valid & ~data_valid & ~dat_out_valid;
+
+endmodule

@@ -7,7 +7,7 @@ the line, counts their responses, and sends one completion per request. When an
 owner has already evicted the line, home forwards the line from its writeback
 buffer, and the same buffer drains evicted lines towards memory. Everything below
 is seen at the ports of the module ``hagfish_home`` with its parameter
-``TRACKER_ENTRIES`` at 96. Bit 0 is the least significant bit of every field.
+``TRACKER_ENTRIES`` at 64. Bit 0 is the least significant bit of every field.
 
 Ports
 -----
@@ -672,7 +672,7 @@ count to zero. These responses are counted and do nothing else, so a late
 ``FWD_EVICTED`` sends no line and no second completion follows. Probes still
 queued when the entry times out are sent all the same. A response to a free
 entry, or to a timed-out entry whose count is already zero, is dropped, and so is
-a response with an entry number of 96 or more.
+a response with an entry number of 64 or more.
 
 Latency and throughput
 ----------------------

@@ -119,7 +119,7 @@ Ack counting
    * - 2
      - each counter subtracts the number of its four hit bits and sets its done flag at zero; forward notices set the entry's owner-done or owner-evicted flag
 
-The decode of cycle 1 is banked so that no tag net fans out to all 96 counters
+The decode of cycle 1 is banked so that no tag net fans out to all 64 counters
 inside the loop of cycle 2. Four responses to one entry subtract four.
 
 Last response to forwarded line out
@@ -605,7 +605,7 @@ Targets
      - 51.2 GB/s each way
      - open
    * - outstanding transactions
-     - 96 (64 to 128 allowed)
+     - 64 (64 to 128 allowed), set from the first synthesis
      - open
    * - scan
      - 16 chains, shift at 100 MHz

@@ -1,6 +1,6 @@
 // Home slice of a directory bank: probe fan-out, response combining and the writeback buffer.
 module hagfish_home #(
-  parameter int TRACKER_ENTRIES = 96
+  parameter int TRACKER_ENTRIES = 64
 ) (
   input  logic         clk_home,
   input  logic         rst_home_n,

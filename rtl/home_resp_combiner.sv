@@ -1,6 +1,6 @@
 // Snoop response capture, banked entry decode and the completion queue.
 module home_resp_combiner #(
-  parameter int TRACKER_ENTRIES = 96
+  parameter int TRACKER_ENTRIES = 64
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -1,6 +1,6 @@
 // Transaction tracker with allocation, chain links, ack counters, timeouts and the payload memory.
 module home_tracker #(
-  parameter int TRACKER_ENTRIES = 96
+  parameter int TRACKER_ENTRIES = 64
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at SS from the
+flow's own report of that stage, hold is the worst hold slack at FF, overflow is
+global-route overflow, DRC is the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-01 (96 entries)
+     - 9c0434e
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,690
+     - :doc:`synth-01-tracker-size`
+   * - synth-02 (64 entries)
+     - 9c0434e + size
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,852
+     - :doc:`synth-01-tracker-size`

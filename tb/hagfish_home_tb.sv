@@ -1,0 +1,1756 @@
+`ifndef HOME_RANDOM_SV
+`include "home_random.sv"
+`endif
+`ifndef HOME_SECDED_SV
+`include "home_secded.sv"
+`endif
+`ifndef HOME_TXN_SV
+`include "home_txn.sv"
+`endif
+`ifndef HOME_LINE_SV
+`include "home_line.sv"
+`endif
+`ifndef HOME_CREDIT_SINK_SV
+`include "home_credit_sink.sv"
+`endif
+`ifndef HOME_REF_MODEL_SV
+`include "home_ref_model.sv"
+`endif
+`ifndef HOME_RESPONSE_SV
+`include "home_response.sv"
+`endif
+`ifndef HOME_CLUSTER_MODEL_SV
+`include "home_cluster_model.sv"
+`endif
+`ifndef HOME_DATA_MODEL_SV
+`include "home_data_model.sv"
+`endif
+`ifndef HOME_DIR_MODEL_SV
+`include "home_dir_model.sv"
+`endif
+
+module hagfish_home_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam bit [2:0] READ_SHARED = 3'd0;
+  localparam bit [2:0] READ_UNIQUE = 3'd1;
+  localparam bit [2:0] UPGRADE     = 3'd2;
+  localparam bit [2:0] EVICT       = 3'd3;
+
+  // DUT PORTS
+  logic         clk_home = 1'b0;
+  logic         rst_home_n = 1'b0;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [159:0] req_data = '0;
+  logic         cpl_valid;
+  logic [63:0]  cpl_data;
+  logic         cpl_credit = 1'b0;
+  logic [3:0]   prb_valid;
+  logic [95:0]  prb_data [4];
+  logic [3:0]   prb_credit = '0;
+  logic [3:0]   rsp_valid = '0;
+  logic [47:0]  rsp_data [4];
+  logic [3:0]   rsp_credit;
+  logic         dat_in_valid = 1'b0;
+  logic [63:0]  dat_in_hdr = '0;
+  logic [575:0] dat_in_data = '0;
+  logic         dat_in_credit;
+  logic         dat_out_valid;
+  logic [63:0]  dat_out_hdr;
+  logic [575:0] dat_out_data;
+  logic [1:0]   dat_out_credit = '0;
+  logic         home_up;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  hagfish_home dut (
+    .clk_home        (clk_home),
+    .rst_home_n      (rst_home_n),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_data        (req_data),
+    .cpl_valid       (cpl_valid),
+    .cpl_data        (cpl_data),
+    .cpl_credit      (cpl_credit),
+    .snp_prb0_valid  (prb_valid[0]),
+    .snp_prb0_data   (prb_data[0]),
+    .snp_prb0_credit (prb_credit[0]),
+    .snp_prb1_valid  (prb_valid[1]),
+    .snp_prb1_data   (prb_data[1]),
+    .snp_prb1_credit (prb_credit[1]),
+    .snp_prb2_valid  (prb_valid[2]),
+    .snp_prb2_data   (prb_data[2]),
+    .snp_prb2_credit (prb_credit[2]),
+    .snp_prb3_valid  (prb_valid[3]),
+    .snp_prb3_data   (prb_data[3]),
+    .snp_prb3_credit (prb_credit[3]),
+    .snp_rsp0_valid  (rsp_valid[0]),
+    .snp_rsp0_data   (rsp_data[0]),
+    .snp_rsp0_credit (rsp_credit[0]),
+    .snp_rsp1_valid  (rsp_valid[1]),
+    .snp_rsp1_data   (rsp_data[1]),
+    .snp_rsp1_credit (rsp_credit[1]),
+    .snp_rsp2_valid  (rsp_valid[2]),
+    .snp_rsp2_data   (rsp_data[2]),
+    .snp_rsp2_credit (rsp_credit[2]),
+    .snp_rsp3_valid  (rsp_valid[3]),
+    .snp_rsp3_data   (rsp_data[3]),
+    .snp_rsp3_credit (rsp_credit[3]),
+    .dat_in_valid    (dat_in_valid),
+    .dat_in_hdr      (dat_in_hdr),
+    .dat_in_data     (dat_in_data),
+    .dat_in_credit   (dat_in_credit),
+    .dat_out_valid   (dat_out_valid),
+    .dat_out_hdr     (dat_out_hdr),
+    .dat_out_data    (dat_out_data),
+    .dat_out_credit  (dat_out_credit),
+    .home_up         (home_up),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // BENCH STATE
+  real               period_ns = 1.25;
+  string             test_name = "random";
+  int unsigned       seed = 1;
+  int                cycle = 0;
+  int                max_cycles = 20000;
+  bit                trace = '0;
+  event              cycle_event;
+
+  home_random        random;
+  home_ref_model     score;
+  home_cluster_model clusters;
+  home_data_model    data;
+  home_dir_model     dir;
+  home_credit_sink   probe_sink [4];
+  home_credit_sink   cpl_sink;
+  home_credit_sink   forward_sink;
+  home_credit_sink   drain_sink;
+
+  bit                up = '0;
+  bit                in_reset = '0;
+  int                reset_edge = 0;
+  int                release_edge = -1;
+  int                up_edge = 0;
+  int                up_delay = -1;
+  int                judge_delay = 2;
+  bit                late_up_reported = '0;
+  bit [3:0]          next_prb_credit = '0;
+  bit                next_cpl_credit = '0;
+  bit [1:0]          next_dat_out_credit = '0;
+  int                next_tag [256] = '{default: 0};
+  int                addr_count = 0;
+
+  // FIGURE WINDOWS AND COUNTS
+  int                read_window_start = -1;
+  int                read_window_end = -1;
+  int                data_window_start = -1;
+  int                data_window_end = -1;
+  int                window_requests = 0;
+  int                window_probes = 0;
+  int                window_responses = 0;
+  int                window_lines_in = 0;
+  int                window_lines_out = 0;
+
+  // CLOCK
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_home = ~clk_home;
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    forever begin
+      #(period_ns * 100.0);
+      if (cycle > max_cycles) begin
+        $display("BENCH FAIL cycle %0d: watchdog, %s did not finish", cycle, test_name);
+        score.dump_open();
+        $finish;
+      end
+    end
+  end
+
+  // CYCLE LOOP: inputs change on the falling edge, outputs are sampled before the rising edge
+  initial begin
+    #0;
+    forever begin
+      @(negedge clk_home);
+      apply_inputs();
+      #(period_ns * 0.4);
+      sample_and_step();
+    end
+  end
+
+  function automatic void apply_inputs();
+    req_valid = dir.valid;
+    req_data = dir.valid ? dir.data : {5{random.next()}};
+    for (int q = 0; q < 4; q++) begin
+      rsp_valid[q] = clusters.valid[q];
+      rsp_data[q] = clusters.data[q];
+    end
+    dat_in_valid = data.valid;
+    dat_in_hdr = data.header;
+    dat_in_data = data.data;
+    prb_credit = next_prb_credit;
+    cpl_credit = next_cpl_credit;
+    dat_out_credit = next_dat_out_credit;
+  endfunction
+
+  function automatic void idle_inputs();
+    clusters.valid = '0;
+    data.valid = 0;
+    next_prb_credit = '0;
+    next_cpl_credit = 0;
+    next_dat_out_credit = '0;
+  endfunction
+
+  function automatic bit outputs_quiet();
+    return req_ready === 1'b0 && cpl_valid === 1'b0 && prb_valid === 4'b0 && rsp_credit === 4'b0 &&
+           dat_in_credit === 1'b0 && dat_out_valid === 1'b0 && home_up === 1'b0;
+  endfunction
+
+  function automatic bit in_window(int at, int start, int stop);
+    return start >= 0 && at >= start && at < stop;
+  endfunction
+
+  task automatic sample_and_step();
+    cycle++;
+    score.cycle = cycle;
+
+    // RESET
+    if (rst_home_n !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_edge = cycle;
+        up = 0;
+        score.flush();
+        clusters.flush();
+        data.flush();
+      end
+      if (cycle - reset_edge >= judge_delay && !outputs_quiet())
+        score.fail($sformatf("outputs active during reset: ready %b cpl %b prb %b rsp_credit %b dat_in_credit %b dat_out %b up %b",
+                             req_ready, cpl_valid, prb_valid, rsp_credit, dat_in_credit, dat_out_valid, home_up));
+      dir.step(cycle);
+      idle_inputs();
+      ->cycle_event;
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 0;
+      judge_delay = 0;
+      release_edge = cycle;
+      late_up_reported = 0;
+    end
+
+    // WAITING FOR HOME_UP: traffic from home is dropped
+    if (!up) begin
+      if (home_up !== 1'b1) begin
+        if (req_ready === 1'b1) score.fail("req_ready high before home_up");
+        if (!late_up_reported && cycle - release_edge > 8) begin
+          score.fail($sformatf("home_up still low %0d cycles after reset release", cycle - release_edge));
+          late_up_reported = 1;
+        end
+        dir.step(cycle);
+        idle_inputs();
+        ->cycle_event;
+        return;
+      end
+      up = 1;
+      up_edge = cycle;
+      if (release_edge >= 0) begin
+        if (up_delay < 0) up_delay = up_edge - release_edge;
+        else if (up_edge - release_edge != up_delay)
+          score.fail($sformatf("home_up rose %0d cycles after reset release, %0d the first time",
+                               up_edge - release_edge, up_delay));
+      end
+      start_up();
+    end else if (home_up !== 1'b1) begin
+      score.fail("home_up fell without a reset");
+    end
+
+    // MONITORS
+    if (trace) show_transfers();
+    if (dir.valid && req_ready === 1'b1) begin
+      if (in_window(cycle, read_window_start, read_window_end)) window_requests++;
+      dir.accepted(cycle);
+    end
+    if (cpl_valid === 1'b1) begin
+      score.on_completion(cpl_data, cycle);
+      cpl_sink.transfer(cycle);
+    end
+    for (int q = 0; q < 4; q++)
+      if (prb_valid[q] === 1'b1) begin
+        if (in_window(cycle, read_window_start, read_window_end)) window_probes++;
+        score.on_probe(q, prb_data[q], cycle);
+        clusters.on_probe(q, prb_data[q], cycle);
+        probe_sink[q].transfer(cycle);
+      end
+    if (dat_out_valid === 1'b1) begin
+      if (in_window(cycle, data_window_start, data_window_end)) window_lines_out++;
+      if (dat_out_hdr[1:0] == 2'd1 || dat_out_hdr[1:0] == 2'd2) data.on_drain();
+      score.on_data_out(dat_out_hdr, dat_out_data, cycle);
+      if (dat_out_hdr[58]) drain_sink.transfer(cycle);
+      else forward_sink.transfer(cycle);
+    end
+    for (int q = 0; q < 4; q++)
+      if (rsp_credit[q] === 1'b1) clusters.on_credit(q);
+    if (dat_in_credit === 1'b1) data.on_credit();
+    clusters.check_returns(cycle, up_edge);
+    data.check_returns(cycle, up_edge);
+    score.tick(cycle);
+
+    // STIMULUS FOR THE NEXT EDGE
+    dir.step(cycle);
+    clusters.step(cycle);
+    for (int q = 0; q < 4; q++)
+      if (clusters.valid[q] && in_window(cycle + 1, read_window_start, read_window_end)) window_responses++;
+    data.step(cycle);
+    if (data.valid && in_window(cycle + 1, data_window_start, data_window_end)) window_lines_in++;
+    for (int q = 0; q < 4; q++) next_prb_credit[q] = probe_sink[q].credit(cycle + 1);
+    next_cpl_credit = cpl_sink.credit(cycle + 1);
+    next_dat_out_credit[0] = forward_sink.credit(cycle + 1);
+    next_dat_out_credit[1] = drain_sink.credit(cycle + 1);
+    ->cycle_event;
+  endtask
+
+  function automatic void show_transfers();
+    if (dir.valid && req_ready === 1'b1) $display("%0d req #%0d %h", cycle, score.next_id, dir.data);
+    if (cpl_valid === 1'b1) $display("%0d cpl %h", cycle, cpl_data);
+    for (int q = 0; q < 4; q++) if (prb_valid[q] === 1'b1) $display("%0d prb%0d %h", cycle, q, prb_data[q]);
+    for (int q = 0; q < 4; q++) if (clusters.valid[q]) $display("%0d rsp%0d %h (sent last cycle)", cycle, q, clusters.data[q]);
+    if (dat_out_valid === 1'b1) $display("%0d dat_out %h", cycle, dat_out_hdr);
+    if (data.valid) $display("%0d dat_in %h (sent last cycle)", cycle, data.header);
+    if (rsp_credit != 0 || dat_in_credit === 1'b1) $display("%0d credits rsp %b dat_in %b", cycle, rsp_credit, dat_in_credit);
+    if (prb_credit != 0 || cpl_credit || dat_out_credit != 0)
+      $display("%0d returned prb %b cpl %b dat_out %b (this edge)", cycle, prb_credit, cpl_credit, dat_out_credit);
+  endfunction
+
+  // HOME_UP: egress credits at their reset limits, ingress credits still to come
+  function automatic void start_up();
+    for (int q = 0; q < 4; q++) probe_sink[q].restart(16);
+    cpl_sink.restart(16);
+    forward_sink.restart(8);
+    drain_sink.restart(8);
+    clusters.flush();
+    data.flush();
+  endfunction
+
+  // STIMULUS HELPERS
+  task automatic wait_cycles(int n);
+    repeat (n) @(cycle_event);
+  endtask
+
+  function automatic bit [39:0] fresh_addr();
+    addr_count++;
+    return {12'h3c5, 14'h0, 14'(addr_count)};
+  endfunction
+
+  // same hash, different line
+  function automatic bit [39:0] collide(bit [39:0] addr, int x);
+    return addr ^ {12'h000, 14'(x), 14'(x)};
+  endfunction
+
+  function automatic bit [7:0] core_of(int cluster);
+    return {6'(cluster), 2'(random.range(0, 3))};
+  endfunction
+
+  function automatic home_txn request(bit [2:0] op, bit [39:0] addr, bit [7:0] core,
+                                      bit [63:0] sharers = '0, bit owner_valid = 0, bit [5:0] owner = '0);
+    home_txn t;
+    t = new;
+    t.op = op;
+    t.addr = addr;
+    t.core = core;
+    t.tag = 8'(next_tag[core]);
+    next_tag[core] = (next_tag[core] + 1) % 256;
+    t.sharers = sharers;
+    t.owner_valid = owner_valid;
+    t.owner = owner;
+    return t;
+  endfunction
+
+  function automatic home_line new_line(bit [39:0] addr, bit [5:0] cluster, bit [575:0] flips = '0);
+    home_line line;
+    line = new;
+    line.addr = addr;
+    line.cluster = cluster;
+    line.clean = random.chance(40);
+    line.junk = 16'(random.next());
+    line.fill(random.bits512(), flips);
+    score.add_line(line);
+    return line;
+  endfunction
+
+  function automatic home_txn evict(home_line line);
+    return request(EVICT, line.addr, core_of(line.cluster));
+  endfunction
+
+  function automatic home_txn forward_read(bit [2:0] op, bit [39:0] addr, bit [7:0] core, bit [63:0] sharers,
+                                           bit [5:0] owner);
+    home_txn t;
+    t = request(op, addr, core, sharers, 1, owner);
+    t.fwd_evicted = 1;
+    t.line = new_line(addr, owner);
+    return t;
+  endfunction
+
+  function automatic home_txn config_packet(bit [3:0] enables, int probe_limit, int cpl_limit, int forward_limit,
+                                            int drain_limit, int timeout);
+    home_txn t;
+    t = request(home_txn::CONFIG, '0, 8'(random.range(0, 255)));
+    t.new_enables = enables;
+    t.new_probe_limit = probe_limit;
+    t.new_cpl_limit = cpl_limit;
+    t.new_forward_limit = forward_limit;
+    t.new_drain_limit = drain_limit;
+    t.new_timeout = timeout;
+    t.filler = {random.bits64(), random.bits64(), random.bits64()};
+    return t;
+  endfunction
+
+  task automatic send(home_txn t, int at = 0);
+    t.earliest = at;
+    dir.queue.push_back(t);
+  endtask
+
+  task automatic send_line(home_line line, int at = 0);
+    line.earliest = at;
+    data.queue.push_back(line);
+  endtask
+
+  function automatic bit [63:0] one_per_quadrant(int pick, bit [5:0] requester);
+    bit [63:0] sharers;
+    sharers = '0;
+    for (int q = 0; q < 4; q++) begin
+      int c;
+      c = q * 16 + ((pick + 5 * q) % 16);
+      if (c == requester) c = q * 16 + ((pick + 5 * q + 1) % 16);
+      sharers[c] = 1'b1;
+    end
+    return sharers;
+  endfunction
+
+  function automatic bit [63:0] random_sharers(int max_count, bit [5:0] avoid);
+    bit [63:0] sharers;
+    int count;
+    sharers = '0;
+    count = random.range(0, max_count);
+    for (int i = 0; i < count; i++) begin
+      int c;
+      c = random.range(0, 63);
+      if (c != avoid) sharers[c] = 1'b1;
+    end
+    return sharers;
+  endfunction
+
+  function automatic bit sinks_idle();
+    for (int q = 0; q < 4; q++) if (probe_sink[q].held != 0) return 0;
+    return cpl_sink.held == 0 && forward_sink.held == 0 && drain_sink.held == 0;
+  endfunction
+
+  function automatic bit quiet();
+    return dir.queue.size() == 0 && score.all_complete() && score.lines_done() && clusters.idle() &&
+           data.queue.size() == 0 && sinks_idle();
+  endfunction
+
+  task automatic settle(int limit = 3000);
+    int start;
+    start = cycle;
+    while (!quiet()) begin
+      if (cycle - start > limit) begin
+        score.fail($sformatf("traffic did not drain in %0d cycles (%0d requests queued, %0d lines queued)",
+                             limit, dir.queue.size(), data.queue.size()));
+        score.dump_open();
+        return;
+      end
+      @(cycle_event);
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_for(home_txn t, int limit, string what);
+    int start;
+    start = cycle;
+    while (!t.cpl_seen) begin
+      if (cycle - start > limit) begin
+        score.fail($sformatf("%s: no completion for %s in %0d cycles", what, t.describe(), limit));
+        return;
+      end
+      @(cycle_event);
+    end
+  endtask
+
+  task automatic wait_probes(home_txn t, int limit);
+    int start;
+    start = cycle;
+    while (t.n_probes < t.n_expected || t.req_edge < 0) begin
+      if (cycle - start > limit) begin
+        score.fail($sformatf("probes of %s did not all arrive", t.describe()));
+        return;
+      end
+      @(cycle_event);
+    end
+  endtask
+
+  // A withheld port must fill exactly to its limit.
+  task automatic expect_saturated(home_credit_sink sink, int limit, string what);
+    if (sink.held != limit)
+      score.fail($sformatf("%s: %s used %0d credits while withheld, limit %0d", what, sink.name, sink.held, limit));
+  endtask
+
+  task automatic apply_config(home_txn t, int limit = 2000);
+    send(t);
+    wait_for(t, limit, "CONFIG");
+  endtask
+
+  // RANDOM TRAFFIC
+  bit [39:0]         pool [$];
+  home_line          deferred_line [$];
+  int                deferred_count [$];
+  int                withheld_since [8] = '{default: 0};
+
+  function automatic home_credit_sink sink_of(int index);
+    if (index < 4) return probe_sink[index];
+    if (index == 4) return cpl_sink;
+    if (index == 5) return forward_sink;
+    return drain_sink;
+  endfunction
+
+  function automatic void build_pool(int bases);
+    pool.delete();
+    for (int i = 0; i < bases; i++) begin
+      bit [39:0] base;
+      base = fresh_addr();
+      pool.push_back(base);
+      for (int j = 1; j <= 3; j++) pool.push_back(collide(base, 64 * i + 7 * j));
+    end
+  endfunction
+
+  function automatic int live_lines(bit [5:0] cluster);
+    int count;
+    count = 0;
+    foreach (score.lines[key])
+      if (score.lines[key].cluster == cluster && !score.lines[key].drained) count++;
+    return count;
+  endfunction
+
+  function automatic bit line_live(bit [39:0] addr, bit [5:0] cluster);
+    bit [45:0] key;
+    key = {addr, cluster};
+    return score.lines.exists(key) && !score.lines[key].drained;
+  endfunction
+
+  function automatic bit [575:0] bit_mask(int word, int codeword_bit);
+    bit [575:0] mask;
+    mask = '0;
+    mask[home_secded::line_bit(word, codeword_bit)] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic bit [575:0] random_flips();
+    bit [575:0] flips;
+    int word;
+    flips = '0;
+    if (random.chance(80)) return flips;
+    word = random.range(0, 7);
+    flips |= bit_mask(word, random.range(0, 71));
+    if (random.chance(30)) flips ^= bit_mask(word, random.range(0, 71));
+    if (random.chance(30)) flips ^= bit_mask(random.range(0, 7), random.range(0, 71));
+    return flips;
+  endfunction
+
+  function automatic bit [39:0] pick_addr(int fresh_percent);
+    if (pool.size() == 0 || random.chance(fresh_percent)) return fresh_addr();
+    return pool[random.range(0, pool.size() - 1)];
+  endfunction
+
+  task automatic release_deferred(bit all);
+    for (int i = deferred_line.size() - 1; i >= 0; i--) begin
+      if (!all && deferred_count[i] > 0) begin
+        deferred_count[i]--;
+        continue;
+      end
+      send(evict(deferred_line[i]));
+      deferred_line.delete(i);
+      deferred_count.delete(i);
+    end
+  endtask
+
+  // One request of a consistent random mix: an EVICT always has its line, and a forward answered
+  // FWD_EVICTED has the owner's line and a later EVICT from the owner.
+  task automatic random_request(bit allow_config, bit allow_reserved, int fresh_percent);
+    int choice;
+    choice = random.range(0, 99);
+    release_deferred(0);
+
+    if (allow_config && choice < 2) begin
+      bit [3:0] enables;
+      int       fields [5];
+      enables = 4'hf;
+      if (random.chance(40)) enables = 4'(random.range(0, 15));
+      for (int i = 0; i < 5; i++) begin
+        fields[i] = 0;
+        if (random.chance(50)) fields[i] = (i == 4) ? random.range(64, 255) : random.range(1, 31);
+      end
+      send(config_packet(enables, fields[0], fields[1], fields[2], fields[3], fields[4]));
+      return;
+    end
+
+    if (allow_reserved && choice < 5) begin
+      home_txn t;
+      t = request(3'(random.range(5, 7)), pick_addr(50), 8'(random.range(0, 255)), random.bits64(),
+                  random.chance(50), 6'(random.range(0, 63)));
+      send(t);
+      return;
+    end
+
+    if (choice < 25) begin
+      bit [5:0]  cluster;
+      bit [39:0] addr;
+      home_line  line;
+      cluster = 6'(random.range(0, 63));
+      addr = pick_addr(30);
+      if (live_lines(cluster) >= 2 || line_live(addr, cluster)) return;
+      line = new_line(addr, cluster, random_flips());
+      send_line(line, cycle + random.range(0, 25));
+      send(evict(line));
+      return;
+    end
+
+    begin
+      bit [2:0]  op;
+      bit [39:0] addr;
+      bit [7:0]  core;
+      bit [5:0]  owner;
+      bit        owner_valid;
+      home_txn   t;
+      op = random.chance(35) ? READ_SHARED : (random.chance(55) ? READ_UNIQUE : UPGRADE);
+      addr = pick_addr(30);
+      core = 8'(random.range(0, 255));
+      owner = 6'(random.range(0, 63));
+      if (owner == core[7:2]) owner = owner + 6'd1;
+      owner_valid = random.chance(op == UPGRADE ? 15 : 45);
+      t = request(op, addr, core, random_sharers(4, core[7:2]), owner_valid, owner);
+      t.data_delay = random.range(0, 30);
+      if (op != UPGRADE && owner_valid && random.chance(35) && live_lines(owner) < 2 && !line_live(addr, owner)) begin
+        t.fwd_evicted = 1;
+        t.line = new_line(addr, owner, random_flips());
+        send_line(t.line, cycle + random.range(0, 40));
+        deferred_line.push_back(t.line);
+        deferred_count.push_back(random.range(0, 5));
+      end
+      send(t);
+    end
+  endtask
+
+  // Short bursts of withheld egress credits on random ports.
+  task automatic stir_credits(int percent, int longest);
+    for (int i = 0; i < 8; i++) begin
+      home_credit_sink sink;
+      sink = sink_of(i);
+      if (sink.withhold) begin
+        if (cycle - withheld_since[i] > longest || random.chance(10)) sink.withhold = 0;
+      end else if (random.chance(percent)) begin
+        sink.withhold = 1;
+        withheld_since[i] = cycle;
+      end
+    end
+  endtask
+
+  task automatic release_credits();
+    for (int i = 0; i < 8; i++) sink_of(i).withhold = 0;
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int n;
+    int first;
+    int lines_before;
+    int window;
+    real requests_per_cycle;
+    real probes_per_cycle;
+    real responses_per_cycle;
+    real data_in_gbps;
+    real data_out_gbps;
+    n = 1200;
+    window = 1000;
+    max_cycles = 8000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 1;
+
+    // READ PHASE
+    for (int k = 0; k < n; k++) begin
+      bit [7:0] core;
+      core = 8'(k);
+      send(request(READ_UNIQUE, fresh_addr(), core, one_per_quadrant(k, core[7:2])));
+    end
+    while (dir.taken == 0) @(cycle_event);
+    first = cycle;
+    read_window_start = first + 100;
+    read_window_end = first + 100 + window;
+    settle();
+
+    // EVICTION PHASE
+    lines_before = data.lines_in;
+    for (int k = 0; k < n; k++) begin
+      home_line line;
+      line = new_line(fresh_addr(), 6'(k % 64));
+      send_line(line);
+      send(evict(line));
+    end
+    while (data.lines_in == lines_before) @(cycle_event);
+    first = cycle + 1;
+    data_window_start = first + 100;
+    data_window_end = first + 100 + window;
+    settle();
+
+    requests_per_cycle = real'(window_requests) / window;
+    probes_per_cycle = real'(window_probes) / window;
+    responses_per_cycle = real'(window_responses) / window;
+    data_in_gbps = 64.0 * window_lines_in / window / period_ns;
+    data_out_gbps = 64.0 * window_lines_out / window / period_ns;
+    $display("FIGURE requests_per_cycle %0.3f", requests_per_cycle);
+    $display("FIGURE probes_per_cycle %0.3f", probes_per_cycle);
+    $display("FIGURE responses_per_cycle %0.3f", responses_per_cycle);
+    $display("FIGURE data_in_gbps %0.3f", data_in_gbps);
+    $display("FIGURE data_out_gbps %0.3f", data_out_gbps);
+    if (window_requests < window) score.fail($sformatf("%0d requests in %0d cycles, goal one per cycle", window_requests, window));
+    if (window_probes < 4 * window) score.fail($sformatf("%0d probes in %0d cycles, goal four per cycle", window_probes, window));
+    if (window_responses < 4 * window)
+      score.fail($sformatf("%0d responses in %0d cycles, goal four per cycle", window_responses, window));
+    if (data_in_gbps < 51.2) score.fail($sformatf("data in %0.3f GB/s, goal 51.2", data_in_gbps));
+    if (data_out_gbps < 51.2) score.fail($sformatf("data out %0.3f GB/s, goal 51.2", data_out_gbps));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    home_txn t;
+    max_cycles = 5000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 1;
+
+    // REQUEST TO FIRST PROBE
+    for (int i = 0; i < 8; i++) begin
+      bit [63:0] sharers;
+      sharers = '0;
+      if (i < 4) sharers[i * 16 + 3 + i] = 1'b1;
+      else sharers = one_per_quadrant(i, 6'd62);
+      t = request(i % 2 ? READ_UNIQUE : READ_SHARED, fresh_addr(), core_of(62), sharers);
+      t.measure_probe = 1;
+      send(t);
+      settle();
+    end
+
+    // OWNER FORWARD
+    t = request(READ_SHARED, fresh_addr(), core_of(2), 64'h0000_0100_0010_0000, 1, 6'd50);
+    t.measure_probe = 1;
+    send(t);
+    settle();
+    t = request(READ_UNIQUE, fresh_addr(), core_of(33), 64'h8000_0000_0000_0010, 1, 6'd17);
+    t.measure_probe = 1;
+    send(t);
+    settle();
+
+    // UPGRADE: no data, owner fields ignored
+    t = request(UPGRADE, fresh_addr(), core_of(12), 64'h8004_0002_0000_0200, 1, 6'd33);
+    t.measure_probe = 1;
+    send(t);
+    settle();
+    t = request(UPGRADE, fresh_addr(), core_of(12), 64'h0000_0000_0000_1000);
+    t.max_cpl_latency = 12;
+    send(t);
+    settle();
+
+    // UNCACHED READS: no probes, done at once
+    t = request(READ_SHARED, fresh_addr(), core_of(7));
+    t.max_cpl_latency = 12;
+    send(t);
+    settle();
+    t = request(READ_UNIQUE, fresh_addr(), core_of(7), 64'h0000_0000_0000_0080);
+    t.max_cpl_latency = 12;
+    send(t);
+    settle();
+
+    // FORWARD FROM THE BUFFER, LINE ALREADY THERE
+    for (int v = 0; v < 4; v++) begin
+      bit [63:0] sharers;
+      bit [5:0]  owner;
+      owner = 6'(8 + 13 * v);
+      sharers = '0;
+      if (v == 1) sharers[6'(owner + 17)] = 1'b1;
+      if (v >= 2) sharers = one_per_quadrant(v, owner) & ~(64'd1 << 60) & ~(64'd1 << owner);
+      t = forward_read(v % 2 ? READ_UNIQUE : READ_SHARED, fresh_addr(), core_of(60 - v), sharers, owner);
+      send_line(t.line);
+      wait_cycles(16);
+      t.measure_line = 1;
+      t.measure_probe = 1;
+      if (v == 2) t.hold_mask = sharers;
+      if (v == 3) t.hold_mask[owner] = 1'b1;
+      send(t);
+      wait_probes(t, 50);
+      if (v >= 2) begin
+        wait_cycles(4);
+        t.release_edge = cycle + 2;
+      end
+      wait_for(t, 200, "forward from the buffer");
+      send(evict(t.line));
+      settle();
+    end
+
+    // FORWARD FROM THE BUFFER AMONG COMPLETIONS AND RESTARTS
+    // Reads, chains and completions compete for the payload read port, while nothing else uses the
+    // data egress, so the forward must still leave within 7 cycles of its last response.
+    begin
+      home_txn   fwd [$];
+      bit [39:0] chain_addr;
+      clusters.delay_min = 1;
+      clusters.delay_max = 6;
+      chain_addr = fresh_addr();
+      for (int i = 0; i < 240; i++) begin
+        bit [7:0] core;
+        core = core_of(random.range(0, 63));
+        if (i % 30 == 10) begin
+          home_txn r;
+          r = forward_read(READ_SHARED, fresh_addr(), core, random_sharers(2, core[7:2]), 6'(i / 30 + 1));
+          if (r.owner == core[7:2]) r.owner = r.owner + 6'd20;
+          send_line(r.line);
+          r.earliest = cycle + 15;
+          r.measure_mixed = 1;
+          fwd.push_back(r);
+          send(r, cycle + 15);
+          send(evict(r.line));
+        end else if (i % 4 == 0) begin
+          send(request(READ_UNIQUE, chain_addr, core, random_sharers(2, core[7:2])));
+        end else begin
+          send(request(i % 2 ? READ_SHARED : UPGRADE, fresh_addr(), core, random_sharers(3, core[7:2])));
+        end
+        @(cycle_event);
+      end
+      settle();
+      $display("rsp_to_line under mixed traffic: %0d cycles", score.rsp_to_line_mixed_max);
+      if (score.rsp_to_line_mixed_max < 0 || score.rsp_to_line_mixed_max > 7)
+        score.fail($sformatf("forward from the buffer %0d cycles after its last response under mixed traffic",
+                             score.rsp_to_line_mixed_max));
+    end
+
+    $display("FIGURE req_to_probe_cycles %0d", score.req_to_probe_max);
+    $display("FIGURE rsp_to_line_cycles %0d", score.rsp_to_line_max);
+    if (score.req_to_probe_max < 0 || score.req_to_probe_max > 5)
+      score.fail($sformatf("request to probe %0d cycles, goal at most 5", score.req_to_probe_max));
+    if (score.rsp_to_line_max < 0 || score.rsp_to_line_max > 7)
+      score.fail($sformatf("response to forwarded line %0d cycles, goal at most 7", score.rsp_to_line_max));
+  endtask
+
+  // SAME LINE
+  task automatic test_same_line();
+    max_cycles = 9000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 1;
+
+    // OFFSETS FROM THE LAST RESPONSE OF THE REQUEST AHEAD
+    for (int offset = -3; offset <= 8; offset++)
+      for (int variant = 0; variant < 2; variant++) begin
+        bit [39:0] addr;
+        home_txn   a;
+        home_txn   b;
+        home_txn   c;
+        int        release_at;
+        addr = fresh_addr();
+        a = request(READ_UNIQUE, addr, core_of(1), variant == 0 ? 64'h0000_0000_0010_0000 : 64'h1000_0100_0010_0000);
+        a.hold_mask = '1;
+        send(a);
+        wait_probes(a, 40);
+        release_at = cycle + 6;
+        a.release_edge = release_at;
+        b = request(variant == 0 ? UPGRADE : READ_SHARED, (variant == 1 && offset % 2 != 0) ? collide(addr, 5) : addr,
+                    core_of(33), 64'h0000_0000_0002_0000);
+        c = request(READ_SHARED, addr, core_of(50));
+        send(b, release_at + offset);
+        send(c, release_at + offset);
+        settle(400);
+        if (b.req_edge - a.last_rsp_edge != offset)
+          score.fail($sformatf("bench: offset %0d reached as %0d", offset, b.req_edge - a.last_rsp_edge));
+      end
+
+    // HASH COLLISIONS OF DIFFERENT ADDRESSES
+    clusters.delay_min = 1;
+    clusters.delay_max = 12;
+    for (int round = 0; round < 6; round++) begin
+      bit [39:0] base;
+      base = fresh_addr();
+      for (int i = 0; i < 8; i++) begin
+        bit [39:0] addr;
+        bit [7:0]  core;
+        home_txn   t;
+        addr = (i == 0 || (round % 2 == 1 && i % 3 == 0)) ? base : collide(base, 3 * i + round + 1);
+        core = 8'(random.range(0, 255));
+        if (i == 4) begin
+          home_line line;
+          line = new_line(addr, 6'(8 * round + i), random_flips());
+          send_line(line, cycle + random.range(0, 20));
+          send(evict(line));
+        end else begin
+          bit [2:0] op;
+          op = (i % 3 == 0) ? READ_SHARED : ((i % 3 == 1) ? READ_UNIQUE : UPGRADE);
+          t = request(op, addr, core, random_sharers(3, core[7:2]), op != UPGRADE && random.chance(40),
+                      6'(core[7:2] + 6'd9));
+          t.data_delay = random.range(0, 10);
+          send(t);
+        end
+        if (random.chance(60)) send(request(READ_SHARED, fresh_addr(), 8'(random.range(0, 255)), random_sharers(2, 6'd63)));
+      end
+      settle();
+    end
+  endtask
+
+  // EVICTION RACES
+  task automatic test_evict_race();
+    home_line ahead [128];
+    home_txn  cfg;
+    int       start;
+    max_cycles = 9000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 3;
+
+    // ONE EVICT AND ITS LINE, -2 TO +2 CYCLES APART
+    for (int round = 0; round < 2; round++)
+      for (int offset = -2; offset <= 2; offset++) begin
+        home_line line;
+        home_txn  e;
+        int       base;
+        line = new_line(fresh_addr(), 6'(10 + 8 * round + offset));
+        e = evict(line);
+        base = cycle + 6;
+        send(e, base);
+        send_line(line, base + offset);
+        settle(300);
+        if (line.sent_edge - e.req_edge != offset)
+          score.fail($sformatf("bench: line offset %0d reached as %0d", offset, line.sent_edge - e.req_edge));
+      end
+
+    // PAIRS BACK TO BACK, AND FAR APART
+    start = cycle + 6;
+    for (int i = 0; i < 20; i++) begin
+      home_line line;
+      line = new_line(fresh_addr(), 6'(20 + i));
+      send(evict(line), start + i);
+      send_line(line, start + i + (i % 5) - 2);
+    end
+    settle();
+    for (int i = 0; i < 4; i++) begin
+      home_line line;
+      home_txn  e;
+      line = new_line(fresh_addr(), 6'(40 + i));
+      e = evict(line);
+      if (i % 2 == 0) begin
+        send(e);
+        send_line(line, cycle + 10 + 20 * i);
+      end else begin
+        send_line(line);
+        send(e, cycle + 10 + 20 * i);
+      end
+    end
+    settle();
+
+    // FORWARD THEN EVICTION OF THE SAME LINE
+    for (int v = 0; v < 3; v++) begin
+      home_txn r;
+      home_txn e;
+      bit [5:0] owner;
+      owner = 6'(12 + 16 * v);
+      r = forward_read(v == 1 ? READ_UNIQUE : READ_SHARED, fresh_addr(), core_of(3 + v), 64'h0000_0400_0000_0000, owner);
+      e = evict(r.line);
+      if (v == 2) begin
+        send_line(r.line);
+        wait_cycles(30);
+        send(r);
+        send(e);
+      end else begin
+        send(r);
+        send(e);
+        send_line(r.line, cycle + (v == 0 ? 30 : 3));
+      end
+      settle();
+    end
+
+    // LINE AND FWD_EVICTED -2 TO +2 CYCLES APART
+    for (int offset = -2; offset <= 2; offset++) begin
+      home_txn r;
+      int      release_at;
+      r = forward_read(READ_UNIQUE, fresh_addr(), core_of(50), 64'h0000_0000_0100_0000, 6'(16 + offset + 2));
+      r.hold_mask[r.owner] = 1'b1;
+      send(r);
+      send(evict(r.line));
+      wait_probes(r, 40);
+      release_at = cycle + 6;
+      r.release_edge = release_at;
+      send_line(r.line, release_at + offset);
+      settle(300);
+      if (r.line.sent_edge - r.fwd_rsp_edge != offset)
+        score.fail($sformatf("bench: line offset %0d from FWD_EVICTED reached as %0d", offset,
+                             r.line.sent_edge - r.fwd_rsp_edge));
+    end
+
+    // ONE ADDRESS FROM TWO CLUSTERS, AND A SAME-HASH ADDRESS, IN THE BUFFER AT ONCE
+    for (int v = 0; v < 2; v++) begin
+      home_txn  r;
+      home_line other;
+      home_line alias_line;
+      bit [39:0] addr;
+      addr = fresh_addr();
+      other = new_line(addr, 6'(33 + v));
+      alias_line = new_line(collide(addr, 11), 6'(49 + v));
+      r = forward_read(READ_SHARED, addr, core_of(2), '0, 6'(49 + v));
+      send_line(other);
+      send_line(alias_line);
+      if (v == 1) send_line(r.line);
+      wait_cycles(10);
+      send(r);
+      send(evict(r.line));
+      send(evict(other));
+      send(evict(alias_line));
+      if (v == 0) send_line(r.line, cycle + 20);
+      settle();
+    end
+
+    // LINES FAR AHEAD OF THEIR EVICTS, CONFIG QUEUED
+    for (int i = 0; i < 128; i++) begin
+      ahead[i] = new_line(fresh_addr(), 6'(i % 64), random_flips());
+      send_line(ahead[i]);
+    end
+    start = cycle;
+    while (data.queue.size() != 0 && cycle - start < 600) @(cycle_event);
+    if (data.queue.size() != 0)
+      score.fail($sformatf("home took only %0d of 128 lines ahead of their EVICTs", 128 - data.queue.size()));
+    wait_cycles(40);
+    if (data.credits != 0) score.fail($sformatf("%0d data credits outstanding with every slot full", data.credits));
+    for (int i = 0; i < 4; i++) send(request(READ_SHARED, fresh_addr(), core_of(i), 64'h0000_0000_0001_0000));
+    cfg = config_packet(4'hf, 0, 0, 0, 0, 0);
+    apply_config(cfg, 400);
+    for (int i = 0; i < 128; i++) send(evict(ahead[i]));
+    settle();
+  endtask
+
+  // ECC
+  function automatic int position_of(int codeword_bit);
+    home_secded::build();
+    if (codeword_bit < 64) return home_secded::data_position[codeword_bit];
+    if (codeword_bit < 71) return 1 << (codeword_bit - 64);
+    return 0;
+  endfunction
+
+  task automatic ecc_line(bit [575:0] flips, int index, bit forward);
+    bit [5:0] cluster;
+    cluster = 6'(index % 64);
+    if (forward) begin
+      home_txn r;
+      r = forward_read(READ_UNIQUE, fresh_addr(), core_of((index + 32) % 64), '0, cluster);
+      r.line.fill(random.bits512(), flips);
+      send_line(r.line);
+      send(r);
+      send(evict(r.line));
+    end else begin
+      home_line line;
+      line = new_line(fresh_addr(), cluster, flips);
+      send_line(line);
+      send(evict(line));
+    end
+  endtask
+
+  task automatic test_ecc();
+    int index;
+    max_cycles = 6000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 3;
+    index = 0;
+
+    // SINGLE ERRORS AT EVERY BIT OF EVERY WORD
+    for (int b = 0; b < 72; b++) begin
+      bit [575:0] flips;
+      flips = '0;
+      for (int k = 0; k < 8; k++) flips |= bit_mask(k, (b + 9 * k) % 72);
+      ecc_line(flips, index, b % 9 == 4);
+      index++;
+    end
+    settle();
+
+    // DOUBLE ERRORS IN EACH WORD AND CHECK BYTE
+    for (int k = 0; k < 8; k++) begin
+      bit [575:0] flips;
+      int         first;
+      int         second;
+      first = random.range(0, 63);
+      second = (first + random.range(1, 63)) % 64;
+      flips = '0;
+      flips |= bit_mask(k, first);
+      flips |= bit_mask(k, second);
+      ecc_line(flips, index, k == 3);
+      index++;
+      first = random.range(64, 71);
+      second = 64 + (first - 64 + random.range(1, 7)) % 8;
+      flips = '0;
+      flips |= bit_mask(k, first);
+      flips |= bit_mask(k, second);
+      ecc_line(flips, index, 0);
+      index++;
+      flips = '0;
+      flips |= bit_mask(k, random.range(0, 63));
+      flips |= bit_mask(k, random.range(64, 71));
+      ecc_line(flips, index, 0);
+      index++;
+      flips = '0;
+      for (int j = 0; j < 8; j++) flips |= bit_mask(j, random.range(0, 71));
+      flips ^= bit_mask(k, (k * 11 + 5) % 72);
+      flips ^= bit_mask(k, (k * 11 + 40) % 72);
+      ecc_line(flips, index, k == 6);
+      index++;
+    end
+    settle();
+
+    // THREE ERRORS IN ONE WORD, SYNDROME ABOVE 71 OR NOT
+    for (int i = 0; i < 16; i++) begin
+      bit [575:0] flips;
+      int         bits [3];
+      int         syndrome;
+      int         word;
+      word = i % 8;
+      do begin
+        bits[0] = random.range(0, 71);
+        bits[1] = random.range(0, 71);
+        bits[2] = random.range(0, 71);
+        syndrome = position_of(bits[0]) ^ position_of(bits[1]) ^ position_of(bits[2]);
+      end while (bits[0] == bits[1] || bits[1] == bits[2] || bits[0] == bits[2] || ((syndrome > 71) != (i < 8)));
+      flips = '0;
+      for (int j = 0; j < 3; j++) flips |= bit_mask(word, bits[j]);
+      ecc_line(flips, index, i == 2 || i == 12);
+      index++;
+    end
+    settle();
+  endtask
+
+  // CREDITS
+  task automatic test_credits();
+    home_txn fwd [$];
+    home_txn drains [$];
+    int      start;
+    bit      done;
+    max_cycles = 9000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 4;
+
+    // COMPLETION CREDITS WITHHELD
+    cpl_sink.withhold = 1;
+    for (int i = 0; i < 30; i++)
+      send(request(READ_SHARED, fresh_addr(), core_of(i), i % 3 == 0 ? random_sharers(3, 6'(i)) : '0));
+    wait_cycles(150);
+    expect_saturated(cpl_sink, 16, "completion starvation");
+    cpl_sink.withhold = 0;
+    settle();
+
+    // PROBE CREDITS WITHHELD ON ONE PORT
+    for (int q = 0; q < 4; q++) begin
+      probe_sink[q].withhold = 1;
+      for (int i = 0; i < 24; i++) begin
+        bit [7:0] core;
+        core = core_of(random.range(0, 63));
+        send(request(READ_UNIQUE, fresh_addr(), core, one_per_quadrant(i, core[7:2])));
+      end
+      wait_cycles(150);
+      expect_saturated(probe_sink[q], 16, "probe starvation");
+      for (int p = 0; p < 4; p++)
+        if (p != q && probe_sink[p].transfers == 0) score.fail($sformatf("probe port %0d idle", p));
+      probe_sink[q].withhold = 0;
+      settle();
+    end
+
+    // FORWARD CREDITS WITHHELD WHILE DRAINS FLOW
+    forward_sink.withhold = 1;
+    for (int i = 0; i < 12; i++) begin
+      home_txn r;
+      r = forward_read(READ_SHARED, fresh_addr(), core_of(40 + i), '0, 6'(i));
+      send_line(r.line);
+      fwd.push_back(r);
+    end
+    wait_cycles(20);
+    foreach (fwd[i]) send(fwd[i]);
+    wait_cycles(60);
+    for (int i = 0; i < 20; i++) begin
+      home_line line;
+      home_txn  e;
+      line = new_line(fresh_addr(), 6'(20 + i));
+      e = evict(line);
+      send_line(line);
+      send(e);
+      drains.push_back(e);
+    end
+    start = cycle;
+    do begin
+      @(cycle_event);
+      done = 1;
+      foreach (drains[i]) if (!drains[i].cpl_seen) done = 0;
+    end while (!done && cycle - start < 300);
+    if (!done) score.fail("drains stalled while forward credits were withheld");
+    expect_saturated(forward_sink, 8, "forward starvation");
+    forward_sink.withhold = 0;
+    foreach (fwd[i]) send(evict(fwd[i].line));
+    settle();
+
+    // DRAIN CREDITS WITHHELD WHILE FORWARDS FLOW
+    fwd.delete();
+    drains.delete();
+    drain_sink.withhold = 1;
+    for (int i = 0; i < 12; i++) begin
+      home_line line;
+      line = new_line(fresh_addr(), 6'(30 + i));
+      send_line(line);
+      send(evict(line));
+    end
+    wait_cycles(60);
+    for (int i = 0; i < 10; i++) begin
+      home_txn r;
+      r = forward_read(READ_UNIQUE, fresh_addr(), core_of(i), '0, 6'(50 + i));
+      send_line(r.line);
+      fwd.push_back(r);
+    end
+    wait_cycles(20);
+    foreach (fwd[i]) send(fwd[i]);
+    start = cycle;
+    do begin
+      @(cycle_event);
+      done = 1;
+      foreach (fwd[i]) if (!fwd[i].cpl_seen) done = 0;
+    end while (!done && cycle - start < 300);
+    if (!done) score.fail("forwards stalled while drain credits were withheld");
+    expect_saturated(drain_sink, 8, "drain starvation");
+    drain_sink.withhold = 0;
+    foreach (fwd[i]) send(evict(fwd[i].line));
+    settle();
+
+    // FORWARD FIRST WHEN BOTH CLASSES GET A CREDIT IN ONE CYCLE
+    fwd.delete();
+    forward_sink.withhold = 1;
+    drain_sink.withhold = 1;
+    for (int i = 0; i < 9; i++) begin
+      home_txn  r;
+      home_line line;
+      r = forward_read(READ_UNIQUE, fresh_addr(), core_of(i + 20), '0, 6'(i));
+      send_line(r.line);
+      fwd.push_back(r);
+      line = new_line(fresh_addr(), 6'(40 + i));
+      send_line(line);
+      send(evict(line));
+    end
+    wait_cycles(20);
+    foreach (fwd[i]) send(fwd[i]);
+    start = cycle;
+    while ((forward_sink.held < 8 || drain_sink.held < 8) && cycle - start < 300) @(cycle_event);
+    wait_cycles(40);
+    expect_saturated(forward_sink, 8, "forward before drain");
+    expect_saturated(drain_sink, 8, "forward before drain");
+    begin
+      int forwards_before;
+      int drains_before;
+      forwards_before = forward_sink.transfers;
+      drains_before = drain_sink.transfers;
+      forward_sink.withhold = 0;
+      drain_sink.withhold = 0;
+      start = cycle;
+      while (forward_sink.transfers == forwards_before && drain_sink.transfers == drains_before && cycle - start < 50)
+        @(cycle_event);
+      if (forward_sink.transfers == forwards_before)
+        score.fail("a drain left before the forward that got its credit in the same cycle");
+    end
+    foreach (fwd[i]) send(evict(fwd[i].line));
+    settle();
+
+    // EVERY EGRESS WITHHELD, THEN RETURNED IN ONE CYCLE
+    for (int i = 0; i < 8; i++) sink_of(i).withhold = 1;
+    build_pool(4);
+    for (int i = 0; i < 40; i++) random_request(0, 0, 50);
+    wait_cycles(150);
+    release_deferred(1);
+    release_credits();
+    settle();
+  endtask
+
+  // TIMEOUT
+  task automatic test_timeout();
+    home_txn  late;
+    home_txn  a;
+    home_txn  b;
+    home_txn  c;
+    home_txn  r;
+    home_txn  e;
+    home_line line;
+    bit [39:0] addr;
+    max_cycles = 9000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 3;
+    apply_config(config_packet(4'hf, 0, 0, 0, 0, 2));
+
+    // ONE RESPONSE NEVER COMES IN TIME
+    late = request(READ_UNIQUE, fresh_addr(), core_of(3), 64'h0000_0008_0004_0000);
+    late.hold_mask[35] = 1'b1;
+    late.expect_timeout = 1;
+    send(late);
+    wait_for(late, 150, "timeout");
+
+    // ENTRIES CHURN WHILE THE LATE RESPONSE IS OWED
+    for (int i = 0; i < 150; i++) begin
+      bit [63:0] sharers;
+      sharers = '0;
+      sharers[(i * 5 + 16) % 64] = 1'b1;
+      send(request(READ_SHARED, fresh_addr(), core_of((i * 5 + 1) % 64), sharers));
+    end
+    settle();
+    late.release_edge = cycle + 1;
+    settle();
+
+    // STRAY RESPONSES: THE SAME ENTRY AGAIN AND FREE ENTRIES
+    clusters.inject(1, late.entry, 2'd0, 6'd18, cycle + 2);
+    clusters.inject(2, 0, 2'd0, 6'd33, cycle + 3);
+    clusters.inject(3, 95, 2'd1, 6'd50, cycle + 4);
+    clusters.inject(0, 47, 2'd2, 6'd2, cycle + 4);
+    wait_cycles(20);
+    for (int i = 0; i < 40; i++) begin
+      bit [7:0] core;
+      core = core_of(random.range(0, 63));
+      send(request(READ_UNIQUE, fresh_addr(), core, random_sharers(4, core[7:2])));
+    end
+    settle();
+
+    // TIMEOUT WHILE WAITING FOR THE FORWARDED LINE
+    r = forward_read(READ_SHARED, fresh_addr(), core_of(9), '0, 6'd44);
+    r.expect_timeout = 1;
+    e = evict(r.line);
+    send(r);
+    send(e);
+    wait_for(r, 150, "forward timeout");
+    send_line(r.line);
+    settle();
+
+    // CHAIN BEHIND A TIMED-OUT ENTRY
+    addr = fresh_addr();
+    a = request(READ_UNIQUE, addr, core_of(5), 64'h0000_0000_0010_0000);
+    a.hold_mask = '1;
+    a.expect_timeout = 1;
+    b = request(READ_SHARED, addr, core_of(22), 64'h0000_0100_0000_0000);
+    c = request(UPGRADE, collide(addr, 9), core_of(41), 64'h1000_0000_0000_0020);
+    send(a);
+    send(b);
+    send(c);
+    wait_for(c, 300, "chain after timeout");
+    a.release_edge = cycle + 1;
+    settle();
+
+    // EVICT WHOSE LINE COMES TOO LATE
+    line = new_line(fresh_addr(), 6'd30);
+    e = evict(line);
+    e.expect_timeout = 1;
+    send(e);
+    wait_for(e, 150, "EVICT timeout");
+    send_line(line);
+    settle();
+
+    // THREE UNITS
+    apply_config(config_packet(4'hf, 0, 0, 0, 0, 3));
+    a = request(READ_SHARED, fresh_addr(), core_of(61), 64'h0000_0001_0000_0002);
+    a.hold_mask[32] = 1'b1;
+    a.expect_timeout = 1;
+    send(a);
+    wait_for(a, 200, "timeout at three units");
+    a.release_edge = cycle + 5;
+    settle();
+
+    // OWNER IN A DISABLED QUADRANT
+    apply_config(config_packet(4'b1011, 0, 0, 0, 0, 64));
+    addr = fresh_addr();
+    send(request(READ_SHARED, addr, core_of(3), 64'h0004_0000_0010_0020, 1, 6'd40));
+    send(request(READ_UNIQUE, addr, core_of(7), 64'h0004_0010_0000_0020, 1, 6'd21));
+    send(request(UPGRADE, fresh_addr(), core_of(3), 64'h1000_0100_0010_0000, 1, 6'd40));
+    r = forward_read(READ_UNIQUE, fresh_addr(), core_of(8), '0, 6'd45);
+    send_line(r.line);
+    send(r);
+    send(evict(r.line));
+    settle();
+    apply_config(config_packet(4'hf, 0, 0, 0, 0, 0));
+    for (int i = 0; i < 10; i++) send(request(READ_SHARED, fresh_addr(), core_of(i), 64'h0000_1100_0000_0000));
+    settle();
+  endtask
+
+  // CONFIG
+  task automatic saturate_probes(int q, int limit, bit [3:0] enables);
+    probe_sink[q].withhold = 1;
+    for (int i = 0; i < limit + 6; i++) begin
+      bit [7:0]  core;
+      bit [63:0] sharers;
+      core = core_of(random.range(0, 63));
+      sharers = one_per_quadrant(i, core[7:2]);
+      send(request(READ_UNIQUE, fresh_addr(), core, sharers));
+    end
+    wait_cycles(80);
+    expect_saturated(probe_sink[q], limit, "probe limit");
+    probe_sink[q].withhold = 0;
+    settle();
+  endtask
+
+  task automatic saturate_data(bit forward, int limit);
+    home_txn fwd [$];
+    if (forward) forward_sink.withhold = 1;
+    else drain_sink.withhold = 1;
+    for (int i = 0; i < limit + 3; i++) begin
+      if (forward) begin
+        home_txn r;
+        r = forward_read(READ_SHARED, fresh_addr(), core_of(i + 30), '0, 6'(i));
+        send_line(r.line);
+        send(r);
+        fwd.push_back(r);
+      end else begin
+        home_line line;
+        line = new_line(fresh_addr(), 6'(i + 10));
+        send_line(line);
+        send(evict(line));
+      end
+    end
+    wait_cycles(80);
+    expect_saturated(forward ? forward_sink : drain_sink, limit, "data limit");
+    forward_sink.withhold = 0;
+    drain_sink.withhold = 0;
+    foreach (fwd[i]) send(evict(fwd[i].line));
+    settle();
+  endtask
+
+  task automatic timeout_once(int units);
+    home_txn t;
+    t = request(READ_UNIQUE, fresh_addr(), core_of(6), 64'h0000_0002_0000_0000);
+    t.hold_mask = '1;
+    t.expect_timeout = 1;
+    send(t);
+    wait_for(t, 16 * units + 100, "timeout");
+    t.release_edge = cycle + 3;
+    settle();
+  endtask
+
+  task automatic test_config();
+    home_txn cfg;
+    max_cycles = 9000;
+    clusters.delay_min = 2;
+    clusters.delay_max = 12;
+    build_pool(6);
+
+    // CONFIG UNDER TRAFFIC WHILE PROBE CREDITS ARE OUT
+    for (int i = 0; i < 40; i++) random_request(0, 0, 40);
+    cfg = config_packet(4'hf, 3, 2, 1, 2, 4);
+    send(cfg);
+    for (int i = 0; i < 30; i++) random_request(0, 0, 40);
+    while (cfg.req_edge < 0) @(cycle_event);
+    probe_sink[0].withhold = 1;
+    wait_cycles(80);
+    probe_sink[0].withhold = 0;
+    release_deferred(1);
+    settle();
+    if (!cfg.cpl_seen) score.fail("CONFIG never completed");
+
+    // NEW LIMITS REACHED EXACTLY
+    saturate_probes(1, 3, 4'hf);
+    cpl_sink.withhold = 1;
+    for (int i = 0; i < 6; i++) send(request(READ_SHARED, fresh_addr(), core_of(i)));
+    wait_cycles(60);
+    expect_saturated(cpl_sink, 2, "completion limit");
+    cpl_sink.withhold = 0;
+    settle();
+    saturate_data(1, 1);
+    saturate_data(0, 2);
+    timeout_once(4);
+
+    // ZERO FIELDS KEEP THEIR VALUES, ENABLES ARE ALWAYS WRITTEN
+    apply_config(config_packet(4'b0101, 0, 0, 0, 0, 0));
+    saturate_probes(2, 3, 4'b0101);
+    timeout_once(4);
+    for (int i = 0; i < 20; i++) random_request(0, 0, 40);
+    release_deferred(1);
+    settle();
+
+    // DEFAULTS BACK, UNDER TRAFFIC
+    for (int i = 0; i < 20; i++) random_request(0, 0, 40);
+    apply_config(config_packet(4'hf, 16, 16, 8, 8, 64));
+    release_deferred(1);
+    settle();
+    saturate_probes(3, 16, 4'hf);
+    saturate_data(0, 8);
+  endtask
+
+  // RESET
+  task automatic test_reset();
+    home_txn  first;
+    home_txn  victim;
+    home_line line;
+    home_line stale [4];
+    int       start;
+    max_cycles = 8000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 10;
+    build_pool(4);
+    for (int round = 0; round < 3; round++) begin
+      // TRAFFIC IN FLIGHT
+      for (int i = 0; i < 50; i++) begin
+        random_request(0, 0, 50);
+        if (i % 2 == 0) @(cycle_event);
+      end
+      wait_cycles(20);
+
+      // LINES LEFT IN SLOTS AT THE RESET
+      for (int i = 0; i < 4; i++) begin
+        stale[i] = new_line(fresh_addr(), 6'(60 + i));
+        send_line(stale[i]);
+      end
+
+      // RESET WITH A REQUEST OFFERED
+      deferred_line.delete();
+      deferred_count.delete();
+      start = cycle;
+      while ((dir.queue.size() != 0 || !stale[3].sent) && cycle - start < 500) @(cycle_event);
+      first = request(READ_UNIQUE, fresh_addr(), core_of(7), 64'h0000_0200_0040_0000);
+      if (round == 1) begin
+        // reset just after the edge that takes a request
+        victim = request(READ_SHARED, fresh_addr(), core_of(8), 64'h0000_0000_0000_0002);
+        send(victim);
+        send(first);
+        while (victim.req_edge < 0) @(cycle_event);
+        #(period_ns * 0.15);
+      end else begin
+        // reset in the middle of a cycle with the request offered
+        send(first);
+        @(cycle_event);
+        @(negedge clk_home);
+        #(period_ns * (round == 0 ? 0.05 : 0.3));
+      end
+      rst_home_n = 1'b0;
+      wait_cycles(round + 3);
+      @(negedge clk_home);
+      rst_home_n = 1'b1;
+      start = cycle;
+      while (!up && cycle - start < 30) @(cycle_event);
+
+      // TRAFFIC AT ONCE AFTER HOME_UP
+      line = new_line(fresh_addr(), 6'd9);
+      send_line(line);
+      send(evict(line));
+
+      // SLOTS FROM BEFORE THE RESET ARE GONE: new lines of the same address and cluster are used
+      for (int i = 0; i < 4; i++) begin
+        if (i < 2) begin
+          line = new_line(stale[i].addr, stale[i].cluster);
+          send(evict(line));
+          send_line(line, cycle + 20);
+        end else begin
+          home_txn r;
+          r = forward_read(READ_SHARED, stale[i].addr, core_of(5 + i), '0, stale[i].cluster);
+          send(r);
+          send(evict(r.line));
+          send_line(r.line, cycle + 30);
+        end
+      end
+      settle();
+      if (!first.cpl_seen) score.fail("the request offered across the reset was never completed");
+    end
+  endtask
+
+  // OWNERSHIP
+  task automatic test_ownership();
+    home_txn r1;
+    home_txn r2;
+    home_txn e;
+    bit [39:0] addr;
+    max_cycles = 9000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 3;
+
+    // OWNERSHIP PASSES BACK AND FORTH WITH THE OWNER'S DATA DELAYED
+    for (int round = 0; round < 3; round++) begin
+      int first_cluster;
+      int second_cluster;
+      addr = fresh_addr();
+      first_cluster = 5 + round;
+      second_cluster = 37 + round;
+      for (int i = 0; i < 6; i++) begin
+        int me;
+        int owner;
+        home_txn t;
+        me = (i % 2) ? second_cluster : first_cluster;
+        owner = (i == 0) ? 20 + round : ((i % 2) ? first_cluster : second_cluster);
+        t = request(round == 1 && i % 2 == 0 ? READ_SHARED : READ_UNIQUE, addr, core_of(me),
+                    round == 2 ? 64'h0800_0000_0000_0000 : '0, 1, 6'(owner));
+        t.data_delay = 30 + 10 * round;
+        send(t);
+      end
+      settle(2000);
+    end
+
+    // SHARER UPGRADE BEHIND A READ WHOSE DATA IS LATE
+    addr = fresh_addr();
+    r1 = request(READ_SHARED, addr, core_of(4), '0, 1, 6'd24);
+    r1.data_delay = 50;
+    r2 = request(UPGRADE, addr, core_of(44), 64'h0000_0000_0000_0010);
+    send(r1);
+    send(r2);
+    send(request(READ_UNIQUE, addr, core_of(4), '0, 1, 6'd44));
+    settle(2000);
+    if (clusters.holds < 8) score.fail($sformatf("bench: clusters held only %0d probes", clusters.holds));
+
+    // FORWARD FROM THE BUFFER HELD BACK BY FORWARD CREDITS
+    forward_sink.withhold = 1;
+    for (int i = 0; i < 8; i++) begin
+      home_txn f;
+      f = forward_read(READ_SHARED, fresh_addr(), core_of(50 + i), '0, 6'(30 + i));
+      send_line(f.line);
+      send(f);
+      send(evict(f.line));
+    end
+    while (forward_sink.held < 8 && !score.all_complete()) @(cycle_event);
+    addr = fresh_addr();
+    r1 = forward_read(READ_UNIQUE, addr, core_of(6), '0, 6'd26);
+    r2 = request(READ_UNIQUE, addr, core_of(46), '0, 1, 6'd6);
+    r2.data_delay = 20;
+    e = evict(r1.line);
+    send_line(r1.line);
+    send(r1);
+    send(r2);
+    send(e);
+    wait_cycles(80);
+    if (r1.cpl_seen) score.fail("forward from the buffer completed while its credit was withheld");
+    forward_sink.withhold = 0;
+    settle(2000);
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    int n;
+    max_cycles = 12000;
+    n = 650;
+    clusters.delay_min = 1;
+    clusters.delay_max = (seed % 2 == 1) ? 20 : 6;
+    clusters.any_port_percent = 25;
+    build_pool(seed % 2 == 1 ? 10 : 4);
+    for (int i = 0; i < n; i++) begin
+      random_request(1, 1, seed % 2 == 1 ? 30 : 10);
+      stir_credits(seed % 2 == 1 ? 1 : 2, 30);
+      if (random.chance(50)) wait_cycles(random.range(1, 3));
+    end
+    release_deferred(1);
+    release_credits();
+    settle(6000);
+  endtask
+
+  // RUN
+  initial begin
+    random = new(1);
+    score = new;
+    clusters = new(score, random);
+    data = new(score, random);
+    dir = new(score);
+    for (int q = 0; q < 4; q++) probe_sink[q] = new($sformatf("probe port %0d", q), score, 16);
+    cpl_sink = new("completion", score, 16);
+    forward_sink = new("data forward class", score, 8);
+    drain_sink = new("data drain class", score, 8);
+    for (int q = 0; q < 4; q++) score.probe_sink[q] = probe_sink[q];
+    score.cpl_sink = cpl_sink;
+    score.forward_sink = forward_sink;
+    score.drain_sink = drain_sink;
+    foreach (prb_data[q]) prb_data[q] = '0;
+    foreach (rsp_data[q]) rsp_data[q] = '0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random = new(seed);
+    clusters.random = random;
+    data.random = random;
+
+    // POWER-ON RESET
+    rst_home_n = 1'b0;
+    wait_cycles(6);
+    @(negedge clk_home);
+    rst_home_n = 1'b1;
+    while (!up) begin
+      if (cycle > 40) begin
+        score.fail("home_up never rose after the first reset");
+        finish_run();
+      end
+      @(cycle_event);
+    end
+    wait_cycles(12);
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "same_line":  test_same_line();
+      "evict_race": test_evict_race();
+      "ecc":        test_ecc();
+      "credits":    test_credits();
+      "timeout":    test_timeout();
+      "config":     test_config();
+      "reset":      test_reset();
+      "ownership":  test_ownership();
+      "random":     test_random();
+      default:      score.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle();
+    final_checks();
+    finish_run();
+  end
+
+  // END OF RUN
+  function automatic void summary();
+    int by_status [16];
+    int by_source [4];
+    int probes;
+    int forwards;
+    int chained;
+    foreach (score.history[i]) begin
+      home_txn t;
+      t = score.history[i];
+      if (t.cpl_seen) by_status[t.cpl_status]++;
+      if (t.cpl_seen && t.cpl_status == 0) by_source[t.cpl_source]++;
+      probes += t.n_probes;
+      if (t.fwd_out_seen) forwards++;
+      if (t.pred != null) chained++;
+    end
+    $display("summary: %0d requests since the last reset, %0d chained, %0d probes, %0d forwards from the buffer",
+             score.history.size(), chained, probes, forwards);
+    $display("summary: OK %0d (none %0d owner %0d buffer %0d memory %0d), WB_DONE %0d, CONFIG_DONE %0d, timeout %0d, owner disabled %0d, opcode %0d",
+             by_status[0], by_source[0], by_source[1], by_source[2], by_source[3], by_status[1], by_status[2],
+             by_status[8], by_status[9], by_status[10]);
+    $display("summary: %0d lines in, %0d drained, %0d responses, %0d probes held by clusters",
+             data.lines_in, data.lines_out, clusters.responses, clusters.holds);
+  endfunction
+
+  task automatic final_checks();
+    wait_cycles(20);
+    score.final_check();
+    for (int q = 0; q < 4; q++)
+      if (clusters.credits[q] != 8)
+        score.fail($sformatf("response port %0d holds %0d credits at the end, expected 8", q, clusters.credits[q]));
+    if (data.credits != 8)
+      score.fail($sformatf("data ingress holds %0d credits at the end, expected 8", data.credits));
+  endtask
+
+  task automatic finish_run();
+    summary();
+    $display("FIGURE cycles %0d", cycle);
+    if (score.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in %s", score.errors, test_name);
+    $finish;
+  endtask
+
+endmodule

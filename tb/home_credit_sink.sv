@@ -1,0 +1,57 @@
+`ifndef HOME_CREDIT_SINK_SV
+`define HOME_CREDIT_SINK_SV
+
+typedef class home_ref_model;
+
+class home_credit_sink;
+
+  string         name;
+  home_ref_model score;
+  int            limit;
+  int            next_limit = -1;  // a CONFIG is on its way
+  int            held;             // transfers whose credit is not yet returned
+  int            due [$];          // edge at which each credit may go back
+  bit            withhold;
+  int            delay = 2;
+  int            transfers;
+  int            withheld_at = -1;  // last edge a credit was kept back
+
+  function new(string name, home_ref_model score, int limit);
+    this.name = name;
+    this.score = score;
+    this.limit = limit;
+  endfunction
+
+  function int allowed();
+    return (next_limit > limit) ? next_limit : limit;
+  endfunction
+
+  function void transfer(int at);
+    held++;
+    transfers++;
+    if (held > allowed())
+      score.fail($sformatf("%s transfer without a credit (%0d outstanding, limit %0d)",
+                           name, held, allowed()));
+    due.push_back(at + delay);
+  endfunction
+
+  // RETURN FOR THE NEXT EDGE
+  function bit credit(int next_edge);
+    if (withhold) withheld_at = next_edge;
+    if (withhold || due.size() == 0 || due[0] > next_edge) return 0;
+    void'(due.pop_front());
+    held--;
+    return 1;
+  endfunction
+
+  function void restart(int new_limit);
+    limit = new_limit;
+    next_limit = -1;
+    held = 0;
+    due.delete();
+    withhold = 0;
+  endfunction
+
+endclass
+
+`endif

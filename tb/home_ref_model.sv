@@ -1,0 +1,638 @@
+`ifndef HOME_REF_MODEL_SV
+`define HOME_REF_MODEL_SV
+
+`ifndef HOME_TXN_SV
+`include "home_txn.sv"
+`endif
+`ifndef HOME_LINE_SV
+`include "home_line.sv"
+`endif
+`ifndef HOME_CREDIT_SINK_SV
+`include "home_credit_sink.sv"
+`endif
+
+class home_ref_model;
+
+  // CODES
+  localparam bit [3:0] OK                 = 4'd0;
+  localparam bit [3:0] WB_DONE            = 4'd1;
+  localparam bit [3:0] CONFIG_DONE        = 4'd2;
+  localparam bit [3:0] ERR_TIMEOUT        = 4'd8;
+  localparam bit [3:0] ERR_OWNER_DISABLED = 4'd9;
+  localparam bit [3:0] ERR_OPCODE         = 4'd10;
+  localparam bit [1:0] SOURCE_NONE   = 2'd0;
+  localparam bit [1:0] SOURCE_OWNER  = 2'd1;
+  localparam bit [1:0] SOURCE_BUFFER = 2'd2;
+  localparam bit [1:0] SOURCE_MEMORY = 2'd3;
+  localparam int ENTRIES = 64;
+
+  // REPORTING
+  int cycle;
+  int errors;
+
+  function void fail(string message);
+    errors++;
+    if (errors <= 30) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  // CONFIGURATION FOR ARRIVING REQUESTS
+  bit [3:0] enables;
+  int       timeout_units;
+  home_credit_sink probe_sink [4];
+  home_credit_sink cpl_sink;
+  home_credit_sink forward_sink;
+  home_credit_sink drain_sink;
+  home_txn  configs [$];
+
+  // TRANSACTIONS
+  int       next_id;
+  home_txn  history [$];
+  home_txn  by_key [bit [15:0]];
+  home_txn  hash_tail [bit [13:0]];
+  home_txn  reserved_tail [bit [13:0]];
+  home_txn  entry_user [128];
+  home_line lines [bit [45:0]];
+  home_txn  own [64][$];
+  int       last_independent [4];
+  int       open;
+  home_txn  watch [$];
+
+  // MEASUREMENTS
+  int req_to_probe_max = -1;
+  int rsp_to_line_max = -1;
+  int rsp_to_line_mixed_max = -1;
+
+  function new();
+    flush();
+  endfunction
+
+  function void defaults();
+    enables = 4'hf;
+    timeout_units = 64;
+  endfunction
+
+  // RESET OF HOME: EVERYTHING IN FLIGHT IS GONE
+  function void flush();
+    defaults();
+    configs.delete();
+    history.delete();
+    watch.delete();
+    open = 0;
+    by_key.delete();
+    hash_tail.delete();
+    reserved_tail.delete();
+    lines.delete();
+    foreach (entry_user[e]) entry_user[e] = null;
+    foreach (own[c]) own[c].delete();
+    foreach (last_independent[q]) last_independent[q] = -1;
+  endfunction
+
+  function home_txn lookup(bit [7:0] core, bit [7:0] tag);
+    bit [15:0] key;
+    key = {core, tag};
+    if (!by_key.exists(key)) return null;
+    return by_key[key];
+  endfunction
+
+  function void add_line(home_line line);
+    if (lines.exists(line.key()) && !lines[line.key()].drained)
+      fail($sformatf("bench: two live lines for %s", line.describe()));
+    lines[line.key()] = line;
+  endfunction
+
+  // REQUEST TAKEN BY HOME
+  function void on_request(home_txn t, int at);
+    bit [15:0] key;
+    key = {t.core, t.tag};
+    t.id = next_id++;
+    t.req_edge = at;
+    t.enables = enables;
+    t.timeout_units = timeout_units;
+    history.push_back(t);
+    open++;
+    if (t.expect_timeout) watch.push_back(t);
+    if (by_key.exists(key) && !by_key[key].cpl_seen)
+      fail($sformatf("bench: core %0d tag %0d reused while outstanding", t.core, t.tag));
+    by_key[key] = t;
+
+    if (t.op == home_txn::CONFIG) begin
+      configs.push_back(t);
+      enables = t.new_enables;
+      if (t.new_timeout != 0) timeout_units = t.new_timeout;
+      for (int q = 0; q < 4; q++)
+        if (t.new_probe_limit != 0) probe_sink[q].next_limit = t.new_probe_limit;
+      if (t.new_cpl_limit != 0) cpl_sink.next_limit = t.new_cpl_limit;
+      if (t.new_forward_limit != 0) forward_sink.next_limit = t.new_forward_limit;
+      if (t.new_drain_limit != 0) drain_sink.next_limit = t.new_drain_limit;
+      return;
+    end
+    t.hash = home_txn::hash_of(t.addr);
+    if (!t.is_chained()) begin
+      reserved_tail[t.hash] = t;
+      return;
+    end
+
+    if (hash_tail.exists(t.hash) && !hash_tail[t.hash].cpl_seen) t.pred = hash_tail[t.hash];
+    t.independent = (t.pred == null);
+
+    // A reserved opcode may hold an entry of its hash until its ERR_OPCODE, so a request behind it
+    // may start late and its probes are not ordered against independent requests.
+    if (reserved_tail.exists(t.hash) && !reserved_tail[t.hash].cpl_seen) t.independent = 0;
+    hash_tail[t.hash] = t;
+
+    if (t.op == home_txn::EVICT) begin
+      bit [45:0] line_key;
+      line_key = {t.addr, t.core[7:2]};
+      if (!lines.exists(line_key) || lines[line_key].drained) begin
+        fail($sformatf("bench: %s has no line", t.describe()));
+      end else begin
+        t.line = lines[line_key];
+        t.line.evict = t;
+      end
+      return;
+    end
+
+    expect_probes(t);
+    own[t.core[7:2]].push_back(t);
+  endfunction
+
+  // PROBES A READ OR UPGRADE MUST SEND
+  function void expect_probes(home_txn t);
+    bit [5:0] requester;
+    requester = t.core[7:2];
+    t.expect_mask = '0;
+    t.fwd_probe = 0;
+    if (t.is_read() && t.owner_valid && !t.enables[t.owner[5:4]]) begin
+      t.owner_disabled = 1;
+      t.n_expected = 0;
+      return;
+    end
+    for (int c = 0; c < 64; c++) begin
+      if (!t.sharers[c]) continue;
+      if (c == requester) continue;
+      if (t.is_read() && t.owner_valid && c == t.owner) continue;
+      if (!t.enables[c / 16]) continue;
+      t.expect_mask[c] = 1'b1;
+    end
+    if (t.is_read() && t.owner_valid) begin
+      t.fwd_probe = 1;
+      t.fwd_kind = (t.op == home_txn::READ_SHARED) ? 2'd1 : 2'd2;
+    end
+    t.n_expected = $countones(t.expect_mask) + (t.fwd_probe ? 1 : 0);
+  endfunction
+
+  // WHAT THE BENCH HAS DELIVERED FOR AN ENTRY
+  function int inputs_edge(home_txn t);
+    int e;
+    if (t.op == home_txn::EVICT) return (t.line != null && t.line.sent) ? t.line.sent_edge : -1;
+    if (t.n_probes < t.n_expected || t.n_rsp < t.n_expected) return -1;
+    e = (t.n_expected == 0) ? t.req_edge : t.last_rsp_edge;
+    if (t.fwd_evicted_rsp) begin
+      if (t.line == null || !t.line.sent) return -1;
+      if (t.line.sent_edge > e) e = t.line.sent_edge;
+    end
+    return e;
+  endfunction
+
+  function bit timeout_possible(home_txn t, int at);
+    return at >= t.req_edge + 16 * (t.timeout_units - 1);
+  endfunction
+
+  // COULD t HAVE FINISHED BEFORE EDGE m
+  function bit finished_by(home_txn t, int m);
+    if (t == null) return 1;
+    if (t.cpl_seen && t.cpl_edge <= m) return 1;
+    if (timeout_possible(t, m)) return 1;
+    if (t.op == home_txn::EVICT) return t.drain_edge >= 0 && t.drain_edge < m;
+    if (t.n_expected == 0) return finished_by(t.pred, m);
+    if (t.n_rsp < t.n_expected || t.last_rsp_edge >= m) return 0;
+    if (t.fwd_evicted_rsp) return t.fwd_out_seen && t.fwd_out_edge < m;
+    return 1;
+  endfunction
+
+  function bit entry_released(home_txn t, int m);
+    if (t.n_rsp < t.n_probes) return 0;
+    if (t.n_rsp > 0 && t.last_rsp_edge >= m) return 0;
+    return finished_by(t, m);
+  endfunction
+
+  // PROBE EGRESS
+  function void on_probe(int q, bit [95:0] d, int at);
+    bit [1:0]  kind;
+    bit [39:0] addr;
+    bit [7:0]  core;
+    bit [7:0]  tag;
+    int        entry;
+    bit [5:0]  target;
+    bit [1:0]  want;
+    home_txn   t;
+    kind = d[1:0];
+    addr = d[41:2];
+    core = d[49:42];
+    tag = d[57:50];
+    entry = int'(d[64:58]);
+    target = d[70:65];
+    if (d[95:71] != 0) fail($sformatf("probe %0d has nonzero bits [95:71]: %h", q, d));
+    t = lookup(core, tag);
+    // probes still queued when an entry times out are sent all the same
+    if (t == null || !t.is_probing() || (t.cpl_seen && t.cpl_status != ERR_TIMEOUT)) begin
+      fail($sformatf("probe %0d for no outstanding request: kind %0d addr %h core %0d tag %0d target %0d",
+                     q, kind, addr, core, tag, target));
+      return;
+    end
+    after_config(t);
+    if (addr != t.addr) fail($sformatf("probe for %s carries addr %h", t.describe(), addr));
+    if (target[5:4] != q[1:0])
+      fail($sformatf("probe for cluster %0d on port %0d", target, q));
+    if (!t.enables[q])
+      fail($sformatf("probe to cluster %0d in disabled quadrant %0d for %s", target, q, t.describe()));
+    if (t.probe_seen[target]) begin
+      fail($sformatf("second probe to cluster %0d for %s", target, t.describe()));
+      return;
+    end
+    if (t.fwd_probe && target == t.owner) want = t.fwd_kind;
+    else if (t.expect_mask[target]) want = 2'd0;
+    else begin
+      fail($sformatf("probe kind %0d to cluster %0d not expected for %s", kind, target, t.describe()));
+      return;
+    end
+    if (kind != want)
+      fail($sformatf("probe to cluster %0d for %s has kind %0d, expected %0d", target, t.describe(), kind, want));
+
+    if (entry >= ENTRIES) fail($sformatf("probe for %s names entry %0d", t.describe(), entry));
+    if (t.entry < 0) begin
+      home_txn holder;
+      t.entry = entry;
+      holder = entry_user[entry & 127];
+      if (holder != null && holder != t)
+        if (!entry_released(holder, at))
+          fail($sformatf("entry %0d given to %s while %s still holds it", entry, t.describe(), holder.describe()));
+      entry_user[entry & 127] = t;
+      if (!finished_by(t.pred, at))
+        fail($sformatf("%s started holder %s of the same hash finished", t.describe(), t.pred.describe()));
+      if (t.measure_probe) begin
+        int latency;
+        latency = at - t.req_edge;
+        if (latency > req_to_probe_max) req_to_probe_max = latency;
+      end
+    end else if (entry != t.entry) begin
+      fail($sformatf("probes of %s name entries %0d and %0d", t.describe(), t.entry, entry));
+    end
+    if (t.independent) begin
+      if (t.id < last_independent[q])
+        fail($sformatf("quadrant %0d probe of %s after one of request %0d", q, t.describe(), last_independent[q]));
+      else
+        last_independent[q] = t.id;
+    end
+    t.probe_seen[target] = 1'b1;
+    t.n_probes++;
+  endfunction
+
+  // RESPONSE SENT BY A CLUSTER (edge of its transfer)
+  function void on_response(home_txn t, bit [1:0] kind, int at);
+    t.n_rsp++;
+    if (at > t.last_rsp_edge) t.last_rsp_edge = at;
+    if (kind == 2'd2) begin
+      t.fwd_evicted_rsp = 1;
+      t.fwd_rsp_edge = at;
+    end else if (kind == 2'd1) begin
+      t.fwd_rsp_edge = at;
+    end
+  endfunction
+
+  function void on_line(home_line line, int at);
+    line.sent = 1;
+    line.sent_edge = at;
+  endfunction
+
+  // COMPLETION EGRESS
+  function void on_completion(bit [63:0] d, int at);
+    bit [3:0]  status;
+    bit [1:0]  source;
+    bit [39:0] addr;
+    home_txn   t;
+    status = d[3:0];
+    source = d[5:4];
+    addr = d[61:22];
+    if (d[63:62] != 0) fail($sformatf("completion bits [63:62] nonzero: %h", d));
+    t = lookup(d[13:6], d[21:14]);
+    if (t == null || t.cpl_seen) begin
+      fail($sformatf("completion for no outstanding request: status %0d source %0d core %0d tag %0d addr %h",
+                     status, source, d[13:6], d[21:14], addr));
+      return;
+    end
+    t.cpl_seen = 1;
+    open--;
+    t.cpl_edge = at;
+    t.cpl_status = status;
+    t.cpl_source = source;
+    if (t.op != home_txn::CONFIG)
+      foreach (configs[i])
+        if (configs[i].id < t.id)
+          fail($sformatf("%s completed holder the older CONFIG", t.describe()));
+
+    if (t.op == home_txn::CONFIG) begin
+      config_done(t, status, source, addr);
+      return;
+    end
+    if (t.op > home_txn::CONFIG) begin
+      expect_code(t, status, source, ERR_OPCODE, SOURCE_NONE);
+      if (addr != t.addr) fail($sformatf("completion of %s carries addr %h", t.describe(), addr));
+      return;
+    end
+    if (addr != t.addr) fail($sformatf("completion of %s carries addr %h", t.describe(), addr));
+    if (t.pred != null && !t.pred.cpl_seen)
+      fail($sformatf("%s completed ahead of %s of the same hash", t.describe(), t.pred.describe()));
+
+    if (status == ERR_TIMEOUT) begin
+      timed_out(t, source, at);
+      return;
+    end
+    if (t.expect_timeout)
+      fail($sformatf("%s completed with status %0d where a timeout was due", t.describe(), status));
+
+    if (t.op == home_txn::EVICT) begin
+      expect_code(t, status, source, WB_DONE, SOURCE_NONE);
+      if (t.drain_edge < 0 || t.drain_edge >= at)
+        fail($sformatf("WB_DONE of %s holder its drain", t.describe()));
+      return;
+    end
+    if (t.owner_disabled) begin
+      expect_code(t, status, source, ERR_OWNER_DISABLED, SOURCE_NONE);
+      if (t.n_probes != 0) fail($sformatf("%s sent probes though its owner is disabled", t.describe()));
+      return;
+    end
+    if (t.n_probes != t.n_expected)
+      fail($sformatf("%s completed after %0d of %0d probes", t.describe(), t.n_probes, t.n_expected));
+    else if (t.n_rsp < t.n_expected || (t.n_expected > 0 && t.last_rsp_edge >= at))
+      fail($sformatf("%s completed holder its last response", t.describe()));
+    if (t.op == home_txn::UPGRADE) expect_code(t, status, source, OK, SOURCE_NONE);
+    else if (!t.owner_valid) expect_code(t, status, source, OK, SOURCE_MEMORY);
+    else if (t.fwd_evicted_rsp) begin
+      expect_code(t, status, source, OK, SOURCE_BUFFER);
+      if (!t.fwd_out_seen || t.fwd_out_edge >= at)
+        fail($sformatf("%s completed holder its forwarded line", t.describe()));
+    end else expect_code(t, status, source, OK, SOURCE_OWNER);
+    if (t.n_expected == 0 && t.pred == null) begin
+      if (t.max_cpl_latency >= 0 && at - t.req_edge > t.max_cpl_latency)
+        fail($sformatf("%s with no probes completed after %0d cycles", t.describe(), at - t.req_edge));
+    end
+  endfunction
+
+  function void expect_code(home_txn t, bit [3:0] status, bit [1:0] source, bit [3:0] want_status,
+                            bit [1:0] want_source);
+    if (status != want_status || source != want_source)
+      fail($sformatf("%s completed with status %0d source %0d, expected status %0d source %0d",
+                     t.describe(), status, source, want_status, want_source));
+  endfunction
+
+  // TIMEOUT WINDOW
+  function void timed_out(home_txn t, bit [1:0] source, int at);
+    int expiry;
+    int delivered;
+    if (source != SOURCE_NONE) fail($sformatf("ERR_TIMEOUT of %s with source %0d", t.describe(), source));
+    if (t.fwd_out_seen) fail($sformatf("ERR_TIMEOUT of %s after its line was forwarded", t.describe()));
+    if (t.owner_disabled) fail($sformatf("%s timed out instead of ERR_OWNER_DISABLED", t.describe()));
+    expiry = t.req_edge + 16 * (t.timeout_units - 1);
+    delivered = inputs_edge(t);
+    if (!t.expect_timeout && t.hold_mask == 0 && t.n_probes < t.n_expected && !withheld_since(t.req_edge))
+      fail($sformatf("%s timed out with %0d of %0d probes sent and every egress credit returned",
+                     t.describe(), t.n_probes, t.n_expected));
+    if (at < expiry)
+      fail($sformatf("%s timed out %0d cycles after its request, timeout %0d units",
+                     t.describe(), at - t.req_edge, t.timeout_units));
+    else if (delivered >= 0 && delivered + 12 < expiry)
+      fail($sformatf("%s timed out though everything it waited for arrived at edge %0d", t.describe(), delivered));
+    if (t.op == home_txn::EVICT && t.line != null) t.line.orphan = 1;
+  endfunction
+
+  function void config_done(home_txn t, bit [3:0] status, bit [1:0] source, bit [39:0] addr);
+    expect_code(t, status, source, CONFIG_DONE, SOURCE_NONE);
+    if (addr != 0) fail($sformatf("CONFIG_DONE carries addr %h", addr));
+    foreach (history[i])
+      if (history[i].id < t.id && !history[i].cpl_seen && !history[i].timeout_reported) begin
+        fail($sformatf("CONFIG_DONE holder %s completed", history[i].describe()));
+        history[i].timeout_reported = 1;
+      end
+    config_applied(t);
+    if (configs.size() == 0 || configs[0] != t) fail("CONFIG_DONE out of order");
+    else void'(configs.pop_front());
+    for (int q = 0; q < 4; q++) apply_limit(probe_sink[q]);
+    apply_limit(cpl_sink);
+    apply_limit(forward_sink);
+    apply_limit(drain_sink);
+  endfunction
+
+  // The first transfer that belongs to a request after a CONFIG shows that the CONFIG has applied,
+  // and by then every egress credit must have come back.
+  function void config_applied(home_txn t);
+    if (t.config_checked) return;
+    t.config_checked = 1;
+    for (int q = 0; q < 4; q++) credits_back(probe_sink[q]);
+    credits_back(cpl_sink);
+    credits_back(forward_sink);
+    credits_back(drain_sink);
+  endfunction
+
+  function void after_config(home_txn t);
+    if (configs.size() != 0 && t.id > configs[0].id) config_applied(configs[0]);
+  endfunction
+
+  function bit withheld_since(int at);
+    for (int q = 0; q < 4; q++) if (probe_sink[q].withheld_at >= at) return 1;
+    return cpl_sink.withheld_at >= at || forward_sink.withheld_at >= at || drain_sink.withheld_at >= at;
+  endfunction
+
+  function void credits_back(home_credit_sink sink);
+    if (sink.held != 0) fail($sformatf("CONFIG applied while %0d %s credits were out", sink.held, sink.name));
+  endfunction
+
+  function void apply_limit(home_credit_sink sink);
+    if (sink.next_limit > 0) sink.limit = sink.next_limit;
+    sink.next_limit = -1;
+  endfunction
+
+  // DATA EGRESS
+  function void on_data_out(bit [63:0] h, bit [575:0] d, int at);
+    bit [1:0]  kind;
+    bit [39:0] addr;
+    bit [7:0]  dest;
+    bit [7:0]  tag;
+    bit        drain_class;
+    bit        poison;
+    home_line  line;
+    kind = h[1:0];
+    addr = h[41:2];
+    dest = h[49:42];
+    tag = h[57:50];
+    drain_class = h[58];
+    poison = h[59];
+    if (h[63:60] != 0) fail($sformatf("data header bits [63:60] nonzero: %h", h));
+
+    if (kind == 2'd0) begin
+      home_txn t;
+      t = lookup(dest, tag);
+      if (drain_class) fail($sformatf("FORWARD to core %0d tag %0d in the drain class", dest, tag));
+      if (t == null || !t.is_read() || t.line == null) begin
+        fail($sformatf("FORWARD addr %h to core %0d tag %0d for no request", addr, dest, tag));
+        return;
+      end
+      if (t.cpl_seen) begin
+        fail($sformatf("FORWARD for %s after its completion", t.describe()));
+        return;
+      end
+      if (t.fwd_out_seen) begin
+        fail($sformatf("second FORWARD for %s", t.describe()));
+        return;
+      end
+      after_config(t);
+      if (!t.fwd_evicted_rsp || t.fwd_rsp_edge >= at)
+        fail($sformatf("FORWARD for %s holder its owner answered FWD_EVICTED", t.describe()));
+      else if (t.n_rsp < t.n_expected || t.last_rsp_edge >= at)
+        fail($sformatf("FORWARD for %s holder its last response", t.describe()));
+      line = t.line;
+      if (!line.sent || line.sent_edge >= at)
+        fail($sformatf("FORWARD for %s holder %s arrived", t.describe(), line.describe()));
+      if (addr != t.addr) fail($sformatf("FORWARD for %s carries addr %h", t.describe(), addr));
+      t.fwd_out_seen = 1;
+      t.fwd_out_edge = at;
+      if (t.measure_line) begin
+        int latency;
+        latency = at - t.last_rsp_edge;
+        if (latency > rsp_to_line_max) rsp_to_line_max = latency;
+      end
+      if (t.measure_mixed && at - t.last_rsp_edge > rsp_to_line_mixed_max) rsp_to_line_mixed_max = at - t.last_rsp_edge;
+      check_payload(line, d, poison, "FORWARD");
+      return;
+    end
+
+    if (kind == 2'd1 || kind == 2'd2) begin
+      bit [45:0] key;
+      key = {addr, dest[5:0]};
+      if (!drain_class) fail($sformatf("drain of addr %h cluster %0d in the forward class", addr, dest[5:0]));
+      if (dest[7:6] != 0 || tag != 0)
+        fail($sformatf("drain header destination %h tag %h", dest, tag));
+      if (!lines.exists(key) || lines[key].drained) begin
+        fail($sformatf("drain of addr %h cluster %0d that no line matches", addr, dest[5:0]));
+        return;
+      end
+      line = lines[key];
+      if (line.evict != null && line.evict.req_edge >= 0) after_config(line.evict);
+      if (line.evict == null || line.evict.req_edge < 0 || line.evict.req_edge >= at)
+        fail($sformatf("drain of %s holder its EVICT", line.describe()));
+      else begin
+        if (line.evict.cpl_seen) fail($sformatf("drain of %s after its EVICT completed", line.describe()));
+        if (!finished_by(line.evict.pred, at))
+          fail($sformatf("drain of %s holder %s of the same hash finished", line.describe(),
+                         line.evict.pred.describe()));
+        line.evict.drain_edge = at;
+      end
+      if (!line.sent || line.sent_edge >= at)
+        fail($sformatf("drain of %s holder it arrived", line.describe()));
+      if (kind != (line.clean ? 2'd2 : 2'd1))
+        fail($sformatf("drain of %s has kind %0d", line.describe(), kind));
+      line.drained = 1;
+      line.drain_edge = at;
+      lines.delete(key);
+      check_payload(line, d, poison, "drain");
+      return;
+    end
+    fail($sformatf("data egress kind 3, header %h", h));
+  endfunction
+
+  function void check_payload(home_line line, bit [575:0] d, bit poison, string what);
+    if (d != line.expect_data) begin
+      for (int k = 0; k < 8; k++)
+        if (d[64*k +: 64] != line.expect_data[64*k +: 64] || d[512 + 8*k +: 8] != line.expect_data[512 + 8*k +: 8])
+          fail($sformatf("%s of %s word %0d: %h/%h, expected %h/%h (sent %h/%h)", what, line.describe(), k,
+                         d[64*k +: 64], d[512 + 8*k +: 8], line.expect_data[64*k +: 64],
+                         line.expect_data[512 + 8*k +: 8], line.data[64*k +: 64], line.data[512 + 8*k +: 8]));
+    end
+    if (poison != line.poison)
+      fail($sformatf("%s of %s has poison %0d, expected %0d", what, line.describe(), poison, line.poison));
+  endfunction
+
+  // PERIODIC CHECKS
+  function void tick(int at);
+    foreach (watch[i]) begin
+      home_txn t;
+      int start;
+      t = watch[i];
+      if (t.cpl_seen || t.timeout_reported) continue;
+      start = t.req_edge + 4;
+      if (t.pred != null) begin
+        if (!t.pred.cpl_seen) continue;
+        if (t.pred.cpl_edge > start) start = t.pred.cpl_edge;
+      end
+      if (at > start + 16 * t.timeout_units + 16 + 12) begin
+        fail($sformatf("%s has not timed out %0d cycles after it could start", t.describe(), at - start));
+        t.timeout_reported = 1;
+      end
+    end
+  endfunction
+
+  // OWN REQUEST OF A CLUSTER STILL WAITING FOR DATA OR COMPLETION
+  function bit requester_done(home_txn t, int at);
+    if (!t.cpl_seen || t.cpl_edge >= at) return 0;
+    if (t.cpl_status == OK && t.cpl_source == SOURCE_OWNER)
+      return t.fwd_rsp_edge + t.data_delay < at;
+    return 1;
+  endfunction
+
+  function bit probe_must_wait(home_txn probing, bit [5:0] cluster, int at);
+    for (int i = own[cluster].size() - 1; i >= 0; i--) begin
+      home_txn t;
+      t = own[cluster][i];
+      if (requester_done(t, at)) begin
+        own[cluster].delete(i);
+        continue;
+      end
+      if (t.id < probing.id && t.addr == probing.addr) return 1;
+    end
+    return 0;
+  endfunction
+
+  // END OF RUN
+  function bit all_complete();
+    return open == 0;
+  endfunction
+
+  function bit lines_done();
+    foreach (lines[key]) if (!lines[key].drained && !lines[key].orphan) return 0;
+    return 1;
+  endfunction
+
+  function void final_check();
+    int missing;
+    missing = 0;
+    foreach (history[i])
+      if (!history[i].cpl_seen) begin
+        missing++;
+        if (missing <= 5) fail($sformatf("no completion for %s", history[i].describe()));
+      end
+    foreach (history[i])
+      if (history[i].cpl_seen && history[i].cpl_status == ERR_TIMEOUT && history[i].n_probes < history[i].n_expected)
+        fail($sformatf("%s timed out and %0d of its %0d probes never left", history[i].describe(),
+                       history[i].n_expected - history[i].n_probes, history[i].n_expected));
+    foreach (lines[key])
+      if (!lines[key].drained && !lines[key].orphan && lines[key].sent)
+        fail($sformatf("%s never drained", lines[key].describe()));
+  endfunction
+
+  function void dump_open();
+    int shown;
+    shown = 0;
+    foreach (history[i]) begin
+      home_txn t;
+      t = history[i];
+      if (t.cpl_seen || shown >= 8) continue;
+      shown++;
+      $display("  open: %s req %0d probes %0d/%0d rsp %0d entry %0d fwd_evicted %0d fwd_out %0d drain %0d",
+               t.describe(), t.req_edge, t.n_probes, t.n_expected, t.n_rsp, t.entry, t.fwd_evicted_rsp,
+               t.fwd_out_seen, t.drain_edge);
+    end
+  endfunction
+
+endclass
+
+`endif

@@ -53,6 +53,10 @@ Directory:
 * A request never names the requester's own cluster as owner. Under the hold
   rule below that cluster would hold its own forward, and the request would time
   out.
+* ``UPGRADE`` is sent only for a cluster that the directory lists as a sharer
+  while no other cluster owns the line. Otherwise the directory sends
+  ``READ_UNIQUE``.
+* A ``READ_SHARED`` leaves the owner as owner.
 * A ``READ_SHARED`` carries an empty sharer vector when the sharers may keep the
   line, because home invalidates every sharer it is given.
 * ``CONFIG`` limits do not exceed the buffers of the neighbour that returns the
@@ -62,12 +66,19 @@ Clusters, through the mesh stop:
 
 * A cluster has at most two evictions to one home slice outstanding, from its
   ``EVICT`` to its ``WB_DONE``. With 64 clusters that is at most 128 lines, so an
-  arriving line always finds a slot. An ``EVICT`` that ends with ``ERR_TIMEOUT``
-  may leave its line in a slot, and is a fault that only a reset of home clears.
-* A cluster that has its own request outstanding for a line holds every probe for
-  that line until both its data and its completion have arrived. Ownership can
-  pass to a requester whose data is still in flight, and this rule keeps the next
-  forward behind that data.
+  arriving line always finds a slot. A cluster makes no new request for a line
+  while its ``EVICT`` of that line waits for ``WB_DONE``.
+* A cluster holds a forward only while it has a read or upgrade outstanding for
+  that line and holds the line invalid or shared, until both its data and its
+  completion have arrived. Ownership can pass to a requester whose data is still
+  in flight, and this rule keeps the next forward behind that data.
+* A cluster answers every ``INV`` at once, and answers a forward at once from an
+  owned or modified copy, or with ``FWD_EVICTED`` while its ``EVICT`` of that
+  line is outstanding. Holding either of these deadlocks the line, as the
+  message model shows.
+* A ``READ_SHARED`` that was invalidated while outstanding uses its data once
+  and keeps no copy. An ``UPGRADE`` that answered a forward while outstanding
+  ends in the state the forward left it in.
 * Every probe gets exactly one response with the probe's home entry: ``INV_ACK``
   for ``INV``, and ``FWD_DONE`` or ``FWD_EVICTED`` for a forward. Kind 3 is never
   sent.

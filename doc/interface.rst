@@ -662,10 +662,15 @@ Timeout
 
 Each entry has a timeout counter, loaded with the timeout field when the entry
 becomes active. A global tick every 16 cycles takes one off the counter of every
-active entry. An entry that reaches zero while it still waits for responses or
-for a line completes with ``ERR_TIMEOUT``, and its successor in the chain becomes
-active. The timeout therefore fires between 16(T - 1) and 16T + 16 cycles after
+active entry. An entry that reaches zero while it still waits for responses
+completes with ``ERR_TIMEOUT``, and its successor in the chain becomes active.
+The timeout therefore fires between 16(T - 1) and 16T + 16 cycles after
 activation, for a timeout field T, and the testbench accepts that window.
+
+An entry whose responses are all in never times out, even while it waits for a
+line (an ``EVICT`` before its line, or a forward answered ``FWD_EVICTED``). That
+line is already owed and its data credit granted, so the wait cannot fail, and a
+timeout there would strand the line in a slot that nothing drains.
 
 A timed-out entry stays out of the free pool until late responses bring its
 count to zero. These responses are counted and do nothing else, so a late
@@ -783,8 +788,8 @@ Evictions and forwards
      - each is found only by its own source cluster, and drained by its own ``EVICT`` in chain order
    * - two lines of one address from one cluster in the buffer
      - cannot happen under the directory's rules; if it does, which one a search finds is free
-   * - ``EVICT`` times out before its line arrives
-     - ``ERR_TIMEOUT``; the line later stays in its slot until an ``EVICT`` of the same address and cluster claims it, or until reset
+   * - ``EVICT`` active long before its line arrives
+     - the ``EVICT`` waits for its line however long it takes, since a wait for a line never times out
 
 Responses
 ~~~~~~~~~

@@ -214,11 +214,19 @@ credits back up home's queues, which in turn take ``req_ready`` low. Nothing is
 dropped.
 
 Home never stalls the response ports. It takes a response in every cycle on
-every port and returns the credit for it at most 4 cycles later. Data credits are
-granted only while the free slots of the buffer exceed the credits outstanding
-plus the lines taken but not yet written. With free slots, a data credit is
-returned at most 4 cycles after its line is taken. A full buffer withholds data
-credits and changes nothing else. In particular it never holds ``req_ready``.
+every port. A credit port carries at most one pulse per cycle, so home keeps a
+count of the credits it owes on each port (the 8 grants after ``home_up`` and
+one for each response taken) and pulses in every cycle while that count is not
+zero, starting at most 4 cycles after the count leaves zero. With no backlog a
+response's credit is therefore back at most 4 cycles after the response, and a
+backlog drains at one credit per cycle.
+
+Data credits are granted only while the free slots of the buffer exceed the
+credits outstanding plus the lines taken but not yet written. They follow the
+same rule as response credits while there are free slots: one pulse per cycle
+while credits are owed, the first at most 4 cycles after the count leaves zero.
+A full buffer withholds data credits and changes nothing else. In particular it
+never holds ``req_ready``.
 
 Field layouts
 -------------

@@ -1023,21 +1023,25 @@ module hagfish_home_tb;
     end
 
     // LINES FAR AHEAD OF THEIR EVICTS, CONFIG QUEUED
-    for (int i = 0; i < 128; i++) begin
-      ahead[i] = new_line(fresh_addr(), 6'(i % 64), random_flips());
-      send_line(ahead[i]);
+    // The buffer fills twice, so the second time every slot is one that a drain has freed.
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 128; i++) begin
+        ahead[i] = new_line(fresh_addr(), 6'((i + round) % 64), random_flips());
+        send_line(ahead[i]);
+      end
+      start = cycle;
+      while (data.queue.size() != 0 && cycle - start < 600) @(cycle_event);
+      if (data.queue.size() != 0)
+        score.fail($sformatf("home took only %0d of 128 lines ahead of their EVICTs", 128 - data.queue.size()));
+      wait_cycles(40);
+      if (data.credits != 0) score.fail($sformatf("%0d data credits outstanding with every slot full", data.credits));
+      for (int i = 0; i < 4; i++) send(request(READ_SHARED, fresh_addr(), core_of(i), 64'h0000_0000_0001_0000));
+      cfg = config_packet(4'hf, 0, 0, 0, 0, 0);
+      apply_config(cfg, 400);
+      for (int i = 0; i < 128; i++) send(evict(ahead[i]));
+      settle();
+      if (data.credits != 8) score.fail($sformatf("data ingress holds %0d credits with the buffer empty", data.credits));
     end
-    start = cycle;
-    while (data.queue.size() != 0 && cycle - start < 600) @(cycle_event);
-    if (data.queue.size() != 0)
-      score.fail($sformatf("home took only %0d of 128 lines ahead of their EVICTs", 128 - data.queue.size()));
-    wait_cycles(40);
-    if (data.credits != 0) score.fail($sformatf("%0d data credits outstanding with every slot full", data.credits));
-    for (int i = 0; i < 4; i++) send(request(READ_SHARED, fresh_addr(), core_of(i), 64'h0000_0000_0001_0000));
-    cfg = config_packet(4'hf, 0, 0, 0, 0, 0);
-    apply_config(cfg, 400);
-    for (int i = 0; i < 128; i++) send(evict(ahead[i]));
-    settle();
   endtask
 
   // ECC
@@ -1205,15 +1209,19 @@ module hagfish_home_tb;
     settle();
 
     // DRAIN CREDITS WITHHELD WHILE FORWARDS FLOW
+    // The lines are in before their EVICTs, so the EVICTs beyond the drain credits and the drain queue
+    // find their lines while the queue is full.
     fwd.delete();
     drains.delete();
     drain_sink.withhold = 1;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 20; i++) begin
       home_line line;
       line = new_line(fresh_addr(), 6'(30 + i));
       send_line(line);
-      send(evict(line));
+      drains.push_back(evict(line));
     end
+    wait_cycles(40);
+    foreach (drains[i]) send(drains[i]);
     wait_cycles(60);
     for (int i = 0; i < 10; i++) begin
       home_txn r;
@@ -1231,6 +1239,12 @@ module hagfish_home_tb;
     end while (!done && cycle - start < 300);
     if (!done) score.fail("forwards stalled while drain credits were withheld");
     expect_saturated(drain_sink, 8, "drain starvation");
+    begin
+      int finished;
+      finished = 0;
+      foreach (drains[i]) if (drains[i].cpl_seen) finished++;
+      if (finished > 8) score.fail($sformatf("%0d EVICTs completed on 8 drain credits", finished));
+    end
     drain_sink.withhold = 0;
     foreach (fwd[i]) send(evict(fwd[i].line));
     settle();
@@ -1272,6 +1286,13 @@ module hagfish_home_tb;
     foreach (fwd[i]) send(evict(fwd[i].line));
     settle();
 
+    // TRACKER FULL, THEN ANSWERED
+    // All four responses of an entry in one cycle first, then port by port with the port that answers
+    // last rotating, so that a response counted for the wrong entry completes an entry early.
+    fill_and_answer(-1);
+    if (clusters.four_to_one == 0) score.fail("bench: no cycle with four responses to one entry");
+    for (int rotation = 0; rotation < 4; rotation++) fill_and_answer(rotation);
+
     // EVERY EGRESS WITHHELD, THEN RETURNED IN ONE CYCLE
     for (int i = 0; i < 8; i++) sink_of(i).withhold = 1;
     build_pool(4);
@@ -1279,6 +1300,59 @@ module hagfish_home_tb;
     wait_cycles(150);
     release_deferred(1);
     release_credits();
+    settle();
+  endtask
+
+  // Every entry holds a read with one INV per quadrant, with a few more requests queued behind the
+  // full tracker. Responses wait for release at base, or at base plus a step per answering port.
+  task automatic fill_and_answer(int rotation);
+    home_txn   held [$];
+    home_txn   extra [$];
+    bit [63:0] entries;
+    int        base;
+    for (int i = 0; i < 64; i++) begin
+      home_txn  t;
+      bit [7:0] core;
+      core = core_of(random.range(0, 63));
+      t = request(i % 2 ? READ_UNIQUE : READ_SHARED, fresh_addr(), core, one_per_quadrant(i + rotation, core[7:2]));
+      t.hold_mask = '1;
+      held.push_back(t);
+      send(t);
+    end
+    for (int i = 0; i < 4; i++) begin
+      bit [7:0] core;
+      core = core_of(random.range(0, 63));
+      extra.push_back(request(UPGRADE, fresh_addr(), core, one_per_quadrant(i, core[7:2])));
+      send(extra[i]);
+    end
+    foreach (held[i]) wait_probes(held[i], 300);
+    entries = '0;
+    foreach (held[i]) if (held[i].entry >= 0 && held[i].entry < 64) entries[held[i].entry] = 1'b1;
+    if (entries != '1) score.fail($sformatf("bench: 64 held reads use entries %h", entries));
+
+    // NOTHING MORE TAKEN WHILE EVERY ENTRY WAITS
+    wait_cycles(4);
+    begin
+      int ready_cycles;
+      ready_cycles = 0;
+      for (int i = 0; i < 30; i++) begin
+        if (req_ready !== 1'b0) ready_cycles++;
+        @(cycle_event);
+      end
+      if (ready_cycles != 0)
+        score.fail($sformatf("req_ready high in %0d of 30 cycles with every tracker entry waiting for responses", ready_cycles));
+    end
+    foreach (held[i]) if (held[i].cpl_seen) score.fail($sformatf("%s completed without its responses", held[i].describe()));
+
+    base = cycle + 4;
+    foreach (held[i]) held[i].release_edge = base;
+    if (rotation >= 0)
+      foreach (clusters.pending[i]) begin
+        home_response r;
+        r = clusters.pending[i];
+        if (r.txn != null && r.txn.hold_mask != 0 && r.txn.release_edge == base)
+          r.hold_until = base + 40 * ((r.port + r.txn.entry + rotation) % 4);
+      end
     settle();
   endtask
 
@@ -1292,7 +1366,7 @@ module hagfish_home_tb;
     home_txn  e;
     home_line line;
     bit [39:0] addr;
-    max_cycles = 9000;
+    max_cycles = 16000;
     clusters.delay_min = 1;
     clusters.delay_max = 3;
     apply_config(config_packet(4'hf, 0, 0, 0, 0, 2));
@@ -1384,6 +1458,70 @@ module hagfish_home_tb;
     settle();
     apply_config(config_packet(4'hf, 0, 0, 0, 0, 0));
     for (int i = 0; i < 10; i++) send(request(READ_SHARED, fresh_addr(), core_of(i), 64'h0000_1100_0000_0000));
+    settle();
+
+    // EVERY ENTRY TIMES OUT WAITING FOR RESPONSES, SHORTEST TIMEOUT
+    timeout_fill(1);
+
+    // EVERY ENTRY TIMES OUT WAITING FOR A LINE
+    // EVICTs and reads answered FWD_EVICTED alternate. Their lines come after the timeouts, stay in
+    // the buffer, and later EVICTs drain them.
+    begin
+      home_txn  waiting [$];
+      home_line lines [$];
+      apply_config(config_packet(4'hf, 0, 0, 0, 0, 6));
+      for (int i = 0; i < 64; i++) begin
+        if (i % 2 == 0) begin
+          line = new_line(fresh_addr(), 6'(i), random_flips());
+          e = evict(line);
+          e.expect_timeout = 1;
+          waiting.push_back(e);
+          lines.push_back(line);
+        end else begin
+          r = forward_read(i % 4 == 1 ? READ_SHARED : READ_UNIQUE, fresh_addr(), core_of((i + 32) % 64),
+                           i % 8 == 3 ? one_per_quadrant(i, 6'((i + 32) % 64)) : '0, 6'(i));
+          r.expect_timeout = 1;
+          waiting.push_back(r);
+          lines.push_back(r.line);
+        end
+        send(waiting[i]);
+      end
+      foreach (waiting[i]) wait_for(waiting[i], 300, "timeout waiting for a line");
+      foreach (lines[i]) send_line(lines[i]);
+      wait_cycles(100);
+      foreach (lines[i]) send(evict(lines[i]));
+      settle();
+    end
+
+    // LONGEST TIMEOUT
+    timeout_fill(255);
+    apply_config(config_packet(4'hf, 0, 0, 0, 0, 64));
+  endtask
+
+  // Every entry holds a request whose responses come only after its timeout, so each must time out
+  // in its own window and stay out of the free pool until the late responses arrive.
+  task automatic timeout_fill(int units);
+    home_txn held [$];
+    apply_config(config_packet(4'hf, 0, 0, 0, 0, units));
+    for (int i = 0; i < 64; i++) begin
+      home_txn  t;
+      bit [7:0] core;
+      bit [5:0] owner;
+      core = core_of(random.range(0, 63));
+      owner = core[7:2] + 6'(random.range(1, 63));
+      if (i % 4 == 3)
+        t = request(UPGRADE, fresh_addr(), core, one_per_quadrant(i, core[7:2]));
+      else
+        t = request(i % 4 == 1 ? READ_SHARED : READ_UNIQUE, fresh_addr(), core, random_sharers(4, core[7:2]), i % 2 == 0,
+                    owner);
+      if (t.owner_valid == 0 && t.sharers == 0) t.sharers[6'(core[7:2] + 6'd1)] = 1'b1;
+      t.hold_mask = '1;
+      t.expect_timeout = 1;
+      held.push_back(t);
+      send(t);
+    end
+    foreach (held[i]) wait_for(held[i], 16 * units + 300, "timeout in a full tracker");
+    foreach (held[i]) held[i].release_edge = cycle + 1 + i % 8;
     settle();
   endtask
 
@@ -1487,6 +1625,59 @@ module hagfish_home_tb;
     settle();
     saturate_probes(3, 16, 4'hf);
     saturate_data(0, 8);
+
+    // CONFIG HELD BY ONE EGRESS CREDIT
+    // One port or class keeps its credits after its traffic has finished, so the CONFIG waits for
+    // nothing else. It must not apply before the credits are back, and the new limit holds after it.
+    for (int i = 0; i < 7; i++) begin
+      home_credit_sink sink;
+      home_txn         work [$];
+      sink = sink_of(i);
+      sink.withhold = 1;
+      for (int k = 0; k < 3; k++) begin
+        bit [7:0]  core;
+        bit [63:0] sharers;
+        core = core_of(40 + k);
+        if (i < 4) begin
+          sharers = '0;
+          sharers[i * 16 + 3 + 4 * k] = 1'b1;
+          work.push_back(request(k == 1 ? UPGRADE : READ_SHARED, fresh_addr(), core, sharers));
+        end else if (i == 4) begin
+          work.push_back(request(READ_UNIQUE, fresh_addr(), core));
+        end else if (i == 5) begin
+          home_txn r;
+          r = forward_read(READ_SHARED, fresh_addr(), core, '0, 6'(10 + k));
+          send_line(r.line);
+          work.push_back(r);
+          work.push_back(evict(r.line));
+        end else begin
+          home_line line;
+          line = new_line(fresh_addr(), 6'(20 + k));
+          send_line(line);
+          work.push_back(evict(line));
+        end
+      end
+      wait_cycles(10);
+      foreach (work[k]) send(work[k]);
+      foreach (work[k]) wait_for(work[k], 300, "traffic ahead of the CONFIG");
+      if (sink.held == 0) score.fail($sformatf("bench: no %s credit held for the CONFIG", sink.name));
+      cfg = config_packet(4'hf, i < 4 ? 5 : 0, i == 4 ? 6 : 0, i == 5 ? 3 : 0, i == 6 ? 4 : 0, 0);
+      send(cfg);
+      wait_cycles(100);
+      if (cfg.cpl_seen) score.fail($sformatf("CONFIG applied while %0d %s credits were held", sink.held, sink.name));
+      sink.withhold = 0;
+      wait_for(cfg, 200, "CONFIG after the credits came back");
+      if (i < 4) saturate_probes(i, 5, 4'hf);
+      else if (i == 4) begin
+        cpl_sink.withhold = 1;
+        for (int k = 0; k < 9; k++) send(request(READ_SHARED, fresh_addr(), core_of(k)));
+        wait_cycles(60);
+        expect_saturated(cpl_sink, 6, "completion limit after a held CONFIG");
+        cpl_sink.withhold = 0;
+        settle();
+      end else saturate_data(i == 5, i == 5 ? 3 : 4);
+    end
+    apply_config(config_packet(4'hf, 16, 16, 8, 8, 64));
   endtask
 
   // RESET
@@ -1562,6 +1753,43 @@ module hagfish_home_tb;
       end
       settle();
       if (!first.cpl_seen) score.fail("the request offered across the reset was never completed");
+    end
+
+    // RESET WITH EVERY ENTRY OWING A RESPONSE
+    // After the reset every entry is free, so stray FWD_EVICTED responses to each of them are dropped,
+    // even while the lines of the lost reads sit in the buffer. New EVICTs then reuse the entries.
+    begin
+      home_txn  held [$];
+      home_line lines [$];
+      for (int i = 0; i < 64; i++) begin
+        home_txn t;
+        t = request(i % 2 ? READ_UNIQUE : READ_SHARED, fresh_addr(), core_of((i + 21) % 64), '0, 1, 6'(i));
+        t.hold_mask = '1;
+        held.push_back(t);
+        send(t);
+      end
+      foreach (held[i]) wait_probes(held[i], 300);
+      wait_cycles(8);
+      rst_home_n = 1'b0;
+      wait_cycles(3);
+      @(negedge clk_home);
+      rst_home_n = 1'b1;
+      start = cycle;
+      while (!up && cycle - start < 30) @(cycle_event);
+
+      // Back-to-back responses on the first credits would outrun the one credit pulse per cycle
+      // that returns them, so the strays start once the first eight credits are out.
+      wait_cycles(12);
+      foreach (held[i]) begin
+        line = new_line(held[i].addr, held[i].owner, random_flips());
+        lines.push_back(line);
+        send_line(line);
+      end
+      for (int e = 0; e < 128; e++) clusters.inject(e % 4, e, e < 64 ? 2'd2 : 2'(e % 3), 6'(e % 64), cycle + 2 + e / 4);
+      wait_cycles(120);
+      foreach (lines[i]) send(evict(lines[i]));
+      for (int i = 0; i < 16; i++) send(request(READ_SHARED, fresh_addr(), core_of(i), 64'h0001_0000_0100_0000));
+      settle();
     end
   endtask
 

@@ -31,6 +31,7 @@ class home_cluster_model;
   // COUNTS
   int            responses;
   int            holds;
+  int            four_to_one;     // cycles with four responses to one entry
   int            grants [4];      // credit pulses since home_up
   int            owed [4][$];     // edges of responses whose credit is still due
   int            matched [4];
@@ -116,7 +117,7 @@ class home_cluster_model;
   function bit releasable(home_response r, int next_edge);
     home_txn t;
     t = r.txn;
-    if (r.ready_edge > next_edge) return 0;
+    if (r.ready_edge > next_edge || r.hold_until > next_edge) return 0;
     if (t == null) return 1;
     if (t.hold_mask[r.responder] && (t.release_edge < 0 || t.release_edge > next_edge)) return 0;
 
@@ -155,6 +156,8 @@ class home_cluster_model;
       owed[q].push_back(next_edge);
       if (r.txn != null) score.on_response(r.txn, r.kind, next_edge);
     end
+    if (valid == 4'hf && data[0][8:2] == data[1][8:2] && data[0][8:2] == data[2][8:2] && data[0][8:2] == data[3][8:2])
+      four_to_one++;
   endfunction
 
 endclass

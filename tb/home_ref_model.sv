@@ -269,7 +269,7 @@ class home_ref_model;
           fail($sformatf("entry %0d given to %s while %s still holds it", entry, t.describe(), holder.describe()));
       entry_user[entry & 127] = t;
       if (!finished_by(t.pred, at))
-        fail($sformatf("%s started holder %s of the same hash finished", t.describe(), t.pred.describe()));
+        fail($sformatf("%s started before %s of the same hash finished", t.describe(), t.pred.describe()));
       if (t.measure_probe) begin
         int latency;
         latency = at - t.req_edge;
@@ -329,7 +329,7 @@ class home_ref_model;
     if (t.op != home_txn::CONFIG)
       foreach (configs[i])
         if (configs[i].id < t.id)
-          fail($sformatf("%s completed holder the older CONFIG", t.describe()));
+          fail($sformatf("%s completed before the older CONFIG", t.describe()));
 
     if (t.op == home_txn::CONFIG) begin
       config_done(t, status, source, addr);
@@ -354,7 +354,7 @@ class home_ref_model;
     if (t.op == home_txn::EVICT) begin
       expect_code(t, status, source, WB_DONE, SOURCE_NONE);
       if (t.drain_edge < 0 || t.drain_edge >= at)
-        fail($sformatf("WB_DONE of %s holder its drain", t.describe()));
+        fail($sformatf("WB_DONE of %s before its drain", t.describe()));
       return;
     end
     if (t.owner_disabled) begin
@@ -365,13 +365,13 @@ class home_ref_model;
     if (t.n_probes != t.n_expected)
       fail($sformatf("%s completed after %0d of %0d probes", t.describe(), t.n_probes, t.n_expected));
     else if (t.n_rsp < t.n_expected || (t.n_expected > 0 && t.last_rsp_edge >= at))
-      fail($sformatf("%s completed holder its last response", t.describe()));
+      fail($sformatf("%s completed before its last response", t.describe()));
     if (t.op == home_txn::UPGRADE) expect_code(t, status, source, OK, SOURCE_NONE);
     else if (!t.owner_valid) expect_code(t, status, source, OK, SOURCE_MEMORY);
     else if (t.fwd_evicted_rsp) begin
       expect_code(t, status, source, OK, SOURCE_BUFFER);
       if (!t.fwd_out_seen || t.fwd_out_edge >= at)
-        fail($sformatf("%s completed holder its forwarded line", t.describe()));
+        fail($sformatf("%s completed before its forwarded line", t.describe()));
     end else expect_code(t, status, source, OK, SOURCE_OWNER);
     if (t.n_expected == 0 && t.pred == null) begin
       if (t.max_cpl_latency >= 0 && at - t.req_edge > t.max_cpl_latency)
@@ -411,7 +411,7 @@ class home_ref_model;
     if (addr != 0) fail($sformatf("CONFIG_DONE carries addr %h", addr));
     foreach (history[i])
       if (history[i].id < t.id && !history[i].cpl_seen && !history[i].timeout_reported) begin
-        fail($sformatf("CONFIG_DONE holder %s completed", history[i].describe()));
+        fail($sformatf("CONFIG_DONE before %s completed", history[i].describe()));
         history[i].timeout_reported = 1;
       end
     config_applied(t);
@@ -487,12 +487,12 @@ class home_ref_model;
       end
       after_config(t);
       if (!t.fwd_evicted_rsp || t.fwd_rsp_edge >= at)
-        fail($sformatf("FORWARD for %s holder its owner answered FWD_EVICTED", t.describe()));
+        fail($sformatf("FORWARD for %s before its owner answered FWD_EVICTED", t.describe()));
       else if (t.n_rsp < t.n_expected || t.last_rsp_edge >= at)
-        fail($sformatf("FORWARD for %s holder its last response", t.describe()));
+        fail($sformatf("FORWARD for %s before its last response", t.describe()));
       line = t.line;
       if (!line.sent || line.sent_edge >= at)
-        fail($sformatf("FORWARD for %s holder %s arrived", t.describe(), line.describe()));
+        fail($sformatf("FORWARD for %s before %s arrived", t.describe(), line.describe()));
       if (addr != t.addr) fail($sformatf("FORWARD for %s carries addr %h", t.describe(), addr));
       t.fwd_out_seen = 1;
       t.fwd_out_edge = at;
@@ -519,16 +519,16 @@ class home_ref_model;
       line = lines[key];
       if (line.evict != null && line.evict.req_edge >= 0) after_config(line.evict);
       if (line.evict == null || line.evict.req_edge < 0 || line.evict.req_edge >= at)
-        fail($sformatf("drain of %s holder its EVICT", line.describe()));
+        fail($sformatf("drain of %s before its EVICT", line.describe()));
       else begin
         if (line.evict.cpl_seen) fail($sformatf("drain of %s after its EVICT completed", line.describe()));
         if (!finished_by(line.evict.pred, at))
-          fail($sformatf("drain of %s holder %s of the same hash finished", line.describe(),
+          fail($sformatf("drain of %s before %s of the same hash finished", line.describe(),
                          line.evict.pred.describe()));
         line.evict.drain_edge = at;
       end
       if (!line.sent || line.sent_edge >= at)
-        fail($sformatf("drain of %s holder it arrived", line.describe()));
+        fail($sformatf("drain of %s before it arrived", line.describe()));
       if (kind != (line.clean ? 2'd2 : 2'd1))
         fail($sformatf("drain of %s has kind %0d", line.describe(), kind));
       line.drained = 1;

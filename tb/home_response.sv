@@ -13,6 +13,7 @@ class home_response;
   bit [5:0] responder;
   int       ready_edge;
   int       port;
+  int       hold_until = -1;  // first edge it may leave, set by a test
   bit       waited;        // held for the cluster's own request
 
   function bit [47:0] pack(bit [32:0] junk);

@@ -235,6 +235,7 @@ module hagfish_home_tb;
         score.flush();
         clusters.flush();
         data.flush();
+        dir.forget();
       end
       if (cycle - reset_edge >= judge_delay && !outputs_quiet())
         score.fail($sformatf("outputs active during reset: ready %b cpl %b prb %b rsp_credit %b dat_in_credit %b dat_out %b up %b",
@@ -302,10 +303,10 @@ module hagfish_home_tb;
       else forward_sink.transfer(cycle);
     end
     for (int q = 0; q < 4; q++)
-      if (rsp_credit[q] === 1'b1) clusters.on_credit(q);
-    if (dat_in_credit === 1'b1) data.on_credit();
-    clusters.check_returns(cycle, up_edge);
-    data.check_returns(cycle, up_edge);
+      if (rsp_credit[q] === 1'b1) clusters.on_credit(q, cycle);
+    if (dat_in_credit === 1'b1) data.on_credit(cycle);
+    clusters.check_returns(cycle);
+    data.check_returns(cycle);
     score.tick(cycle);
 
     // STIMULUS FOR THE NEXT EDGE
@@ -419,6 +420,7 @@ module hagfish_home_tb;
 
   task automatic send(home_txn t, int at = 0);
     t.earliest = at;
+    dir.lookup(t);
     dir.queue.push_back(t);
   endtask
 
@@ -501,6 +503,22 @@ module hagfish_home_tb;
     end
   endtask
 
+  // A cluster asks again for a line once its own requests for it are done and it has answered every
+  // forward that names it.
+  task automatic wait_given_up(home_txn sent [$], bit [5:0] cluster, bit [39:0] addr, int limit);
+    int start;
+    bit busy;
+    start = cycle;
+    do begin
+      busy = cluster_busy(addr, cluster) || dir.owns(addr, cluster);
+      foreach (sent[k])
+        if (sent[k].owner_valid && sent[k].owner == cluster && sent[k].fwd_rsp_edge < 0) busy = 1;
+      if (!busy) return;
+      @(cycle_event);
+    end while (cycle - start <= limit);
+    score.fail($sformatf("bench: cluster %0d still holds addr %h after %0d cycles", cluster, addr, limit));
+  endtask
+
   // A withheld port must fill exactly to its limit.
   task automatic expect_saturated(home_credit_sink sink, int limit, string what);
     if (sink.held != limit)
@@ -547,6 +565,22 @@ module hagfish_home_tb;
     bit [45:0] key;
     key = {addr, cluster};
     return score.lines.exists(key) && !score.lines[key].drained;
+  endfunction
+
+  // A cluster asks for a line only with no request of its own for it outstanding, and neither
+  // evicts nor asks while its EVICT of the line waits for WB_DONE.
+  function automatic bit cluster_busy(bit [39:0] addr, bit [5:0] cluster);
+    return line_live(addr, cluster) || dir.evicting(addr, cluster) || dir.requesting(addr, cluster);
+  endfunction
+
+  // a requester for the line that neither owns it nor is busy with it
+  function automatic bit [7:0] free_core(bit [39:0] addr);
+    bit [7:0] core;
+    for (int i = 0; i < 64; i++) begin
+      core = 8'(random.range(0, 255));
+      if (!cluster_busy(addr, core[7:2]) && !dir.owns(addr, core[7:2])) break;
+    end
+    return core;
   endfunction
 
   function automatic bit [575:0] bit_mask(int word, int codeword_bit);
@@ -613,35 +647,49 @@ module hagfish_home_tb;
       return;
     end
 
+    // EVICT, mostly by the owner the directory knows
     if (choice < 25) begin
       bit [5:0]  cluster;
       bit [39:0] addr;
       home_line  line;
-      cluster = 6'(random.range(0, 63));
       addr = pick_addr(30);
-      if (live_lines(cluster) >= 2 || line_live(addr, cluster)) return;
+      cluster = 6'(random.range(0, 63));
+      if (dir.known(addr) && dir.owned[addr] && random.chance(70)) cluster = dir.owner[addr];
+      if (live_lines(cluster) >= 2 || cluster_busy(addr, cluster)) return;
       line = new_line(addr, cluster, random_flips());
       send_line(line, cycle + random.range(0, 25));
       send(evict(line));
       return;
     end
 
+    // READ OR UPGRADE: the directory names the owner of a line it knows
     begin
       bit [2:0]  op;
       bit [39:0] addr;
       bit [7:0]  core;
       bit [5:0]  owner;
       bit        owner_valid;
+      bit        reads;
       home_txn   t;
       op = random.chance(35) ? READ_SHARED : (random.chance(55) ? READ_UNIQUE : UPGRADE);
       addr = pick_addr(30);
       core = 8'(random.range(0, 255));
+      if (cluster_busy(addr, core[7:2])) return;
+      if (dir.owns(addr, core[7:2])) op = UPGRADE;
       owner = 6'(random.range(0, 63));
       if (owner == core[7:2]) owner = owner + 6'd1;
       owner_valid = random.chance(op == UPGRADE ? 15 : 45);
       t = request(op, addr, core, random_sharers(4, core[7:2]), owner_valid, owner);
       t.data_delay = random.range(0, 30);
-      if (op != UPGRADE && owner_valid && random.chance(35) && live_lines(owner) < 2 && !line_live(addr, owner)) begin
+      reads = op != UPGRADE || !dir.upgrade_allowed(addr, core[7:2]);
+      if (dir.known(addr)) begin
+        owner_valid = dir.owned[addr];
+        owner = dir.owner[addr];
+      end
+
+      // The owner evicts the line now. Its EVICT reaches the directory a few requests later, and it
+      // answers every forward until then with FWD_EVICTED.
+      if (reads && owner_valid && random.chance(35) && live_lines(owner) < 2 && !cluster_busy(addr, owner)) begin
         t.fwd_evicted = 1;
         t.line = new_line(addr, owner, random_flips());
         send_line(t.line, cycle + random.range(0, 40));
@@ -820,8 +868,8 @@ module hagfish_home_tb;
         core = core_of(random.range(0, 63));
         if (i % 30 == 10) begin
           home_txn r;
+          if (core[7:2] == 6'(i / 30 + 1)) core[7:2] = core[7:2] + 6'd20;
           r = forward_read(READ_SHARED, fresh_addr(), core, random_sharers(2, core[7:2]), 6'(i / 30 + 1));
-          if (r.owner == core[7:2]) r.owner = r.owner + 6'd20;
           send_line(r.line);
           r.earliest = cycle + 15;
           r.measure_mixed = 1;
@@ -829,6 +877,7 @@ module hagfish_home_tb;
           send(r, cycle + 15);
           send(evict(r.line));
         end else if (i % 4 == 0) begin
+          core = free_core(chain_addr);
           send(request(READ_UNIQUE, chain_addr, core, random_sharers(2, core[7:2])));
         end else begin
           send(request(i % 2 ? READ_SHARED : UPGRADE, fresh_addr(), core, random_sharers(3, core[7:2])));
@@ -864,8 +913,11 @@ module hagfish_home_tb;
         home_txn   b;
         home_txn   c;
         int        release_at;
+        // Cluster 33 shares the line, so that its UPGRADE is one the directory sends.
         addr = fresh_addr();
-        a = request(READ_UNIQUE, addr, core_of(1), variant == 0 ? 64'h0000_0000_0010_0000 : 64'h1000_0100_0010_0000);
+        if (variant == 0) dir.prime(addr, 0, 0, 64'h0000_0002_0000_0000);
+        a = request(variant == 0 ? READ_SHARED : READ_UNIQUE, addr, core_of(1),
+                    variant == 0 ? 64'h0000_0000_0010_0000 : 64'h1000_0100_0010_0000);
         a.hold_mask = '1;
         send(a);
         wait_probes(a, 40);
@@ -892,10 +944,13 @@ module hagfish_home_tb;
         bit [7:0]  core;
         home_txn   t;
         addr = (i == 0 || (round % 2 == 1 && i % 3 == 0)) ? base : collide(base, 3 * i + round + 1);
-        core = 8'(random.range(0, 255));
+        core = free_core(addr);
         if (i == 4) begin
           home_line line;
-          line = new_line(addr, 6'(8 * round + i), random_flips());
+          bit [5:0] cluster;
+          cluster = 6'(8 * round + i);
+          while (cluster_busy(addr, cluster)) cluster++;
+          line = new_line(addr, cluster, random_flips());
           send_line(line, cycle + random.range(0, 20));
           send(evict(line));
         end else begin
@@ -979,6 +1034,29 @@ module hagfish_home_tb;
         send(e);
         send_line(r.line, cycle + (v == 0 ? 30 : 3));
       end
+      settle();
+    end
+
+    // EVICTING OWNER ANSWERS A FORWARD AT ONCE
+    // The owner's EVICT is taken and its line is in a slot before the forward reaches it. It answers
+    // FWD_EVICTED at once, the read forwards from the slot, and the EVICT behind it drains the slot.
+    for (int v = 0; v < 2; v++) begin
+      home_txn r;
+      home_txn e;
+      r = forward_read(v == 0 ? READ_UNIQUE : READ_SHARED, fresh_addr(), core_of(v), v == 0 ? '0 : 64'h0000_0000_0002_0000,
+                       6'd2 + 6'(16 * v));
+      e = evict(r.line);
+      send_line(r.line);
+      send(r);
+      send(e);
+      wait_for(e, 200, "evicting owner");
+      if (!r.line.sent || r.line.sent_edge >= r.fwd_probe_edge || e.req_edge >= r.fwd_probe_edge)
+        score.fail($sformatf("bench: EVICT at edge %0d and line at edge %0d not both ahead of the forward at edge %0d",
+                             e.req_edge, r.line.sent_edge, r.fwd_probe_edge));
+      if (r.fwd_rsp_edge < 0 || r.fwd_rsp_edge - r.fwd_probe_edge > clusters.delay_max + 1)
+        score.fail($sformatf("evicting owner answered the forward of edge %0d at edge %0d", r.fwd_probe_edge, r.fwd_rsp_edge));
+      if (!r.cpl_seen || r.cpl_edge >= e.cpl_edge)
+        score.fail($sformatf("%s did not complete ahead of the owner's EVICT", r.describe()));
       settle();
     end
 
@@ -1402,16 +1480,6 @@ module hagfish_home_tb;
     end
     settle();
 
-    // TIMEOUT WHILE WAITING FOR THE FORWARDED LINE
-    r = forward_read(READ_SHARED, fresh_addr(), core_of(9), '0, 6'd44);
-    r.expect_timeout = 1;
-    e = evict(r.line);
-    send(r);
-    send(e);
-    wait_for(r, 150, "forward timeout");
-    send_line(r.line);
-    settle();
-
     // CHAIN BEHIND A TIMED-OUT ENTRY
     addr = fresh_addr();
     a = request(READ_UNIQUE, addr, core_of(5), 64'h0000_0000_0010_0000);
@@ -1424,15 +1492,6 @@ module hagfish_home_tb;
     send(c);
     wait_for(c, 300, "chain after timeout");
     a.release_edge = cycle + 1;
-    settle();
-
-    // EVICT WHOSE LINE COMES TOO LATE
-    line = new_line(fresh_addr(), 6'd30);
-    e = evict(line);
-    e.expect_timeout = 1;
-    send(e);
-    wait_for(e, 150, "EVICT timeout");
-    send_line(line);
     settle();
 
     // THREE UNITS
@@ -1449,7 +1508,7 @@ module hagfish_home_tb;
     apply_config(config_packet(4'b1011, 0, 0, 0, 0, 64));
     addr = fresh_addr();
     send(request(READ_SHARED, addr, core_of(3), 64'h0004_0000_0010_0020, 1, 6'd40));
-    send(request(READ_UNIQUE, addr, core_of(7), 64'h0004_0010_0000_0020, 1, 6'd21));
+    send(request(READ_UNIQUE, collide(addr, 13), core_of(7), 64'h0004_0010_0000_0020, 1, 6'd21));
     send(request(UPGRADE, fresh_addr(), core_of(3), 64'h1000_0100_0010_0000, 1, 6'd40));
     r = forward_read(READ_UNIQUE, fresh_addr(), core_of(8), '0, 6'd45);
     send_line(r.line);
@@ -1463,34 +1522,70 @@ module hagfish_home_tb;
     // EVERY ENTRY TIMES OUT WAITING FOR RESPONSES, SHORTEST TIMEOUT
     timeout_fill(1);
 
-    // EVERY ENTRY TIMES OUT WAITING FOR A LINE
-    // EVICTs and reads answered FWD_EVICTED alternate. Their lines come after the timeouts, stay in
-    // the buffer, and later EVICTs drain them.
+    // A WAIT FOR A LINE NEVER TIMES OUT
+    // Entries whose responses are all in wait five timeout periods for their lines and then complete
+    // normally, so no line is left in a slot that nothing drains.
     begin
       home_txn  waiting [$];
       home_line lines [$];
+      int       period;
       apply_config(config_packet(4'hf, 0, 0, 0, 0, 6));
+      period = 16 * 6;
+
+      // EVICT ACTIVE LONG BEFORE ITS LINE
+      line = new_line(fresh_addr(), 6'd30);
+      e = evict(line);
+      send(e);
+      wait_cycles(5 * period);
+      if (e.cpl_seen) score.fail($sformatf("%s completed with status %0d before its line was sent", e.describe(), e.cpl_status));
+      send_line(line);
+      wait_for(e, 100, "EVICT whose line came late");
+      settle();
+
+      // FORWARD ANSWERED FWD_EVICTED LONG BEFORE THE OWNER'S LINE
+      r = forward_read(READ_SHARED, fresh_addr(), core_of(9), 64'h0000_0000_0100_0000, 6'd44);
+      e = evict(r.line);
+      send(r);
+      send(e);
+      wait_cycles(5 * period);
+      if (r.n_rsp != r.n_expected) score.fail($sformatf("bench: %s has %0d of %0d responses", r.describe(), r.n_rsp, r.n_expected));
+      if (r.cpl_seen) score.fail($sformatf("%s completed with status %0d before the owner's line was sent", r.describe(), r.cpl_status));
+      send_line(r.line);
+      wait_for(e, 100, "forward whose line came late");
+      settle();
+
+      // EVERY ENTRY WAITS FOR A LINE
+      // EVICTs and reads answered FWD_EVICTED alternate, and the owners' EVICTs queue behind the full
+      // tracker. The lines come long after any timeout would have fired.
       for (int i = 0; i < 64; i++) begin
         if (i % 2 == 0) begin
           line = new_line(fresh_addr(), 6'(i), random_flips());
-          e = evict(line);
-          e.expect_timeout = 1;
-          waiting.push_back(e);
+          waiting.push_back(evict(line));
           lines.push_back(line);
         end else begin
           r = forward_read(i % 4 == 1 ? READ_SHARED : READ_UNIQUE, fresh_addr(), core_of((i + 32) % 64),
                            i % 8 == 3 ? one_per_quadrant(i, 6'((i + 32) % 64)) : '0, 6'(i));
-          r.expect_timeout = 1;
           waiting.push_back(r);
           lines.push_back(r.line);
         end
         send(waiting[i]);
       end
-      foreach (waiting[i]) wait_for(waiting[i], 300, "timeout waiting for a line");
+      foreach (waiting[i]) if (waiting[i].op != EVICT) send(evict(waiting[i].line));
+      foreach (waiting[i]) wait_probes(waiting[i], 300);
+      wait_cycles(5 * period);
+      foreach (waiting[i])
+        if (waiting[i].cpl_seen)
+          score.fail($sformatf("%s completed with status %0d before its line was sent", waiting[i].describe(),
+                               waiting[i].cpl_status));
       foreach (lines[i]) send_line(lines[i]);
-      wait_cycles(100);
-      foreach (lines[i]) send(evict(lines[i]));
       settle();
+      begin
+        int normal;
+        normal = 0;
+        foreach (waiting[i])
+          if (waiting[i].cpl_seen && waiting[i].cpl_status == (waiting[i].op == EVICT ? 4'd1 : 4'd0)) normal++;
+        if (normal != 64) score.fail($sformatf("%0d of 64 entries waiting for a line completed normally", normal));
+      end
     end
 
     // LONGEST TIMEOUT
@@ -1777,9 +1872,6 @@ module hagfish_home_tb;
       start = cycle;
       while (!up && cycle - start < 30) @(cycle_event);
 
-      // Back-to-back responses on the first credits would outrun the one credit pulse per cycle
-      // that returns them, so the strays start once the first eight credits are out.
-      wait_cycles(12);
       foreach (held[i]) begin
         line = new_line(held[i].addr, held[i].owner, random_flips());
         lines.push_back(line);
@@ -1803,37 +1895,128 @@ module hagfish_home_tb;
     clusters.delay_min = 1;
     clusters.delay_max = 3;
 
-    // OWNERSHIP PASSES BACK AND FORTH WITH THE OWNER'S DATA DELAYED
+    // OWNERSHIP PASSES WITH THE DATA DELAYED
+    // A cluster asks again only once it has given the line up, and each forward that reaches a new
+    // owner before its data is held until the data arrives. The middle round mixes in READ_SHARED,
+    // which leaves the owner as owner and makes the next READ_UNIQUE invalidate the reader.
     for (int round = 0; round < 3; round++) begin
-      int first_cluster;
-      int second_cluster;
+      home_txn  sent [$];
+      bit [5:0] cluster [3];
       addr = fresh_addr();
-      first_cluster = 5 + round;
-      second_cluster = 37 + round;
+      cluster = '{6'(5 + round), 6'(37 + round), 6'(53 + round)};
+      dir.prime(addr, 1, 6'(20 + round), '0);
       for (int i = 0; i < 6; i++) begin
-        int me;
-        int owner;
-        home_txn t;
-        me = (i % 2) ? second_cluster : first_cluster;
-        owner = (i == 0) ? 20 + round : ((i % 2) ? first_cluster : second_cluster);
-        t = request(round == 1 && i % 2 == 0 ? READ_SHARED : READ_UNIQUE, addr, core_of(me),
-                    round == 2 ? 64'h0800_0000_0000_0000 : '0, 1, 6'(owner));
+        home_txn  t;
+        bit [5:0] me;
+        me = (round == 1) ? cluster[i % 3] : cluster[i % 2];
+        wait_given_up(sent, me, addr, 600);
+        t = request(round == 1 && i % 2 == 1 ? READ_SHARED : READ_UNIQUE, addr, core_of(me),
+                    round == 2 ? 64'h0800_0000_0000_0000 : '0);
         t.data_delay = 30 + 10 * round;
         send(t);
+        sent.push_back(t);
       end
       settle(2000);
     end
+    if (clusters.holds < 10) score.fail($sformatf("bench: clusters held only %0d forwards", clusters.holds));
 
-    // SHARER UPGRADE BEHIND A READ WHOSE DATA IS LATE
+    // SHARER ANSWERS AN INV WHILE ITS OWN READ WAITS FOR DATA
+    // The read of cluster 4 is invalidated while outstanding, uses its data once and asks again.
     addr = fresh_addr();
     r1 = request(READ_SHARED, addr, core_of(4), '0, 1, 6'd24);
     r1.data_delay = 50;
     r2 = request(UPGRADE, addr, core_of(44), 64'h0000_0000_0000_0010);
     send(r1);
     send(r2);
-    send(request(READ_UNIQUE, addr, core_of(4), '0, 1, 6'd44));
+    if (r2.op != READ_UNIQUE || r2.owner != 24 || !r2.sharers[4])
+      score.fail("bench: the directory sent an UPGRADE from a cluster that is no sharer");
+    wait_for(r2, 300, "INV to a cluster whose read waits for data");
+    if (r2.last_rsp_edge >= r1.fwd_rsp_edge + r1.data_delay)
+      score.fail($sformatf("bench: cluster 4 held the INV until its data at edge %0d", r1.fwd_rsp_edge + r1.data_delay));
+    begin
+      home_txn sent [$];
+      sent.push_back(r1);
+      sent.push_back(r2);
+      wait_given_up(sent, 6'd4, addr, 300);
+    end
+    send(request(READ_UNIQUE, addr, core_of(4)));
     settle(2000);
-    if (clusters.holds < 8) score.fail($sformatf("bench: clusters held only %0d probes", clusters.holds));
+
+    // OWNER WITH AN UPGRADE OUTSTANDING ANSWERS A FORWARD AT ONCE
+    // Cluster 2 owns the line and cluster 3 shares it. Cluster 1 reads it, and cluster 2 upgrades
+    // behind that read before the forward reaches it. Cluster 2 answers from its owned copy, so the
+    // read completes from the owner and the UPGRADE then invalidates clusters 1 and 3.
+    begin
+      home_txn reader;
+      home_txn upgrade;
+      addr = fresh_addr();
+      dir.prime(addr, 1, 6'd2, 64'h0000_0000_0000_0008);
+      reader = request(READ_SHARED, addr, core_of(1));
+      reader.data_delay = 40;
+      upgrade = request(UPGRADE, addr, core_of(2));
+      send(reader);
+      send(upgrade);
+      if (upgrade.op != UPGRADE || !upgrade.upgrade_owned || reader.owner != 2)
+        score.fail("bench: the directory did not send the owner's UPGRADE");
+      wait_for(upgrade, 400, "owner upgrade behind a read");
+      if (upgrade.req_edge >= reader.fwd_probe_edge)
+        score.fail($sformatf("bench: UPGRADE taken at edge %0d, after the forward at edge %0d", upgrade.req_edge,
+                             reader.fwd_probe_edge));
+      if (reader.fwd_rsp_edge < 0 || reader.fwd_rsp_edge - reader.fwd_probe_edge > clusters.delay_max + 1)
+        score.fail($sformatf("owner answered the forward of edge %0d at edge %0d", reader.fwd_probe_edge,
+                             reader.fwd_rsp_edge));
+      if (upgrade.expect_mask != 64'h0000_0000_0000_000a)
+        score.fail($sformatf("bench: UPGRADE invalidates %h", upgrade.expect_mask));
+      settle(2000);
+    end
+
+    // SHARER WHOSE UPGRADE WAS REFUSED ANSWERS AN INV AT ONCE
+    // Cluster 2 upgrades and home invalidates sharer 3. Cluster 3 asks to upgrade before the INV
+    // arrives, the directory, which no longer lists it, sends READ_UNIQUE naming owner 2, and the
+    // INV to cluster 3 is answered while that request waits behind the UPGRADE.
+    begin
+      home_txn upgrade;
+      home_txn refused;
+      addr = fresh_addr();
+      dir.prime(addr, 1, 6'd2, 64'h0000_0000_0000_0008);
+      upgrade = request(UPGRADE, addr, core_of(2));
+      refused = request(UPGRADE, addr, core_of(3));
+      send(upgrade);
+      send(refused);
+      if (refused.op != READ_UNIQUE || !refused.owner_valid || refused.owner != 2)
+        score.fail("bench: the directory sent an UPGRADE from a cluster it no longer lists");
+      wait_for(refused, 400, "sharer upgrade refused");
+      if (refused.req_edge >= upgrade.first_probe_edge)
+        score.fail($sformatf("bench: READ_UNIQUE taken at edge %0d, after the INV at edge %0d", refused.req_edge,
+                             upgrade.first_probe_edge));
+      if (upgrade.last_rsp_edge - upgrade.first_probe_edge > clusters.delay_max + 1)
+        score.fail($sformatf("INV of edge %0d answered at edge %0d", upgrade.first_probe_edge, upgrade.last_rsp_edge));
+      settle(2000);
+    end
+
+    // NEW OWNER HOLDS A FORWARD THAT OVERTAKES ITS DATA
+    // Cluster 0 takes the line from owner 2 and completes while the data is still on its way.
+    // Cluster 1's READ_SHARED names cluster 0, whose forward waits for the data.
+    begin
+      home_txn taker;
+      home_txn reader;
+      int      arrival;
+      addr = fresh_addr();
+      taker = request(READ_UNIQUE, addr, core_of(0), '0, 1, 6'd2);
+      taker.data_delay = 60;
+      reader = request(READ_SHARED, addr, core_of(1));
+      send(taker);
+      send(reader);
+      if (!reader.owner_valid || reader.owner != 0) score.fail("bench: the directory did not name the new owner");
+      wait_for(reader, 400, "forward ahead of the data");
+      arrival = taker.fwd_rsp_edge + taker.data_delay;
+      if (taker.cpl_edge >= arrival || reader.fwd_probe_edge >= arrival)
+        score.fail($sformatf("bench: completion at edge %0d and forward at edge %0d not ahead of the data at edge %0d",
+                             taker.cpl_edge, reader.fwd_probe_edge, arrival));
+      if (reader.fwd_rsp_edge <= arrival || reader.fwd_rsp_edge > arrival + clusters.delay_max + 2)
+        score.fail($sformatf("bench: forward answered at edge %0d, data arrived at edge %0d", reader.fwd_rsp_edge, arrival));
+      settle(2000);
+    end
 
     // FORWARD FROM THE BUFFER HELD BACK BY FORWARD CREDITS
     forward_sink.withhold = 1;
@@ -1916,7 +2099,6 @@ module hagfish_home_tb;
       end
       @(cycle_event);
     end
-    wait_cycles(12);
 
     case (test_name)
       "workload":   test_workload();
@@ -1959,8 +2141,8 @@ module hagfish_home_tb;
     $display("summary: OK %0d (none %0d owner %0d buffer %0d memory %0d), WB_DONE %0d, CONFIG_DONE %0d, timeout %0d, owner disabled %0d, opcode %0d",
              by_status[0], by_source[0], by_source[1], by_source[2], by_source[3], by_status[1], by_status[2],
              by_status[8], by_status[9], by_status[10]);
-    $display("summary: %0d lines in, %0d drained, %0d responses, %0d probes held by clusters",
-             data.lines_in, data.lines_out, clusters.responses, clusters.holds);
+    $display("summary: %0d lines in, %0d drained, %0d responses, %0d forwards held by clusters, %0d upgrades sent as READ_UNIQUE",
+             data.lines_in, data.lines_out, clusters.responses, clusters.holds, dir.refused);
   endfunction
 
   task automatic final_checks();

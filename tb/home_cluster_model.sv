@@ -32,9 +32,9 @@ class home_cluster_model;
   int            responses;
   int            holds;
   int            four_to_one;     // cycles with four responses to one entry
-  int            grants [4];      // credit pulses since home_up
-  int            owed [4][$];     // edges of responses whose credit is still due
-  int            matched [4];
+  int            last_pulse [4];
+  int            quiet_since [4]; // last pulse, or the edge the count owed left zero
+  int            owed_before [4];
 
   function new(home_ref_model score, home_random random);
     this.score = score;
@@ -45,9 +45,9 @@ class home_cluster_model;
     pending.delete();
     foreach (ready[q]) ready[q].delete();
     foreach (credits[q]) credits[q] = 0;
-    foreach (grants[q]) grants[q] = 0;
-    foreach (owed[q]) owed[q].delete();
-    foreach (matched[q]) matched[q] = 0;
+    foreach (last_pulse[q]) last_pulse[q] = -1;
+    foreach (quiet_since[q]) quiet_since[q] = 0;
+    foreach (owed_before[q]) owed_before[q] = 0;
     valid = '0;
   endfunction
 
@@ -71,7 +71,7 @@ class home_cluster_model;
     r.entry = int'(d[64:58]);
     r.responder = d[70:65];
     if (d[1:0] == 2'd0) r.kind = 2'd0;
-    else r.kind = t.fwd_evicted ? 2'd2 : 2'd1;
+    else r.kind = forward_answer(t, r.responder);
     r.ready_edge = at + random.range(delay_min, delay_max);
     if (random.chance(any_port_percent)) r.port = random.range(0, 3);
     else r.port = int'(r.responder[5:4]);
@@ -90,27 +90,40 @@ class home_cluster_model;
     pending.push_back(r);
   endfunction
 
-  function void on_credit(int q);
-    credits[q]++;
-    grants[q]++;
-    if (credits[q] > 8) score.fail($sformatf("response port %0d holds %0d credits, more than 8", q, credits[q]));
+  // AN OWNER'S ANSWER: FWD_EVICTED while its EVICT of the line is outstanding
+  function bit [1:0] forward_answer(home_txn t, bit [5:0] responder);
+    home_line line;
+    line = score.evicted_line(t.addr, responder);
+    if (line == null) begin
+      if (t.fwd_evicted) score.fail($sformatf("bench: %s planned FWD_EVICTED, but cluster %0d evicts nothing", t.describe(), responder));
+      return 2'd1;
+    end
+    if (t.line != null && t.line != line) score.fail($sformatf("bench: %s planned another line than %s", t.describe(), line.describe()));
+    t.line = line;
+    t.fwd_evicted = 1;
+    return 2'd2;
   endfunction
 
-  // Home returns 8 credits once up, and then each response's credit within 4 cycles, counted from
-  // the end of those first 8 pulses at the earliest.
-  function void check_returns(int cycle, int up_edge);
+  function void on_credit(int q, int at);
+    credits[q]++;
+    last_pulse[q] = at;
+    if (credits[q] > 8)
+      score.fail($sformatf("response port %0d: home returned a credit it did not owe (%0d held, 8 at most)", q, credits[q]));
+  endfunction
+
+  // Home owes the credits the mesh stop lacks, 8 after home_up. While it owes any, a pulse must come
+  // at most 4 cycles after the last one, or after the edge at which the count left zero.
+  function void check_returns(int cycle);
     for (int q = 0; q < 4; q++) begin
-      while (owed[q].size() != 0 && matched[q] < grants[q] - 8) begin
-        void'(owed[q].pop_front());
-        matched[q]++;
+      int owed;
+      owed = 8 - credits[q];
+      if (owed_before[q] == 0 || last_pulse[q] == cycle) quiet_since[q] = cycle;
+      if (owed > 0 && cycle - quiet_since[q] >= 4) begin
+        score.fail($sformatf("response port %0d: no credit in the 4 cycles after edge %0d while home owes %0d", q,
+                             quiet_since[q], owed));
+        quiet_since[q] = cycle;
       end
-      if (cycle >= up_edge + 12 && grants[q] < 8)
-        score.fail($sformatf("response port %0d got %0d of its 8 credits after home_up", q, grants[q]));
-      if (owed[q].size() != 0 && (owed[q][0] > up_edge + 8 ? owed[q][0] : up_edge + 8) <= cycle - 4) begin
-        score.fail($sformatf("response port %0d: credit for the response at edge %0d not returned", q, owed[q][0]));
-        void'(owed[q].pop_front());
-        matched[q]++;
-      end
+      owed_before[q] = owed;
     end
   endfunction
 
@@ -121,9 +134,8 @@ class home_cluster_model;
     if (t == null) return 1;
     if (t.hold_mask[r.responder] && (t.release_edge < 0 || t.release_edge > next_edge)) return 0;
 
-    // The cluster keeps a probe for a line while its own older request for that line still lacks
-    // data or completion, so that a forward never overtakes the data it is about to receive.
-    if (score.probe_must_wait(t, r.responder, next_edge)) begin
+    // Every INV and every FWD_EVICTED goes at once. A forward waits for the cluster's own data.
+    if (r.kind == 2'd1 && score.forward_must_wait(t, r.responder, next_edge)) begin
       if (!r.waited) holds++;
       r.waited = 1;
       return 0;
@@ -153,7 +165,6 @@ class home_cluster_model;
       valid[q] = 1'b1;
       data[q] = r.pack(33'({random.next(), 1'b0}));
       responses++;
-      owed[q].push_back(next_edge);
       if (r.txn != null) score.on_response(r.txn, r.kind, next_edge);
     end
     if (valid == 4'hf && data[0][8:2] == data[1][8:2] && data[0][8:2] == data[2][8:2] && data[0][8:2] == data[3][8:2])

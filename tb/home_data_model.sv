@@ -23,9 +23,9 @@ class home_data_model;
   bit [575:0]    data;
   int            lines_in;
   int            lines_out;
-  int            grants;          // credit pulses since home_up
-  int            owed [$];        // edges of lines whose credit is still due
-  int            matched;
+  int            last_pulse;
+  int            quiet_since;     // last pulse, the edge the count owed left zero, or a full buffer
+  int            owed_before;
 
   function new(home_ref_model score, home_random random);
     this.score = score;
@@ -37,9 +37,9 @@ class home_data_model;
     credits = 0;
     held = 0;
     valid = 0;
-    grants = 0;
-    owed.delete();
-    matched = 0;
+    last_pulse = -1;
+    quiet_since = 0;
+    owed_before = 0;
   endfunction
 
   // Slots of lines whose EVICT has been taken may be freed before the drain shows on the port.
@@ -54,32 +54,27 @@ class home_data_model;
     return count;
   endfunction
 
-  function void on_credit();
+  function void on_credit(int at);
     credits++;
-    grants++;
-    if (credits > 8) score.fail($sformatf("data ingress holds %0d credits, more than 8", credits));
+    last_pulse = at;
+    if (credits > 8) score.fail($sformatf("data ingress: home returned a credit it did not owe (%0d held, 8 at most)", credits));
     if (credits + held > 128 && credits + held > 128 + claimed())
       score.fail($sformatf("data credit granted with %0d lines in a buffer of 128 slots", held));
   endfunction
 
-  // With plenty of free slots a line's credit comes back within 4 cycles. Near a full buffer
-  // credits may be withheld, so the lines owed then are not timed.
-  function void check_returns(int cycle, int up_edge);
-    while (owed.size() != 0 && matched < grants - 8) begin
-      void'(owed.pop_front());
-      matched++;
+  // Home owes the credits the memory side lacks, 8 after home_up, and may withhold them only while
+  // the lines held and the credits out fill the buffer. Otherwise a pulse must come at most 4 cycles
+  // after the last one, or after the edge at which the count left zero.
+  function void check_returns(int cycle);
+    int owed;
+    owed = 8 - credits;
+    if (owed_before == 0 || last_pulse == cycle || held + credits >= 128) quiet_since = cycle;
+    if (owed > 0 && cycle - quiet_since >= 4) begin
+      score.fail($sformatf("data ingress: no credit in the 4 cycles after edge %0d while home owes %0d with %0d lines held",
+                           quiet_since, owed, held));
+      quiet_since = cycle;
     end
-    if (cycle >= up_edge + 12 && grants < 8)
-      score.fail($sformatf("data ingress got %0d of its 8 credits after home_up", grants));
-    if (held + credits > 100) begin
-      foreach (owed[i]) owed[i] = cycle;
-      return;
-    end
-    if (owed.size() != 0 && (owed[0] > up_edge + 8 ? owed[0] : up_edge + 8) <= cycle - 4) begin
-      score.fail($sformatf("data credit for the line at edge %0d not returned", owed[0]));
-      void'(owed.pop_front());
-      matched++;
-    end
+    owed_before = owed;
   endfunction
 
   function void on_drain();
@@ -103,7 +98,6 @@ class home_data_model;
       data = line.data;
       held++;
       lines_in++;
-      owed.push_back(cycle + 1);
       score.on_line(line, cycle + 1);
       return;
     end

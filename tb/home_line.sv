@@ -22,7 +22,7 @@ class home_line;
   int         sent_edge = -1;
   bit         drained;
   int         drain_edge = -1;
-  bit         orphan;           // its EVICT timed out, so it stays in the buffer
+  bit         orphan;           // its EVICT timed out against the rules, so it stays in the buffer
   home_txn    evict;
 
   function void fill(bit [511:0] payload, bit [575:0] flips);

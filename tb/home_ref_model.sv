@@ -46,6 +46,7 @@ class home_ref_model;
 
   // TRANSACTIONS
   int       next_id;
+  int       cpl_edges [$];
   home_txn  history [$];
   home_txn  by_key [bit [15:0]];
   home_txn  hash_tail [bit [13:0]];
@@ -76,6 +77,7 @@ class home_ref_model;
     defaults();
     configs.delete();
     history.delete();
+    cpl_edges.delete();
     watch.delete();
     open = 0;
     by_key.delete();
@@ -181,28 +183,32 @@ class home_ref_model;
     t.n_expected = $countones(t.expect_mask) + (t.fwd_probe ? 1 : 0);
   endfunction
 
-  // WHAT THE BENCH HAS DELIVERED FOR AN ENTRY
-  function int inputs_edge(home_txn t);
-    int e;
-    if (t.op == home_txn::EVICT) return (t.line != null && t.line.sent) ? t.line.sent_edge : -1;
+  // EDGE FROM WHICH AN ENTRY WAITS FOR NO RESPONSE, OR -1
+  // An EVICT waits for none, and a read answered FWD_EVICTED may go on waiting for its line.
+  function int answered_edge(home_txn t);
+    if (t.op == home_txn::EVICT) return t.req_edge;
     if (t.n_probes < t.n_expected || t.n_rsp < t.n_expected) return -1;
-    e = (t.n_expected == 0) ? t.req_edge : t.last_rsp_edge;
-    if (t.fwd_evicted_rsp) begin
-      if (t.line == null || !t.line.sent) return -1;
-      if (t.line.sent_edge > e) e = t.line.sent_edge;
-    end
-    return e;
+    return (t.n_expected == 0) ? t.req_edge : t.last_rsp_edge;
   endfunction
 
-  function bit timeout_possible(home_txn t, int at);
-    return at >= t.req_edge + 16 * (t.timeout_units - 1);
+  function int earliest_expiry(home_txn t);
+    return t.req_edge + 16 * (t.timeout_units - 1);
+  endfunction
+
+  // The expiry and the last response may meet in one cycle, so an entry answered just before the
+  // earliest expiry may still time out.
+  function bit may_time_out(home_txn t, int at);
+    int answered;
+    if (t.op == home_txn::EVICT || at < earliest_expiry(t)) return 0;
+    answered = answered_edge(t);
+    return answered < 0 || answered + 12 >= earliest_expiry(t);
   endfunction
 
   // COULD t HAVE FINISHED BEFORE EDGE m
   function bit finished_by(home_txn t, int m);
     if (t == null) return 1;
     if (t.cpl_seen && t.cpl_edge <= m) return 1;
-    if (timeout_possible(t, m)) return 1;
+    if (may_time_out(t, m)) return 1;
     if (t.op == home_txn::EVICT) return t.drain_edge >= 0 && t.drain_edge < m;
     if (t.n_expected == 0) return finished_by(t.pred, m);
     if (t.n_rsp < t.n_expected || t.last_rsp_edge >= m) return 0;
@@ -260,8 +266,10 @@ class home_ref_model;
       fail($sformatf("probe to cluster %0d for %s has kind %0d, expected %0d", target, t.describe(), kind, want));
 
     if (entry >= ENTRIES) fail($sformatf("probe for %s names entry %0d", t.describe(), entry));
+    if (want != 2'd0) t.fwd_probe_edge = at;
     if (t.entry < 0) begin
       home_txn holder;
+      t.first_probe_edge = at;
       t.entry = entry;
       holder = entry_user[entry & 127];
       if (holder != null && holder != t)
@@ -322,6 +330,7 @@ class home_ref_model;
       return;
     end
     t.cpl_seen = 1;
+    cpl_edges.push_back(at);
     open--;
     t.cpl_edge = at;
     t.cpl_status = status;
@@ -387,23 +396,41 @@ class home_ref_model;
   endfunction
 
   // TIMEOUT WINDOW
+  // Only an entry that still waits for responses may time out. One whose responses are all in
+  // waits for its line however long it takes.
   function void timed_out(home_txn t, bit [1:0] source, int at);
     int expiry;
-    int delivered;
+    int answered;
     if (source != SOURCE_NONE) fail($sformatf("ERR_TIMEOUT of %s with source %0d", t.describe(), source));
     if (t.fwd_out_seen) fail($sformatf("ERR_TIMEOUT of %s after its line was forwarded", t.describe()));
     if (t.owner_disabled) fail($sformatf("%s timed out instead of ERR_OWNER_DISABLED", t.describe()));
-    expiry = t.req_edge + 16 * (t.timeout_units - 1);
-    delivered = inputs_edge(t);
+    expiry = earliest_expiry(t);
+    answered = answered_edge(t);
     if (!t.expect_timeout && t.hold_mask == 0 && t.n_probes < t.n_expected && !withheld_since(t.req_edge))
       fail($sformatf("%s timed out with %0d of %0d probes sent and every egress credit returned",
                      t.describe(), t.n_probes, t.n_expected));
-    if (at < expiry)
+    if (t.op == home_txn::EVICT)
+      fail($sformatf("%s timed out, though an EVICT waits for no response (its line %s)", t.describe(),
+                     (t.line != null && t.line.sent) ? $sformatf("in at edge %0d", t.line.sent_edge) : "not yet sent"));
+    else if (at < expiry)
       fail($sformatf("%s timed out %0d cycles after its request, timeout %0d units",
                      t.describe(), at - t.req_edge, t.timeout_units));
-    else if (delivered >= 0 && delivered + 12 < expiry)
-      fail($sformatf("%s timed out though everything it waited for arrived at edge %0d", t.describe(), delivered));
+    else if (answered >= 0 && t.n_expected == 0)
+      fail($sformatf("%s timed out with no probe to wait for", t.describe()));
+    else if (answered >= 0 && answered + 12 < expiry)
+      fail($sformatf("%s timed out though its last response arrived at edge %0d", t.describe(), answered));
+    else if (answered >= 0 && at - answered > 16 + 3 * completions_between(answered, at) &&
+             cpl_sink.withheld_at < answered)
+      fail($sformatf("%s timed out at edge %0d with every response in since edge %0d%s", t.describe(), at, answered,
+                     t.fwd_evicted_rsp ? ", waiting only for its line" : ""));
     if (t.op == home_txn::EVICT && t.line != null) t.line.orphan = 1;
+  endfunction
+
+  function int completions_between(int first, int last);
+    int count;
+    count = 0;
+    foreach (cpl_edges[i]) if (cpl_edges[i] > first && cpl_edges[i] < last) count++;
+    return count;
   endfunction
 
   function void config_done(home_txn t, bit [3:0] status, bit [1:0] source, bit [39:0] addr);
@@ -572,14 +599,21 @@ class home_ref_model;
   endfunction
 
   // OWN REQUEST OF A CLUSTER STILL WAITING FOR DATA OR COMPLETION
+  // Data from an owner comes data_delay cycles after its FWD_DONE, and data from memory data_delay
+  // cycles after the completion that asks for it.
   function bit requester_done(home_txn t, int at);
     if (!t.cpl_seen || t.cpl_edge >= at) return 0;
     if (t.cpl_status == OK && t.cpl_source == SOURCE_OWNER)
       return t.fwd_rsp_edge + t.data_delay < at;
+    if (t.cpl_status == OK && t.cpl_source == SOURCE_MEMORY)
+      return t.cpl_edge + t.data_delay < at;
     return 1;
   endfunction
 
-  function bit probe_must_wait(home_txn probing, bit [5:0] cluster, int at);
+  // A cluster keeps a forward while an older read or upgrade of its own for the line lacks its data
+  // or completion, because it then holds the line invalid or shared. An owner's UPGRADE is no reason
+  // to wait, and neither is a newer request.
+  function bit forward_must_wait(home_txn probing, bit [5:0] cluster, int at);
     for (int i = own[cluster].size() - 1; i >= 0; i--) begin
       home_txn t;
       t = own[cluster][i];
@@ -587,9 +621,17 @@ class home_ref_model;
         own[cluster].delete(i);
         continue;
       end
-      if (t.id < probing.id && t.addr == probing.addr) return 1;
+      if (t.id < probing.id && t.addr == probing.addr && !t.upgrade_owned) return 1;
     end
     return 0;
+  endfunction
+
+  // LINE OF A CLUSTER WHOSE EVICT IS STILL OUTSTANDING
+  function home_line evicted_line(bit [39:0] addr, bit [5:0] cluster);
+    bit [45:0] key;
+    key = {addr, cluster};
+    if (!lines.exists(key) || lines[key].drained) return null;
+    return lines[key];
   endfunction
 
   // END OF RUN

@@ -50,12 +50,15 @@ class home_txn;
   bit [3:0]   enables;
   int         timeout_units;
   bit         owner_disabled;
+  bit         upgrade_owned;    // an UPGRADE from the owner, which still holds its copy
   bit [63:0]  expect_mask;      // INV targets
   bit         fwd_probe;
   bit [1:0]   fwd_kind;
   int         n_expected;
   bit [63:0]  probe_seen;
   int         n_probes;
+  int         first_probe_edge = -1;
+  int         fwd_probe_edge = -1;
   int         entry = -1;
   int         n_rsp;
   int         last_rsp_edge = -1;

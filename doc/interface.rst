@@ -791,7 +791,7 @@ Evictions and forwards
    * - line and ``FWD_EVICTED`` in the same cycle or one cycle apart
      - they meet; the forward is served once
    * - O's ``EVICT`` taken before a read that names O as owner
-     - excluded by the directory's order; if it happens, the ``EVICT`` drains first, the read's ``FWD_EVICTED`` finds no line and the read times out
+     - excluded by the directory's order; if it happens, the ``EVICT`` drains first, and the read, whose responses are all in, waits for a line that never comes and holds its chain until reset
    * - lines of one address from two clusters in the buffer
      - each is found only by its own source cluster, and drained by its own ``EVICT`` in chain order
    * - two lines of one address from one cluster in the buffer

@@ -17,10 +17,10 @@ that the RTL, the constraints and the flow are built from.
 Protocol
 --------
 
-Every request takes one tracker entry, apart from ``CONFIG`` and reserved
-opcodes. Requests for one line, or for lines of the same 14-bit tag hash, are
+Every request takes one tracker entry, apart from ``CONFIG``. A reserved opcode
+holds its entry only until its ``ERR_OPCODE`` completion. Requests for one line, or for lines of the same 14-bit tag hash, are
 chained through links in the tracker, and only the head of a chain is active.
-The sharer vector of a waiting request is kept in the conflict queue until it
+The probe set of a waiting request is kept in the conflict queue until it
 starts. Ownership of an evicted line is held by a buffer slot, never by an entry:
 the slot is claimed and drained only by its ``EVICT``, and a forward answered
 ``FWD_EVICTED`` only reads it.
@@ -91,17 +91,19 @@ Cycle 0 is the cycle that ends with the edge taking the request.
    * - 0
      - request captured (skid register behind it, because ``req_ready`` is a flop)
    * - 1
-     - opcode decode, hash, match against the tags of entries in flight, free entry picked; bypass from the entry allocated one cycle earlier
+     - opcode decode, hash, match against the tags of entries in flight, free entry picked; bypass from the entry allocated one cycle earlier; probe set masked (requester, owner, disabled quadrants) and counted
    * - 2
-     - entry flops and ``u_payload`` written; sharer vector split into the four probe queues, or written to ``u_cq`` when the request waits
+     - entry flops and ``u_payload`` written; probe set split into the four probe queues, or written to ``u_cq`` when the request waits
    * - 3
      - first probe of each queue picked into the output register
    * - 4
      - ``snp_prb{q}_valid`` high
 
 That is 4 cycles against the limit of 5. A waiting request restarts by reading its
-sharer vector from ``u_cq``. A read and a write of ``u_cq`` in one cycle collide on
-its single port, so the new request is held one cycle.
+masked probe set from ``u_cq``. Masking before the wait is safe because a
+``CONFIG`` waits for an empty tracker, so the quadrant enables cannot change
+under a waiting request. A read and a write of ``u_cq`` in one cycle collide on
+its single port, and the restart read then waits for the write.
 
 Ack counting
 ~~~~~~~~~~~~
@@ -146,11 +148,10 @@ Last response to forwarded line out
 
 The single read port of ``u_payload`` serves, in this order, forward headers, line
 address compares, completions and restarts of waiting requests, so the forward
-header is never pushed past cycle 4. The forward's slot is found in the
-slot-header flops by the owner cluster and the hash, starting when the
-``FWD_EVICTED`` is counted. The full address compare uses the payload read of
-cycles 3 and 4 and must pass before the egress register is loaded, so that a
-line of another address with the same hash is never sent.
+header is never pushed past cycle 4. The forward's slot is found by a search of
+the slot-header flops that compares the full 40-bit address and the owner
+cluster, started from the response capture register when the ``FWD_EVICTED``
+arrives, so a line of another address with the same hash is never sent.
 
 Memories
 --------
@@ -170,7 +171,7 @@ Memories
    * - ``u_cq``
      - ``fakeram7_128x64``
      - 16.72 x 21.6
-     - sharer vectors of waiting requests by entry; the chain links are flops
+     - masked probe sets of waiting requests by entry; the chain links are flops
    * - ``u_wb0`` to ``u_wb7``
      - ``fakeregfile_128x64``
      - 8.36 x 33.6

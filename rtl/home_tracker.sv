@@ -155,6 +155,10 @@ module home_tracker #(
     end
   endfunction
 
+  function automatic logic [6:0] probe_total(input logic [63:0] mask, input logic forward);
+    probe_total = popcount16(mask[15:0]) + popcount16(mask[31:16]) + popcount16(mask[47:32]) + popcount16(mask[63:48]) + 7'(forward);
+  endfunction
+
   // ENTRY STATE
   logic [N-1:0] entry_valid;            // allocated, out of the free pool
   logic [N-1:0] entry_tail;             // newest entry of its hash chain
@@ -178,7 +182,6 @@ module home_tracker #(
   logic [N-1:0] entry_owner_error;
   logic [N-1:0] entry_timed_out;
   logic [N-1:0] entry_completed;        // completion sent, kept only for late acks
-  logic [N-1:0] entry_timer_active;
   logic [7:0]   entry_timer [N];
   logic [N-1:0] entry_restart;          // predecessor done, waiting to start
 
@@ -228,6 +231,20 @@ module home_tracker #(
   assign request_chain   = ~request_config;
   assign request_cluster = (request_opcode == OP_EVICT) ? request_core[7:2] : request_owner_cluster;
 
+  // Sharer split
+  // The probe set is fixed here, ahead of the stage 2 fan-out, and waiting requests park it in the conflict queue. The enables cannot change before it starts, because a CONFIG waits for an empty tracker.
+  logic         request_forward;
+  logic [63:0]  requester_bit;
+  logic [63:0]  owner_bit;
+  logic [63:0]  enable_mask;
+  logic [63:0]  request_inv_mask;
+
+  assign request_forward  = ((request_opcode == OP_READ_SHARED) | (request_opcode == OP_READ_UNIQUE)) & request_owner_valid;
+  assign requester_bit    = 64'd1 << request_core[7:2];
+  assign owner_bit        = request_forward ? (64'd1 << request_owner_cluster) : 64'd0;
+  assign enable_mask      = {{16{quadrant_enable[3]}}, {16{quadrant_enable[2]}}, {16{quadrant_enable[1]}}, {16{quadrant_enable[0]}}};
+  assign request_inv_mask = request_sharers & ~requester_bit & ~owner_bit & enable_mask;
+
   always_comb begin
     for (int e = 0; e < N; e++) begin
       tag_match[e] = entry_valid[e] & entry_tail[e] & (entry_tag[e] == request_hash);
@@ -259,7 +276,9 @@ module home_tracker #(
     logic [7:0]  tag;
     logic        owner_valid;
     logic [5:0]  cluster;    // owner cluster, or the evicting cluster of an EVICT
-    logic [63:0] sharers;
+    logic [63:0] sharers;    // clusters to invalidate
+    logic        probes;     // any probe to send
+    logic [6:0]  count;      // probes to send
   } record_t;
 
   localparam int RECORD_BITS  = $bits(record_t);
@@ -305,7 +324,9 @@ module home_tracker #(
       stage2_next.tag         = request_tag;
       stage2_next.owner_valid = request_owner_valid;
       stage2_next.cluster     = request_cluster;
-      stage2_next.sharers     = request_sharers;
+      stage2_next.sharers     = request_inv_mask;
+      stage2_next.probes      = (|request_inv_mask) | request_forward;
+      stage2_next.count       = probe_total(request_inv_mask, request_forward);
     end
   end
 
@@ -385,23 +406,12 @@ module home_tracker #(
   assign stage2_forward          = stage2_read & stage2_owner_valid;
   assign stage2_owner_error      = stage2_forward & ~quadrant_enable[stage2_cluster[5:4]];
 
-  // Sharer split
-  logic [63:0]  requester_bit;
-  logic [63:0]  owner_bit;
-  logic [63:0]  enable_mask;
-  logic [63:0]  inv_mask;
-  logic [6:0]   probe_count;
+  // Probe push
   logic         needs_push;
   logic         activate_probing;
 
-  assign requester_bit = 64'd1 << stage2_core[7:2];
-  assign owner_bit     = stage2_forward ? (64'd1 << stage2_cluster) : 64'd0;
-  assign enable_mask   = {{16{quadrant_enable[3]}}, {16{quadrant_enable[2]}}, {16{quadrant_enable[1]}}, {16{quadrant_enable[0]}}};
-  assign inv_mask      = stage2_sharers & ~requester_bit & ~owner_bit & enable_mask;
-  assign probe_count   = popcount16(inv_mask[15:0]) + popcount16(inv_mask[31:16]) + popcount16(inv_mask[47:32]) + popcount16(inv_mask[63:48]) + 7'(stage2_forward);
-
   assign activate_probing = stage2_active & stage2_probing & ~stage2_owner_error;
-  assign needs_push       = activate_probing & ((|inv_mask) | stage2_forward);
+  assign needs_push       = activate_probing & stage2.probes;
   assign stage2_fire      = stage2_valid & (~needs_push | push_ready);
 
   assign push_valid           = stage2_valid & needs_push;
@@ -409,7 +419,7 @@ module home_tracker #(
   assign push_address         = stage2_address;
   assign push_core            = stage2_core;
   assign push_tag             = stage2_tag;
-  assign push_inv_mask        = inv_mask;
+  assign push_inv_mask        = stage2_sharers;
   assign push_forward         = stage2_forward;
   assign push_forward_kind    = (stage2_opcode == OP_READ_SHARED) ? 2'd1 : 2'd2;
   assign push_forward_cluster = stage2_cluster;
@@ -425,15 +435,13 @@ module home_tracker #(
   logic [6:0]   activate_count;
   logic         activate_done;
   logic         activate_immediate;
-  logic         activate_timer;
   logic         activate_again;
 
   assign search_direct      = stage2_fire & stage2_active & stage2_evict & ~read_search_return;
   assign activate           = decode(stage2_entry) & {N{stage2_fire & stage2_active}};
-  assign activate_count     = activate_probing ? probe_count : 7'd0;
+  assign activate_count     = activate_probing ? stage2.count : 7'd0;
   assign activate_done      = activate_probing & ~needs_push;
   assign activate_immediate = stage2_owner_error | stage2_immediate_opcode;
-  assign activate_timer     = activate_probing | stage2_evict;
   assign activate_again     = stage2_evict & ~search_direct;
 
   // PAYLOAD MEMORY
@@ -477,8 +485,19 @@ module home_tracker #(
   logic [N-1:0] completion_grant_onehot;
   logic [N-1:0] restart_grant_onehot;
 
+  // EVICT searches wait on the drain space of the previous cycle, which keeps the buffer's counter out of this path. The result checks the space again, so a stale value only costs a retry or a cycle.
+  logic         drain_space_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_space_seen <= 1'b1;
+    end else begin
+      drain_space_seen <= drain_space;
+    end
+  end
+
   assign forward_candidates    = entry_done & entry_forward_evicted & entry_has_slot & ~entry_forward_issued & ~entry_timed_out & ~entry_completed;
-  assign again_candidates      = entry_again & entry_need_line & ~(entry_evict & {N{~drain_space}});
+  assign again_candidates      = entry_again & entry_need_line & ~(entry_evict & {N{~drain_space_seen}});
   assign completion_candidates = entry_valid & ~entry_completed & (entry_immediate | entry_timed_out | (entry_done & (~entry_forward_evicted | entry_line_sent)) | (entry_evict & entry_line_sent));
 
   assign forward_pick    = lowest_one(forward_candidates);
@@ -650,6 +669,9 @@ module home_tracker #(
     end
   end
 
+  logic         restart_forward;
+
+  assign restart_forward          = ((payload_opcode == OP_READ_SHARED) | (payload_opcode == OP_READ_UNIQUE)) & read_owner_valid;
   assign restart_load             = read_restart_return;
   assign restart_next.entry       = read_entry;
   assign restart_next.active      = 1'b1;
@@ -661,6 +683,8 @@ module home_tracker #(
   assign restart_next.owner_valid = read_owner_valid;
   assign restart_next.cluster     = read_cluster;
   assign restart_next.sharers     = queue_read_sharers;
+  assign restart_next.probes      = (|queue_read_sharers) | restart_forward;
+  assign restart_next.count       = probe_total(queue_read_sharers, restart_forward);
 
   // SEARCH KEY
   // A key read from the payload memory wins over an EVICT starting in stage 2, which then asks for a later search.
@@ -756,7 +780,14 @@ module home_tracker #(
       hit_count[e]  = 3'(ack_hits[e]) + 3'(ack_hits[N + e]) + 3'(ack_hits[2*N + e]) + 3'(ack_hits[3*N + e]);
       legitimate[e] = (entry_count[e] != 7'd0) & ~entry_timed_out[e] & ~entry_completed[e];
       retire[e]     = entry_completed[e] & (entry_count[e] == 7'd0);
-      fire[e]       = entry_timer_active[e] & (entry_timer[e] == 8'd0) & ((entry_count[e] != 7'd0) | entry_need_line[e]) & ~entry_timed_out[e] & ~entry_completed[e];
+    end
+  end
+
+  // An entry times out only while it waits for responses. A wait for a buffer line is never cut short, because the line is owed and already has its data credit.
+  // The count is zero in every entry that is not active, so the timer needs no enable of its own.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      fire[e] = (entry_count[e] != 7'd0) & (entry_timer[e] == 8'd0) & ~entry_timed_out[e];
     end
   end
 
@@ -777,7 +808,6 @@ module home_tracker #(
       entry_owner_error     <= '0;
       entry_timed_out       <= '0;
       entry_completed       <= '0;
-      entry_timer_active    <= '0;
       entry_restart         <= '0;
       for (int e = 0; e < N; e++) begin
         entry_count[e] <= 7'd0;
@@ -908,17 +938,9 @@ module home_tracker #(
         end
 
         // Timeout
-        if (allocate[e]) begin
-          entry_timer_active[e] <= 1'b0;
-        end else if (activate[e]) begin
-          entry_timer_active[e] <= activate_timer;
-        end else if (fire[e] | completion_grant_onehot[e]) begin
-          entry_timer_active[e] <= 1'b0;
-        end
-
         if (activate[e]) begin
           entry_timer[e] <= timeout_units;
-        end else if (timeout_tick & entry_timer_active[e] & (entry_timer[e] != 8'd0)) begin
+        end else if (timeout_tick & (entry_timer[e] != 8'd0)) begin
           entry_timer[e] <= entry_timer[e] - 8'd1;
         end
 

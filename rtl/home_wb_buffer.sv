@@ -286,8 +286,53 @@ module home_wb_buffer (
   end
 
   // SEARCH COMPARE
+  // The hit is reduced to a slot number in the compare cycle, so the result cycle starts from flops. Should two slots match, the lowest is taken.
+  function automatic logic [8:0] first_hit(input logic [SLOTS-1:0] hits, input logic [SLOTS-1:0] clean);
+    logic [15:0] group_found;
+    logic [15:0] group_clean;
+    logic [2:0]  group_index [16];
+    logic [3:0]  set_found;
+    logic        lower;
+    first_hit = 9'd0;
+
+    // Lowest hit within each group of eight slots
+    for (int g = 0; g < 16; g++) begin
+      group_found[g] = 1'b0;
+      group_clean[g] = 1'b0;
+      group_index[g] = 3'd0;
+      for (int i = 0; i < 8; i++) begin
+        if (hits[8*g + i] & ~group_found[g]) begin
+          group_clean[g] = clean[8*g + i];
+          group_index[g] = 3'(i);
+        end
+        group_found[g] = group_found[g] | hits[8*g + i];
+      end
+    end
+
+    // Lowest group, in four sets of four, so no priority chain runs through all sixteen
+    for (int k = 0; k < 4; k++) begin
+      set_found[k] = |group_found[4*k +: 4];
+    end
+
+    for (int g = 0; g < 16; g++) begin
+      lower = 1'b0;
+      for (int h = 4 * (g / 4); h < g; h++) begin
+        lower = lower | group_found[h];
+      end
+      for (int k = 0; k < g / 4; k++) begin
+        lower = lower | set_found[k];
+      end
+      if (group_found[g] & ~lower) begin
+        first_hit = first_hit | {1'b1, group_clean[g], 4'(g), group_index[g]};
+      end
+    end
+  endfunction
+
   logic [SLOTS-1:0] compare_hit;
-  logic [SLOTS-1:0] hit_vector;
+  logic [SLOTS-1:0] slot_clean;
+  logic [8:0]       compare_first;
+  logic             hit_found;
+  logic             hit_clean;
   logic [39:0]      hit_address;
   logic [5:0]       hit_cluster;
   logic [7:0]       hit_core;
@@ -296,8 +341,11 @@ module home_wb_buffer (
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       compare_hit[s] = slot_valid[s] & (header_address[s] == search_address) & (header_cluster[s] == search_cluster);
+      slot_clean[s]  = header_clean[s];
     end
   end
+
+  assign compare_first = first_hit(compare_hit, slot_clean);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,13 +356,13 @@ module home_wb_buffer (
   end
 
   // Compare result and key, in gated groups
-  localparam int HIT_BITS   = SLOTS + 69;
+  localparam int HIT_BITS   = 9 + 69;
   localparam int HIT_GROUPS = (HIT_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
   logic [HIT_BITS-1:0] hit_next;
   logic [HIT_BITS-1:0] hit_stage;
 
-  assign hit_next = {compare_hit, search_entry, search_address, search_cluster, search_core, search_tag};
+  assign hit_next = {compare_first, search_entry, search_address, search_cluster, search_core, search_tag};
 
   for (genvar g = 0; g < HIT_GROUPS; g++) begin : g_hit
     localparam int LOW   = g * GROUP_BITS;
@@ -337,24 +385,8 @@ module home_wb_buffer (
     assign hit_stage[LOW +: WIDTH] = group_data;
   end
 
-  assign {hit_vector, result_entry, hit_address, hit_cluster, hit_core, hit_tag} = hit_stage;
-
-  // SEARCH RESULT
-  // At most one valid slot holds a given line and cluster, so the hit vector is one-hot and an OR encoder is enough.
-  logic result_clean;
-
-  always_comb begin
-    result_slot  = 7'd0;
-    result_clean = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (hit_vector[s]) begin
-        result_slot = result_slot | 7'(s);
-      end
-      result_clean = result_clean | (hit_vector[s] & header_clean[s]);
-    end
-  end
-
-  assign result_hit = |hit_vector;
+  assign {hit_found, hit_clean, result_slot, result_entry, hit_address, hit_cluster, hit_core, hit_tag} = hit_stage;
+  assign result_hit = hit_found;
 
   // FORWARD QUEUE
   typedef struct packed {
@@ -443,7 +475,7 @@ module home_wb_buffer (
   assign drain_in.entry   = result_entry;
   assign drain_in.address = hit_address;
   assign drain_in.cluster = hit_cluster;
-  assign drain_in.clean   = result_clean;
+  assign drain_in.clean   = hit_clean;
 
   assign drain_head_valid = (drain_count != 3'd0) | result_drain;
   assign drain_head       = (drain_count != 3'd0) ? drain_queue[0] : drain_in;

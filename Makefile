@@ -3,7 +3,7 @@ CONFIG     := signoff/$(DESIGN).toml
 NUM_CORES  ?= 8
 export NUM_CORES
 
-.PHONY: all test ci early floorcheck signoff clean
+.PHONY: all test unit ci early floorcheck clean
 
 all: test
 
@@ -14,13 +14,15 @@ include mk/flow.mk
 test:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/test
 
-early: place
+unit:
+	bash tests/unit/run.sh
+
+early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-floorcheck: place
-	openroad -exit -no_init scripts/check_floorplan.tcl $(PLACED_ODB)
+floorcheck: floorplan_check floorplan_check_case
 
-ci: test early floorcheck
+ci: unit test early floorcheck
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff

@@ -25,6 +25,41 @@ name = "shift"
 sdc = ["constraints/hagfish_home.sdc"]
 vars = { MODE = "shift" }
 
+# PORTS THAT THE LOCKED BUDGETS LEAVE OUT
+# home_up sits with the directory ports on the west edge and shares their budget.
+[[timing.port]]
+name = ["home_up"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports are endpoints in functional mode too; the SDC gives them 40% of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clock and reset get the boundary model only. rst_home_n is bounded by set_max_delay.
+[[timing.port]]
+name = ["clk_home", "rst_home_n"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# In shift mode every port keeps the boundary model and at least the smallest functional budget.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

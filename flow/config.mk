@@ -1,0 +1,75 @@
+export DESIGN_NAME     = hagfish_home
+export DESIGN_NICKNAME = hagfish_home
+export PLATFORM        = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/hagfish_home.sdc
+
+# The flow keeps only a canonical copy of SDC_FILE, so the hooks that re-read
+# the constraints after the clock tree take the source from here.
+export HAGFISH_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# LVT comes first, so flops, ties and clock buffers start in LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Both macros have a LEF and Liberty but no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# The stock adder map and the default ABC pass give slow arithmetic on this kit.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export DIE_AREA  = 0 0 250 125
+export CORE_AREA = 2.16 2.16 247.86 122.85
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_check.tcl
+
+# CLOCK TREE
+# Port budgets move with the tree, so the constraints are read again after it
+# and timing is repaired there instead of inside the tree step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

@@ -1,0 +1,7 @@
+# The port budgets count from the mean arrival of the built tree, so the
+# constraints are read again before timing is repaired.
+set ::clock_tree_built 1
+read_sdc $::env(HAGFISH_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,82 @@
+DESIGN    ?= hagfish_home
+NUM_CORES ?= 8
+
+FLOW_WORK    ?= build/$(DESIGN)
+FLOW_RTL     ?= $(sort $(wildcard rtl/*.sv))
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+FLOW_CONFIG   = flow/config.mk
+FLOW_SDC      = constraints/$(DESIGN).sdc
+
+SYNTH_ODB  = $(FLOW_RESULTS)/1_synth.odb
+FLOOR_ODB  = $(FLOW_RESULTS)/2_floorplan.odb
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command line.
+# DFFHQx4 has no scan twin, and leaving it out makes synthesis map to DFFHQN.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth floorplan place flow_home synth_inputs
+
+flow_home:
+	@test -n "$(FLOW_HOME)" && test -f "$(FLOW_HOME)/Makefile" || { echo "FLOW_HOME does not point at OpenROAD-flow-scripts"; exit 1; }
+	@mkdir -p $(FLOW_WORK)
+
+synth: $(SYNTH_ODB)
+floorplan: $(FLOOR_ODB)
+place: $(PLACED_ODB)
+
+# SYNTHESIS
+# The stamp holds the names and contents of the sources, constraints and
+# settings, and changes only when they do. A netlist from another set of
+# sources in the same folder then never passes for up to date.
+SYNTH_STAMP = $(FLOW_WORK)/synth_inputs.sha1
+
+synth_inputs: | flow_home
+	@sha1sum $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) > $(SYNTH_STAMP).new
+	@cmp -s $(SYNTH_STAMP).new $(SYNTH_STAMP) && rm $(SYNTH_STAMP).new || mv $(SYNTH_STAMP).new $(SYNTH_STAMP)
+
+$(SYNTH_STAMP): synth_inputs
+	@true
+
+$(SYNTH_ODB): $(SYNTH_STAMP) | flow_home
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# FLOORPLAN, MACROS, PINS, TAPS AND GRID
+$(FLOOR_ODB): $(SYNTH_ODB) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/supply_check.tcl
+	$(ORFS) do-floorplan
+
+# GLOBAL PLACEMENT, SCAN STITCH, REPAIR AND LEGALISATION
+$(PLACED_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/place_check.tcl flow/supply_check.tcl
+	$(ORFS) do-place
+
+# FLOORPLAN CHECK
+# The check must pass on the placed database and fail on one with a request
+# pin moved to the east edge.
+FLOORCHECK_BAD = $(FLOW_WORK)/floorcheck_pin_moved.odb
+
+.PHONY: floorplan_check floorplan_check_case
+
+floorplan_check: $(PLACED_ODB)
+	openroad -exit -no_init -db $(PLACED_ODB) scripts/check_floorplan.tcl
+
+floorplan_check_case: $(PLACED_ODB)
+	PLACED_ODB=$(PLACED_ODB) BAD_ODB=$(FLOORCHECK_BAD) openroad -exit -no_init tests/cases/floorplan_pin_moved.tcl
+	! openroad -exit -no_init -db $(FLOORCHECK_BAD) scripts/check_floorplan.tcl > $(FLOW_WORK)/floorplan_check_case.log
+	grep -q "^FAIL  pin-sides .*req_data\[0\] on east" $(FLOW_WORK)/floorplan_check_case.log
+	@echo "floorplan check rejects a pin on the wrong edge"
+
+# PLACEMENT PICTURE
+PLACED_PNG = $(FLOW_WORK)/placement.png
+
+.PHONY: place_picture
+place_picture: $(PLACED_PNG)
+
+$(PLACED_PNG): $(PLACED_ODB) flow/picture.tcl flow/picture_run.tcl
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_run.tcl
+	test -s $@

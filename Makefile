@@ -12,7 +12,7 @@ include mk/flow.mk
 
 # CHECKS RUN ON EVERY LANDING
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 unit:
 	bash tests/unit/run.sh

@@ -38,7 +38,7 @@ The specification in :doc:`specification` and :doc:`interface` carries the fixes
    * - D5
      - Ownership passes from O to R1 while O's data to R1 is still in flight. R2's forward reaches R1 before the data, R1 can only answer ``FWD_EVICTED``, and R2 times out.
      - serious
-     - A cluster with its own request outstanding for a line holds probes for that line until its data and completion have arrived.
+     - A cluster with its own read or upgrade outstanding for a line, holding it invalid or shared, holds forwards for that line until its data and completion have arrived. It answers every ``INV`` at once, since the message model showed that holding any probe deadlocks (see :doc:`protocol_models`).
      - message model; bench run ownership
    * - D6
      - O's line reaches home before the read that forwards to O. The read, answered ``FWD_EVICTED``, waits for an arrival that already happened, while O's ``EVICT`` waits behind the read.
@@ -93,7 +93,7 @@ The specification in :doc:`specification` and :doc:`interface` carries the fixes
    * - D16
      - A forward to an owner in a disabled quadrant never leaves, and a timeout started by the last probe never starts.
      - minor
-     - Such a read completes at once with ``ERR_OWNER_DISABLED``, and the timeout runs from activation whether or not a probe left.
+     - Such a read completes at once with ``ERR_OWNER_DISABLED``, and the timeout runs from activation whether or not a probe left. It counts only while responses are owed.
      - bench run timeout (owner in a disabled quadrant)
    * - D17
      - Forwards blocked in the mesh hold the shared data credits and stop drains to memory.

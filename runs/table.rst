@@ -38,3 +38,23 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 12,852
      - :doc:`synth-01-tracker-size`
+   * - place-01 (64 entries, first RTL)
+     - 1c4a652
+     - global placement and repair
+     - +43.2
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - :doc:`place-01-long-paths`
+   * - place-02 (trial netlist)
+     - aa21331
+     - global placement and repair
+     - +40.6
+     - 0
+     - -11.3 (ideal clocks)
+     - 
+     - 
+     - 14,713
+     - :doc:`place-02-trial`

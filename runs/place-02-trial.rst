@@ -50,6 +50,12 @@ The data ports have a minimum input delay of zero against the mean clock
 arrival, so each of the 1,285 south ports will need hold buffering or a deeper
 input stage. That is the first item for the clock-tree run.
 
+The 294 clock gates (``ICGx2``) were read in OpenSTA on the placed database
+with ``report_net``: their sink pin loads run from 2.8 to 39.3 fF, median
+21.7 fF, against the plan's gate load of about 60 fF. Wire capacitance was not
+annotated in that session, so the wire share of each gate's load is not
+counted yet and is checked after the clock tree.
+
 Two placements of identical inputs gave +33.1 ps and +40.6 ps, so figures here
 carry a few picoseconds of run-to-run spread. The ``scan_en`` net gets a tree of
 about 1,580 buffers after stitching, since the functional mode holds it

@@ -58,3 +58,13 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 14,713
      - :doc:`place-02-trial`
+   * - cts-01 (stock tree trial, stopped)
+     - aa21331
+     - clock tree, hold repair stopped
+     - +8.6
+     - 
+     - -69 (14,851 endpoints failing at start)
+     - 
+     - 
+     - 15,596
+     - :doc:`cts-01-stock-tree`

@@ -37,7 +37,7 @@ clean checkout), unless a row names another run.
 | last response to forwarded line out | at most 7 cycles | 7 | bench `latency` |
 | setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps slack (placed: within 60 ps) | +40.6 ps at placement, ideal clocks | runs/place-02 |
 | hold at FF, 8 ps uncertainty | 0 ps slack | open (no clock tree yet) | |
-| clock insertion, skew | at most 350 ps, 80 ps | open | |
+| clock insertion, skew | at most 350 ps, 80 ps | open; the stock tree gave 549 ps and about 248 ps | runs/cts-01 |
 | utilization | 53% | 49.6% at placement, before tree and hold buffers | runs/place-02 |
 | SLVT share | at most 32% of cells | 8.5% at placement | runs/place-02 |
 | static IR drop | at most 2.5% per rail | open | |

@@ -26,11 +26,15 @@ early: $(PLACED_ODB)
 floorcheck: floorplan_check floorplan_check_case
 
 # CI
-# The CI build places without the timing- and routability-driven passes and
-# writes no stage metrics, to stay within its time. Its placement serves the
-# structural checks and --early; the figures come from the full flow.
+# The CI build stops after global placement, without the timing- and
+# routability-driven passes and without stage metrics, to stay within its time.
+# Its placement serves the placement checks, the floorplan check and --early;
+# legality and the figures come from the full flow.
 CI_FLOW = FLOW_WORK=build/ci EARLY_OUT=build/signoff/ci_early \
-	FLOW_EXTRA="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 PLACE_CHECK_SLACK=0"
+	PLACE_STEPS="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
+	PLACED_ODB=build/ci/results/asap7/$(DESIGN)/base/3_3_place_gp.odb PLACE_CHECK_LEGAL=0 \
+	FLOW_EXTRA="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 \
+	  POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/ci_place.tcl PLACE_CHECK_SLACK=0"
 
 ci:
 	$(MAKE) -j3 --output-sync=target unit test ci_flow

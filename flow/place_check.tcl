@@ -78,9 +78,14 @@ foreach inst $macros {
     }
   }
 }
-# check_placement raises an error of its own on any illegal cell.
-check_placement -verbose
-puts "Macro check: [llength $macros] macros fixed in the core, apart, over no row; placement legal"
+# check_placement raises an error of its own on any illegal cell. The quick CI
+# build stops after global placement, where cells are not yet on their sites.
+if {[info exists ::env(PLACE_CHECK_LEGAL)] && !$::env(PLACE_CHECK_LEGAL)} {
+  puts "Macro check: [llength $macros] macros fixed in the core, apart, over no row; cell legality not checked"
+} else {
+  check_placement -verbose
+  puts "Macro check: [llength $macros] macros fixed in the core, apart, over no row; placement legal"
+}
 
 # SUPPLIES
 # Buffers from port buffering and repair join the supply nets by the grid's

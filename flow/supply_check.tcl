@@ -18,9 +18,12 @@ if {[llength $unconnected]} {
   error "supply check: [llength $unconnected] supply pins are unconnected, first [lrange $unconnected 0 9]"
 }
 
-# Before global placement the cells still sit at the origin or beside their
-# loads, so only the grid and the fixed cells are traced then.
+# Before legalisation the cells still sit at the origin, beside their loads or
+# off their rows, so only the grid and the fixed cells are traced then.
 set stage_args {}
+if {[info exists ::env(PLACE_CHECK_LEGAL)] && !$::env(PLACE_CHECK_LEGAL)} {
+  set stage_args -floorplanning
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
     set stage_args -floorplanning

@@ -9,7 +9,7 @@ FLOW_SDC      = constraints/$(DESIGN).sdc
 
 SYNTH_ODB  = $(FLOW_RESULTS)/1_synth.odb
 FLOOR_ODB  = $(FLOW_RESULTS)/2_floorplan.odb
-PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 CTS_ODB    = $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB    = $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
@@ -69,8 +69,12 @@ $(FLOOR_ODB): $(SYNTH_ODB) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl f
 	$(ORFS) do-floorplan
 
 # GLOBAL PLACEMENT, SCAN STITCH, REPAIR AND LEGALISATION
-$(PLACED_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/place_check.tcl flow/supply_check.tcl
-	$(ORFS) do-place
+# The quick CI build stops after global placement (PLACE_STEPS and PLACED_ODB
+# set by the caller) and runs the placement checks there.
+PLACE_STEPS ?= do-place
+
+$(PLACED_ODB): $(FLOOR_ODB) flow/scan_stitch.tcl flow/place_check.tcl flow/supply_check.tcl flow/ci_place.tcl
+	$(ORFS) $(PLACE_STEPS)
 
 # CLOCK TREE
 # Clock gates leave the tree before it is built and take the place of leaf

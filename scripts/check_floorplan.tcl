@@ -95,8 +95,11 @@ dict for {name inst} $macros {
     }
   }
 }
+# Cells are judged once legalised. After global placement alone (the quick CI
+# build) they may still overlap a halo, and the cut rows keep them out later.
+set cells_legal [expr {![info exists ::env(PLACE_CHECK_LEGAL)] || $::env(PLACE_CHECK_LEGAL)}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+  if {!$cells_legal || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
     continue
   }
   set box [$inst getBBox]
@@ -115,7 +118,7 @@ foreach inst [$block getInsts] {
 verdict [expr {![llength $missing]}] halos \
   [expr {[llength $missing] ? "no halo of $halo_x x $halo_y um on: $missing" : "every macro has a halo of at least $halo_x x $halo_y um"}]
 verdict [expr {![llength $intruders]}] keep-outs \
-  [expr {[llength $intruders] ? "[llength $intruders] intrusions, first: [lrange $intruders 0 2]" : "no row or cell inside a macro keep-out"}]
+  [expr {[llength $intruders] ? "[llength $intruders] intrusions, first: [lrange $intruders 0 2]" : $cells_legal ? "no row or cell inside a macro keep-out" : "no row inside a macro keep-out; cells not yet legalised"}]
 
 # BUFFER ROW
 # Nine upright buffer macros in one row along the south edge, u_wb8 fifth

@@ -107,11 +107,6 @@ Open (also listed in `signoff/pending`):
 - Line rate after `EVICT`s: 51.2 GB/s holds for lines up to 9 cycles after their
   `EVICT` (8 wait rows), about 34 GB/s at 10 and 26 GB/s at 20. The sustained
   rate of lines forwarded from the buffer is not measured.
-- The CI time limit of 20 minutes: `.ci/run` took 22 minutes 24 seconds from a
-  clean checkout of commit af0e034 with an empty HOME, on 12 threads with
-  nothing else running. Its longest chain is synthesis (7.7 minutes, most of it
-  in ABC), floorplan (2.8), the quick placement with its checks (8.9) and
-  `signoff --early` (about 3).
 - `tb/pending` is not kept, because `signoff` takes one pending list;
   `signoff/pending` holds every open item.
 
@@ -157,15 +152,20 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the unit tests, `signoff` on lock, design, bench, coverage and mutants, a quick flow through placement in `build/ci`, `signoff --early` on it, and the floorplan check with its bad case, side by side |
+| `make ci` | the test command: the unit tests, `signoff` on lock, design, bench, coverage and mutants, a quick flow through global placement in `build/ci` with the placement checks, `signoff --early` on it, and the floorplan check with its bad case, side by side |
 | `make test` | `signoff run signoff/hagfish_home.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (8 threads) |
 | `make signoff` | the flow to GDS, the whole sign-off run with `--record`, the own checks with their bad cases, the bump feed points and the kit-update timing |
 | `make eco` | the timing ECO on the routed database, then fill, final report and GDS again |
 | `make model` | the two Murphi models |
 
-`.ci/run` passed in 22 minutes 24 seconds from a clean checkout of commit
-af0e034 with an empty HOME, on 12 threads with nothing else running. With two
+`.ci/run` passed in 12 minutes 36 seconds from a clean checkout of commit
+2cbddb6 with an empty HOME, on 12 threads, while the full flow ran its clock
+tree and global routing on 12 more. Its quick flow stops after global
+placement, where the constraint, macro and supply checks run; cell legality and
+keep-out intrusions are judged on the full flow's databases. The longest chain
+is synthesis (4.8 minutes), floorplan (1.6), global placement with its checks
+(4.2) and `signoff --early` (1.5). With two
 flow builds and the testbench work sharing the machine, `make place` took 42
 minutes on 8 threads, the clock tree 12, global routing with its repair 30 (14
 of them in the router's pin access), and the first iteration of detailed

@@ -152,5 +152,5 @@ rules already answered D22 and D25, and their fix column names those rules.
    * - D27
      - Every line arrives a few cycles after its ``EVICT`` has become active, or lines leave as forwards from the buffer. A scheme that reads the payload SRAM's single read port twice per line, once for the line and once for ``WB_DONE`` or the completion, halves the line rate to 25.6 GB/s.
      - serious
-     - 51.2 GB/s in and out is required in both cases; the old RTL gave 29.4 and 29.2. ``WB_DONE`` and the completion of a buffer forward are built from the drain or forward job, which carries core and tag, so they need no payload read. An ``EVICT`` whose search misses parks its key in one of 8 wait rows, where the arriving line finds it without a second search. The rate holds for lines up to 9 cycles after their ``EVICT``; the rate of a stream of buffer forwards is not measured.
-     - bench run workload, third phase (each line 3 cycles after its ``EVICT``, at least 1,000 lines)
+     - 51.2 GB/s in and out is required in both cases; the old RTL gave 29.4 and 29.2. ``WB_DONE`` and the completion of a buffer forward are built from the drain or forward job, which carries core and tag, so they need no payload read. An ``EVICT`` whose search misses parks its key in one of 8 wait rows, where the arriving line finds it without a second search. The rate holds for lines up to 9 cycles after their ``EVICT``, and for a stream of forwards from the buffer.
+     - bench run workload, third phase (each line 3 cycles after its ``EVICT``, at least 1,000 lines) and fourth phase (forwards from the buffer, 51.2 GB/s)

@@ -766,7 +766,7 @@ for lines forwarded from the buffer as well as for drains. Lines that arrive
 later than that are still drained, at a lower rate (about 34 GB/s at 10 cycles
 and 26 GB/s at 20).
 
-The testbench measures this in three phases, with neighbours that return
+The testbench measures this in four phases, with neighbours that return
 credits 2 cycles after a transfer:
 
 * reads: ``READ_UNIQUE`` to distinct lines, each with one sharer in every quadrant
@@ -776,7 +776,15 @@ credits 2 cycles after a transfer:
 * evictions with each line after its ``EVICT``: ``EVICT`` to distinct lines, each
   line on ``dat_in`` 3 cycles after its ``EVICT`` is taken, for at least 1,000
   lines. This phase reports ``evict_first_data_in_gbps`` and
-  ``evict_first_data_out_gbps``, and each must reach 51.2 GB/s.
+  ``evict_first_data_out_gbps``, and each must reach 51.2 GB/s;
+* forwards from the buffer: batches of 120 owners' lines are put in the buffer,
+  then read one per cycle, each read naming the owner, which answers
+  ``FWD_EVICTED``. The owners' ``EVICT`` packets follow. Over a window of 100
+  cycles a batch, in which ``dat_out`` carries forwards only, the phase reports
+  ``buffer_forward_data_out_gbps``, which must reach 51.2 GB/s.
+
+A forwarded line keeps its slot until its ``EVICT`` drains it, so a stream of
+forwards alone lasts at most one buffer of lines.
 
 The data rate is 64 bytes times lines per cycle times 0.8 GHz.
 

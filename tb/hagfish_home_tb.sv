@@ -167,6 +167,10 @@ module hagfish_home_tb;
   int                evict_first_end = -1;
   int                evict_first_lines_in = 0;
   int                evict_first_lines_out = 0;
+  int                forward_start = -1;
+  int                forward_end = -1;
+  int                forward_cycles = 0;
+  int                forward_lines_out = 0;
 
   // CLOCK
   initial begin
@@ -323,6 +327,7 @@ module hagfish_home_tb;
     if (dat_out_valid === 1'b1) begin
       if (in_window(cycle, data_window_start, data_window_end)) window_lines_out++;
       if (in_window(cycle, evict_first_start, evict_first_end)) evict_first_lines_out++;
+      if (dat_out_hdr[1:0] == 2'd0 && in_window(cycle, forward_start, forward_end)) forward_lines_out++;
       if (dat_out_hdr[1:0] == 2'd1 || dat_out_hdr[1:0] == 2'd2) data.on_drain();
       score.on_data_out(dat_out_hdr, dat_out_data, cycle);
       if (dat_out_hdr[58]) drain_sink.transfer(cycle);
@@ -769,6 +774,7 @@ module hagfish_home_tb;
     real data_out_gbps;
     real evict_first_in_gbps;
     real evict_first_out_gbps;
+    real forward_gbps;
     n = 1200;
     window = 1000;
     max_cycles = 12000;
@@ -826,6 +832,8 @@ module hagfish_home_tb;
       $display("evict first: %0d of %0d lines went in later than 3 cycles after their EVICT for want of a data credit", late, n);
     end
 
+    forwards_from_buffer();
+
     requests_per_cycle = real'(window_requests) / window;
     probes_per_cycle = real'(window_probes) / window;
     responses_per_cycle = real'(window_responses) / window;
@@ -848,6 +856,54 @@ module hagfish_home_tb;
     if (data_out_gbps < 51.2) score.fail($sformatf("data out %0.3f GB/s, goal 51.2", data_out_gbps));
     if (evict_first_in_gbps < 51.2) score.fail($sformatf("data in %0.3f GB/s with each line after its EVICT, goal 51.2", evict_first_in_gbps));
     if (evict_first_out_gbps < 51.2) score.fail($sformatf("data out %0.3f GB/s with each line after its EVICT, goal 51.2", evict_first_out_gbps));
+    forward_gbps = 64.0 * forward_lines_out / forward_cycles / period_ns;
+    $display("FIGURE buffer_forward_data_out_gbps %0.3f", forward_gbps);
+    if (forward_gbps < 51.2)
+      score.fail($sformatf("forwards from the buffer %0.3f GB/s on data out (%0d lines in %0d cycles), goal 51.2",
+                           forward_gbps, forward_lines_out, forward_cycles));
+  endtask
+
+  // FORWARDS FROM THE BUFFER
+  // Each batch puts 120 owners' lines in the buffer first, then reads them one per cycle, each read naming
+  // the owner, which answers FWD_EVICTED. The owners' EVICTs follow the reads and drain the lines. A
+  // forwarded line keeps its slot until its EVICT, so a stream of forwards alone lasts at most one buffer
+  // of lines. The window of each batch runs from 20 to 120 cycles after its first read is taken, while data out
+  // carries forwards only.
+  task automatic forwards_from_buffer();
+    int batches;
+    int size;
+    int span;
+    batches = 8;
+    size = 120;
+    span = 100;
+    for (int b = 0; b < batches; b++) begin
+      home_txn reads [$];
+      int      taken_before;
+      int      first;
+      for (int k = 0; k < size; k++) begin
+        home_txn  r;
+        bit [5:0] owner;
+        owner = 6'((17 * k + b) % 64);
+        r = forward_read(k % 2 ? READ_UNIQUE : READ_SHARED, fresh_addr(), {owner + 6'd32, 2'(k)}, '0, owner);
+        send_line(r.line);
+        reads.push_back(r);
+      end
+      while (data.queue.size() != 0) @(cycle_event);
+      wait_cycles(4);
+
+      taken_before = dir.taken;
+      foreach (reads[k]) send(reads[k]);
+      foreach (reads[k]) send(evict(reads[k].line));
+      while (dir.taken == taken_before) @(cycle_event);
+      first = cycle;
+      forward_start = first + 20;
+      forward_end = first + 20 + span;
+      forward_cycles += span;
+      settle();
+      foreach (reads[k])
+        if (!reads[k].fwd_out_seen)
+          score.fail($sformatf("forward batch %0d: %s was not served from the buffer", b, reads[k].describe()));
+    end
   endtask
 
   // LATENCY
@@ -1259,6 +1315,7 @@ module hagfish_home_tb;
     for (int round = 0; round < 4; round++) parked_evicts(round);
     line_near_park();
     for (int b = 0; b < 6; b++) claim_by_index_bit(b);
+    stray_after_claim();
   endtask
 
   // EIGHT EVICTS PARKED AT ONCE
@@ -1387,6 +1444,54 @@ module hagfish_home_tb;
     wait_cycles(40);
     foreach (waiting[i]) send_line(waiting[i], cycle + 2 + i);
     settle(600);
+  endtask
+
+  // STRAY FWD_EVICTED TO THE ENTRY OF A CLAIMED EVICT
+  // Reads hold the entries below k, so the EVICT takes entry k, parks and gets its line from the wait rows. After its
+  // WB_DONE the same cluster has a new line of the address in a slot, and a stray FWD_EVICTED names the free entry k.
+  // Home must drop it. An entry that still looked parked and short of a line would search, find the new line and drain
+  // it for the old EVICT. Every seventh entry is tried, with a long timeout so that the reads wait without expiring.
+  task automatic stray_after_claim();
+    home_txn holders [$];
+    apply_config(config_packet(4'hf, 0, 0, 0, 0, 255));
+    for (int k = 0; k < 64; k += 7) begin
+      home_line first;
+      home_line again;
+      home_txn  e;
+      bit [5:0] cluster;
+      cluster = 6'(32 + k % 32);
+      while (holders.size() < k) begin
+        home_txn t;
+        int      i;
+        i = holders.size();
+        t = request(READ_SHARED, fresh_addr(), core_of(i % 16), 64'd1 << (16 + i % 16));
+        t.hold_mask[16 + i % 16] = 1'b1;
+        holders.push_back(t);
+        send(t);
+        wait_probes(t, 40);
+        if (t.entry != i) score.fail($sformatf("bench: %s holds entry %0d, not %0d", t.describe(), t.entry, i));
+      end
+
+      first = new_line(fresh_addr(), cluster);
+      e = evict(first);
+      send(e);
+      wait_cycles(20);
+      send_line(first);
+      wait_for(e, 100, "parked EVICT");
+
+      again = new_line(first.addr, cluster);
+      send_line(again);
+      wait_cycles(8);
+      clusters.inject(int'(cluster[5:4]), k, 2'd2, cluster, cycle + 2);
+      wait_cycles(20);
+      if (again.drained) score.fail($sformatf("%s drained after a stray FWD_EVICTED for free entry %0d", again.describe(), k));
+      e = evict(again);
+      send(e);
+      wait_for(e, 100, "EVICT after a stray FWD_EVICTED");
+    end
+    foreach (holders[i]) holders[i].release_edge = cycle + 2;
+    settle();
+    apply_config(config_packet(4'hf, 0, 0, 0, 0, 64));
   endtask
 
   // ECC
@@ -1759,6 +1864,27 @@ module hagfish_home_tb;
     send(c);
     wait_for(c, 300, "chain after timeout");
     a.release_edge = cycle + 1;
+    settle();
+
+    // PROBE QUEUED PAST THE TIMEOUT
+    // Sixteen reads use up the credits of the withheld port 1, so the second probe of the next read waits in the
+    // quadrant 1 queue while the read times out. That probe still leaves once the credits return, so the entry must
+    // stay out of the pool until it is answered, and the read after it takes another entry.
+    probe_sink[1].withhold = 1;
+    for (int i = 0; i < 16; i++) begin
+      home_txn t;
+      t = request(READ_SHARED, fresh_addr(), core_of(32 + i), 64'd1 << (16 + i));
+      send(t);
+      wait_for(t, 100, "read on withheld port 1");
+    end
+    a = request(READ_UNIQUE, fresh_addr(), core_of(40), (64'd1 << 6) | (64'd1 << 23));
+    a.expect_timeout = 1;
+    send(a);
+    wait_for(a, 100, "timeout with a probe queued");
+    b = request(READ_SHARED, fresh_addr(), core_of(41), 64'd1 << 9);
+    send(b);
+    wait_for(b, 100, "read after a timeout with a probe queued");
+    probe_sink[1].withhold = 0;
     settle();
 
     // THREE UNITS

@@ -118,3 +118,13 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 
      - :doc:`kit-01-update-margin`
+   * - bench-03 (bench additions)
+     - 67f53d0
+     - testbench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench-03-forward-rate`

@@ -39,14 +39,14 @@ frozen RTL was built through global routing. The outline is fixed at 259.2 by
 outline of 250 by 125 um.
 
 Figures come from the runs named in each row. Bench, coverage and mutants are
-from commit 81cc1e8, whose RTL is the frozen RTL of bd3cc4d.
+from commit 67f53d0, whose RTL is the frozen RTL of bd3cc4d.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | requests per cycle | at least 1 | 1.000 | bench `workload` |
 | probes per cycle | at least 4 | 4.000 | bench `workload` |
 | responses per cycle | at least 4 | 4.000 | bench `workload` |
-| line data in, out | at least 51.2 GB/s | 51.2, 51.2; with each line 3 cycles after its `EVICT`, 51.2, 51.2 | bench `workload` |
+| line data in, out | at least 51.2 GB/s | 51.2, 51.2; with each line 3 cycles after its `EVICT`, 51.2, 51.2; forwards from the buffer, 51.2 out | bench `workload` |
 | request to first probe | at most 5 cycles | 4 | bench `latency` |
 | last response to forwarded line out | at most 7 cycles | 7 | bench `latency` |
 | setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 50 ps kept for the kit update | +0.6 ps after global-route repair (flow estimate, RTL 759bbea); +0.02 ps on the frozen RTL; not yet on extracted parasitics | runs/route-01 |
@@ -58,8 +58,8 @@ from commit 81cc1e8, whose RTL is the frozen RTL of bd3cc4d.
 | global-route overflow | none | none (25.0% and 25.6% of resources used) | runs/route-01 |
 | static IR drop | at most 2.5% per rail | open | |
 | cells | about 50,000 planned | 67,541 at synthesis (frozen RTL, 64 entries) | runs/freeze-01, runs/synth-01 |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make test` at 81cc1e8 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% (one survivor listed below) | `make test` at 81cc1e8 |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage` at 67f53d0 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff --only mutants` on the bench of 67f53d0 (runs/bench-03) |
 | no control output unknown after reset | none | none in 200 cycles, on the tree's netlist of 759bbea | `scripts/check_reset_x.sh` |
 | scan shift at 100 MHz | 16 chains | 16 chains of 1,068 to 1,069 flops, all shifted through, on the tree's netlist of 759bbea | `scripts/check_scan_shift.sh` |
 
@@ -105,18 +105,16 @@ Open (also listed in `signoff/pending`):
   timeout at a time, so each stalled request costs a full timeout
   (interface, Configuration under traffic).
 - Line rate after `EVICT`s: 51.2 GB/s holds for lines up to 9 cycles after their
-  `EVICT` (8 wait rows), about 34 GB/s at 10 and 26 GB/s at 20. The sustained
-  rate of lines forwarded from the buffer is not measured.
+  `EVICT` (8 wait rows), about 34 GB/s at 10 and 26 GB/s at 20.
 - `tb/pending` is not kept, because `signoff` takes one pending list;
   `signoff/pending` holds every open item.
 
 Known weaknesses of the testbench:
-- Mutant 26 of the current draw survives: the claim compare of tracker entry 28
-  stuck at 0. Reading the RTL, its flags are cleared at the next allocation and
-  nothing at the ports shows it, but no test proves that.
-- Two checks of the timeout rule were not seen to fail on a bad input: that a
-  probe port was held while a timed-out request left probes unsent, and that a
-  probe never arrives for an entry already given to another request.
+- The check that a probe port was held while a timed-out request left probes
+  unsent takes a full probe queue as proof of a held port. A few queue slots of
+  16 `INV` packets to one quadrant could stall the probe stage for longer than a
+  timeout of 2 units with no port held, and the check would then fail on
+  correct RTL. No run makes that case.
 - Probes that a `CONFIG` discards and probes never queued look the same at the
   ports, so an RTL that returned such an entry to the pool early would pass.
 - The count-reset phase cannot cover entry 0, and the entry-claim phase covers

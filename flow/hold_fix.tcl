@@ -3,7 +3,7 @@
 # the link's slack stays where it was. Each scan input still short of the
 # margin gets LVT buffers of its own ahead of it, one for each 12 ps missing,
 # at most four.
-proc fix_scan_hold {margin} {
+proc fix_scan_hold {margin {prefix scan_hold}} {
   set count 0
   set links 0
   foreach pin [all_registers -data_pins] {
@@ -15,7 +15,7 @@ proc fix_scan_hold {margin} {
     for {set index 0} {$index < $buffers} {incr index} {
       incr count
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
-        -buffer_name scan_hold_$count -net_name scan_hold_net_$count
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
     }
   }
   puts "hold fix: $count buffers ahead of $links scan inputs"

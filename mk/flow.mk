@@ -86,8 +86,17 @@ $(CTS_ODB): $(PLACED_ODB) flow/pre_cts.tcl flow/post_cts.tcl
 $(GRT_ODB): $(CTS_ODB) flow/pre_grt.tcl
 	$(ORFS) do-5_1_grt
 
-$(ROUTED_ODB): $(GRT_ODB)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The detailed router's database is kept as 5_2_drt.odb. The timing ECO reads
+# it with extracted parasitics and writes the 5_2_route.odb that fill reads.
+DRT_ODB = $(FLOW_RESULTS)/5_2_drt.odb
+
+$(DRT_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@
+
+$(ROUTED_ODB): $(DRT_ODB) flow/eco.tcl flow/hold_fix.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FILL, FINAL REPORT AND GDS
 $(FINAL_GDS): $(ROUTED_ODB) flow/layer_rc.tcl
@@ -118,11 +127,3 @@ place_picture: $(PLACED_PNG)
 $(PLACED_PNG): $(PLACED_ODB) flow/picture.tcl flow/picture_run.tcl
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_run.tcl
 	test -s $@
-
-# TIMING ECO ON THE ROUTED DATABASE
-# Run by hand when sign-off finds timing misses: it rewrites 5_2_route.odb,
-# after which the fill, final report and GDS are made again.
-.PHONY: eco
-eco: $(ROUTED_ODB)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -50,6 +50,10 @@ foreach net [$block getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  # The timer sees extracted parasitics only through a SPEF.
+  set spef [file join [file dirname $kit] kit_update_timing.spef]
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted"
 } else {
   source $kit/setRC.tcl

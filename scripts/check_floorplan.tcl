@@ -330,17 +330,50 @@ foreach port [$block getBTerms] {
     }
   }
 }
+# On a routed database every wire of a signal net is read too. Pin access
+# drops to M1 at the cells' pins, so a layer below the range counts only where
+# a wire runs along it, and one above it counts anywhere.
+set above {}
+set past 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} { continue }
+  if {$past} { lappend above [$layer getName] }
+  if {[$layer getName] eq $highest} { set past 1 }
+}
+set path_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set via_opcodes [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+set point_opcodes [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
 set routed 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    incr routed
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $path_opcodes || $opcode in $via_opcodes} {
+      set layer [[$decoder getLayer] getName]
+      if {$opcode in $path_opcodes} { set last "" }
+      if {$layer in $above} {
+        lappend wrong "[$net getName] reaches $layer"
+        break
+      }
+    } elseif {$opcode in $point_opcodes} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $point ne $last && $layer ni $allowed} {
+        lappend wrong "[$net getName] runs on $layer"
+        break
+      }
+      set last $point
+    }
   }
 }
-if {$routed} {
-  lappend wrong "$routed nets already have wires, which this check does not read"
-}
 verdict [expr {$lowest eq "M2" && $highest eq "M7" && ![llength $wrong]}] routing-layers \
-  [expr {[llength $wrong] ? "[llength $wrong] problems: [lrange $wrong 0 4]" : "signals on $lowest to $highest ($allowed), every signal pin on them"}]
+  [expr {[llength $wrong] ? "[llength $wrong] problems: [lrange $wrong 0 4]" : "signals on $lowest to $highest ($allowed), every signal pin and the wires of $routed routed nets on them"}]
 
 # SCAN CHAINS
 # Each chain is traced from scan_in[i] through buffers and inverters, SI to

@@ -32,9 +32,10 @@ Supply
 
 The block's supply pins are its M9 straps. The chip's bumps land on them at a
 pitch of 40 um in both directions for each net, the VSS array offset by 20 um in
-x from the VDD array. On the 250 by 125 um outline that is 18 bumps per net, at
-x = 15, 55, ... 215 um for VDD and x = 35, 75, ... 235 um for VSS, and
-y = 22.5, 62.5 and 102.5 um for both. Each bump sits on a 16 um pad and feeds the
+x from the VDD array. On the 259.2 by 129.6 um outline that is 21 bumps for VDD,
+at x = 15, 55, ... 255 um, and 18 for VSS, at x = 35, 75, ... 235 um, each at
+y = 22.5, 62.5 and 102.5 um. The VDD pads at x = 255 um reach 3.8 um past the
+east edge and feed only the straps inside it. Each bump sits on a 16 um pad and feeds the
 M9 straps of its own net under that pad, two straps at their 8 um pitch.
 
 Home's IR analysis feeds each net at those points only, with the bumps taken as

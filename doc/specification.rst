@@ -350,9 +350,9 @@ the die at 2:1, the outline is fixed at:
      - 53.1%
 
 The long edges stay north and south. The bump arrays of the integration notes
-keep their pitch and origin, which still gives 18 bumps per net on this
-outline. The first full pass was built on the trial outline, and the next full
-pass moves the flow to this one.
+keep their pitch and origin, which gives 21 VDD and 18 VSS bumps on this
+outline. The first full pass was built on the trial outline. The second
+(``runs/route-02-full-pass``) uses this one.
 
 Placement
 ~~~~~~~~~

@@ -86,17 +86,8 @@ $(CTS_ODB): $(PLACED_ODB) flow/pre_cts.tcl flow/post_cts.tcl
 $(GRT_ODB): $(CTS_ODB) flow/pre_grt.tcl
 	$(ORFS) do-5_1_grt
 
-# The detailed router's database is kept as 5_2_drt.odb. The timing ECO reads
-# it with extracted parasitics and writes the 5_2_route.odb that fill reads.
-DRT_ODB = $(FLOW_RESULTS)/5_2_drt.odb
-
-$(DRT_ODB): $(GRT_ODB)
-	$(ORFS) do-5_2_route
-	cp $(FLOW_RESULTS)/5_2_route.odb $@
-
-$(ROUTED_ODB): $(DRT_ODB) flow/eco.tcl flow/hold_fix.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FILL, FINAL REPORT AND GDS
 $(FINAL_GDS): $(ROUTED_ODB) flow/layer_rc.tcl
@@ -127,3 +118,14 @@ place_picture: $(PLACED_PNG)
 $(PLACED_PNG): $(PLACED_ODB) flow/picture.tcl flow/picture_run.tcl
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_run.tcl
 	test -s $@
+
+# TIMING ECO ON THE ROUTED DATABASE
+# Not part of the chain yet: in its only run, its detailed routing of 120
+# touched nets reported 1,080,400 violations at 30% of the first iteration and
+# was stopped (runs/route-02). It keeps the router's database as 5_2_drt.odb
+# and writes a new 5_2_route.odb, then fill, final report and GDS follow.
+.PHONY: eco
+eco: $(ROUTED_ODB)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

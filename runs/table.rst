@@ -128,3 +128,33 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 
      - :doc:`bench-03-forward-rate`
+   * - route-02 second full pass
+     - bd3cc4d, flow 2cbddb6
+     - GDS and whole sign-off run
+     - -6.6 (signoff, extracted)
+     - -0.008
+     - -1.9 (signoff, FF)
+     - 0
+     - 0 (router), 0 judged DRC markers
+     - 16,958 (13,788 std cells and taps, 3,170 macros), 53.5%
+     - :doc:`route-02-full-pass`
+   * - route-02 timing ECO
+     - bd3cc4d, flow b27ab7b
+     - ECO detailed routing, stopped
+     - -6.6 before
+     - 
+     - -1.9 before
+     - 
+     - 1,080,400 at 30% of the first iteration
+     - 
+     - :doc:`route-02-full-pass`
+   * - kit-02 (kit-update timing, extracted)
+     - bd3cc4d
+     - GDS
+     - -40.8 on the updated kit
+     - -2.110
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-02-full-pass`

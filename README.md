@@ -10,7 +10,7 @@ SEC-DED corrected on read), which also drains evicted lines to memory. The
 block is flat in ASAP7 at 800 MHz (`clk_home`, 1.25 ns), with 11 SRAM macros
 and a 64-entry tracker.
 
-![layout after the clock tree](runs/pictures/cts-03.png)
+![final layout of the second full pass](runs/pictures/route-02.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), what
 is seen at the ports (`doc/interface.rst`), integration notes
@@ -21,25 +21,27 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-First full pass, not finished: the block was built through the clock tree
-and global routing. Detailed routing ended its first iteration with 37,258
-violations, 9,725 of them Rect Only markers on M5 and M6 under the double-width
-clock rule, and was stopped in its second iteration (runs/route-01). There is
-no GDS and no whole sign-off run yet. The block is **not
-signed off**; `signoff/pending` lists every open item with its figure.
+Second full pass, routed to GDS (runs/route-02): the frozen RTL of commit
+bd3cc4d on the fixed outline of 259.2 by 129.6 um, built with the flow of
+commit 2cbddb6 from a clean build folder. Detailed routing finished with no
+violation, and a whole sign-off run with `--record` (`runs/signoff.csv`) gave
+SIGNOFF OPEN: 24 checks pass, and rtl, slack, clocks and electrical are
+open. The block is **not signed off**. Setup at SS misses by 6.6 ps on 2
+endpoints and hold at FF by 1.9 ps on 5; 9 pins miss the slew limit; 10
+`scan_out` ports lack a buffer; 15 clock pins miss the clock slew limit at TT;
+the check against the RTL does not match array registers by name. The timing
+ECO (`make eco`) was stopped in its detailed routing, which routed every net
+again over its existing wires. `signoff/pending` lists every open item with
+its figure.
 
 RTL freeze: commit bd3cc4d, tested with the testbench of commit 81cc1e8 (later
 testbench commits only add tests). Later RTL changes need a reason from a
-report, a review or a failing test (runs/freeze-01). The layout of the first
-full pass is built from the RTL of commit 759bbea, which lacks the last two RTL
-commits (the `CONFIG` and timeout fixes found by the config run), so its
-gate-level `config` run would fail; the frozen RTL passes all twelve runs. The
-frozen RTL was built through global routing. The outline is fixed at 259.2 by
-129.6 um (specification, section Floorplan); both builds still used the trial
-outline of 250 by 125 um.
+report, a review or a failing test (runs/freeze-01).
 
 Figures come from the runs named in each row. Bench, coverage and mutants are
-from commit 67f53d0, whose RTL is the frozen RTL of bd3cc4d.
+from commit 67f53d0, whose RTL is the frozen RTL of bd3cc4d. Layout figures
+come from the second full pass and its sign-off run, with the sign-off
+configuration of commit e824fc8.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,19 +51,22 @@ from commit 67f53d0, whose RTL is the frozen RTL of bd3cc4d.
 | line data in, out | at least 51.2 GB/s | 51.2, 51.2; with each line 3 cycles after its `EVICT`, 51.2, 51.2; forwards from the buffer, 51.2 out | bench `workload` |
 | request to first probe | at most 5 cycles | 4 | bench `latency` |
 | last response to forwarded line out | at most 7 cycles | 7 | bench `latency` |
-| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 50 ps kept for the kit update | +0.6 ps after global-route repair (flow estimate, RTL 759bbea); +0.02 ps on the frozen RTL; not yet on extracted parasitics | runs/route-01 |
-| hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps after repair (flow estimate); not yet on extracted parasitics | runs/route-01 |
-| kit-update setup margin (design review D12) | 50 ps | the update costs 34.2 ps; the frozen design keeps 27.5 ps and misses by 6.7 ps on the updated kit (placement estimate after global routing) | runs/kit-01 |
-| clock insertion, skew at SS, TT, FF | at most 350 ps, 80 ps | 304.1/63.6, 244.4/48.0, 214.2/42.0 ps before routing (759bbea); frozen RTL 320.7/69.7 ps at SS | runs/route-01 |
-| utilization | 53% | 56.6% (759bbea) and 57.2% (frozen RTL) after global routing on the trial outline; the fixed outline gives 53.1% | runs/route-01, runs/freeze-01 |
-| SLVT share | at most 32% of cells | 9.8% after the tree (759bbea) | runs/route-01 |
-| global-route overflow | none | none (25.0% and 25.6% of resources used) | runs/route-01 |
-| static IR drop | at most 2.5% per rail | open | |
-| cells | about 50,000 planned | 67,541 at synthesis (frozen RTL, 64 entries) | runs/freeze-01, runs/synth-01 |
+| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 50 ps kept for the kit update | -6.6 ps, 2 of 35,356 endpoints | signoff, runs/route-02 |
+| hold at FF, 8 ps uncertainty | 0 ps | -1.9 ps, 5 endpoints | signoff, runs/route-02 |
+| kit-update setup margin (design review D12) | 50 ps | the update costs 34.2 ps; -40.8 ps on the updated kit (extracted) | runs/route-02 |
+| clock latency, skew at SS | at most 350 ps, 80 ps | 337 ps, 62.9 ps (extracted) | signoff, runs/route-02 |
+| clock slew at TT | at most 60 ps | 90.7 ps, 15 of 17,093 pins over | signoff, runs/route-02 |
+| insertion, skew at SS, TT, FF (own check) | at most 350 ps, 80 ps | 297.3/77.0, 241.5/63.4, 213.2/57.3 ps (extracted) | `scripts/check_clock_tree.tcl`, runs/route-02 |
+| utilization | 53% | 53.5% | signoff, runs/route-02 |
+| SLVT share | at most 32% of cells | 10.7% of 84,322 cells | `scripts/check_vt_share.tcl`, runs/route-02 |
+| routing | no overflow, no DRC | no global-route overflow; 0 detailed-routing violations; 0 judged DRC markers | signoff, runs/route-02 |
+| static IR drop | at most 2.5% per rail | 1.81% (12.6 mV) at the 21 VDD and 18 VSS bumps | signoff, runs/route-02 |
+| power (workload activity) | | 76.4 mW, 53.8 mW of it in the macros (estimate from their Liberty) | signoff, runs/route-02 |
+| cells | about 50,000 planned | 67,541 at synthesis (frozen RTL, 64 entries); 84,322 placed | runs/freeze-01, runs/route-02 |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage` at 67f53d0 |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff --only mutants` on the bench of 67f53d0 (runs/bench-03) |
-| no control output unknown after reset | none | none in 200 cycles, on the tree's netlist of 759bbea | `scripts/check_reset_x.sh` |
-| scan shift at 100 MHz | 16 chains | 16 chains of 1,068 to 1,069 flops, all shifted through, on the tree's netlist of 759bbea | `scripts/check_scan_shift.sh` |
+| no control output unknown after reset | none | none in 200 cycles, on the final netlist | `scripts/check_reset_x.sh`, runs/route-02 |
+| scan shift at 100 MHz | 16 chains | 16 chains of 1,068 to 1,069 flops, all shifted through, on the final netlist | `scripts/check_scan_shift.sh`, runs/route-02 |
 
 Closed and open
 ---------------
@@ -77,28 +82,32 @@ Closed:
   mutants in CI.
 - The clock tree of the plan: gates sized before the tree, a `BUFx12f` and
   larger SLVT tree estimated on M5, a skew trim ahead of early gates, and clock
-  nets given M5 and M6 with a double-width rule for routing; within its
-  budgets at every corner before routing (runs/cts-02, runs/route-01).
-- Scan: 16 chains, stitched by placement, shift simulated through every chain.
-- Global routing without overflow for both builds.
-- The fixed outline, 259.2 by 129.6 um (specification, section Floorplan).
+  trunks on M5 and M6 at double spacing (runs/cts-02, runs/route-02).
+- Scan: 16 chains, stitched by placement, shift simulated through every chain
+  of the final netlist.
+- The fixed outline, 259.2 by 129.6 um, used by the flow.
+- Routing to GDS with no detailed-routing violation; in sign-off, placement,
+  macros, grid, routing, DRC, LVS, IR drop, power, equivalence, crossings, the
+  gate-level bench, constraints and structure pass. Antennas are not judged,
+  because the kit has no antenna rules.
+- A whole sign-off run with `--record` (`runs/signoff.csv`).
 
 Open (also listed in `signoff/pending`):
-- Detailed routing, GDS and the whole sign-off run with `--record`: detailed
-  routing of RTL 759bbea was stopped in its second iteration, so no whole
-  sign-off run and no `runs/signoff.csv` exist yet. The frozen RTL was built
-  through global routing only. The clock trunks now keep default width on the
-  RECTONLY layers M5 and M6 for the next pass.
-- Setup margin: the worst paths sit at 0 to +0.6 ps at SS after global routing,
-  against the 50 ps that the plan keeps for the kit update. The worst path runs
-  through the payload read arbitration of the tracker (runs/rtl-02).
-- Hold and setup on extracted parasitics, the post-route timing ECO
-  (`flow/eco.tcl`, written but not yet run), the IR drop at the bump feed
-  points, and the kit-update timing on a routed database.
-- The flow still uses the trial outline; the next full pass moves to the fixed
-  one.
-- The first full pass was built from RTL 759bbea, which lacks the last two RTL
-  fixes, so its gate-level `config` run will fail.
+- Setup (-6.6 ps at SS) and hold (-1.9 ps at FF) on extracted parasitics, 9
+  slew misses and 10 unbuffered `scan_out` ports. The flow's estimate after
+  global-route repair had read +0.9 ps and +5.0 ps. The timing ECO
+  (`flow/eco.tcl`, `make eco`) found exactly sign-off's slack in its own
+  extraction, buffered the ports and repaired slew, hold and setup, but its
+  detailed routing read all 890,766 guides and routed every net again over
+  the existing wires (1,080,400 violations at 30% of its first iteration), so
+  it was stopped. No routed ECO exists yet.
+- Clock slew at TT: the leaf net behind the slot-31 header gate of the buffer
+  drives 13 flops spread over 36 by 33 um.
+- The check against the RTL: array registers do not match by name between the
+  RTL and the netlist; the synthesis does not keep flop names yet.
+- Kit-update margin (design review D12): the update costs 34.2 ps, and the
+  routed design keeps none, so it misses by 40.8 ps on the updated kit. The
+  worst paths run from the tracker into the payload read address.
 - The cell count is 67,541 against the plan's 50,000, with the tracker at its
   smallest allowed size of 64 entries (runs/synth-01).
 - Dead quadrant: a stall behind a quadrant that keeps its credits clears one
@@ -106,8 +115,9 @@ Open (also listed in `signoff/pending`):
   (interface, Configuration under traffic).
 - Line rate after `EVICT`s: 51.2 GB/s holds for lines up to 9 cycles after their
   `EVICT` (8 wait rows), about 34 GB/s at 10 and 26 GB/s at 20.
-- `tb/pending` is not kept, because `signoff` takes one pending list;
-  `signoff/pending` holds every open item.
+- `tb/pending` is not kept, because `signoff` takes one pending list (it stops
+  with "there are two lists of open items"); `signoff/pending` holds every
+  open item.
 
 Known weaknesses of the testbench:
 - The check that a probe port was held while a timed-out request left probes
@@ -130,15 +140,16 @@ Known weaknesses of the testbench:
 
 Own checks: `scripts/check_clock_tree.tcl`, `check_vt_share.tcl`,
 `check_reset_x.sh`, `check_scan_shift.sh`, `check_floorplan.tcl`,
-`check_kit_update.sh` and `bump_sources.tcl`. Each was seen to fail on a bad
-input: the floorplan check in CI on a moved pin, the kit-update check and the
-bump feed points on real faults met in this pass (runs/kit-01; a grid whose
-straps missed the pads), and the reset-X, clock-tree and Vt-share checks on
-their bad cases of `tests/cases/` made from the first pass's tree database
-(cpl_valid floating: 204 unknown samples; a flop cut from its clock; 45.9%
-SLVT; a scan input tied low, which the shift check reports as one error). `make signoff` runs each with its bad case on the final database;
-it has not yet run. The design is flat, so its timing is
-the `signoff` command's own.
+`check_kit_update.sh`, `kit_update_timing.tcl` and `bump_sources.tcl`. `make
+signoff` runs each on the final database or netlist, with a bad case where it
+has one: a floating `cpl_valid` (reset-X, 204 unknown samples), a flop cut
+from its clock, 45.9% SLVT, a scan input tied low, and a signal wire on M8 (the
+floorplan check, which CI also runs on a pin moved to the wrong edge). Each
+failed on its case in the second pass's `make signoff` (commit e824fc8; the utilization case was added after that run and was run by hand, giving 62.9%). The
+kit-update check and the bump feed points were seen to fail on real faults:
+runs/kit-01, and feed points of the trial outline against the new grid
+(runs/route-02). The design is flat, so its timing is the `signoff` command's
+own.
 
 Building
 --------
@@ -152,9 +163,9 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 |---|---|
 | `make ci` | the test command: the unit tests, `signoff` on lock, design, bench, coverage and mutants, a quick flow through global placement in `build/ci` with the placement checks, `signoff --early` on it, and the floorplan check with its bad case, side by side |
 | `make test` | `signoff run signoff/hagfish_home.toml --only lock,design,bench,coverage,mutants` |
-| `make place`, `make cts`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (8 threads) |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (`NUM_CORES`, 8 by default) |
 | `make signoff` | the flow to GDS, the whole sign-off run with `--record`, the own checks with their bad cases, the bump feed points and the kit-update timing |
-| `make eco` | the timing ECO on the routed database, then fill, final report and GDS again |
+| `make eco` | the timing ECO on the routed database, then fill, final report and GDS again; its detailed routing does not work yet (see Open) |
 | `make model` | the two Murphi models |
 
 `.ci/run` passed in 12 minutes 36 seconds from a clean checkout of commit
@@ -163,9 +174,12 @@ tree and global routing on 12 more. Its quick flow stops after global
 placement, where the constraint, macro and supply checks run; cell legality and
 keep-out intrusions are judged on the full flow's databases. The longest chain
 is synthesis (4.8 minutes), floorplan (1.6), global placement with its checks
-(4.2) and `signoff --early` (1.5). With two
-flow builds and the testbench work sharing the machine, `make place` took 42
-minutes on 8 threads, the clock tree 12, global routing with its repair 30 (14
-of them in the router's pin access), and the first iteration of detailed
-routing 81; `make final` and `make signoff` have not yet run to their end. `build/` may be a link to a cache
-folder. Every result is rebuilt from the committed files.
+(4.2) and `signoff --early` (1.5).
+
+The second full pass (runs/route-02) took, on 12 threads from an empty build
+folder: synthesis 4 minutes, floorplan and placement 11, the clock tree 7,
+global routing with its repair 28, detailed routing 109 and the final report
+and GDS 5, about 2 hours 45 minutes in all. `make signoff` then took 40
+minutes, mostly the whole `signoff run`, whose timing at SS took longest.
+Detailed routing peaks at about 34 GB of memory. `build/` may be a link to a
+cache folder. Every result is rebuilt from the committed files.

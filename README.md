@@ -170,7 +170,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 
 `.ci/run` passed in 12 minutes 36 seconds from a clean checkout of commit
 2cbddb6 with an empty HOME, on 12 threads, while the full flow ran its clock
-tree and global routing on 12 more. Its quick flow stops after global
+tree and global routing on 12 more, and in 15 minutes 26 seconds from commit
+e824fc8 beside a `make signoff`. Its quick flow stops after global
 placement, where the constraint, macro and supply checks run; cell legality and
 keep-out intrusions are judged on the full flow's databases. The longest chain
 is synthesis (4.8 minutes), floorplan (1.6), global placement with its checks

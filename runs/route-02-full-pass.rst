@@ -235,10 +235,20 @@ nets again over their existing wires::
         Completing 30% with 1080400 violations.
         elapsed time = 00:10:06, memory = 37519.98 (MB).
 
-It was stopped there, before it wrote a database. An earlier start, beside the
+It was stopped there, before it wrote a database. A probe then ran the same
+``detailed_route`` on the unmodified routed database, without the ECO's edits
+and its incremental global routing::
+
+    [INFO DRT-0157] Number of guides:     890570
+        Completing 30% with 0 violations.
+        elapsed time = 00:06:55, memory = 31065.48 (MB).
+
+So the router keeps existing wires that lie in their guides, and the ECO's
+markers come from its incremental global routing in a fresh session, which
+gave new guides to far more nets than the 120 it touched. The probe was
+stopped at 30%. An earlier start, beside the
 first sign-off run, had been stopped at 10% of the same iteration because the
 machine was running short of memory (27 GB for the router). So no routed ECO exists,
 and ``make eco`` stays outside the chain that ``make signoff`` rebuilds. Left
-for the next pass: route only the touched nets (the router's incremental mode,
-or all wires removed with the guides kept, as a full detailed route of about
-110 minutes), and a fix for the clock slew.
+for the next pass: an ECO whose global routing gives guides to the touched
+nets only, and a fix for the clock slew.

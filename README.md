@@ -100,7 +100,10 @@ Open (also listed in `signoff/pending`):
   extraction, buffered the ports and repaired slew, hold and setup, but its
   detailed routing read all 890,766 guides and routed every net again over
   the existing wires (1,080,400 violations at 30% of its first iteration), so
-  it was stopped. No routed ECO exists yet.
+  it was stopped. The same detailed routing of the unmodified database kept 0
+  violations through 30%, so the cause is the ECO's incremental global routing
+  in a fresh session, which gave new guides to far more nets than it touched.
+  No routed ECO exists yet.
 - Clock slew at TT: the leaf net behind the slot-31 header gate of the buffer
   drives 13 flops spread over 36 by 33 um.
 - The check against the RTL: array registers do not match by name between the

@@ -243,9 +243,10 @@ and its incremental global routing::
         Completing 30% with 0 violations.
         elapsed time = 00:06:55, memory = 31065.48 (MB).
 
-So the router keeps existing wires that lie in their guides, and the ECO's
-markers come from its incremental global routing in a fresh session, which
-gave new guides to far more nets than the 120 it touched. The probe was
+So the router keeps existing wires that lie in their guides. The ECO's markers
+most likely come from its incremental global routing in a fresh session,
+giving new guides to far more nets than the 120 it touched; that was not
+measured. The probe was
 stopped at 30%. An earlier start, beside the
 first sign-off run, had been stopped at 10% of the same iteration because the
 machine was running short of memory (27 GB for the router). So no routed ECO exists,

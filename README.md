@@ -101,8 +101,8 @@ Open (also listed in `signoff/pending`):
   detailed routing read all 890,766 guides and routed every net again over
   the existing wires (1,080,400 violations at 30% of its first iteration), so
   it was stopped. The same detailed routing of the unmodified database kept 0
-  violations through 30%, so the cause is the ECO's incremental global routing
-  in a fresh session, which gave new guides to far more nets than it touched.
+  violations through 30%, which points to the ECO's incremental global routing
+  in a fresh session (not yet measured).
   No routed ECO exists yet.
 - Clock slew at TT: the leaf net behind the slot-31 header gate of the buffer
   drives 13 flops spread over 36 by 33 um.

@@ -88,3 +88,9 @@ max = 5
 [[goal]]
 figure = "bench_rsp_to_line_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 259.2 x 129.6 um, 2:1, long edges north and south, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 33592
+max = 33593

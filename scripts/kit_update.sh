@@ -2,13 +2,26 @@
 set -euo pipefail
 
 source_kit="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7"
-target="${1:-build/kit_update/asap7}"
-partial="$target.partial"
-banned="$partial/banned_cells.txt"
+project=$(cd "$(dirname "$0")/.." && pwd)
 
 fail() { echo "kit_update: $*" >&2; exit 1; }
 
 [ -f "$source_kit/setRC.tcl" ] || fail "no ASAP7 platform at $source_kit"
+
+# TARGET INSIDE THE BUILD FOLDER
+# build/ may be a link to a cache elsewhere, so both sides are compared once
+# every link is resolved. A target anywhere else, the installed kit among
+# them, is refused before anything is written.
+build=$(realpath -m "$project/build")
+target=$(realpath -m "${1:-$project/build/kit_update/asap7}")
+partial=$(realpath -m "$target.partial")
+for path in "$target" "$partial"; do
+  case "$path" in
+    "$build"/?*) ;;
+    *) fail "$path is not inside the build folder $build" ;;
+  esac
+done
+banned="$partial/banned_cells.txt"
 
 # Only a folder that this script made before is ever replaced.
 if [ -e "$target" ] && [ ! -f "$target/banned_cells.txt" ]; then

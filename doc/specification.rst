@@ -74,6 +74,63 @@ Units
 The tracker with the combiner's counter update is the hardest unit and is written
 first.
 
+Size
+~~~~
+
+We planned the block at about 50,000 cells, and that estimate was low. The
+frozen RTL (commit bd3cc4d, 64 tracker entries) maps to 69,110 standard cells
+and 11 macros when every module is synthesized on its own boundary, as
+``scripts/unit_stats.sh`` does with the flow's Liberty, dont-use list and
+mapping. The flow synthesizes the block flat and gets 67,541 cells with the
+macros, 2.3% fewer than the 69,121 here. Flattening lets constants and unused
+outputs cross module ports, which removes 46 flops (20 in the probe fan-out,
+21 in the buffer, 5 in the combiner), and the mapping is no longer cut at the
+ports. No function was cut to approach the old figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - cells
+     - flops
+     - macros
+   * - ``u_req_ingress``
+     - 1,325
+     - 265
+     -
+   * - ``u_tracker``
+     - 28,047
+     - 4,682
+     - 1
+   * - ``u_probe_fanout``
+     - 5,513
+     - 1,773
+     -
+   * - ``u_resp_combiner``
+     - 4,063
+     - 831
+     -
+   * - ``u_conflict_queue``
+     - 17
+     - 0
+     - 1
+   * - ``u_wb_buffer``
+     - 29,875
+     - 9,545
+     - 9
+   * - ``u_config``, ``u_reset_sync``, top level
+     - 270
+     - 43
+     -
+   * - total
+     - 69,110
+     - 17,139
+     - 11
+
+Cells include the 306 clock gates and exclude the macros. The tracker and the
+buffer hold 84% of the cells and 83% of the flops.
+
 Pipelines
 ---------
 

@@ -10,6 +10,9 @@ all: test
 include mk/flow.mk
 include mk/signoff.mk
 -include mk/model.mk
+-include mk/handoff.mk
+-include mk/pictures.mk
+-include mk/eco.mk
 
 # CHECKS RUN ON EVERY LANDING
 test:

@@ -163,4 +163,137 @@ The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` on the east edge, about
 netlist handed off and not in the RTL. In ``test_mode`` the reset synchroniser is
 bypassed and ``rst_home_n`` drives the reset directly, so the tester controls it.
 The two synchroniser flops are not on a chain. The macros are not scanned. The
-scan ports are timed in the shift mode only.
+scan ports are timed in both modes with 40% of the period outside the block,
+500 ps in functional mode and 4 ns in shift mode.
+
+Hand-off views
+--------------
+
+The chip gets the views below of the routed block. They are built from the
+routed database by ``make handoff`` into ``build/handoff/base``, and none of
+them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``hagfish_home.gds``
+     - the flow's final GDS, unchanged
+   * - abstract
+     - ``hagfish_home.lef``
+     - outline 259.2 by 129.6 um, every signal pin at its edge and layer, one
+       obstruction over the whole block on each occupied layer, and the
+       supply pins ``VDD`` and ``VSS``
+   * - netlist
+     - ``hagfish_home.v``
+     - logic, clock tree and scan chains, without fill, decap and tap cells
+   * - netlist with supplies
+     - ``hagfish_home_pg.v``
+     - every cell with its supply pins, for LVS
+   * - parasitics
+     - ``hagfish_home_SS.spef``, ``_TT``, ``_FF``
+     - extracted with the kit's rules and the kit's via resistances
+   * - timing models
+     - ``hagfish_home_SS.lib``, ``_TT``, ``_FF``
+     - setup and hold checks of every input, clock-to-output of every output,
+       in functional mode
+   * - constraints
+     - ``hagfish_home_func.sdc``, ``hagfish_home_shift.sdc``
+     - the committed constraints as read, one file for each mode
+
+The abstract's pins are those of the layout: 2,143 signal pins on M3 and M5
+(north and south edges) and on M4 and M6 (east and west edges), and the supply
+pins on the M9 straps only (31 shapes for ``VDD``, 32 for ``VSS``). The M8 straps
+are not pins and lie under the M8 obstruction. The abstract is read back after
+it is written, and the build fails unless every port has a pin on the outline
+and every supply pin is on M8 or M9.
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+extraction. They match sign-off's own extraction line for line.
+
+Each timing model is written in a session with its corner alone, because with
+several corners loaded every model would get the slow clock-to-output. The
+models are written from the functional constraints without
+``set_driving_cell``, since the driver of ``clk_home`` would otherwise be
+counted into every arc. The timer leaves port delays, loads, derates and the
+clock uncertainty out of a model, so the top must apply its own derates and
+uncertainty to the block's arcs.
+
+The constraint files are written by the timer after it has read the committed
+constraints with all three corners loaded. They source no tool file, and each
+port budget names its reference register, the one nearest the mean clock
+arrival at every corner. Each file is read back into sta on the plain netlist,
+and the build fails on any warning.
+
+A second database, such as the kit-update ECO, is built into a folder of its
+own by naming it and its kit::
+
+    make handoff HANDOFF_LEVEL=eco HANDOFF_DB=... HANDOFF_NETLIST=... HANDOFF_GDS=... KIT=...
+
+Model check
+~~~~~~~~~~~
+
+Each model is checked against the full timing at its corner. For each of the
+interfaces ``req``, ``cpl``, ``snp_prb``, ``snp_rsp`` and ``dat`` we take the two
+inputs and the two outputs with the least setup slack on the full netlist
+(``req`` has one output). Their setup and hold slacks are timed on the full
+netlist with its extracted parasitics, and again on a wrapper netlist that
+instances the model and nothing else. Both sides read the same constraints:
+the functional file without driving cells and derates, with each port delay
+counted from ``clk_home`` and moved by the reference register's clock arrival
+at that corner (267 ps at SS).
+
+Both sides are timed by the same timer on the same parasitics, so the model
+can differ only through its own tables, such as the output load interpolated
+between characterised points. The check therefore fails above 5 ps, which is
+well below the 40 ps setup uncertainty and below any gate delay.
+
+We ran it on the routed database of the second full pass (flow of commit
+2cbddb6, database of 20 December, 13:00), with the scripts on top of commit
+9626deb. The differences are model slack less full slack, in ps, the largest
+of each kind over the checked ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - SS
+     - 0.0
+     - 0.0
+     - -3.5
+     - +20.2 to +281.4
+   * - TT
+     - 0.0
+     - 0.0
+     - -2.4
+     - +15.2 to +199.8
+   * - FF
+     - 0.0
+     - 0.0
+     - -1.7
+     - +12.5 to +151.3
+
+Setup in both directions and hold at the inputs are within 0.0 to 3.5 ps of
+the full timing, with the model on the pessimistic side. Hold at the outputs
+is not: the timer writes a single clock-to-output delay for each output, the
+late one, so the model overstates every output's hold slack by the spread
+between its fastest and slowest paths (281 ps at SS on ``snp_prb3_valid``).
+The check fails on those nine rows at every corner, and it is left failing.
+Until the models carry an early clock-to-output, hold at home's outputs must be
+timed at the top on the full netlist with the SPEF, not on the model.
+``make handoff`` runs the check after every view is built, so it ends in this
+failure while the views themselves are complete.
+
+The check was seen to fail on a bad model. ``make handoff_check_case`` makes
+the SS clock-to-output of ``req_ready`` 60 ps slower, and its row then reads::
+
+    req     req_ready              output     321.3     257.8   -63.5     147.8     403.3  +255.5

@@ -156,6 +156,23 @@ module home_tracker #(
     end
   endfunction
 
+  // Lowest set bit as an index, built as a tree so no chain runs through every entry
+  function automatic logic [6:0] lowest_index(input logic [N-1:0] vector);
+    logic [127:0] found;
+    logic [6:0]   index [128];
+    found = 128'(vector);
+    for (int i = 0; i < 128; i++) begin
+      index[i] = 7'd0;
+    end
+    for (int level = 0; level < 7; level++) begin
+      for (int pair = 0; pair < (64 >> level); pair++) begin
+        index[pair] = found[2*pair] ? index[2*pair] : (index[2*pair + 1] | (7'(found[2*pair + 1]) << level));
+        found[pair] = found[2*pair] | found[2*pair + 1];
+      end
+    end
+    lowest_index = index[0];
+  endfunction
+
   function automatic logic [N-1:0] decode(input logic [6:0] index);
     for (int i = 0; i < N; i++) begin
       decode[i] = index == 7'(i);
@@ -501,6 +518,8 @@ module home_tracker #(
 
   // PAYLOAD READ ARBITRATION
   // One read a cycle: forward headers, then slot searches, then completions, then restarts.
+  // Every class has its own encoder, worked out beside the grants, so only a five-way select of the indices stands
+  // between the grants and the macro address.
   logic [N-1:0] forward_candidates;
   logic [N-1:0] again_candidates;
   logic [N-1:0] completion_candidates;
@@ -508,12 +527,21 @@ module home_tracker #(
   logic [N-1:0] again_pick;
   logic [N-1:0] completion_pick;
   logic [N-1:0] restart_pick;
+  logic         any_forward;
+  logic         any_again;
+  logic         any_completion;
+  logic         any_restart;
+  logic [6:0]   forward_index;
+  logic [6:0]   fast_index;
+  logic [6:0]   again_index;
+  logic [6:0]   completion_index;
+  logic [6:0]   restart_index;
   logic         grant_forward;
   logic         grant_fast;
   logic         grant_again;
   logic         grant_completion;
   logic         grant_restart;
-  logic [N-1:0] read_select;
+  logic         use_restart;            // also the default when nothing is granted
   logic [N-1:0] forward_grant_onehot;
   logic [N-1:0] again_grant_onehot;
   logic [N-1:0] completion_grant_onehot;
@@ -535,23 +563,37 @@ module home_tracker #(
   // Forwards from the buffer and EVICTs complete from the buffer's done queue instead.
   assign completion_candidates = entry_valid & ~entry_completed & (entry_immediate | entry_timed_out | (entry_done & ~entry_forward_evicted));
 
+  assign any_forward    = |forward_candidates;
+  assign any_again      = |again_candidates;
+  assign any_completion = |completion_candidates;
+  assign any_restart    = |entry_restart;
+
   assign forward_pick    = lowest_one(forward_candidates);
   assign again_pick      = lowest_one(again_candidates);
   assign completion_pick = lowest_one(completion_candidates);
   assign restart_pick    = lowest_one(entry_restart);
+
+  assign forward_index    = lowest_index(forward_candidates);
+  assign again_index      = lowest_index(again_candidates);
+  assign completion_index = lowest_index(completion_candidates);
+  assign restart_index    = lowest_index(entry_restart);
+
+  // An entry number past the tracker selects no entry and reads address 0.
+  assign fast_index = (int'(fast_search_entry) < N) ? fast_search_entry : 7'd0;
 
   // A restart that lost to a completion goes ahead of the next one, so a steady stream of completions cannot hold a chain back.
   logic         want_completion;
   logic         want_restart;
   logic         restart_first;
 
-  assign want_completion  = (|completion_candidates) & completion_space;
-  assign want_restart     = (|entry_restart) & ~restart_valid & ~read_restart_return & ~queue_write;
-  assign grant_forward    = (|forward_candidates) & forward_empty & ~read_forward_return;
+  assign want_completion  = any_completion & completion_space;
+  assign want_restart     = any_restart & ~restart_valid & ~read_restart_return & ~queue_write;
+  assign grant_forward    = any_forward & forward_empty & ~read_forward_return;
   assign grant_fast       = ~grant_forward & fast_search_valid;
-  assign grant_again      = ~grant_forward & ~fast_search_valid & (|again_candidates);
-  assign grant_completion = ~grant_forward & ~fast_search_valid & ~(|again_candidates) & want_completion & ~(restart_first & want_restart);
-  assign grant_restart    = ~grant_forward & ~fast_search_valid & ~(|again_candidates) & ~grant_completion & want_restart;
+  assign grant_again      = ~grant_forward & ~fast_search_valid & any_again;
+  assign grant_completion = ~grant_forward & ~fast_search_valid & ~any_again & want_completion & ~(restart_first & want_restart);
+  assign grant_restart    = ~grant_forward & ~fast_search_valid & ~any_again & ~grant_completion & want_restart;
+  assign use_restart      = ~grant_forward & ~fast_search_valid & ~any_again & ~grant_completion;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -565,22 +607,9 @@ module home_tracker #(
 
   assign fast_search_grant = grant_fast;
 
-  always_comb begin
-    if (grant_forward) begin
-      read_select = forward_pick;
-    end else if (grant_fast) begin
-      read_select = decode(fast_search_entry);
-    end else if (grant_again) begin
-      read_select = again_pick;
-    end else if (grant_completion) begin
-      read_select = completion_pick;
-    end else begin
-      read_select = restart_pick;
-    end
-  end
-
   assign payload_read         = grant_forward | grant_fast | grant_again | grant_completion | grant_restart;
-  assign payload_read_address = encode(read_select);
+  assign payload_read_address = (forward_index & {7{grant_forward}}) | (fast_index & {7{grant_fast}}) | (again_index & {7{grant_again}}) |
+                                (completion_index & {7{grant_completion}}) | (restart_index & {7{use_restart}});
   assign queue_read           = grant_restart;
   assign queue_read_entry     = payload_read_address;
 
@@ -590,6 +619,19 @@ module home_tracker #(
   assign restart_grant_onehot    = restart_pick & {N{grant_restart}};
 
   // Side fields of the selected entry
+  typedef struct packed {
+    logic [6:0] slot;
+    logic [5:0] cluster;
+    logic       forward;
+    logic       timed_out;
+    logic       owner_error;
+    logic       forward_done;
+  } side_t;
+
+  side_t        entry_side [N];
+  side_t        select_side;
+  logic [N-1:0] fast_onehot;
+  logic [N-1:0] read_select;
   logic [6:0]   select_slot;
   logic [5:0]   select_cluster;
   logic         select_forward;
@@ -597,19 +639,24 @@ module home_tracker #(
   logic         select_owner_error;
   logic         select_forward_done;
 
+  assign fast_onehot = decode(fast_search_entry);
+  assign read_select = forward_grant_onehot | (fast_onehot & {N{grant_fast}}) | again_grant_onehot | completion_grant_onehot |
+                       (restart_pick & {N{use_restart}});
+
   always_comb begin
-    select_slot    = 7'd0;
-    select_cluster = 6'd0;
+    select_side = '0;
     for (int e = 0; e < N; e++) begin
-      select_slot    = select_slot | (entry_slot[e] & {7{read_select[e]}});
-      select_cluster = select_cluster | (entry_cluster[e] & {6{read_select[e]}});
+      entry_side[e] = {entry_slot[e], entry_cluster[e], entry_forward[e], entry_timed_out[e], entry_owner_error[e], entry_forward_done[e]};
+      select_side   = select_side | (entry_side[e] & {$bits(side_t){read_select[e]}});
     end
   end
 
-  assign select_forward         = |(read_select & entry_forward);
-  assign select_timed_out       = |(read_select & entry_timed_out);
-  assign select_owner_error     = |(read_select & entry_owner_error);
-  assign select_forward_done    = |(read_select & entry_forward_done);
+  assign select_slot         = select_side.slot;
+  assign select_cluster      = select_side.cluster;
+  assign select_forward      = select_side.forward;
+  assign select_timed_out    = select_side.timed_out;
+  assign select_owner_error  = select_side.owner_error;
+  assign select_forward_done = select_side.forward_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -755,9 +802,9 @@ module home_tracker #(
   logic [N-1:0] result_onehot;
   logic         result_need;
   logic         result_evict;
-  logic         result_done;
   logic         result_link;
   logic         result_retry;
+  logic [N-1:0] result_ready;           // line wanted, probes done, not an EVICT
   logic [N-1:0] slot_link;
   logic [N-1:0] retry_onehot;
   logic [N-1:0] direct_forward_onehot;
@@ -767,13 +814,16 @@ module home_tracker #(
   assign result_onehot = decode(result_entry) & {N{result_valid}};
   assign result_need   = |(result_onehot & entry_need_line);
   assign result_evict  = |(result_onehot & entry_evict);
-  assign result_done   = |(result_onehot & entry_done);
 
   // An EVICT takes its slot only when the drain queue has room, otherwise it searches again.
   assign result_link    = result_need & result_hit & (~result_evict | drain_space);
   assign result_retry   = result_need & result_hit & result_evict & ~drain_space;
   assign result_drain   = result_link & result_evict;
-  assign result_forward = result_link & ~result_evict & result_done & forward_space & ~forward_push;
+
+  // The forward is taken from one flag per entry rather than from result_link, because it sets the buffer's queue
+  // write and every extra reduction here lands on that path.
+  assign result_ready   = entry_need_line & ~entry_evict & entry_done;
+  assign result_forward = (|(decode(result_entry) & result_ready)) & result_valid & result_hit & forward_space & ~forward_push;
 
   // An EVICT that missed parks its key in the buffer, which then claims the line for it on arrival.
   assign result_park = result_need & result_evict & ~result_hit & park_room;

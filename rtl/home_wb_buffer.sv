@@ -540,15 +540,20 @@ module home_wb_buffer (
   forward_job_t forward_queue [FORWARD_DEPTH];
   forward_job_t forward_in;
   forward_job_t forward_head;
+  forward_job_t search_job;
   logic [1:0]   forward_count;
   logic         forward_in_valid;
   logic         forward_head_valid;
+  logic         forward_go;               // credit and done room for an issue
   logic         forward_issue;
   logic         forward_pop;
   logic         forward_store;
+  logic         forward_bypass;           // an input to an empty queue issues at once
+  logic [1:0]   forward_land;             // queue entry a store writes
   logic [4:0]   forward_credits;
 
   assign forward_in_valid = forward_push | result_forward;
+  assign search_job       = {result_slot, result_entry, hit_address, hit_core, hit_tag};
 
   always_comb begin
     if (forward_push) begin
@@ -569,9 +574,12 @@ module home_wb_buffer (
   // An empty queue passes its input straight to the read, which keeps the forward from a search within its latency.
   assign forward_head_valid = (forward_count != 2'd0) | forward_in_valid;
   assign forward_head       = (forward_count != 2'd0) ? forward_queue[0] : forward_in;
-  assign forward_issue      = forward_head_valid & (forward_credits != 5'd0) & done_room;
-  assign forward_pop        = forward_issue & (forward_count != 2'd0);
-  assign forward_store      = forward_in_valid & ~(forward_issue & (forward_count == 2'd0));
+  assign forward_go         = (forward_credits != 5'd0) & done_room;
+  assign forward_issue      = forward_head_valid & forward_go;
+  assign forward_pop        = forward_go & (forward_count != 2'd0);
+  assign forward_bypass     = forward_go & (forward_count == 2'd0);
+  assign forward_store      = forward_in_valid & ~forward_bypass;
+  assign forward_land       = forward_count - 2'(forward_pop);
   assign forward_space      = forward_count < 2'(FORWARD_DEPTH);
   assign forward_empty      = forward_count == 2'd0;
 
@@ -583,9 +591,14 @@ module home_wb_buffer (
     end
   end
 
+  // Queue write
+  // The landing entry and the bypass come from flops only, and the search result's forward is the last select in
+  // front of the queue flops, because it arrives late from the tracker and fans out to every bit of the entry.
   always_ff @(posedge clk) begin
     for (int i = 0; i < FORWARD_DEPTH; i++) begin
-      if (forward_store & (2'(i) == forward_count - 2'(forward_pop))) begin
+      if (result_forward & ~forward_push & ~forward_bypass & (forward_land == 2'(i))) begin
+        forward_queue[i] <= search_job;
+      end else if (forward_push & ~forward_bypass & (forward_land == 2'(i))) begin
         forward_queue[i] <= forward_in;
       end else if (forward_pop & (i < FORWARD_DEPTH - 1)) begin
         forward_queue[i] <= forward_queue[(i + 1) % FORWARD_DEPTH];

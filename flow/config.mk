@@ -41,6 +41,10 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export SYNTH_HIERARCHICAL = 0
 
+# Register arrays become flops before synth sees them, so they keep their
+# word and bit names for the RTL comparison at sign-off.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_memories.tcl
+
 # FLOORPLAN
 export DIE_AREA  = 0 0 259.2 129.6
 export CORE_AREA = 2.16 2.16 257.04 127.44
@@ -77,13 +81,28 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
                   -sink_clustering_max_diameter 30 \
                   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
                   -root_buf BUFx12f_ASAP7_75t_SL
-# Scan links from one flop to the next had a median hold slack of 16 ps at FF
-# after the tree, so a 20 ps margin would buffer 13,000 of them. The routed
-# database gets a hold ECO with extracted parasitics for what remains.
-export HOLD_SLACK_MARGIN = 5
+# MARGINS
+# Setup: the frozen database keeps 35 ps at SS for the kit update, and on the
+# second pass the extracted slack of the worst endpoints came out up to 7.5 ps
+# below the global-route estimate, so the repairs aim 45 ps above zero.
+# Hold: the estimate read +5.0 ps where sign-off read -1.9 at FF, so the
+# margin is 8 ps. Scan links are buffered to the same margin by rule, and the
+# ECO on the routed database takes what remains with extracted parasitics.
+# Slew: 9 pins came out up to 8% over the limit after extraction.
+export SETUP_SLACK_MARGIN = 45
+export HOLD_SLACK_MARGIN = 8
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
+
+# TIMING ECO ON THE ROUTED DATABASE
+# The same aims as above, on extracted parasitics, with 3 ps of hold and 5 ps
+# of setup kept for the difference from sign-off's own extraction.
+export ECO_SETUP_MARGIN = 40
+export ECO_HOLD_MARGIN = 3
+export ECO_SLEW_MARGIN = 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

@@ -1,45 +1,62 @@
+# Edits and routing of one ECO round on a routed database. The parasitics come
+# from a SPEF that eco_extract.tcl wrote in a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT_DB) 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(HAGFISH_SDC)
 source $::env(FLOW_SCRIPTS)/hold_fix.tcl
 set block [ord::get_db_block]
-
-# PARASITICS
-# The extraction goes to the timer through a SPEF read once for each corner.
-# Read once for both, the fast corner's hold came out several ps off.
-define_process_corner -ext_model_index 0 X
-proc extract {stage} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_eco_$stage.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-proc slack_line {stage} {
-  foreach corner {slow fast} {
-    puts [format "eco %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner]]
-  }
+# Cells that keep name, place and footprint keep their wires. ASAP7's
+# threshold flavours share one layout, so a swap between them is no change of
+# footprint.
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master_name ""]
 }
-
-# BEFORE
-extract before
-slack_line before
-
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [footprint [[$inst getMaster] getName]]]
+}
+proc unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::before $name] && [dict get $::before $name] eq \
+    [list [$inst getLocation] [$inst getOrient] [footprint [[$inst getMaster] getName]]]}]
 }
 
-# SCAN OUTPUT BUFFERS
-# The chains are stitched after the flow buffers its ports, so a scan_out port
-# can share the last flop's net with logic. Each such port gets its own buffer.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+
+# BANNED CELLS
+# A kit update that bans cells lists them in ECO_BANNED. Each banned instance
+# takes the LVT cell of the same function and size, in place.
+set swapped 0
+if {[info exists ::env(ECO_BANNED)] && $::env(ECO_BANNED) ne ""} {
+  set banned {}
+  set file [open $::env(ECO_BANNED)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne ""} { dict set banned [string trim $line] 1 }
+  }
+  close $file
+  if {![dict size $banned]} { error "eco: no banned cell in $::env(ECO_BANNED)" }
+  set_dont_use [dict keys $banned]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $banned $name]} { continue }
+    set allowed [regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L]
+    set master [[ord::get_db] findMaster $allowed]
+    if {$master eq "NULL" || [dict exists $banned $allowed]} { error "eco: no allowed cell for $name" }
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+puts "eco: $swapped banned instances swapped in place"
+
+# SCAN OUTPUT BUFFERS
+# Databases stitched before the stitch step buffered scan_out have a port
+# on the last flop's net. Each such port gets its own buffer.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]
 set port_buffers 0
@@ -64,23 +81,21 @@ foreach port [$block getBTerms] {
 }
 puts "eco: $port_buffers scan outputs buffered"
 
-# EDITS
-# Slew first, then hold by rule on scan links and by the repair, with a margin
-# of 2 ps for the difference between this extraction and signoff's. Setup is
-# repaired last with hold kept.
-repair_design -verbose
-fix_scan_hold 2 eco_scan_hold
-repair_timing -hold -hold_margin 2 -max_iterations 2000 -verbose
-repair_timing -setup -setup_margin 2 -max_iterations 2000 -verbose
+# REPAIR
+# Slew and capacitance first, then hold, by rule on scan links and by the
+# repair, then setup with hold kept. The margins stand for the difference
+# between this extraction and signoff's, and for what the frozen database
+# keeps for the kit update (ECO_SETUP_MARGIN).
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+fix_scan_hold $::env(ECO_HOLD_MARGIN) eco_scan_hold
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 2000 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations 2000 -verbose
 
 # LEGALISATION
-# Cells that kept their place and size are locked, so only new and resized
-# cells move and the rest of the routing stays.
+# Unchanged cells are locked, so only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} { continue }
-  if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} { continue }
+  if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} { continue }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -90,11 +105,12 @@ foreach inst $locked {
 }
 
 # NETS TO ROUTE AGAIN
-# Every net of a new instance, and of one that was resized or moved.
+# Every net of a new instance, and of one that moved or changed footprint.
 set touched {}
+set changed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} { continue }
+  if {[unchanged $inst]} { continue }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -103,16 +119,11 @@ foreach inst [$block getInsts] {
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [llength $locked] cells held, [dict size $touched] nets to route again"
+puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [dict size $touched] nets to route again"
 global_connect
-global_route -end_incremental
+global_route -end_incremental -verbose
 
-# DETAILED ROUTING OF THE TOUCHED NETS
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args
-
-# AFTER
-extract after
-slack_line after
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(ECO_OUTPUT_DB)

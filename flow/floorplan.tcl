@@ -60,11 +60,14 @@ foreach {wrapper orientation side} $south_row {
 }
 
 # MIDDLE
-# The payload register file sits west of the tracker, with its pins facing the
-# request and completion logic. The conflict queue sits north of the tracker,
-# between the request logic and the probe queues.
-place_wrapper u_payload 56.16 70.2 R0
-place_wrapper u_cq 84.24 86.4 R0
+# The payload register file sits just west of the tracker's centre with its
+# pins facing east, into the tracker. In the second pass it stood at x 56 with
+# its pins facing west, 111 um from the tracker's cells, and the tracker's
+# read address to it was the worst path. The conflict queue sits north-west of
+# the tracker, between the request logic and the probe queues, and faces east
+# too.
+place_wrapper u_payload 113.4 67.5 MY
+place_wrapper u_cq 84.24 86.4 MY
 
 # HALOS
 # The rows are cut to the same halo in the tap step, and the macro grid uses it too.

@@ -2,79 +2,171 @@
 # constraints are read again before the tree is trimmed and timing repaired.
 set ::clock_tree_built 1
 read_sdc $::env(HAGFISH_SDC)
+set ::block [ord::get_db_block]
+
+# CLOCK SINKS
+# Flop and macro clock pins, by their database pin.
+set ::sink_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set ::sink_pins [sta::sta_to_db_pin $pin] $pin
+}
+foreach inst [$::block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      dict set ::sink_pins [sta::sta_to_db_pin $pin] $pin
+    }
+  }
+}
+
+# Leaf nets: clock nets whose loads are all sinks, with their driving pin.
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} { continue }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[dict exists $::sink_pins $iterm]} {
+        lappend sinks $iterm
+      } else {
+        set leaf 0
+      }
+    }
+    if {$leaf && $driver ne "" && [llength $sinks]} { lappend leaves [list $net $driver $sinks] }
+  }
+  return $leaves
+}
+
+proc sink_box {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# LEAF SPLIT
+# Placement spreads some gated groups: in the second pass one BUFx12f drove
+# the 13 flops of a slot header over 36 by 33 um, and its clock slew at TT
+# read 90.7 ps against 60. A leaf whose sinks span more than the tree's
+# cluster diameter of 30 um is split along its longer side, and its driver,
+# buffer or clock gate, is cloned for the far half. The number of stages
+# stays the same.
+set dbu [$::block getDbUnitsPerMicron]
+set spread_limit [expr {30 * $dbu}]
+set clones 0
+for {set round 1} {$round <= 3} {incr round} {
+  set split 0
+  foreach leaf [leaf_nets] {
+    lassign $leaf net driver sinks
+    if {[llength $sinks] < 2} { continue }
+    lassign [sink_box $sinks] x0 y0 x1 y1
+    if {max($x1 - $x0, $y1 - $y0) <= $spread_limit} { continue }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set ordered [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+    set half [expr {[llength $ordered] / 2}]
+    set near [lmap item [lrange $ordered 0 [expr {$half - 1}]] { lindex $item 0 }]
+    set far [lmap item [lrange $ordered $half end] { lindex $item 0 }]
+    set original [$driver getInst]
+    set clone [odb::dbInst_create $::block [$original getMaster] "[$original getName]_split$round"]
+    foreach iterm [$original getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set far_net [odb::dbNet_create $::block "[$net getName]_split$round"]
+    $far_net setSigType CLOCK
+    [$clone findITerm [[$driver getMTerm] getName]] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    foreach {inst group} [list $original $near $clone $far] {
+      lassign [sink_box $group] gx0 gy0 gx1 gy1
+      $inst setLocation [expr {($gx0 + $gx1) / 2}] [expr {($gy0 + $gy1) / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    incr split
+  }
+  incr clones $split
+  puts "post_cts: split round $round, $split leaves wider than 30 um split"
+  if {$split == 0} { break }
+}
+if {$clones} {
+  global_connect
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # SKEW TRIM
-# The tree builder balances the gated branches only roughly: after it, the
-# mean arrivals of the registers behind each clock gate spread over about 90 ps
-# at SS, with the gates of the probe queues and some slot headers earliest.
-# A gate whose registers arrive more than 50 ps before the latest sinks gets
-# an LVT buffer ahead of its clock pin, one a round, until none is early.
-set block [ord::get_db_block]
-set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# The tree builder balances the gated branches only roughly, and the macros
+# and ungated registers come out early: in the second pass the payload
+# memory's clock arrived 68 ps before the tracker registers that launch its
+# read address. A leaf whose sinks arrive on average more than 35 ps before
+# the latest sinks gets an LVT buffer ahead of its driver, one a round, until
+# none is early. An early macro gets a stronger buffer ahead of its clock pin:
+# with BUFx2 the conflict queue's clock, 25 fF, came out 70 ps late instead.
+set ::trimmed 0
 
-proc gate_sinks {gate} {
-  set sinks {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set inst [$iterm getInst]
-      if {[string match "BUF*" [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $sinks
+proc delay_pin {iterm master_name} {
+  set name "skew_trim_[incr ::trimmed]"
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $::block "${name}_clk"]
+  $net setSigType CLOCK
+  set upstream [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
 }
 
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match "ICG*" [[$inst getMaster] getName]]} { lappend gates [list $inst [gate_sinks $inst]] }
-}
-set all_sinks [all_registers -edge_triggered -clock_pins]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} { lappend all_sinks $pin }
-    }
-  }
+proc arrival {iterm} {
+  return [get_property [dict get $::sink_pins $iterm] arrival_max_rise]
 }
 
-set trimmed 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set arrivals {}
-  foreach pin $all_sinks { lappend arrivals [get_property $pin arrival_max_rise] }
+  dict for {iterm pin} $::sink_pins { lappend arrivals [get_property $pin arrival_max_rise] }
   set arrivals [lsort -real $arrivals]
   set latest [lindex $arrivals [expr {[llength $arrivals] * 995 / 1000}]]
-  set floor [expr {$latest - 50.0}]
+  set floor [expr {$latest - 35.0}]
   set inserted 0
-  foreach gate $gates {
-    lassign $gate inst sinks
-    if {![llength $sinks]} { continue }
+  foreach leaf [leaf_nets] {
+    lassign $leaf net driver sinks
+    set registers {}
+    foreach iterm $sinks {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {[arrival $iterm] < $floor} {
+          delay_pin $iterm BUFx6f_ASAP7_75t_L
+          incr inserted
+        }
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers]} { continue }
     set total 0.0
-    foreach pin $sinks { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-    if {$total / [llength $sinks] >= $floor} { continue }
-    set clock_pin [$inst findITerm CLK]
-    set upstream [$clock_pin getNet]
-    set name "skew_trim_[incr trimmed]"
-    set buffer [odb::dbInst_create $block $trim_master $name]
-    set net [odb::dbNet_create $block "${name}_clk"]
-    $net setSigType CLOCK
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $clock_pin disconnect
-    $clock_pin connect $net
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $net
+    foreach iterm $registers { set total [expr {$total + [arrival $iterm]}] }
+    if {$total / [llength $registers] >= $floor} { continue }
+    set master [[$driver getInst] getMaster]
+    set input [expr {[string match "ICG*" [$master getName]] ? "CLK" : "A"}]
+    set pin [[$driver getInst] findITerm $input]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { continue }
+    delay_pin $pin BUFx2_ASAP7_75t_L
     incr inserted
   }
-  puts [format "post_cts: trim round %d, latest sinks %.1f ps, %d gates delayed" $round $latest $inserted]
+  puts [format "post_cts: trim round %d, latest sinks %.1f ps, %d leaves delayed" $round $latest $inserted]
   if {$inserted == 0} { break }
   global_connect
   estimate_parasitics -placement

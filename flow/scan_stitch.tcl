@@ -57,7 +57,9 @@ proc connect_scan_input {inst net} {
 }
 
 # scan_out is tied low in the RTL: the port leaves its tie cell, which goes
-# too once it drives nothing else, and joins the last flop's output net.
+# too once it drives nothing else. The flow buffers its ports before this
+# step, so each scan_out gets its own buffer here, placed at the port, and the
+# last flop's output net stays free of the port.
 proc drive_port_from {port_name net} {
   set port [[ord::get_db_block] findBTerm $port_name]
   set old [$port getNet]
@@ -79,7 +81,21 @@ proc drive_port_from {port_name net} {
       odb::dbNet_destroy $old
     }
   }
-  $port connect $net
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set name [string map {[ _ ] ""} $port_name]
+  set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
+  set port_side [odb::dbNet_create $block ${name}_port_net]
+  $port connect $port_side
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_side
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::port_buffers $buffer
 }
 
 proc port_net {port_name} {
@@ -96,6 +112,7 @@ proc port_net {port_name} {
   return $net
 }
 
+set ::port_buffers {}
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
@@ -113,6 +130,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 close $report
+
+# The buffers take their supplies before they are held, since global_connect
+# skips cells marked do-not-touch.
+global_connect
+foreach buffer $::port_buffers {
+  $buffer setDoNotTouch 1
+}
 
 set lengths [lmap order $chains { llength $order }]
 puts "Scan stitch: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, order in $::env(RESULTS_DIR)/scan_chains.txt"

@@ -32,7 +32,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_EXTRA)
 
-.PHONY: synth floorplan place cts grt route final flow_home synth_inputs
+.PHONY: synth floorplan place cts grt route eco final flow_home synth_inputs
 
 flow_home:
 	@test -n "$(FLOW_HOME)" && test -f "$(FLOW_HOME)/Makefile" || { echo "FLOW_HOME does not point at OpenROAD-flow-scripts"; exit 1; }
@@ -44,6 +44,7 @@ place: $(PLACED_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTED_ODB)
+eco: $(ECO_STAGE_ODB)
 final: $(FINAL_GDS)
 
 # SYNTHESIS
@@ -86,8 +87,28 @@ $(CTS_ODB): $(PLACED_ODB) flow/pre_cts.tcl flow/post_cts.tcl
 $(GRT_ODB): $(CTS_ODB) flow/pre_grt.tcl
 	$(ORFS) do-5_1_grt
 
-$(ROUTED_ODB): $(GRT_ODB)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router's database is kept as 5_2_drt.odb. The timing ECO then extracts
+# it, edits and routes again only the nets it touched, and extracts its own
+# result, each in a session of its own. Fill follows on the ECO's database.
+DRT_ODB = $(FLOW_RESULTS)/5_2_drt.odb
+ECO_STAGE_ODB = $(FLOW_RESULTS)/5_2_eco.odb
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
+
+$(DRT_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@
+
+$(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_extract.tcl flow/hold_fix.tcl
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_before ECO_EXTRACT_DB=5_2_drt.odb ECO_EXTRACT_LABEL=before \
+	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_before.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_drt.odb \
+	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $@)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_after ECO_EXTRACT_DB=5_2_eco.odb ECO_EXTRACT_LABEL=after \
+	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_after.spef
+
+$(ROUTED_ODB): $(ECO_STAGE_ODB)
+	cp $(ECO_STAGE_ODB) $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FILL, FINAL REPORT AND GDS
 $(FINAL_GDS): $(ROUTED_ODB) flow/layer_rc.tcl
@@ -118,14 +139,3 @@ place_picture: $(PLACED_PNG)
 $(PLACED_PNG): $(PLACED_ODB) flow/picture.tcl flow/picture_run.tcl
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_run.tcl
 	test -s $@
-
-# TIMING ECO ON THE ROUTED DATABASE
-# Not part of the chain yet: in its only run, its detailed routing of 120
-# touched nets reported 1,080,400 violations at 30% of the first iteration and
-# was stopped (runs/route-02). It keeps the router's database as 5_2_drt.odb
-# and writes a new 5_2_route.odb, then fill, final report and GDS follow.
-.PHONY: eco
-eco: $(ROUTED_ODB)
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

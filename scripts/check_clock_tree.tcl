@@ -1,5 +1,7 @@
 set insertion_limit 350.0
 set skew_limit 80.0
+set slew_limit 60.0
+set spread_limit 30.0
 set corners {SS TT FF}
 
 proc fail {message} {
@@ -120,7 +122,75 @@ foreach pin $sinks {
 }
 set skew [expr {$latest - $earliest}]
 
-set verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
-puts [format "clock tree %s: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d sinks, latest %s, earliest %s, %s" \
-  $corner $latest $insertion_limit $skew $skew_limit [llength $sinks] $latest_pin $earliest_pin $verdict]
+# LEAF SLEW AND SPREAD
+# Slew is judged at TT, where the specification sets its limit, and printed
+# at the other corners. Spread is the longer side of the box around the sinks
+# of one leaf net, and of all sinks behind one clock gate.
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin $sinks {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} { fail "$corner: no slew at [get_full_name $pin]" }
+  set slew [expr {[sta::time_ui_sta $slew] * 1e12}]
+  if {$slew > $worst_slew} { set worst_slew $slew; set worst_slew_pin [get_full_name $pin] }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+proc spread {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+set sink_iterms {}
+foreach pin $sinks { dict set sink_iterms [sta::sta_to_db_pin $pin] 1 }
+proc is_sink {iterm} {
+  return [dict exists $::sink_iterms $iterm]
+}
+set leaf_spread 0.0
+set leaf_net ""
+foreach net [$block getNets] {
+  set loads [lmap iterm [$net getITerms] { expr {[is_sink $iterm] ? $iterm : [continue]} }]
+  if {[llength $loads] < 2} { continue }
+  set value [spread $loads]
+  if {$value > $leaf_spread} { set leaf_spread $value; set leaf_net [$net getName] }
+}
+set gate_spread 0.0
+set gate_name ""
+foreach instance [$block getInsts] {
+  if {![string match "ICG*" [[$instance getMaster] getName]]} { continue }
+  set gated {}
+  set nets [list [[$instance findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {[is_sink $iterm]} {
+        lappend gated $iterm
+      } elseif {[$iterm isInputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $gated] < 2} { continue }
+  set value [spread $gated]
+  if {$value > $gate_spread} { set gate_spread $value; set gate_name [$instance getName] }
+}
+
+set failures {}
+if {$latest > $insertion_limit} { lappend failures insertion }
+if {$skew > $skew_limit} { lappend failures skew }
+if {$corner eq "TT" && $worst_slew > $slew_limit} { lappend failures slew }
+if {$leaf_spread > $spread_limit} { lappend failures spread }
+set verdict [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "PASS"}]
+puts [format "clock tree %s: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d sinks, latest %s, earliest %s" \
+  $corner $latest $insertion_limit $skew $skew_limit [llength $sinks] $latest_pin $earliest_pin]
+puts [format "clock tree %s: worst sink slew %.1f ps at %s (limit %.0f at TT), widest leaf %.1f um (%s, limit %.0f), widest gate %.1f um (%s)" \
+  $corner $worst_slew $worst_slew_pin $slew_limit $leaf_spread $leaf_net $spread_limit $gate_spread $gate_name]
+puts "clock tree $corner: $verdict"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -7,8 +7,14 @@ proc fail {message} {
 foreach name {KIT_DB KIT_COPY} {
   if {![info exists ::env($name)]} { fail "$name is not set (KIT_DB=X.odb KIT_COPY=build/kit_update/asap7 openroad -exit -no_init [info script])" }
 }
+# KIT_COPY=installed times the kit as installed, for the figures before the update.
 set kit $::env(KIT_COPY)
-if {![file exists $kit/banned_cells.txt]} { fail "no kit copy at $kit" }
+set installed [expr {$kit eq "installed"}]
+if {$installed} {
+  set kit $::env(FLOW_HOME)/platforms/asap7
+} elseif {![file exists $kit/banned_cells.txt]} {
+  fail "no kit copy at $kit"
+}
 if {![file exists $::env(KIT_DB)]} { fail "no database at $::env(KIT_DB)" }
 
 # LIBERTY OF THE UPDATED KIT AT SS
@@ -25,9 +31,11 @@ set block [ord::get_db_block]
 
 # BANNED CELLS TO THEIR LVT MATCH
 set banned {}
-set list [open $kit/banned_cells.txt]
-while {[gets $list cell] >= 0} { if {$cell ne ""} { dict set banned $cell 1 } }
-close $list
+if {!$installed} {
+  set list [open $kit/banned_cells.txt]
+  while {[gets $list cell] >= 0} { if {$cell ne ""} { dict set banned $cell 1 } }
+  close $list
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -51,7 +59,7 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   # The timer sees extracted parasitics only through a SPEF.
-  set spef [file join [file dirname $kit] kit_update_timing.spef]
+  set spef [file join [file dirname $::env(KIT_DB)] kit_update_timing_[expr {$installed ? "installed" : "updated"}].spef]
   write_spef $spef
   read_spef $spef
   set parasitics "extracted"
@@ -62,7 +70,19 @@ if {$routed} {
   set parasitics "estimated from placement"
 }
 
+# ENDPOINTS NEAR THE LIMIT BY UNIT
+set near {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 50] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set unit [expr {[regexp {^(u_[a-z_]+)\.} $endpoint -> prefix] ? $prefix : "ports and top"}]
+  set slack [get_property $path slack]
+  dict incr near "$unit [expr {$slack < 0 ? "below 0" : "0 to 50"}]"
+}
+foreach key [lsort [dict keys $near]] {
+  puts [format "kit update timing: %-28s %6d endpoints" $key [dict get $near $key]]
+}
+
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 report_checks -path_delay max -digits 1 -group_path_count 3
-puts [format "kit update timing: setup WNS %.1f ps, TNS %.1f ps at SS, %d banned cells swapped to LVT, parasitics %s" $wns $tns $swapped $parasitics]
+puts [format "kit update timing: setup WNS %.1f ps, TNS %.1f ps at SS on the %s kit, %d banned cells swapped to LVT, parasitics %s" $wns $tns [expr {$installed ? "installed" : "updated"}] $swapped $parasitics]

@@ -343,6 +343,29 @@ Insertion and skew are measured on flops and macro clock pins at every corner by
 the project's insertion and skew script. Both shrink at TT and FF, so SS
 decides.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The specification's insertion delay is the clock latency that sign-off reports:
+the mean clock arrival at the registers on port paths, at SS, with extracted
+parasitics and the 5% late derate, from ``clk_home`` driven by the port model
+(``BUFx2_ASAP7_75t_R``). Its limit is 350 ps, and the neighbours are built to
+this figure. Skew is sign-off's spread of those arrivals about their mean.
+
+The insertion and skew script reports a different figure: the latest arrival
+at any flop or macro clock pin, from an ideal edge at the port, without derate,
+and the spread between the latest late and the earliest early arrival over all
+sinks. In the second pass it read 297.3 ps and 77.0 ps at SS where sign-off read
+337 ps and 62.9 ps. Sign-off's figure is the higher one because of the port
+driver (about 25 ps), which the script leaves out, and the 5% derate (about
+15 ps). Its skew is lower because it covers only the port registers and counts
+from the mean. The script keeps 350 ps and 80 ps as its limits on its own
+figures.
+
+We aim the frozen tree at about 330 ps and 70 ps by sign-off's definition. The
+kit update raises the capacitance of M5 and M6, where the trunks run, by 6%,
+which adds about 10 ps of insertion.
+
 Reset and test
 --------------
 
@@ -446,10 +469,22 @@ With 2 um between pairs the row is about 137 um long, centred on the south edge.
 The ingress and egress registers lie in a strip between the row and the south
 edge, each word under its own macro, and the data pins follow the same order.
 
-The tracker sits in the centre. ``u_payload`` is west of it, near the request and
-completion logic, with its pins facing the tracker. The banked ack decoders sit
-between the tracker and the north band. ``u_cq`` sits north of the tracker,
-between the request logic and the probe queues. In the north band each
+The tracker sits in the centre. ``u_payload`` stands just west of the middle of
+the core, at x 113 um, mirrored so that its pins face east into the tracker. The
+banked ack decoders sit between the tracker and the north band. ``u_cq`` sits
+north-west of the tracker, between the request logic and the probe queues, and
+faces east too.
+
+In the second pass ``u_payload`` stood at x 56 um with its pins facing west,
+111 um from the centre of the tracker's cells, and the read address from the
+tracker to it was the worst path. Moved beside the tracker, the frozen RTL placed
+with 52.3 ps of setup slack at SS against 39.6 ps. In the second pass the placer
+left the east fifth of the core at 0.20 cell density, against about 0.5
+elsewhere. That spread was not planned. Only the test pins sit on the east
+edge, so nothing pulls logic there, and the placer packs each unit towards its
+pins and macros. We keep it, since the utilization target is met over the whole
+core and the free rows take the repair buffers and the kit update's resizes
+without moving other cells. In the north band each
 quadrant's probe queue and response capture sit under that quadrant's pins,
 quadrant 0 at the west end.
 

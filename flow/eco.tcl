@@ -123,7 +123,13 @@ puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [
 global_connect
 global_route -end_incremental -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$route_args
-orfs_write_db $::env(ECO_OUTPUT_DB)
+# A trial may stop here, with the touched nets globally routed only.
+if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
+  orfs_write_db $::env(ECO_OUTPUT_DB)
+  puts "eco: stopped before detailed routing, as ECO_STOP_BEFORE_ROUTE asks"
+} else {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+  detailed_route {*}$route_args
+  orfs_write_db $::env(ECO_OUTPUT_DB)
+}

@@ -38,3 +38,47 @@ eco_check:
 	@$(call verdict,eco-location-case,CASE_DB=$(ECO_ODB) MOVED_DB=$(ECO_CHECKS)/moved_case.odb $(ECO_OPENROAD) tests/cases/make_eco_moved_case.tcl && ! ECO_DB=$(ECO_CHECKS)/moved_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/moved_case.log && grep -q "^FAIL  frozen-location" $(ECO_CHECKS)/moved_case.log)
 	@$(call verdict,eco-slvt-case,CASE_DB=$(ECO_ODB) SLVT_DB=$(ECO_CHECKS)/slvt_case.odb $(ECO_OPENROAD) tests/cases/make_vt_case.tcl && ! ECO_DB=$(ECO_CHECKS)/slvt_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/slvt_case.log && grep -q "^FAIL  slvt-share" $(ECO_CHECKS)/slvt_case.log)
 	@$(call verdict,eco-utilization-case,CASE_DB=$(ECO_ODB) CROWDED_DB=$(ECO_CHECKS)/crowded_case.odb $(ECO_OPENROAD) tests/cases/make_crowded_case.tcl && ! ECO_DB=$(ECO_CHECKS)/crowded_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/crowded_case.log && grep -q "^FAIL  utilization" $(ECO_CHECKS)/crowded_case.log)
+
+# KIT-UPDATE ECO RUN
+# The frozen routed database, before fill, is copied into a flow folder of its
+# own and taken through one ECO round on the updated kit copy: banned cells
+# swapped in place, extraction with the raised capacitance, repair, and only
+# the touched nets routed again. Fill, final report and GDS follow on the
+# same kit copy. The results the ECO's sign-off reads are copied to ECO_WORK.
+KIT_ECO_FLOW    = $(ECO_WORK)/flow
+KIT_ECO_RESULTS = $(KIT_ECO_FLOW)/results/asap7/$(DESIGN)/base
+KIT_ECO_GDS     = $(ECO_WORK)/6_final.gds
+KIT_ORFS = $(MAKE) -j1 --no-print-directory -C $(KIT_ECO_FLOW) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	PLATFORM_DIR=$(abspath $(KIT_COPY)) \
+	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 ECO_SLEW_MARGIN=10
+
+.PHONY: kit_copy kit_eco
+
+kit_copy: $(KIT_COPY)/banned_cells.txt
+
+$(KIT_COPY)/banned_cells.txt: scripts/kit_update.sh scripts/check_kit_update.sh
+	scripts/check_installed_kit.sh
+	scripts/kit_update.sh $(KIT_COPY)
+	scripts/check_kit_update.sh $(KIT_COPY)
+
+kit_eco: $(KIT_ECO_GDS)
+
+$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_extract.tcl flow/hold_fix.tcl
+	rm -rf $(KIT_ECO_FLOW)
+	mkdir -p $(KIT_ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(KIT_ECO_RESULTS)/5_2_drt.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/1_2_yosys.v $(KIT_ECO_RESULTS)/
+	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_before \
+	  ECO_EXTRACT_DB=5_2_drt.odb ECO_EXTRACT_LABEL=before ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_before.spef
+	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_drt.odb \
+	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt \
+	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_route.odb
+	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
+	  ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_LABEL=after ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef
+	$(KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(KIT_ECO_RESULTS)/6_final.odb $(KIT_ECO_RESULTS)/6_final.v $(KIT_ECO_RESULTS)/1_2_yosys.v $(ECO_WORK)/
+	cp $(KIT_ECO_RESULTS)/6_final.gds $@

@@ -199,8 +199,11 @@ them is kept in the repository.
      - extracted with the kit's rules and the kit's via resistances
    * - timing models
      - ``hagfish_home_SS.lib``, ``_TT``, ``_FF``
-     - setup and hold checks of every input, clock-to-output of every output,
-       in functional mode
+     - setup and hold checks of every input, late clock-to-output of every
+       output, in functional mode
+   * - early timing models
+     - ``hagfish_home_SS_early.lib``, ``_TT``, ``_FF``
+     - the same model with the early clock-to-output of every output, for hold
    * - constraints
      - ``hagfish_home_func.sdc``, ``hagfish_home_shift.sdc``
      - the committed constraints as read, one file for each mode
@@ -223,6 +226,24 @@ counted into every arc. The timer leaves port delays, loads, derates and the
 clock uncertainty out of a model, so the top must apply its own derates and
 uncertainty to the block's arcs.
 
+The timer writes one clock-to-output delay for each output, the late one. In
+the same session we therefore record each output's early and late arrival from
+the edge at ``clk_home``, rising and falling, timed as the model is timed
+(without derates and port loads). The early model is a copy of the late one in
+which the delay tables of each output's clock-to-output arcs are moved by its
+early arrival less its late arrival. Its transition tables and input checks
+are those of the late model, and its library name ends in ``_early``. The
+outputs are moved by 12.8 to 296.9 ps at SS, 10.0 to 201.3 ps at TT and 8.4 to
+152.9 ps at FF, and 119 outputs tied to a constant have no arc in either model.
+The top reads the late model for setup and the early one for hold, at each
+corner::
+
+    read_liberty -max hagfish_home_SS.lib
+    read_liberty -min hagfish_home_SS_early.lib
+
+In OpenSTA we read the late model first, so that the block's instance links
+to it.
+
 The constraint files are written by the timer after it has read the committed
 constraints with all three corners loaded. They source no tool file, and each
 port budget names its reference register, the one nearest the mean clock
@@ -242,58 +263,73 @@ interfaces ``req``, ``cpl``, ``snp_prb``, ``snp_rsp`` and ``dat`` we take the tw
 inputs and the two outputs with the least setup slack on the full netlist
 (``req`` has one output). Their setup and hold slacks are timed on the full
 netlist with its extracted parasitics, and again on a wrapper netlist that
-instances the model and nothing else. Both sides read the same constraints:
-the functional file without driving cells and derates, with each port delay
-counted from ``clk_home`` and moved by the reference register's clock arrival
-at that corner (267 ps at SS).
+instances the model and nothing else, with the late model read for setup and
+the early one for hold. Both sides read the same constraints: the functional
+file without driving cells and derates, with each port delay counted from
+``clk_home`` and moved by the reference register's clock arrival at that
+corner (267 ps at SS).
 
 Both sides are timed by the same timer on the same parasitics, so the model
 can differ only through its own tables, such as the output load interpolated
 between characterised points. The check therefore fails above 5 ps, which is
 well below the 40 ps setup uncertainty and below any gate delay.
 
-We ran it on the routed database of the second full pass (flow of commit
-2cbddb6, database of 20 December, 13:00), with the scripts on top of commit
-9626deb. The differences are model slack less full slack, in ps, the largest
-of each kind over the checked ports:
+We ran ``make handoff HANDOFF_LEVEL=route02`` on the routed database of the
+second full pass (flow of commit 2cbddb6, database of 20 December, 13:00),
+with the scripts on top of commit a7167bd. The late models are byte for byte
+those of the earlier run with the scripts of commit 9626deb. The differences
+are model slack less full slack, in ps, the largest of each kind over the
+checked ports. The last column is output hold on the late model alone, from
+that earlier run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 12 14 14 16 20 24
 
    * - corner
      - input setup
      - input hold
      - output setup
      - output hold
+     - output hold, late model
    * - SS
      - 0.0
      - 0.0
-     - -3.5
+     - -0.5 to -3.5
+     - +0.5 to +2.9
      - +20.2 to +281.4
    * - TT
      - 0.0
      - 0.0
-     - -2.4
+     - -0.3 to -2.4
+     - +0.4 to +2.0
      - +15.2 to +199.8
    * - FF
      - 0.0
      - 0.0
-     - -1.7
+     - -0.2 to -1.7
+     - +0.2 to +1.7
      - +12.5 to +151.3
 
-Setup in both directions and hold at the inputs are within 0.0 to 3.5 ps of
-the full timing, with the model on the pessimistic side. Hold at the outputs
-is not: the timer writes a single clock-to-output delay for each output, the
-late one, so the model overstates every output's hold slack by the spread
-between its fastest and slowest paths (281 ps at SS on ``snp_prb3_valid``).
-The check fails on those nine rows at every corner, and it is left failing.
-Until the models carry an early clock-to-output, hold at home's outputs must be
-timed at the top on the full netlist with the SPEF, not on the model.
-``make handoff`` runs the check after every view is built, so it ends in this
-failure while the views themselves are complete.
+Every row passes at every corner. On the late model alone the check failed
+on all nine outputs at every corner, because it overstated each output's hold
+slack by the spread between its fastest and slowest paths (281 ps at SS on
+``snp_prb3_valid``).
 
-The check was seen to fail on a bad model. ``make handoff_check_case`` makes
-the SS clock-to-output of ``req_ready`` 60 ps slower, and its row then reads::
+Note that the early tables are the late ones moved by a constant, so they
+keep the late model's interpolation error at the output load. At 10 fF the
+model's clock-to-output is up to 3.5 ps later than the full timing, which is
+pessimistic for setup and optimistic for hold by about as much (``req_ready``
+at SS reads -3.5 ps and +2.8 ps). Each spread is taken at the block's own pin
+load and applied at every load of the table.
 
-    req     req_ready              output     321.3     257.8   -63.5     147.8     403.3  +255.5
+The check was seen to fail on two bad models. ``make handoff_check_case``
+makes the SS clock-to-output of ``req_ready`` 60 ps slower in the late model,
+and then 20 ps later in the early model, each time with the other model left
+as built. The rows then read::
+
+    req     req_ready              output     321.3     257.8   -63.5     147.8     150.6    +2.8
+    req     req_ready              output     321.3     317.8    -3.5     147.8     170.6   +22.8
+
+Each bad arc moves only its own kind of slack, which also shows that the
+wrapper's setup comes from the late model and its hold from the early one.

@@ -18,8 +18,9 @@ HANDOFF_STA = sta -no_init -no_splash -exit
 
 HANDOFF_SPEF  = $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/$(DESIGN)_%.spef)
 HANDOFF_LIB   = $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/$(DESIGN)_%.lib)
+HANDOFF_EARLY = $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/$(DESIGN)_%_early.lib)
 HANDOFF_SDC   = $(HANDOFF_MODES:%=$(HANDOFF_OUT)/$(DESIGN)_%.sdc)
-HANDOFF_VIEWS = $(HANDOFF_OUT)/$(DESIGN).gds $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB)
+HANDOFF_VIEWS = $(HANDOFF_OUT)/$(DESIGN).gds $(HANDOFF_OUT)/$(DESIGN).lef $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB) $(HANDOFF_EARLY)
 HANDOFF_COMPARE = $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/check/compare_%.txt)
 
 .PHONY: handoff handoff_views handoff_check handoff_check_case
@@ -58,30 +59,38 @@ $(HANDOFF_OUT)/$(DESIGN)_%.sdc: $(HANDOFF_SPEF) $(HANDOFF_OUT)/$(DESIGN).v const
 	$(HANDOFF_ENV) scripts/handoff_sdc_check.sh $* || { rm -f $@; exit 1; }
 
 # TIMING MODELS
-$(HANDOFF_OUT)/$(DESIGN)_%.lib: $(HANDOFF_OUT)/$(DESIGN)_%.spef $(HANDOFF_OUT)/$(DESIGN)_func.sdc scripts/handoff_model.tcl
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF_OUT)/logs/model_$*.log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_OUT)/logs/model_$*.log; exit 1; }
+$(HANDOFF_OUT)/$(DESIGN)_%.lib $(HANDOFF_OUT)/check/output_arrivals_%.tsv: $(HANDOFF_OUT)/$(DESIGN)_%.spef $(HANDOFF_OUT)/$(DESIGN)_func.sdc scripts/handoff_model.tcl
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF_OUT)/logs/model_$*.log 2>&1 || { rm -f $(HANDOFF_OUT)/$(DESIGN)_$*.lib $(HANDOFF_OUT)/check/output_arrivals_$*.tsv; tail -n 20 $(HANDOFF_OUT)/logs/model_$*.log; exit 1; }
+
+# The early copy has each output's clock-to-output moved by the gap between
+# its early and late arrival, for hold at the top.
+$(HANDOFF_OUT)/$(DESIGN)_%_early.lib: $(HANDOFF_OUT)/$(DESIGN)_%.lib $(HANDOFF_OUT)/check/output_arrivals_%.tsv scripts/handoff_early_model.tcl
+	tclsh scripts/handoff_early_model.tcl $(HANDOFF_OUT)/$(DESIGN)_$*.lib $(HANDOFF_OUT)/check/output_arrivals_$*.tsv $@ > $(HANDOFF_OUT)/logs/early_model_$*.log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_OUT)/logs/early_model_$*.log; exit 1; }
+	@cat $(HANDOFF_OUT)/logs/early_model_$*.log
 
 # MODELS AGAINST FULL TIMING
 # The full netlist is timed in one sta session and the model, in a wrapper, in
 # another, because the model's cell has the block's own name.
 handoff_check: $(HANDOFF_COMPARE)
 
-.PRECIOUS: $(HANDOFF_OUT)/check/full_%.tsv
+.PRECIOUS: $(HANDOFF_OUT)/check/full_%.tsv $(HANDOFF_OUT)/check/output_arrivals_%.tsv
 
 $(HANDOFF_OUT)/check/full_%.tsv: $(HANDOFF_OUT)/$(DESIGN)_%.spef $(HANDOFF_OUT)/$(DESIGN)_func.sdc scripts/handoff_check_full.tcl
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_STA) scripts/handoff_check_full.tcl > $(HANDOFF_OUT)/logs/check_full_$*.log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_OUT)/logs/check_full_$*.log; exit 1; }
 
-$(HANDOFF_OUT)/check/compare_%.txt: $(HANDOFF_OUT)/check/full_%.tsv $(HANDOFF_OUT)/$(DESIGN)_%.lib scripts/handoff_check_model.tcl
+$(HANDOFF_OUT)/check/compare_%.txt: $(HANDOFF_OUT)/check/full_%.tsv $(HANDOFF_OUT)/$(DESIGN)_%.lib $(HANDOFF_OUT)/$(DESIGN)_%_early.lib scripts/handoff_check_model.tcl
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_STA) scripts/handoff_check_model.tcl > $(HANDOFF_OUT)/logs/check_model_$*.log 2>&1; \
 	  status=$$?; grep -A 100 "^interface" $(HANDOFF_OUT)/logs/check_model_$*.log || tail -n 20 $(HANDOFF_OUT)/logs/check_model_$*.log; \
 	  if [ $$status -ne 0 ]; then mv $@ $@.failed 2>/dev/null; exit 1; fi
 
-# BAD MODEL
+# BAD MODELS
 # The SS model with the first checked output's clock-to-output arc 60 ps
-# slower must fail the comparison on that port's setup.
+# slower must fail the comparison on that port's setup, and the early SS model
+# with the same arc 20 ps later must fail it on that port's hold.
 HANDOFF_BAD = $(HANDOFF_OUT)/check/bad_model
-handoff_check_case: $(HANDOFF_OUT)/check/full_SS.tsv $(HANDOFF_OUT)/$(DESIGN)_SS.lib
-	@mkdir -p $(HANDOFF_BAD)
+HANDOFF_BAD_EARLY = $(HANDOFF_OUT)/check/bad_early_model
+handoff_check_case: $(HANDOFF_OUT)/check/full_SS.tsv $(HANDOFF_OUT)/$(DESIGN)_SS.lib $(HANDOFF_OUT)/$(DESIGN)_SS_early.lib
+	@mkdir -p $(HANDOFF_BAD) $(HANDOFF_BAD_EARLY)
 	port=$$(awk -F'\t' '$$2 == "output" { print $$3; exit }' $(HANDOFF_OUT)/check/full_SS.tsv); \
 	tests/cases/make_bad_model.sh $(HANDOFF_OUT)/$(DESIGN)_SS.lib $(HANDOFF_BAD)/$(DESIGN)_SS.lib $$port && \
 	! $(HANDOFF_ENV) HANDOFF_CORNER=SS HANDOFF_MODEL=$(HANDOFF_BAD)/$(DESIGN)_SS.lib HANDOFF_REPORT=$(HANDOFF_BAD)/compare_SS.txt $(HANDOFF_STA) scripts/handoff_check_model.tcl > $(HANDOFF_BAD)/check.log 2>&1 && \
@@ -89,3 +98,10 @@ handoff_check_case: $(HANDOFF_OUT)/check/full_SS.tsv $(HANDOFF_OUT)/$(DESIGN)_SS
 	awk -v port="$$port" '$$2 == port { exit !($$6 < -50) }' $(HANDOFF_BAD)/check.log
 	@tail -n 1 $(HANDOFF_BAD)/check.log
 	@echo "model check rejects a clock-to-output arc 60 ps slow"
+	port=$$(awk -F'\t' '$$2 == "output" { print $$3; exit }' $(HANDOFF_OUT)/check/full_SS.tsv); \
+	tests/cases/make_bad_model.sh $(HANDOFF_OUT)/$(DESIGN)_SS_early.lib $(HANDOFF_BAD_EARLY)/$(DESIGN)_SS_early.lib $$port 20 && \
+	! $(HANDOFF_ENV) HANDOFF_CORNER=SS HANDOFF_EARLY_MODEL=$(HANDOFF_BAD_EARLY)/$(DESIGN)_SS_early.lib HANDOFF_REPORT=$(HANDOFF_BAD_EARLY)/compare_SS.txt $(HANDOFF_STA) scripts/handoff_check_model.tcl > $(HANDOFF_BAD_EARLY)/check.log 2>&1 && \
+	grep -F " $$port " $(HANDOFF_BAD_EARLY)/check.log && \
+	awk -v port="$$port" '$$2 == port { exit !($$9 > 15) }' $(HANDOFF_BAD_EARLY)/check.log
+	@tail -n 1 $(HANDOFF_BAD_EARLY)/check.log
+	@echo "model check rejects an early clock-to-output arc 20 ps late"

@@ -4,8 +4,9 @@ if {![info exists ::env(HANDOFF_CORNER)] || $::env(HANDOFF_CORNER) ni $corners} 
 set corner $::env(HANDOFF_CORNER)
 set check $handoff_out/check
 set model [setting HANDOFF_MODEL $handoff_out/${design}_$corner.lib]
+set early_model [setting HANDOFF_EARLY_MODEL $handoff_out/${design}_${corner}_early.lib]
 set tolerance 5.0                        ;# ps
-foreach file [list $model $check/full_$corner.tsv $check/${design}_func_clock.sdc $check/${design}_func_ports_$corner.sdc] {
+foreach file [list $model $early_model $check/full_$corner.tsv $check/${design}_func_clock.sdc $check/${design}_func_ports_$corner.sdc] {
   if {![file exists $file]} { fail "no $file" }
 }
 
@@ -32,7 +33,10 @@ puts $output "  $design u_$design ([join [lmap name $names { format ".%s(%s)" $n
 puts $output "endmodule"
 close $output
 
-read_liberty $model
+# LATE MODEL FOR SETUP, EARLY FOR HOLD
+# The late model is read first, so the wrapper links to it.
+read_liberty -max $model
+read_liberty -min $early_model
 read_verilog $wrapper
 link_design ${design}_wrapper
 read_sdc $check/${design}_func_clock.sdc

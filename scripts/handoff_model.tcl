@@ -9,8 +9,10 @@ foreach file [corner_liberty $corner] { read_liberty $file }
 read_db $handoff_db
 read_spef $handoff_out/${design}_$corner.spef
 
-# FUNCTIONAL CONSTRAINTS WITHOUT THE DRIVING CELL
-# The model would count the clock port's driver into every arc.
+# FUNCTIONAL CONSTRAINTS WITHOUT DRIVING CELLS, DERATES AND LOADS
+# The model would count the clock port's driver into every arc. Derates and
+# port loads are dropped as well, because the timer sets them aside while it
+# writes the model, and the early arrivals below must be timed the same way.
 set sdc $handoff_out/${design}_func.sdc
 if {![file exists $sdc]} { fail "no $sdc" }
 file mkdir $handoff_out/check
@@ -18,7 +20,7 @@ set model_sdc $handoff_out/check/${design}_func_model.sdc
 set input [open $sdc]
 set output [open $model_sdc w]
 while {[gets $input line] >= 0} {
-  if {![string match set_driving_cell* $line]} { puts $output $line }
+  if {![regexp {^(set_driving_cell|set_timing_derate|set_load)} $line]} { puts $output $line }
 }
 close $input
 close $output
@@ -26,3 +28,23 @@ read_sdc $model_sdc
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_out/${design}_$corner.lib
 puts "handoff: $corner timing model written"
+
+# OUTPUT ARRIVALS FOR THE EARLY MODEL
+# The model carries the late clock-to-output only. The early and late arrival
+# at each output, from the clock port's edge, are kept for its early copy.
+sta::worst_slack_cmd max
+set table [open $handoff_out/check/output_arrivals_$corner.tsv w]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set vertex [lindex [[sta::get_port_pin_error port $name] vertices] 0]
+  set row [list $name]
+  foreach rf {rise fall} {
+    foreach delay {max min} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $rf $delay]
+      lappend row [expr {$path eq "NULL" ? "none" : [format %.3f [expr {[$path arrival] * 1e12}]]}]
+    }
+  }
+  puts $table [join $row \t]
+}
+close $table
+puts "handoff: $corner output arrivals of [llength [all_outputs]] ports written"

@@ -1992,9 +1992,12 @@ module hagfish_home_tb;
   // Twelve clusters read one line in turn. Every probe is answered 20 cycles after it leaves, so each
   // request in the chain is done about 25 cycles after it becomes active, and the last one is taken
   // some 300 cycles before it completes. The timeout field is 3 (32 to 64 cycles), because with 2
-  // the earliest legal expiry, 16 cycles after activation, comes before the answers.
+  // the earliest legal expiry, 16 cycles after activation, comes before the answers. A thirteenth
+  // read at the end of the chain has one sharer that never answers in time, so it must time out in
+  // the window that starts when its predecessor is done.
   task automatic chain_past_timeout();
     home_txn   chain [$];
+    home_txn   last;
     bit [39:0] addr;
     apply_config(config_packet(4'hf, 0, 0, 0, 0, 3));
     clusters.delay_min = 20;
@@ -2006,6 +2009,14 @@ module hagfish_home_tb;
       chain.push_back(t);
       send(t);
     end
+    last = request(READ_UNIQUE, addr, core_of(50), 64'd1 << 51);
+    last.hold_mask[51] = 1'b1;
+    last.expect_timeout = 1;
+    send(last);
+    wait_for(last, 800, "timeout at the end of a chain");
+    $display("chain past the timeout: read at the end taken at edge %0d, active from edge %0d, ERR_TIMEOUT at edge %0d",
+             last.req_edge, score.activation_edge(last), last.cpl_edge);
+    last.release_edge = cycle + 1;
     settle();
     foreach (chain[i]) begin
       bit [1:0] source;
@@ -2205,9 +2216,47 @@ module hagfish_home_tb;
       end else saturate_data(i == 5, i == 5 ? 3 : 4);
     end
     apply_config(config_packet(4'hf, 16, 16, 8, 8, 64));
+    two_configs_in_flight();
 
     disable_dead_quadrant(0);
     disable_dead_quadrant(20);
+  endtask
+
+  // TWO CONFIGS IN FLIGHT
+  // Completion and quadrant-0 probe credits come back 40 cycles after each transfer. The first CONFIG
+  // waits for the credit of the read ahead of it, and the second is offered all through that wait and
+  // taken once the first has applied. The read between them runs under the first CONFIG's limits, one
+  // completion credit and two probe credits, while the second, which brings back 16 and 16, is in
+  // flight. It must send its six quadrant-0 probes two at a time and wait for the credit of the first
+  // CONFIG_DONE.
+  task automatic two_configs_in_flight();
+    home_txn ahead;
+    home_txn first;
+    home_txn second;
+    home_txn read;
+    ahead = request(READ_SHARED, fresh_addr(), core_of(12));
+    first = config_packet(4'hf, 2, 1, 0, 0, 0);
+    read = request(READ_UNIQUE, fresh_addr(), core_of(40), 64'h0000_0000_0000_7e00);
+    second = config_packet(4'hf, 16, 16, 0, 0, 0);
+    probe_sink[0].delay = 40;
+    cpl_sink.delay = 40;
+    send(ahead);
+    send(first);
+    send(read);
+    send(second);
+    wait_for(second, 600, "second CONFIG in flight");
+    $display("two CONFIGs: taken at edges %0d and %0d, CONFIG_DONE at %0d and %0d; read taken at %0d, first probe at %0d",
+             first.req_edge, second.req_edge, first.cpl_edge, second.cpl_edge, read.req_edge, read.first_probe_edge);
+    if (read.first_probe_edge < second.req_edge)
+      score.fail($sformatf("bench: the read sent its first probe at edge %0d, before the second CONFIG was taken at edge %0d",
+                           read.first_probe_edge, second.req_edge));
+    if (read.cpl_edge < first.cpl_edge + cpl_sink.delay)
+      score.fail($sformatf("%s completed at edge %0d without the credit of the CONFIG_DONE at edge %0d", read.describe(),
+                           read.cpl_edge, first.cpl_edge));
+    probe_sink[0].delay = 2;
+    cpl_sink.delay = 2;
+    settle();
+    saturate_probes(0, 16, 4'hf);
   endtask
 
   // CONFIG THAT DISABLES A QUADRANT WITH A DEAD CLUSTER

@@ -35,6 +35,8 @@ class home_cluster_model;
   int            last_pulse [4];
   int            quiet_since [4]; // last pulse, or the edge the count owed left zero
   int            owed_before [4];
+  int            young [4][$];    // edges of responses taken in the last 3 cycles
+  int            settled_before [4];
 
   function new(home_ref_model score, home_random random);
     this.score = score;
@@ -48,6 +50,8 @@ class home_cluster_model;
     foreach (last_pulse[q]) last_pulse[q] = -1;
     foreach (quiet_since[q]) quiet_since[q] = 0;
     foreach (owed_before[q]) owed_before[q] = 0;
+    foreach (young[q]) young[q].delete();
+    foreach (settled_before[q]) settled_before[q] = 0;
     valid = '0;
   endfunction
 
@@ -114,18 +118,29 @@ class home_cluster_model;
   endfunction
 
   // Home owes the credits the mesh stop lacks, 8 after home_up. While it owes any, a pulse must come
-  // at most 4 cycles after the last one, or after the edge at which the count left zero.
+  // at most 4 cycles after the last one, or after the edge at which the count left zero. Once the
+  // pulses have started, a cycle without one is allowed only when every credit still owed is for a
+  // response taken in the last 3 cycles. Such a response may not be in home's count yet, so the ports
+  // cannot tell a count that left zero again from a missed pulse, and only the 4-cycle bound applies.
   function void check_returns(int cycle);
     for (int q = 0; q < 4; q++) begin
       int owed;
+      bit pulse;
       owed = 8 - credits[q];
-      if (owed_before[q] == 0 || last_pulse[q] == cycle) quiet_since[q] = cycle;
-      if (owed > 0 && cycle - quiet_since[q] >= 4) begin
+      pulse = last_pulse[q] == cycle;
+      while (young[q].size() != 0 && young[q][0] <= cycle - 3) void'(young[q].pop_front());
+      if (owed_before[q] == 0 || pulse) quiet_since[q] = cycle;
+      if (!pulse && last_pulse[q] == cycle - 1 && settled_before[q] > 0) begin
+        score.fail($sformatf("response port %0d: no credit at edge %0d after one at edge %0d while home owes %0d for responses taken by edge %0d",
+                             q, cycle, cycle - 1, settled_before[q], cycle - 4));
+        quiet_since[q] = cycle;
+      end else if (owed > 0 && cycle - quiet_since[q] >= 4) begin
         score.fail($sformatf("response port %0d: no credit in the 4 cycles after edge %0d while home owes %0d", q,
                              quiet_since[q], owed));
         quiet_since[q] = cycle;
       end
       owed_before[q] = owed;
+      settled_before[q] = owed - young[q].size();
     end
   endfunction
 
@@ -164,6 +179,7 @@ class home_cluster_model;
       if (credits[q] == 0 || ready[q].size() == 0) continue;
       r = ready[q].pop_front();
       credits[q]--;
+      young[q].push_back(next_edge);
       valid[q] = 1'b1;
       data[q] = r.pack(33'({random.next(), 1'b0}));
       responses++;

@@ -8,7 +8,7 @@ class home_credit_sink;
   string         name;
   home_ref_model score;
   int            limit;
-  int            next_limit = -1;  // a CONFIG is on its way
+  int            pending [$];      // limit field of each CONFIG taken and not yet applied, 0 keeps
   int            held;             // transfers whose credit is not yet returned
   int            due [$];          // edge at which each credit may go back
   bit            withhold;
@@ -23,16 +23,12 @@ class home_credit_sink;
     this.limit = limit;
   endfunction
 
-  function int allowed();
-    return (next_limit > limit) ? next_limit : limit;
-  endfunction
-
   function void transfer(int at);
     held++;
     transfers++;
-    if (held > allowed())
+    if (held > limit)
       score.fail($sformatf("%s transfer without a credit (%0d outstanding, limit %0d)",
-                           name, held, allowed()));
+                           name, held, limit));
     due.push_back(at + delay);
   endfunction
 
@@ -52,9 +48,21 @@ class home_credit_sink;
     return 1;
   endfunction
 
-  function void restart(int new_limit);
+  // LIMITS
+  function void config_taken(int field);
+    pending.push_back(field);
+  endfunction
+
+  function void config_applied();
+    int field;
+    if (pending.size() == 0) return;
+    field = pending.pop_front();
+    if (field != 0) limit = field;
+  endfunction
+
+  function void restart(int new_limit, bit keep_pending = 0);
     limit = new_limit;
-    next_limit = -1;
+    if (!keep_pending) pending.delete();
     held = 0;
     due.delete();
     withhold = 0;

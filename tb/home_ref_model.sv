@@ -123,11 +123,10 @@ class home_ref_model;
       configs.push_back(t);
       enables = t.new_enables;
       if (t.new_timeout != 0) timeout_units = t.new_timeout;
-      for (int q = 0; q < 4; q++)
-        if (t.new_probe_limit != 0) probe_sink[q].next_limit = t.new_probe_limit;
-      if (t.new_cpl_limit != 0) cpl_sink.next_limit = t.new_cpl_limit;
-      if (t.new_forward_limit != 0) forward_sink.next_limit = t.new_forward_limit;
-      if (t.new_drain_limit != 0) drain_sink.next_limit = t.new_drain_limit;
+      for (int q = 0; q < 4; q++) probe_sink[q].config_taken(t.new_probe_limit);
+      cpl_sink.config_taken(t.new_cpl_limit);
+      forward_sink.config_taken(t.new_forward_limit);
+      drain_sink.config_taken(t.new_drain_limit);
       return;
     end
     t.hash = home_txn::hash_of(t.addr);
@@ -199,8 +198,41 @@ class home_ref_model;
     return (t.n_expected == 0) ? t.req_edge : t.last_rsp_edge;
   endfunction
 
+  // EARLIEST EDGES OF ACTIVATION, DONE AND EXPIRY
+  // A request behind another of its hash becomes active when that one is done, and its timeout counts
+  // from there. The predecessor is done no sooner than its last response or its line, or it has timed
+  // out in its own window. NEVER stands for an entry that cannot be done yet.
+  localparam int NEVER = 32'h3fff_ffff;
+
+  function int activation_edge(home_txn t);
+    int done;
+    if (t.pred == null) return t.req_edge;
+    done = done_edge(t.pred);
+    return (done > t.req_edge) ? done : t.req_edge;
+  endfunction
+
+  function int done_edge(home_txn t);
+    int start;
+    int normal;
+    int expiry;
+    start = activation_edge(t);
+    if (start >= NEVER) return NEVER;
+    if (t.op == home_txn::EVICT) begin
+      if (t.line == null || !t.line.sent) return NEVER;
+      return (t.line.sent_edge > start) ? t.line.sent_edge : start;
+    end
+    if (t.owner_disabled || t.n_expected == 0) return start;
+    normal = NEVER;
+    if (t.n_rsp >= t.n_expected) normal = (t.last_rsp_edge > start) ? t.last_rsp_edge : start;
+    expiry = start + 16 * (t.timeout_units - 1);
+    return (expiry < normal) ? expiry : normal;
+  endfunction
+
   function int earliest_expiry(home_txn t);
-    return t.req_edge + 16 * (t.timeout_units - 1);
+    int start;
+    start = activation_edge(t);
+    if (start >= NEVER) return NEVER;
+    return start + 16 * (t.timeout_units - 1);
   endfunction
 
   // The expiry and the last response may meet in one cycle, so an entry answered just before the
@@ -430,8 +462,8 @@ class home_ref_model;
       fail($sformatf("%s timed out, though an EVICT waits for no response (its line %s)", t.describe(),
                      (t.line != null && t.line.sent) ? $sformatf("in at edge %0d", t.line.sent_edge) : "not yet sent"));
     else if (at < expiry)
-      fail($sformatf("%s timed out %0d cycles after its request, timeout %0d units",
-                     t.describe(), at - t.req_edge, t.timeout_units));
+      fail($sformatf("%s timed out at edge %0d, before its earliest expiry at edge %0d (active from edge %0d at the earliest, timeout %0d units)",
+                     t.describe(), at, expiry, activation_edge(t), t.timeout_units));
     else if (answered >= 0 && t.n_expected == 0)
       fail($sformatf("%s timed out with no probe to wait for", t.describe()));
     else if (answered >= 0 && answered + 12 < expiry)
@@ -458,6 +490,7 @@ class home_ref_model;
         fail($sformatf("CONFIG_DONE before %s completed", history[i].describe()));
         history[i].timeout_reported = 1;
       end
+    after_config(t);
     config_applied(t);
     if (configs.size() == 0 || configs[0] != t) fail("CONFIG_DONE out of order");
     else void'(configs.pop_front());
@@ -477,12 +510,12 @@ class home_ref_model;
     for (int q = 0; q < 4; q++)
       if (applied_enables[q] && !t.new_enables[q]) discard_probes(t, q);
     for (int q = 0; q < 4; q++) begin
-      apply_limit(probe_sink[q]);
-      if (applied_enables[q] != t.new_enables[q]) probe_sink[q].restart(probe_sink[q].limit);
+      probe_sink[q].config_applied();
+      if (applied_enables[q] != t.new_enables[q]) probe_sink[q].restart(probe_sink[q].limit, 1);
     end
-    apply_limit(cpl_sink);
-    apply_limit(forward_sink);
-    apply_limit(drain_sink);
+    cpl_sink.config_applied();
+    forward_sink.config_applied();
+    drain_sink.config_applied();
     applied_enables = t.new_enables;
   endfunction
 
@@ -504,8 +537,9 @@ class home_ref_model;
     end
   endfunction
 
+  // CONFIGs apply in the order they were taken, each with the oldest pending limits of every sink.
   function void after_config(home_txn t);
-    if (configs.size() != 0 && t.id > configs[0].id) config_applied(configs[0]);
+    foreach (configs[i]) if (configs[i].id < t.id) config_applied(configs[i]);
   endfunction
 
   function bit withheld_since(int at);
@@ -515,11 +549,6 @@ class home_ref_model;
 
   function void credits_back(home_credit_sink sink);
     if (sink.held != 0) fail($sformatf("CONFIG applied while %0d %s credits were out", sink.held, sink.name));
-  endfunction
-
-  function void apply_limit(home_credit_sink sink);
-    if (sink.next_limit > 0) sink.limit = sink.next_limit;
-    sink.next_limit = -1;
   endfunction
 
   // DATA EGRESS
@@ -630,12 +659,11 @@ class home_ref_model;
       t = watch[i];
       if (t.cpl_seen || t.timeout_reported) continue;
       start = t.req_edge + 4;
-      if (t.pred != null) begin
-        if (!t.pred.cpl_seen) continue;
-        if (t.pred.cpl_edge > start) start = t.pred.cpl_edge;
-      end
+      if (t.pred != null) start = !t.pred.cpl_seen ? NEVER : (t.pred.cpl_edge > start) ? t.pred.cpl_edge : start;
+      if (t.first_probe_edge >= 0 && t.first_probe_edge < start) start = t.first_probe_edge;
+      if (start >= NEVER) continue;
       if (at > start + 16 * t.timeout_units + 16 + 12) begin
-        fail($sformatf("%s has not timed out %0d cycles after it could start", t.describe(), at - start));
+        fail($sformatf("%s has not timed out %0d cycles after it became active", t.describe(), at - start));
         t.timeout_reported = 1;
       end
     end

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 # A copy of rtl/ with one edit, on which a testbench check must fail.
-usage="usage: make_bench_mutant.sh claim_28|lost_inv|early_retire|double_read FOLDER"
+usage="usage: make_bench_mutant.sh claim_28|lost_inv|early_retire|double_read|config_from_port|response_credit_gap|data_credit_gap|timer_at_take FOLDER"
 name="${1:?$usage}"
 folder="${2:?$usage}"
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -32,6 +32,32 @@ case "$name" in
     old="assign result_forward = result_link & ~result_evict & result_done & forward_space & ~forward_push;"
     new="assign result_forward = 1'b0;"
     ;;
+  config_from_port)
+    # a CONFIG applies the fields of a CONFIG still offered behind it
+    file=hagfish_home.sv
+    old=".config_fields           (request_address),"
+    new=".config_fields           ((req_valid && req_data[2:0] == 3'd4) ? req_data[42:3] : request_address),"
+    ;;
+  response_credit_gap)
+    # response credits owed in a backlog go out every other cycle
+    file=home_resp_combiner.sv
+    old="response_credit[q] <= home_up & (credit_owed[q] != 4'd0);"
+    new="response_credit[q] <= home_up & (credit_owed[q] != 4'd0) & ~response_credit[q];"
+    old2="credit_owed[q]     <= credit_owed[q] - 4'(home_up & (credit_owed[q] != 4'd0)) + 4'(capture_valid[q]);"
+    new2="credit_owed[q]     <= credit_owed[q] - 4'(home_up & (credit_owed[q] != 4'd0) & ~response_credit[q]) + 4'(capture_valid[q]);"
+    ;;
+  data_credit_gap)
+    # data credits owed go out every other cycle
+    file=home_wb_buffer.sv
+    old="assign grant = home_up & (credits_outstanding != 4'd8) & (free_count > {4'd0, credits_outstanding});"
+    new="assign grant = home_up & (credits_outstanding != 4'd8) & (free_count > {4'd0, credits_outstanding}) & ~dat_in_credit;"
+    ;;
+  timer_at_take)
+    # the timeout counter is loaded when the entry is allocated, not when it becomes active
+    file=home_tracker.sv
+    old="if (~entry_valid[e] | restart_set[e]) begin"
+    new="if (~entry_valid[e]) begin"
+    ;;
   *)
     echo "$usage" >&2
     exit 1
@@ -41,9 +67,15 @@ esac
 rm -rf "$folder/rtl"
 mkdir -p "$folder"
 cp -r "$root/rtl" "$folder/rtl"
-OLD="$old" NEW="$new" awk '
-  { at = index($0, ENVIRON["OLD"]) }
-  at { $0 = substr($0, 1, at - 1) ENVIRON["NEW"] substr($0, at + length(ENVIRON["OLD"])); found++ }
-  { print }
-  END { exit found != 1 }
-' "$root/rtl/$file" > "$folder/rtl/$file" || { echo "$name: no single match in rtl/$file" >&2; exit 1; }
+edit() {
+  OLD="$1" NEW="$2" awk '
+    { at = index($0, ENVIRON["OLD"]) }
+    at { $0 = substr($0, 1, at - 1) ENVIRON["NEW"] substr($0, at + length(ENVIRON["OLD"])); found++ }
+    { print }
+    END { exit found != 1 }
+  ' "$folder/rtl/$file" > "$folder/rtl/$file.new" || { echo "$name: no single match in rtl/$file" >&2; exit 1; }
+  mv "$folder/rtl/$file.new" "$folder/rtl/$file"
+}
+
+edit "$old" "$new"
+if [ -n "${old2:-}" ]; then edit "$old2" "$new2"; fi

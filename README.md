@@ -132,14 +132,17 @@ Known weaknesses of the testbench:
   ports, so an RTL that returned such an entry to the pool early would pass.
 - The count-reset phase cannot cover entry 0, and the entry-claim phase covers
   each index bit with one set of eight entries.
-- The reference model keeps one pending completion credit limit, so two
-  `CONFIG` packets whose completions are in flight together would be judged
-  against the second limit. No run makes that case today.
-- Credit pulses during a backlog are allowed up to 3 silent cycles apart,
-  looser than the one-per-cycle rule of the interface.
-- Timeouts are measured from the edge that takes the request, which is looser
-  than the specification for requests in a chain; only the chain phase of the
-  timeout run checks those exactly.
+- Once credit pulses have started, a cycle without one is allowed while every
+  credit still owed is for a response or line taken in the last 3 cycles,
+  because the ports do not show whether such a credit is in home's count yet.
+  The next pulse is then due within 4 cycles. Data credits are held to one per
+  cycle only while the buffer has 2 slots to spare beyond the lines held and
+  the credits out, because the ports do not show when home frees a slot.
+- A chained request is taken to be active no sooner than its predecessor's
+  last response, the line of a predecessor `EVICT` or the predecessor's
+  earliest expiry, and no later than its own first probe or its predecessor's
+  completion. The timeout window is measured from those bounds, which are a
+  few cycles wider than the activation itself.
 
 Own checks: `scripts/check_clock_tree.tcl`, `check_vt_share.tcl`,
 `check_reset_x.sh`, `check_scan_shift.sh`, `check_floorplan.tcl`,

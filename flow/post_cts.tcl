@@ -107,66 +107,68 @@ if {$clones} {
 estimate_parasitics -placement
 
 # SKEW TRIM
-# The tree builder balances the gated branches only roughly, and the macros
-# and ungated registers come out early: in the second pass the payload
-# memory's clock arrived 68 ps before the tracker registers that launch its
-# read address. A leaf whose sinks arrive on average more than 35 ps before
-# the latest sinks gets an LVT buffer ahead of its driver, one a round, until
-# none is early. An early macro gets a stronger buffer ahead of its clock pin:
-# with BUFx2 the conflict queue's clock, 25 fF, came out 70 ps late instead.
-set ::trimmed 0
+# The tree builder balances the gated branches only roughly: after it, the
+# mean arrivals of the registers behind each clock gate spread over about 90 ps
+# at SS, with the gates of the probe queues and some slot headers earliest.
+# A gate whose registers arrive more than 50 ps before the latest sinks gets
+# an LVT buffer ahead of its clock pin, one a round, until none is early.
+# Trimming every leaf to 35 ps instead raised the mean arrival by 18 ps and
+# widened the spread, since a buffer often overshot the latest sinks.
+set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
-proc delay_pin {iterm master_name} {
-  set name "skew_trim_[incr ::trimmed]"
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $::block "${name}_clk"]
-  $net setSigType CLOCK
-  set upstream [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm A] connect $upstream
-  [$buffer findITerm Y] connect $net
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $::sink_pins $iterm]} {
+        lappend sinks [dict get $::sink_pins $iterm]
+      } elseif {[$iterm isInputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
 }
 
-proc arrival {iterm} {
-  return [get_property [dict get $::sink_pins $iterm] arrival_max_rise]
+set gates {}
+foreach inst [$::block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} { lappend gates [list $inst [gate_sinks $inst]] }
 }
 
-for {set round 1} {$round <= 5} {incr round} {
+set trimmed 0
+for {set round 1} {$round <= 4} {incr round} {
   set arrivals {}
   dict for {iterm pin} $::sink_pins { lappend arrivals [get_property $pin arrival_max_rise] }
   set arrivals [lsort -real $arrivals]
   set latest [lindex $arrivals [expr {[llength $arrivals] * 995 / 1000}]]
-  set floor [expr {$latest - 35.0}]
+  set floor [expr {$latest - 50.0}]
   set inserted 0
-  foreach leaf [leaf_nets] {
-    lassign $leaf net driver sinks
-    set registers {}
-    foreach iterm $sinks {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        if {[arrival $iterm] < $floor} {
-          delay_pin $iterm BUFx6f_ASAP7_75t_L
-          incr inserted
-        }
-      } else {
-        lappend registers $iterm
-      }
-    }
-    if {![llength $registers]} { continue }
+  foreach gate $gates {
+    lassign $gate inst sinks
+    if {![llength $sinks]} { continue }
     set total 0.0
-    foreach iterm $registers { set total [expr {$total + [arrival $iterm]}] }
-    if {$total / [llength $registers] >= $floor} { continue }
-    set master [[$driver getInst] getMaster]
-    set input [expr {[string match "ICG*" [$master getName]] ? "CLK" : "A"}]
-    set pin [[$driver getInst] findITerm $input]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { continue }
-    delay_pin $pin BUFx2_ASAP7_75t_L
+    foreach pin $sinks { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    if {$total / [llength $sinks] >= $floor} { continue }
+    set clock_pin [$inst findITerm CLK]
+    set upstream [$clock_pin getNet]
+    set name "skew_trim_[incr trimmed]"
+    set buffer [odb::dbInst_create $::block $trim_master $name]
+    set net [odb::dbNet_create $::block "${name}_clk"]
+    $net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
     incr inserted
   }
-  puts [format "post_cts: trim round %d, latest sinks %.1f ps, %d leaves delayed" $round $latest $inserted]
+  puts [format "post_cts: trim round %d, latest sinks %.1f ps, %d gates delayed" $round $latest $inserted]
   if {$inserted == 0} { break }
   global_connect
   estimate_parasitics -placement

@@ -48,14 +48,15 @@ eco: $(ECO_STAGE_ODB)
 final: $(FINAL_GDS)
 
 # SYNTHESIS
-# The stamp holds the names and contents of the sources and constraints and
-# the settings up to the floorplan section, and changes only when they do. A
-# netlist from another set of sources in the same folder then never passes for
-# up to date, and a change to a later stage's settings keeps the netlist.
+# The stamp holds the names and contents of the sources, the constraints and
+# the synthesis hook, and the settings up to the floorplan section, and
+# changes only when they do. A netlist from another set of sources in the same
+# folder then never passes for up to date, and a change to a later stage's
+# settings keeps the netlist.
 SYNTH_STAMP = $(FLOW_WORK)/synth_inputs.sha1
 
 synth_inputs: | flow_home
-	@{ for file in $(FLOW_RTL) $(FLOW_SDC); do echo "$$(sha1sum < $$file) $$(basename $$file)"; done; \
+	@{ for file in $(FLOW_RTL) $(FLOW_SDC) flow/synth_memories.tcl; do echo "$$(sha1sum < $$file) $$(basename $$file)"; done; \
 	   sed '/^# FLOORPLAN/,$$d' $(FLOW_CONFIG) | sha1sum; } > $(SYNTH_STAMP).new
 	@cmp -s $(SYNTH_STAMP).new $(SYNTH_STAMP) && rm $(SYNTH_STAMP).new || mv $(SYNTH_STAMP).new $(SYNTH_STAMP)
 

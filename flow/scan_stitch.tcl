@@ -131,12 +131,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
-# The buffers take their supplies before they are held, since global_connect
-# skips cells marked do-not-touch.
 global_connect
-foreach buffer $::port_buffers {
-  $buffer setDoNotTouch 1
-}
 
 set lengths [lmap order $chains { llength $order }]
 puts "Scan stitch: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, order in $::env(RESULTS_DIR)/scan_chains.txt"
@@ -149,3 +144,11 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# The scan_out buffers are held through placement and the tree's repair, and
+# released before global routing (pre_grt.tcl). They are held only now: with a
+# do-not-touch load on the last flop's net, repair_design stops (RSZ-3006)
+# when it tries to buffer that net, and global_connect skips held cells.
+foreach buffer $::port_buffers {
+  $buffer setDoNotTouch 1
+}

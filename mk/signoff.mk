@@ -1,20 +1,45 @@
 # SIGN-OFF
-# The whole sign-off run on the routed level, then the project's own checks,
-# each on the final database or netlist and each with its bad case. Every
-# check runs, and the target fails at the end if any of them failed.
+# Both levels: the frozen routed database (hagfish_home) and the kit-update
+# ECO on it (hagfish_home_eco). Each gets a whole sign-off run with --record
+# and the project's own checks, each check with its bad case, and its
+# hand-off views. Every check runs, and the target fails at the end if any
+# of them failed.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 CHECKS        = $(FLOW_WORK)/checks
 CHECK_SUMMARY = $(CHECKS)/summary.txt
 BUMP_TOML     = signoff/hagfish_home.bumps.toml
+ECO_CONFIG    = signoff/$(DESIGN)_eco.toml
 
-.PHONY: signoff signoff_run own_checks check_reset check_scan check_layout bump_sources kit_update_timing
+.PHONY: signoff signoff_frozen signoff_eco signoff_run signoff_eco_run own_checks check_reset check_scan check_layout bump_sources kit_update_timing
 
-signoff: $(FINAL_GDS)
+signoff:
+	-$(MAKE) --no-print-directory signoff_frozen
+	-$(MAKE) --no-print-directory signoff_eco
+	@echo "SUMMARY"; cat $(CHECK_SUMMARY) $(ECO_SUMMARY)
+	@! grep -q "^FAIL" $(CHECK_SUMMARY) $(ECO_SUMMARY)
+
+signoff_frozen: $(FINAL_GDS)
 	@rm -f $(CHECK_SUMMARY); mkdir -p $(CHECKS)
 	-$(MAKE) --no-print-directory -j4 bump_sources signoff_run $(OWN_CHECKS) kit_update_timing
+	-$(MAKE) --no-print-directory handoff || echo "FAIL  handoff" >> $(CHECK_SUMMARY)
 	@echo "SUMMARY"; cat $(CHECK_SUMMARY)
 	@! grep -q "^FAIL" $(CHECK_SUMMARY)
+
+# The ECO level's summary collects its sign-off run, its own targets and its views.
+signoff_eco: $(KIT_ECO_GDS)
+	@rm -f $(ECO_SUMMARY); mkdir -p $(ECO_CHECKS)
+	-$(MAKE) --no-print-directory signoff_eco_run CHECK_SUMMARY=$(ECO_SUMMARY)
+	-$(MAKE) --no-print-directory -k installed_kit_check eco_check CHECK_SUMMARY=$(ECO_SUMMARY)
+	-$(MAKE) --no-print-directory handoff HANDOFF_LEVEL=eco HANDOFF_DB=$(ECO_ODB) HANDOFF_NETLIST=$(ECO_WORK)/6_final.v \
+	  HANDOFF_GDS=$(KIT_ECO_GDS) KIT=$(KIT_COPY) || echo "FAIL  handoff-eco" >> $(ECO_SUMMARY)
+	@echo "SUMMARY"; cat $(ECO_SUMMARY)
+	@! grep -q "^FAIL" $(ECO_SUMMARY)
+
+signoff_eco_run: $(KIT_ECO_GDS)
+	@$(call verdict,signoff-eco,signoff run $(ECO_CONFIG) --record --out build/signoff/eco_full | tee $(ECO_CHECKS)/signoff.log; grep -q "^SIGNOFF \(PASS\|OPEN\)" $(ECO_CHECKS)/signoff.log)
+	@$(call verdict,clock-tree-eco,CLOCK_DB=$(ECO_ODB) PLATFORM_DIR=$(abspath $(KIT_COPY)) openroad -exit -no_init scripts/check_clock_tree.tcl)
+	@$(call verdict,kit-update-timing-eco,KIT_DB=$(ECO_ODB) KIT_COPY=$(KIT_COPY) openroad -exit -no_init scripts/kit_update_timing.tcl > $(ECO_CHECKS)/kit_update_timing.log 2>&1; grep "^kit update timing" $(ECO_CHECKS)/kit_update_timing.log; grep -q "^kit update timing: setup WNS" $(ECO_CHECKS)/kit_update_timing.log)
 
 # Records a check's verdict: $(call verdict,NAME,COMMAND)
 verdict = if $(2); then echo "PASS  $(1)" >> $(CHECK_SUMMARY); else echo "FAIL  $(1)" >> $(CHECK_SUMMARY); fi

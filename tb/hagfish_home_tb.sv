@@ -1316,6 +1316,7 @@ module hagfish_home_tb;
     line_near_park();
     for (int b = 0; b < 6; b++) claim_by_index_bit(b);
     stray_after_claim();
+    forward_from_every_entry();
   endtask
 
   // EIGHT EVICTS PARKED AT ONCE
@@ -1492,6 +1493,51 @@ module hagfish_home_tb;
     foreach (holders[i]) holders[i].release_edge = cycle + 2;
     settle();
     apply_config(config_packet(4'hf, 0, 0, 0, 0, 64));
+  endtask
+
+  // A FORWARD FROM THE BUFFER OUT OF EVERY ENTRY
+  // Sixty-four reads fill the tracker in order, and each owner answers FWD_EVICTED while one sharer keeps its INV
+  // answer back. Every entry therefore stores the slot that its search found and reads it back when the sharer
+  // answers. The lines enter the buffer in a shuffled order, so a slot number does not follow its entry number.
+  task automatic forward_from_every_entry();
+    home_txn reads [64];
+    int      start;
+    for (int k = 0; k < 64; k++) begin
+      bit [5:0]  owner;
+      bit [5:0]  sharer;
+      bit [63:0] sharers;
+      owner = 6'((5 * k + 3) % 64);
+      sharer = owner ^ 6'd33;
+      sharers = 64'd1 << sharer;
+      reads[k] = forward_read(k % 2 ? READ_UNIQUE : READ_SHARED, fresh_addr(), core_of(int'(owner ^ 6'd18)), sharers, owner);
+      reads[k].hold_mask = sharers;
+    end
+    for (int j = 0; j < 64; j++) send_line(reads[(23 * j + 5) % 64].line);
+    while (data.queue.size() != 0) @(cycle_event);
+    wait_cycles(4);
+
+    foreach (reads[k]) send(reads[k]);
+    foreach (reads[k]) wait_probes(reads[k], 300);
+    start = cycle;
+    foreach (reads[k])
+      while (reads[k].fwd_rsp_edge < 0 && cycle - start < 100) @(cycle_event);
+    foreach (reads[k]) begin
+      if (reads[k].entry != k)
+        score.fail($sformatf("bench: %s holds entry %0d, not %0d", reads[k].describe(), reads[k].entry, k));
+      if (reads[k].fwd_rsp_edge < 0)
+        score.fail($sformatf("bench: no FWD_EVICTED for %s while its sharer was held", reads[k].describe()));
+    end
+
+    foreach (reads[k]) reads[k].release_edge = cycle + 2;
+    foreach (reads[k]) wait_for(reads[k], 300, "read held by its sharer");
+    foreach (reads[k]) begin
+      if (!reads[k].fwd_out_seen)
+        score.fail($sformatf("entry %0d: %s was not served from the buffer", k, reads[k].describe()));
+      if (reads[k].fwd_rsp_edge >= reads[k].last_rsp_edge)
+        score.fail($sformatf("bench: FWD_EVICTED was the last response of %s", reads[k].describe()));
+    end
+    foreach (reads[k]) send(evict(reads[k].line));
+    settle();
   endtask
 
   // ECC

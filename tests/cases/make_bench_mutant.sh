@@ -2,7 +2,7 @@
 set -euo pipefail
 
 # A copy of rtl/ with one edit, on which a testbench check must fail.
-usage="usage: make_bench_mutant.sh claim_28|lost_inv|early_retire|double_read|config_from_port|response_credit_gap|data_credit_gap|timer_at_take FOLDER"
+usage="usage: make_bench_mutant.sh claim_28|lost_inv|early_retire|double_read|config_from_port|response_credit_gap|data_credit_gap|timer_at_take|slot_62 FOLDER"
 name="${1:?$usage}"
 folder="${2:?$usage}"
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -57,6 +57,12 @@ case "$name" in
     file=home_tracker.sv
     old="if (~entry_valid[e] | restart_set[e]) begin"
     new="if (~entry_valid[e]) begin"
+    ;;
+  slot_62)
+    # bit 3 of the slot number that entry 62 gives its forward from the buffer is inverted
+    file=home_tracker.sv
+    old="entry_side[e] = {entry_slot[e], entry_cluster[e],"
+    new="entry_side[e] = {entry_slot[e] ^ ((e == 62) ? 7'd8 : 7'd0), entry_cluster[e],"
     ;;
   *)
     echo "$usage" >&2

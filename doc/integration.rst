@@ -333,3 +333,49 @@ as built. The rows then read::
 
 Each bad arc moves only its own kind of slack, which also shows that the
 wrapper's setup comes from the late model and its hold from the early one.
+
+Rebuilding the database and the kit update
+------------------------------------------
+
+The frozen routed database is rebuilt from the repository with ``make route``
+(and ``make final`` for fill, the final report and GDS) into
+``build/hagfish_home``. ``make route`` includes the timing ECO, which extracts
+the router's database, repairs slew, hold and setup on the extracted
+parasitics, places only new and resized cells, routes only their nets again and
+extracts the result. The commit that rebuilds the frozen database is named in
+the README. A flow run repeats exactly at a fixed thread count, so it is run on
+12 threads (``NUM_CORES=12``).
+
+The kit update is applied at build time, never to the installed kit:
+
+#. ``make kit_copy`` checks that the installed Liberty carries none of the
+   update's marks, copies the ASAP7 platform into ``build/``, marks every SLVT
+   sequential cell and the smallest SLVT ``INV``, ``BUF``, ``NAND2`` and ``NOR2``
+   as ``dont_use`` in the copy, and raises the capacitance per unit length by
+   10% on M1 to M4 and 6% on M5 to M7 in its extraction rules and wire
+   estimates. The script refuses any folder outside the build folder.
+#. ``make kit_eco`` copies the frozen routed database (before fill) into
+   ``build/hagfish_home_eco/flow`` and runs one ECO round with the copy as the
+   platform: each banned instance is swapped in place to the LVT cell of the
+   same function and size, the database is extracted with the raised
+   capacitance, slew, hold and setup are repaired at SS and FF, only new and
+   resized cells are placed and only their nets routed again. Fill, the final
+   report and GDS follow on the same copy, and the results the ECO's sign-off
+   reads are copied to ``build/hagfish_home_eco``.
+#. ``make signoff_eco`` signs the ECO database off against
+   ``signoff/hagfish_home_eco.toml``, which holds the same limits, the updated
+   kit's corners and a ``[frozen]`` table, and runs the ECO's own targets (no
+   banned instance, at least 90% of the frozen instances in place, SLVT share,
+   utilization) and its hand-off views.
+
+``make signoff`` runs both levels from an empty build folder.
+
+Known limits
+------------
+
+* The timing models cover port arcs only at the load they were checked at
+  (10 fF), and the early model's spread is taken at the block's own pin load.
+* The three SPEF files hold one extraction, since ASAP7 has one set of rules.
+* Antenna rules are not checked, because the kit has none.
+* The macros are fake register files and RAMs with a LEF and Liberty but no
+  layout. Their power and timing are estimates from their Liberty.

@@ -474,21 +474,25 @@ The ingress and egress registers lie in a strip between the row and the south
 edge, each word under its own macro, and the data pins follow the same order.
 
 The tracker sits in the centre. ``u_payload`` stands just west of the middle of
-the core, at x 113 um, mirrored so that its pins face east into the tracker. The
-banked ack decoders sit between the tracker and the north band. ``u_cq`` sits
-north-west of the tracker, between the request logic and the probe queues, and
-faces east too.
+the core, at x 113 um, mirrored so that its pins face east. The banked ack
+decoders sit between the tracker and the north band. ``u_cq`` sits north-west
+of the tracker, between the request logic and the probe queues, and is
+mirrored too.
 
 In the second pass ``u_payload`` stood at x 56 um with its pins facing west,
 111 um from the centre of the tracker's cells, and the read address from the
-tracker to it was the worst path. Moved beside the tracker, the frozen RTL placed
-with 52.3 ps of setup slack at SS against 39.6 ps. In the second pass the placer
-left the east fifth of the core at 0.20 cell density, against about 0.5
-elsewhere. That spread was not planned. Only the test pins sit on the east
-edge, so nothing pulls logic there, and the placer packs each unit towards its
-pins and macros. We keep it, since the utilization target is met over the whole
-core and the free rows take the repair buffers and the kit update's resizes
-without moving other cells. In the north band each
+tracker to it was the worst path. Moved to the middle, the frozen RTL of that
+pass placed with 52.3 ps of setup slack at SS against 39.6 ps. In the third
+pass the placer put the tracker around and west of the macro, its centre
+43 um from the macro's, with the buffer's logic east of it. The pins of
+``u_payload`` then face the tracker's eastern part and the combiner, not its
+centre. The east fifth of the core, nearly empty in the second pass (0.20
+cell density against about 0.5 elsewhere), now holds the buffer at 0.44; the
+west fifth, with the request and completion logic, is the least dense at
+0.32. That spread was not planned. The placer packs each unit towards its pins
+and macros, and we keep the result because the utilization target is met over
+the whole core and the less dense rows take the repair buffers and the kit
+update's resizes without moving other cells. In the north band each
 quadrant's probe queue and response capture sit under that quadrant's pins,
 quadrant 0 at the west end.
 

@@ -103,6 +103,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 export ECO_SETUP_MARGIN = 40
 export ECO_HOLD_MARGIN = 3
 export ECO_SLEW_MARGIN = 10
+# A leaf above 57 ps of clock slew at SS is split. On route-02's worst leaf SS
+# read 94.0 ps where TT, which the limit of 60 ps applies to, read 90.7.
+export ECO_CLOCK_SLEW = 57
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

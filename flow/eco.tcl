@@ -81,6 +81,73 @@ foreach port [$block getBTerms] {
 }
 puts "eco: $port_buffers scan outputs buffered"
 
+# SLOW CLOCK LEAVES
+# Legalisation and repair after the tree move sinks, and a leaf whose sinks
+# end up spread out can miss the clock slew limit (60 ps at TT). A leaf whose
+# worst sink slew at SS is above ECO_CLOCK_SLEW has its sinks split along the
+# longer side of their box, and its driver, a buffer or clock gate, is cloned
+# at the far half, so the number of stages stays the same. The net loses pins,
+# so its wires are routed again too.
+set sink_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sink_pins [sta::sta_to_db_pin $pin] $pin
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      dict set sink_pins [sta::sta_to_db_pin $pin] $pin
+    }
+  }
+}
+proc sink_box {iterms} {
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set split_nets {}
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[dict exists $sink_pins $iterm]} {
+      lappend sinks $iterm
+      set worst [expr {max($worst, [get_property [dict get $sink_pins $iterm] slew_max])}]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2 || $worst <= $::env(ECO_CLOCK_SLEW)} { continue }
+  set master [[$driver getInst] getMaster]
+  if {![string match "BUF*" [$master getName]] && ![string match "ICG*" [$master getName]]} { continue }
+  lassign [sink_box $sinks] x0 y0 x1 y1
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set ordered [lsort -integer -index 1 [lmap iterm $sinks { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+  set far [lmap item [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $item 0 }]
+  set original [$driver getInst]
+  set clone [odb::dbInst_create $block $master "[$original getName]_eco_split"]
+  foreach iterm [$original getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set far_net [odb::dbNet_create $block "[$net getName]_eco_split"]
+  $far_net setSigType CLOCK
+  [$clone findITerm [[$driver getMTerm] getName]] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  lassign [sink_box $far] fx0 fy0 fx1 fy1
+  $clone setLocation [expr {($fx0 + $fx1) / 2}] [expr {($fy0 + $fy1) / 2}]
+  $clone setPlacementStatus PLACED
+  dict set split_nets [$net getName] $net
+  puts [format "eco: clock leaf %s, %d sinks, worst slew %.1f ps at SS, split" [$net getName] [llength $sinks] $worst]
+}
+puts "eco: [dict size $split_nets] clock leaves split"
+global_connect
+
 # REPAIR
 # Slew and capacitance first, then hold, by rule on scan links and by the
 # repair, then setup with hold kept. The margins stand for the difference
@@ -115,6 +182,9 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
+}
+dict for {name net} $split_nets {
+  dict set touched $name $net
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

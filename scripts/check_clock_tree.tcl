@@ -1,7 +1,6 @@
 set insertion_limit 350.0
 set skew_limit 80.0
 set slew_limit 60.0
-set spread_limit 30.0
 set corners {SS TT FF}
 
 proc fail {message} {
@@ -124,8 +123,9 @@ set skew [expr {$latest - $earliest}]
 
 # LEAF SLEW AND SPREAD
 # Slew is judged at TT, where the specification sets its limit, and printed
-# at the other corners. Spread is the longer side of the box around the sinks
-# of one leaf net, and of all sinks behind one clock gate.
+# at the other corners. Spread, the longer side of the box around the sinks of
+# one leaf net and of all sinks behind one clock gate, is printed to find the
+# cause of a slow leaf.
 set worst_slew 0.0
 set worst_slew_pin ""
 foreach pin $sinks {
@@ -186,11 +186,10 @@ set failures {}
 if {$latest > $insertion_limit} { lappend failures insertion }
 if {$skew > $skew_limit} { lappend failures skew }
 if {$corner eq "TT" && $worst_slew > $slew_limit} { lappend failures slew }
-if {$leaf_spread > $spread_limit} { lappend failures spread }
 set verdict [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "PASS"}]
 puts [format "clock tree %s: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d sinks, latest %s, earliest %s" \
   $corner $latest $insertion_limit $skew $skew_limit [llength $sinks] $latest_pin $earliest_pin]
-puts [format "clock tree %s: worst sink slew %.1f ps at %s (limit %.0f at TT), widest leaf %.1f um (%s, limit %.0f), widest gate %.1f um (%s)" \
-  $corner $worst_slew $worst_slew_pin $slew_limit $leaf_spread $leaf_net $spread_limit $gate_spread $gate_name]
+puts [format "clock tree %s: worst sink slew %.1f ps at %s (limit %.0f at TT), widest leaf %.1f um (%s), widest gate %.1f um (%s)" \
+  $corner $worst_slew $worst_slew_pin $slew_limit $leaf_spread $leaf_net $gate_spread $gate_name]
 puts "clock tree $corner: $verdict"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

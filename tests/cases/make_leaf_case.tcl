@@ -4,19 +4,26 @@ foreach name {CASE_DB LEAF_DB} {
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]
 
-# One flop of the first leaf with eight or more flops moves 80 um away, inside
-# the core, so that its leaf spans more than 30 um.
-set moved ""
+# The clock buffer with the most flops on its output becomes the kit's weakest
+# buffer, a hold delay cell, in place, so that its leaf's slew rises past the
+# limit. With BUFx2 instead, 30 flops still saw less than 91 ps.
+set weakest ""
+set most 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} { continue }
-  set flops [lmap iterm [$net getITerms] { expr {[string match "*DFF*" [[[$iterm getInst] getMaster] getName]] || [string match "SDF*" [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]} }]
-  if {[llength $flops] >= 8} { set moved [lindex $flops 0]; break }
+  set driver ""
+  set flops 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      if {[string match "BUF*" [$master getName]]} { set driver [$iterm getInst] }
+    } elseif {[string match "*DFF*" [$master getName]] || [string match "SDF*" [$master getName]]} {
+      incr flops
+    }
+  }
+  if {$driver ne "" && $flops > $most} { set most $flops; set weakest $driver }
 }
-if {$moved eq ""} { error "no leaf net with eight flops" }
-set core [$block getCoreArea]
-set shift [expr {80 * [$block getDbUnitsPerMicron]}]
-lassign [$moved getLocation] x y
-set x [expr {$x + $shift < [$core xMax] - 5000 ? $x + $shift : $x - $shift}]
-$moved setLocation $x $y
-puts "leaf case: [$moved getName] moved to $x $y"
+if {$weakest eq ""} { error "no clock buffer that drives flops" }
+puts "leaf case: [$weakest getName] ([[$weakest getMaster] getName], $most flops) becomes HB1xp67_ASAP7_75t_R"
+if {![$weakest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]]} { error "leaf case: swap refused" }
 write_db $::env(LEAF_DB)

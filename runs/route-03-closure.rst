@@ -1,0 +1,102 @@
+Third full pass: closure of the frozen level
+============================================
+
+The RTL of aa33be5 (runs/freeze-02) was built from an empty build folder on 12
+threads with the flow of commits up to 295a39c, on the fixed outline. Against
+route-02 it changes:
+
+* the payload read arbitration and the buffer's forward-queue decision in the
+  RTL (runs/freeze-02);
+* synthesis maps register arrays to flops word by word, so flops keep their
+  RTL names (``flow/synth_memories.tcl``);
+* ``u_payload`` beside the tracker, mirrored to face it, and ``u_cq`` mirrored
+  (specification, Floorplan, Placement);
+* each ``scan_out`` port gets its own buffer in the stitch step;
+* clock leaves wider than 30 um are split by cloning their driver;
+* repair margins derived from route-02: setup 45 ps, hold 8 ps, slew 15%,
+  capacitance 10%;
+* the timing ECO between detailed routing and fill (runs/eco-01).
+
+Estimate against extraction
+---------------------------
+
+``scripts/rc_compare.tcl`` compared, on route-02's routed database, the
+global-route estimate with the extraction on the 1,079 nets of the worst 300
+setup paths at SS, and fitted capacitance per unit length on nets with more
+than 80% of their length on one layer::
+
+    slack extracted-estimated: mean -1.9 median -4.3 min -22.4 max 52.3
+    wire cap ratio ext/est: median 0.923 mean 0.905 n=444
+    layer M2 ... ext cap/um median 0.195 fF/um   (estimate 0.185)
+    layer M3 ... ext cap/um median 0.160 fF/um   (estimate 0.154)
+    layer M4 ... ext cap/um median 0.183 fF/um   (estimate 0.189)
+    layer M5 ... ext cap/um median 0.199 fF/um   (estimate 0.172)
+    layer M6 ... ext cap/um median 0.151 fF/um   (estimate 0.176)
+
+The extraction rules' resistance per um is below the estimate's on every
+layer (M2 29.7 against 46.2 ohm, M3 31.3 against 36.3). So the estimate's
+wires are not optimistic: their capacitance is within 15% per layer and 10%
+high in total on these nets, and their resistance is high. Correcting the
+layer RC as the review suggested would make the estimate more optimistic, so
+we left it. The gap sits in the clock arrivals instead: estimated from
+placement with the clock wires on M5, each sink's arrival read 33.9 ps late
+with a spread of 5.8 ps against extraction (17,125 sinks), so a launch and
+capture pair can differ by about 16 ps either way. The repair margins cover
+that (``flow/config.mk``, section Margins).
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis
+     - 6 min 14 s
+     - 67,544 cells, 13,500 um2
+   * - floorplan and placement
+     - 20 min 9 s
+     - setup +47.5 ps at SS with ideal clocks (route-02: +39.6 ps)
+   * - clock tree and repair, first try
+     - 14 min 11 s
+     - every leaf trimmed to within 35 ps of the latest sinks: 272 trim
+       buffers; mean sink arrival 441.5 ps and 99.5th percentile 480.3 ps
+       (estimate), against 423.1 and 448.1 ps for route-02's tree; discarded
+   * - clock tree and repair
+     - 13 min 55 s
+     - 26 leaves split, 15 gates delayed; 6,174 scan-link buffers on 4,227
+       links, 4,538 hold buffers; setup +46.0 ps (estimate); mean sink
+       arrival 438.6 ps, 99.5th percentile 478.0 ps
+   * - global routing and repair, first try
+     - 2 min (stopped)
+     - ``RSZ-3006`` in ``repair_design``: a held ``scan_out`` buffer as load
+   * - global routing and repair
+     - 40 min 12 s
+     - no overflow; setup -128.9 ps before repair, +46.5 ps after (flow
+       estimate); 1,027 hold buffers, hold +8.0 ps (flow estimate)
+
+The first clock tree trimmed every leaf, macros included, to within 35 ps of
+the latest sinks. A buffer ahead of a leaf driver often overshot: the mean
+arrival rose by 18 ps and the late tail by 32 ps, which the insertion limit
+cannot afford, so the trim went back to clock gates only at 50 ps. The tree
+of this pass is still later than route-02's by 15 ps on the mean and 30 ps on
+the late tail, with the same number of levels; a stronger root buffer
+(``BUFx24``) made the latest sinks 10 ps later still. We have not found the
+cause.
+
+The hold repair after global routing sat at -17.8 ps on one scan link
+(``u_wb_buffer.g_wait[6].key_field[19]/SI``) for about 1,070 iterations, each
+adding a buffer elsewhere, before it moved; about 900 of its 1,027 buffers
+came from that plateau.
+
+Global-route usage::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              490596        225018           45.87%             0 /  0 /  0
+    M3              804074        378624           47.09%             0 /  0 /  0
+    M4              808072        283366           35.07%             0 /  0 /  0
+    M5              807123        160361           19.87%             0 /  0 /  0
+    M6              546781        106930           19.56%             0 /  0 /  0
+    M7              549743         11603            2.11%             0 /  0 /  0

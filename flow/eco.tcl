@@ -186,10 +186,44 @@ foreach inst [$block getInsts] {
 dict for {name net} $split_nets {
   dict set touched $name $net
 }
-foreach net [dict values $touched] {
+
+# NEIGHBOURS
+# A new cell can take the access points of its neighbours' pins: the first
+# routed ECO of the third pass stopped with DRT-1231 on the scan enable pin of
+# a flop it had not touched. The nets of every cell within 0.5 um of a new,
+# moved or resized cell, in its row or the rows beside it, are routed again
+# too, within their old guides.
+set dbu [$block getDbUnitsPerMicron]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} { continue }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach_x [expr {round(0.5 * $dbu)}]
+set reach_y [expr {round(0.3 * $dbu)}]
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {[unchanged $inst]} { continue }
+  set box [$inst getBBox]
+  foreach y [dict keys $rows] {
+    if {$y < [$box yMin] - [$box dy] - $reach_y || $y > [$box yMax] + $reach_y} { continue }
+    foreach item [dict get $rows $y] {
+      lassign $item x0 x1 other
+      if {$x1 < [$box xMin] - $reach_x || $x0 > [$box xMax] + $reach_x || $other eq $inst} { continue }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+          dict set neighbours [$net getName] $net
+        }
+      }
+    }
+  }
+}
+foreach net [concat [dict values $touched] [dict values $neighbours]] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [dict size $touched] nets to route again"
+puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [dict size $touched] nets to route again, and [dict size $neighbours] nets of their neighbours"
 global_connect
 global_route -end_incremental -verbose
 

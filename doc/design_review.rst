@@ -78,7 +78,7 @@ rules already answered D22 and D25, and their fix column names those rules.
      - A path with SLVT flops and small SLVT buffers at zero slack fails by about 65 ps after the kit update, and the ECO may move only one instance in ten.
      - serious
      - Flops stay LVT, and the frozen design keeps about 50 ps of setup slack at SS, checked early on the updated kit.
-     - runs/ record of the early ECO timing (kit-01, route-02: the update costs 34.2 ps, and the routed design keeps none, so this is open); the ECO's sign-off
+     - runs/ record of the early ECO timing (kit-01; route-02: the update costs 34.2 ps, and the routed design keeps none; route-03: it costs 38.3 ps, and the routed design keeps 24.2 ps before its ECO, so this is open); the ECO's sign-off
    * - D13
      - An ``UPGRADE`` has no data source to name but owner, buffer or memory, and so starts a useless memory read.
      - minor

@@ -76,6 +76,13 @@ Flow
      - 40 min 12 s
      - no overflow; setup -128.9 ps before repair, +46.5 ps after (flow
        estimate); 1,027 hold buffers, hold +8.0 ps (flow estimate)
+   * - detailed routing
+     - 93 min 52 s
+     - 22,099 violations after the first iteration, 2,918, 1,902, 30, 4, 4,
+       and none after the seventh; 659,034 um of wire (route-02: 608,737)
+   * - timing ECO, first try
+     - 5 min extraction, 4 min edits, 15 min routing, stopped
+     - extraction; edits; ``DRT-1231`` at 20% of the first routing iteration
 
 The first clock tree trimmed every leaf, macros included, to within 35 ps of
 the latest sinks. A buffer ahead of a leaf driver often overshot: the mean
@@ -100,3 +107,97 @@ Global-route usage::
     M5              807123        160361           19.87%             0 /  0 /  0
     M6              546781        106930           19.56%             0 /  0 /  0
     M7              549743         11603            2.11%             0 /  0 /  0
+
+The placer put the tracker west of ``u_payload`` this time, with the buffer's
+logic east of it (``runs/pictures/units-route-03.png``). The tracker's centre
+is 43 um from the macro (route-02: 111 um), but the buffer-to-tracker nets grew
+(mean 22.1 um, longest 161 um, against 17.7 and 109), and so did the wire.
+
+Routed database and timing ECO
+------------------------------
+
+The project's extraction of the router's database (``flow/eco_extract.tcl``,
+one session, SPEF read for each corner)::
+
+    eco before slow: setup WNS 24.2 ps TNS 0.0 ps, hold WNS 3.6 ps TNS 0.0 ps
+    eco before fast: setup WNS 321.3 ps TNS 0.0 ps, hold WNS -2.5 ps TNS -7.5 ps
+
+Against route-02 (-6.6 ps at SS) the RTL change, the payload memory's new
+place and the margins gained 30.8 ps. The ECO session then found::
+
+    eco: clock leaf clknet_3_4_0_u_wb_buffer.g_wait\[6\].key_clk, 8 sinks, worst slew 102.3 ps at SS, split
+    eco: clock leaf clknet_2_2__leaf_u_wb_buffer.g_egress\[14\].group_clk, 7 sinks, worst slew 99.2 ps at SS, split
+    eco: 8 clock leaves split
+    [INFO RSZ-0038] Inserted 1 buffers in 3 nets.
+    [INFO RSZ-0032] Inserted 31 hold buffers.
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+    eco: 85779 cells held, 98 cells new, moved or resized, 180 nets to route again
+
+Setup repair with the ECO's margin of 40 ps took the estimate from 24.2 to
+45.3 ps with two threshold swaps. Its detailed routing then stopped::
+
+    [ERROR DRT-1231] Pin u_resp_combiner.g_bank\[0\].ack_bank\[2\]\[22\]$_DFF_P_/SE does not have access point
+
+The pin's flop was not touched. A new cell beside it had taken the access
+points of its scan enable pin, whose wire was kept. The ECO now also destroys
+the wires of every net of each cell within 0.5 um of a new, moved or resized
+cell, in its row or the rows beside it, and routes them again within their
+old guides (commit 2a79e8e). This has not run yet.
+
+Kit-update timing
+-----------------
+
+``scripts/kit_update_timing.tcl`` timed the router's database of route-03
+(before its ECO) and route-02's final database at SS on extracted parasitics,
+on the kit as installed and on the updated copy (banned cells swapped to their
+LVT match, capacitance raised)::
+
+    route-02 installed: setup WNS -6.6 ps, TNS -7.6 ps
+    route-02 updated:   setup WNS -40.8 ps, TNS -2109.9 ps, 2 banned cells swapped to LVT
+    route-03 installed: setup WNS 24.2 ps, TNS 0.0 ps
+    route-03 updated:   setup WNS -14.1 ps, TNS -86.1 ps, 21 banned cells swapped to LVT
+
+Endpoints within 50 ps of the limit, or below it, by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - route-02 installed
+     - route-02 updated
+     - route-03 installed
+     - route-03 updated
+   * - ``u_tracker``
+     - 63 (1 below 0)
+     - 252 (14 below 0)
+     - 22
+     - 337 (12 below 0)
+   * - ``u_wb_buffer``
+     - 304 (1 below 0)
+     - 340 (127 below 0)
+     - 0
+     - 21
+   * - ``u_req_ingress``
+     - 40
+     - 163 (2 below 0)
+     - 0
+     - 0
+   * - ``u_conflict_queue``
+     - 6
+     - 4 (2 below 0)
+     - 0
+     - 0
+
+The update costs route-03 38.3 ps at SS, about what it cost route-02 (34.2
+ps), but route-03 keeps 24.2 ps, so the updated kit misses by 14.1 ps on 12
+tracker endpoints. The worst runs from the buffer's hit data
+(``g_hit[1].group_data[32]``) to a tracker entry's slot. The timing ECO aims
+at 40 ps on the installed kit, just over the update's cost of 38.3 ps, which
+would leave about 2 ps on the updated kit, short of the 50 ps aim of D12.
+
+Not run in this pass
+--------------------
+
+The second try of the timing ECO, fill, the final report and GDS, the whole
+sign-off run, the own checks and the hand-off views on route-03, and the
+kit-update ECO on it. The sign-off figures in the README are route-02's.

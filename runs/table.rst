@@ -158,3 +158,73 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 
      - :doc:`route-02-full-pass`
+   * - eco-01 probe (one buffer on route-02)
+     - 26bcdca
+     - ECO detailed routing, first iteration
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`eco-01-incremental-route`
+   * - eco-01 timing ECO trial on route-02
+     - ebcb625
+     - ECO detailed routing, killed at 30% (memory)
+     - -6.6 before
+     - 
+     - -1.9 before
+     - 
+     - 94 at 30% of the first iteration
+     - 
+     - :doc:`eco-01-incremental-route`
+   * - eco-01 kit-update ECO trial on route-02
+     - 58e5f93
+     - ECO edits, stopped before detailed routing
+     - -40.8 before (updated kit)
+     - -2.067
+     - -0.7 before
+     - 
+     - 
+     - 53.5%
+     - :doc:`eco-01-incremental-route`
+   * - route-03 clock tree, first try (every leaf trimmed)
+     - a7167bd
+     - clock tree, discarded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-03-closure`
+   * - route-03 global routing, first try
+     - bebd251
+     - global-route repair, stopped (RSZ-3006)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`route-03-closure`
+   * - route-03 third full pass
+     - aa33be5, flow 295a39c
+     - detailed routing
+     - +24.2 (project extraction); -14.1 on the updated kit
+     - 0.000
+     - -2.5 (project extraction, FF)
+     - 0
+     - 0 (router)
+     - 
+     - :doc:`route-03-closure`
+   * - route-03 timing ECO, first try
+     - 8abc6f2
+     - ECO detailed routing, stopped (DRT-1231)
+     - +45.3 after repair (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-03-closure`

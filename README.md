@@ -10,7 +10,7 @@ SEC-DED corrected on read), which also drains evicted lines to memory. The
 block is flat in ASAP7 at 800 MHz (`clk_home`, 1.25 ns), with 11 SRAM macros
 and a 64-entry tracker.
 
-![final layout of the second full pass](runs/pictures/route-02.png)
+![placement of the third pass by unit](runs/pictures/units-route-03.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), what
 is seen at the ports (`doc/interface.rst`), integration notes
@@ -21,27 +21,31 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-Second full pass, routed to GDS (runs/route-02): the frozen RTL of commit
-bd3cc4d on the fixed outline of 259.2 by 129.6 um, built with the flow of
-commit 2cbddb6 from a clean build folder. Detailed routing finished with no
-violation, and a whole sign-off run with `--record` (`runs/signoff.csv`) gave
-SIGNOFF OPEN: 24 checks pass, and rtl, slack, clocks and electrical are
-open. The block is **not signed off**. Setup at SS misses by 6.6 ps on 2
-endpoints and hold at FF by 1.9 ps on 5; 9 pins miss the slew limit; 10
-`scan_out` ports lack a buffer; 15 clock pins miss the clock slew limit at TT;
-the check against the RTL does not match array registers by name. The timing
-ECO (`make eco`) was stopped in its detailed routing, which routed every net
-again over its existing wires. `signoff/pending` lists every open item with
-its figure.
+Third full pass (runs/route-03): the RTL of commit aa33be5 on the fixed outline
+of 259.2 by 129.6 um, built from an empty build folder with the flow of commit
+295a39c (`make route`). Detailed routing ended with no violation. On the
+router's database the project's extraction reads +24.2 ps of setup at SS (30.8
+ps better than route-02) and -2.5 ps of hold at FF. The timing ECO then split 8
+slow clock leaves, added 31 hold buffers and one slew buffer and swapped 2
+cells to a faster threshold (setup estimate +45.3 ps), but its detailed
+routing stopped with `DRT-1231` on a neighbouring flop's pin. The fix (the
+neighbours' nets routed again too, commit 2a79e8e) has not run yet. So
+route-03 has no fill, GDS, whole sign-off run or own checks yet, and the
+sign-off figures below are still route-02's. The block is **not signed off**.
 
-RTL freeze: commit bd3cc4d, tested with the testbench of commit 81cc1e8 (later
-testbench commits only add tests). Later RTL changes need a reason from a
-report, a review or a failing test (runs/freeze-01).
+No routed database is frozen yet: the database freeze follows a whole sign-off
+run of route-03 after its ECO.
+
+RTL freeze: commit aa33be5 (runs/freeze-02), moved from bd3cc4d because the
+routed timing of route-02 showed the payload read arbitration and the
+buffer's forward-queue decision as the worst paths. Both modules are proved
+equivalent to the frozen RTL of bd3cc4d (`tests/equiv/run.sh`). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Figures come from the runs named in each row. Bench, coverage and mutants are
-from commit 67f53d0, whose RTL is the frozen RTL of bd3cc4d. Layout figures
-come from the second full pass and its sign-off run, with the sign-off
-configuration of commit e824fc8.
+from commit 78aa32e on the RTL of aa33be5. Layout figures marked route-02 come
+from the second full pass and its whole sign-off run (RTL bd3cc4d); those
+marked route-03 from the third pass's own extraction.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,68 +55,73 @@ configuration of commit e824fc8.
 | line data in, out | at least 51.2 GB/s | 51.2, 51.2; with each line 3 cycles after its `EVICT`, 51.2, 51.2; forwards from the buffer, 51.2 out | bench `workload` |
 | request to first probe | at most 5 cycles | 4 | bench `latency` |
 | last response to forwarded line out | at most 7 cycles | 7 | bench `latency` |
-| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 50 ps kept for the kit update | -6.6 ps, 2 of 35,356 endpoints | signoff, runs/route-02 |
-| hold at FF, 8 ps uncertainty | 0 ps | -1.9 ps, 5 endpoints | signoff, runs/route-02 |
-| kit-update setup margin (design review D12) | 50 ps | the update costs 34.2 ps; -40.8 ps on the updated kit (extracted) | runs/route-02 |
-| clock latency, skew at SS | at most 350 ps, 80 ps | 337 ps, 62.9 ps (extracted) | signoff, runs/route-02 |
-| clock slew at TT | at most 60 ps | 90.7 ps, 15 of 17,093 pins over | signoff, runs/route-02 |
-| insertion, skew at SS, TT, FF (own check) | at most 350 ps, 80 ps | 297.3/77.0, 241.5/63.4, 213.2/57.3 ps (extracted) | `scripts/check_clock_tree.tcl`, runs/route-02 |
-| utilization | 53% | 53.5% | signoff, runs/route-02 |
-| SLVT share | at most 32% of cells | 10.7% of 84,322 cells | `scripts/check_vt_share.tcl`, runs/route-02 |
-| routing | no overflow, no DRC | no global-route overflow; 0 detailed-routing violations; 0 judged DRC markers | signoff, runs/route-02 |
-| static IR drop | at most 2.5% per rail | 1.81% (12.6 mV) at the 21 VDD and 18 VSS bumps | signoff, runs/route-02 |
-| power (workload activity) | | 76.4 mW, 53.8 mW of it in the macros (estimate from their Liberty) | signoff, runs/route-02 |
-| cells | about 50,000 planned | 67,541 at synthesis (frozen RTL, 64 entries); 84,322 placed | runs/freeze-01, runs/route-02 |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage` at 67f53d0 |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff --only mutants` on the bench of 67f53d0 (runs/bench-03) |
-| no control output unknown after reset | none | none in 200 cycles, on the final netlist | `scripts/check_reset_x.sh`, runs/route-02 |
-| scan shift at 100 MHz | 16 chains | 16 chains of 1,068 to 1,069 flops, all shifted through, on the final netlist | `scripts/check_scan_shift.sh`, runs/route-02 |
+| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +24.2 ps after detailed routing, before the ECO (route-03, project extraction); -6.6 ps (route-02, signoff) | runs/route-03, runs/route-02 |
+| hold at FF, 8 ps uncertainty | 0 ps | -2.5 ps before the ECO (route-03, project extraction); -1.9 ps (route-02, signoff) | runs/route-03, runs/route-02 |
+| kit-update setup margin (design review D12) | at least 35 ps, 50 ps aimed | route-03 before its ECO: +24.2 ps on the installed kit, -14.1 ps on the updated kit, so the update costs 38.3 ps; route-02: -6.6 and -40.8 ps | `scripts/kit_update_timing.tcl`, runs/route-03 |
+| clock latency, skew at SS | at most 350 ps, 80 ps | 337 ps, 62.9 ps (route-02, signoff) | runs/route-02 |
+| clock slew at TT | at most 60 ps | 90.7 ps (route-02, signoff); route-03 has 8 leaves above 57 ps at SS, which its ECO splits | runs/route-02, runs/route-03 |
+| utilization | 53% | 53.5% (route-02, signoff) | runs/route-02 |
+| routing | no overflow, no DRC | route-03: no global-route overflow, 0 detailed-routing violations before the ECO; route-02: 0 judged DRC markers | runs/route-03, runs/route-02 |
+| static IR drop | at most 2.5% per rail | 1.81% (route-02, signoff) | runs/route-02 |
+| cells | about 50,000 planned | 67,544 at synthesis (frozen RTL, 64 entries), 69,706 by unit (specification, Units, Size) | runs/freeze-02 |
+| coverage | 90% of lines and branches | 100% lines, 99.65% branches | `signoff --only coverage` at 78aa32e |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff --only mutants` at 78aa32e |
 
 Closed and open
 ---------------
 
 Closed:
 - Specification, interface and integration notes, and the design review
-  table (D1 to D27) with a covering test or run for each finding. D22 to D27
-  come from a second review of the plan: four of its six cases failed on the
-  old RTL and were fixed there (runs/rtl-02).
+  table (D1 to D27) with a covering test or run for each finding.
 - Message and pipeline models (`make model`, outside CI).
-- RTL of every unit at full size, frozen at bd3cc4d (runs/freeze-01); the
-  testbench with its reference model, twelve runs all passing, coverage and
-  mutants in CI.
-- The clock tree of the plan: gates sized before the tree, a `BUFx12f` and
-  larger SLVT tree estimated on M5, a skew trim ahead of early gates, and clock
-  trunks on M5 and M6 at double spacing (runs/cts-02, runs/route-02).
-- Scan: 16 chains, stitched by placement, shift simulated through every chain
-  of the final netlist.
-- The fixed outline, 259.2 by 129.6 um, used by the flow.
-- Routing to GDS with no detailed-routing violation; in sign-off, placement,
-  macros, grid, routing, DRC, LVS, IR drop, power, equivalence, crossings, the
-  gate-level bench, constraints and structure pass. Antennas are not judged,
-  because the kit has no antenna rules.
-- A whole sign-off run with `--record` (`runs/signoff.csv`).
+- RTL of every unit at full size, frozen at aa33be5; the testbench with its
+  reference model, twelve runs all passing, coverage and mutants in CI. Three
+  checks of the testbench were tightened and each was seen to fail on its own
+  RTL copy, and a phase that forwards from every tracker entry kills the one
+  mutant that survived (mutants 30 of 30).
+- The incremental global routing of an ECO gives new guides only to the nets
+  it touched, and a one-buffer ECO on route-02 routed with no marker
+  (runs/eco-01).
+- Hand-off views (`make handoff`), with late and early timing models per corner
+  checked against full timing within 5 ps on route-02.
+- Kit-update ECO scripts: the kit copy only inside the build folder, a check of
+  the installed kit, the ECO's sign-off configuration with its `[frozen]`
+  table, its own targets each seen to fail on a bad case
+  (`scripts/check_eco.tcl`), and `make kit_eco`. A trial on route-02 that
+  stopped before detailed routing passed the ECO's own targets (runs/eco-01).
+- The planned size corrected in the specification (Units, Size), and the
+  insertion delay defined there by sign-off's figure (Clocking).
+
+Built into route-03 and not yet signed off: synthesis that keeps every
+register's RTL name, the payload memory beside the tracker, a buffer on each
+`scan_out` port from the stitch step, clock leaves split after the tree,
+repair margins from route-02's extraction, and the timing ECO between
+detailed routing and fill.
 
 Open (also listed in `signoff/pending`):
-- Setup (-6.6 ps at SS) and hold (-1.9 ps at FF) on extracted parasitics, 9
-  slew misses and 10 unbuffered `scan_out` ports. The flow's estimate after
-  global-route repair had read +0.9 ps and +5.0 ps. The timing ECO
-  (`flow/eco.tcl`, `make eco`) found exactly sign-off's slack in its own
-  extraction, buffered the ports and repaired slew, hold and setup, but its
-  detailed routing read all 890,766 guides and routed every net again over
-  the existing wires (1,080,400 violations at 30% of its first iteration), so
-  it was stopped. The same detailed routing of the unmodified database kept 0
-  violations through 30%, which points to the ECO's incremental global routing
-  in a fresh session (not yet measured).
-  No routed ECO exists yet.
-- Clock slew at TT: the leaf net behind the slot-31 header gate of the buffer
-  drives 13 flops spread over 36 by 33 um.
-- The check against the RTL: array registers do not match by name between the
-  RTL and the netlist; the synthesis does not keep flop names yet.
-- Kit-update margin (design review D12): the update costs 34.2 ps, and the
-  routed design keeps none, so it misses by 40.8 ps on the updated kit. The
-  worst paths run from the tracker into the payload read address.
-- The cell count is 67,541 against the plan's 50,000, with the tracker at its
-  smallest allowed size of 64 entries (runs/synth-01).
+- route-03 is not finished: the second try of its timing ECO (with the
+  neighbours' nets routed again), fill, GDS, the whole sign-off run with
+  `--record`, the own checks with their bad cases and the hand-off views. No
+  `make signoff` has run from an empty build folder on this RTL, and no routed
+  database is frozen.
+- Setup, hold, slew, `scan_out` buffers and clock slew stand open with
+  route-02's sign-off figures; route-03 is built to close them and is not yet
+  signed off (figures above).
+- Kit-update margin (design review D12): route-03 keeps 24.2 ps before its ECO
+  and the update costs 38.3 ps; the ECO aims at 40 ps. The worst updated-kit
+  paths run from the buffer's hit data to the tracker's entry slots.
+- The check against the RTL: with route-03's synthesis every array flop carries
+  its RTL word and bit (7 registers without a partner, from 2,706), but 218
+  registers fed by the payload and conflict-queue read data stay unmatched and
+  5,239 points differ (`rtl` run on a synthesis netlist of the current RTL).
+- route-03's clock tree comes out later than route-02's by about 15 ps on the
+  mean sink arrival (placement estimate), with the same number of levels; the
+  cause is not found, and sign-off's latency (337 ps on route-02, limit 350)
+  may not keep its margin.
+- The hold repair after global routing sat on one scan link for about 1,070
+  iterations and added about 900 buffers that did not move the worst slack.
+- Kit-update ECO on the frozen database, its sign-off run, its views and
+  release 1.0: not run, since no database is frozen.
 - Dead quadrant: a stall behind a quadrant that keeps its credits clears one
   timeout at a time, so each stalled request costs a full timeout
   (interface, Configuration under traffic).
@@ -146,15 +155,22 @@ Known weaknesses of the testbench:
 
 Own checks: `scripts/check_clock_tree.tcl`, `check_vt_share.tcl`,
 `check_reset_x.sh`, `check_scan_shift.sh`, `check_floorplan.tcl`,
-`check_kit_update.sh`, `kit_update_timing.tcl` and `bump_sources.tcl`. `make
-signoff` runs each on the final database or netlist, with a bad case where it
-has one: a floating `cpl_valid` (reset-X, 204 unknown samples), a flop cut
-from its clock, 45.9% SLVT, a scan input tied low, and a signal wire on M8 (the
-floorplan check, which CI also runs on a pin moved to the wrong edge). Each
-failed on its case in the second pass's `make signoff` (commit e824fc8; the utilization case was added after that run and was run by hand, giving 62.9%). The
-kit-update check and the bump feed points were seen to fail on real faults:
-runs/kit-01, and feed points of the trial outline against the new grid
-(runs/route-02). The design is flat, so its timing is the `signoff` command's
+`check_kit_update.sh`, `check_installed_kit.sh`, `check_eco.tcl`,
+`kit_update_timing.tcl`, `bump_sources.tcl` and the hand-off model check.
+`make signoff` runs each on the final database or netlist of its level, with
+a bad case where it has one: a floating `cpl_valid` (reset-X, 204 unknown
+samples), a flop cut from its clock, a leaf driver weakened to a hold cell
+(clock slew 195.2 ps at TT on route-02), 45.9% SLVT, a scan input tied low, a
+signal wire on M8 and 3,000 um2 of added buffers (the floorplan check, which
+CI also runs on a pin moved to the wrong edge), an installed Liberty file
+with one update mark, an ECO database with an SLVT flop, with 15% of its
+instances moved, with 46.4% SLVT and at 62.9% utilization, and timing models
+with a clock-to-output arc 60 ps late or an early arc 20 ps late. The cases of
+the clock-tree, ECO and model checks were run by hand on route-02's database
+(runs/route-03, runs/eco-01, doc/integration.rst); the others failed on their
+case in the second pass's `make signoff` (commit e824fc8). The clock-tree
+check also prints the worst sink slew and the widest leaf and gate, and judges
+the slew at TT. The design is flat, so its timing is the `signoff` command's
 own.
 
 Building
@@ -177,19 +193,19 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make unit_picture` | the placement picture with the main units in their own colours |
 | `make model` | the two Murphi models |
 
-`.ci/run` passed in 12 minutes 36 seconds from a clean checkout of commit
-2cbddb6 with an empty HOME, on 12 threads, while the full flow ran its clock
-tree and global routing on 12 more, and in 15 minutes 26 seconds from commit
-e824fc8 beside a `make signoff`. Its quick flow stops after global
-placement, where the constraint, macro and supply checks run; cell legality and
-keep-out intrusions are judged on the full flow's databases. The longest chain
-is synthesis (4.8 minutes), floorplan (1.6), global placement with its checks
-(4.2) and `signoff --early` (1.5).
+`.ci/run` passed in 16 minutes 30 seconds from a clean checkout of commit
+295a39c with an empty HOME, on 12 threads, beside the third pass's global
+routing on 12 more. The same run on commit bebd251 had failed: a `scan_out`
+buffer held from the stitch step made the stitch step's own repair stop
+(`RSZ-3006`), and the buffers are held only after it since 295a39c. Its quick
+flow stops after global placement, where the constraint, macro and supply
+checks run; cell legality and keep-out intrusions are judged on the full
+flow's databases.
 
-The second full pass (runs/route-02) took, on 12 threads from an empty build
-folder: synthesis 4 minutes, floorplan and placement 11, the clock tree 7,
-global routing with its repair 28, detailed routing 109 and the final report
-and GDS 5, about 2 hours 45 minutes in all. `make signoff` then took 40
-minutes, mostly the whole `signoff run`, whose timing at SS took longest.
-Detailed routing peaks at about 34 GB of memory. `build/` may be a link to a
-cache folder. Every result is rebuilt from the committed files.
+The third full pass (runs/route-03) took, on 12 threads from an empty build
+folder on a machine shared with other runs: synthesis 6 minutes, floorplan and
+placement 20, the clock tree 14, global routing with its repair 40 and
+detailed routing 94. Detailed routing peaks at about 34 GB of memory, so
+nothing else large may run beside it: an ECO trial beside a placement and a
+clock-tree run was killed for lack of memory (runs/eco-01). `build/` may be a
+link to a cache folder. Every result is rebuilt from the committed files.

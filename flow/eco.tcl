@@ -207,7 +207,7 @@ foreach inst [$block getInsts] {
   if {[unchanged $inst]} { continue }
   set box [$inst getBBox]
   foreach y [dict keys $rows] {
-    if {$y < [$box yMin] - [$box dy] - $reach_y || $y > [$box yMax] + $reach_y} { continue }
+    if {$y < [$box yMin] - [$box getDY] - $reach_y || $y > [$box yMax] + $reach_y} { continue }
     foreach item [dict get $rows $y] {
       lassign $item x0 x1 other
       if {$x1 < [$box xMin] - $reach_x || $x0 > [$box xMax] + $reach_x || $other eq $inst} { continue }

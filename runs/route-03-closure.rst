@@ -17,6 +17,11 @@ route-02 it changes:
   capacitance 10%;
 * the timing ECO between detailed routing and fill (runs/eco-01).
 
+.. image:: pictures/route-03.png
+   :width: 640
+
+(router's database, before the ECO; cells and macros)
+
 Estimate against extraction
 ---------------------------
 

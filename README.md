@@ -193,9 +193,10 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make unit_picture` | the placement picture with the main units in their own colours |
 | `make model` | the two Murphi models |
 
-`.ci/run` passed in 16 minutes 30 seconds from a clean checkout of commit
-295a39c with an empty HOME, on 12 threads, beside the third pass's global
-routing on 12 more. The same run on commit bebd251 had failed: a `scan_out`
+`.ci/run` passed in 12 minutes 37 seconds from a clean checkout of commit
+15bcabd with an empty HOME, on 12 threads, and in 16 minutes 30 seconds from
+commit 295a39c beside the third pass's global routing on 12 more. The same run
+on commit bebd251 had failed: a `scan_out`
 buffer held from the stitch step made the stitch step's own repair stop
 (`RSZ-3006`), and the buffers are held only after it since 295a39c. Its quick
 flow stops after global placement, where the constraint, macro and supply

@@ -147,7 +147,14 @@ The pin's flop was not touched. A new cell beside it had taken the access
 points of its scan enable pin, whose wire was kept. The ECO now also destroys
 the wires of every net of each cell within 0.5 um of a new, moved or resized
 cell, in its row or the rows beside it, and routes them again within their
-old guides (commit 2a79e8e). This has not run yet.
+old guides (commit 2a79e8e, with a fix in effa5f8). Its edit session ran
+again on route-03 and stopped before detailed routing
+(``ECO_STOP_BEFORE_ROUTE``)::
+
+    eco: 8 clock leaves split
+    eco: 85779 cells held, 98 cells new, moved or resized, 180 nets to route again, and 1471 nets of their neighbours
+
+Its detailed routing has not run.
 
 Kit-update timing
 -----------------

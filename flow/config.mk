@@ -106,6 +106,11 @@ export ECO_SLEW_MARGIN = 10
 # A leaf above 57 ps of clock slew at SS is split. On route-02's worst leaf SS
 # read 94.0 ps where TT, which the limit of 60 ps applies to, read 90.7.
 export ECO_CLOCK_SLEW = 57
+# Nets that the ECO's detailed routing routes again: touched (the touched nets
+# and their neighbours' nets) or all (every signal net, within the guides that
+# the unchanged nets keep). On route-03 the touched routing stopped twice with
+# DRT-1231 on an untouched pin (runs/route-03).
+export ECO_ROUTE ?= all
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

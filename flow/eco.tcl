@@ -224,6 +224,25 @@ foreach net [concat [dict values $touched] [dict values $neighbours]] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [dict size $touched] nets to route again, and [dict size $neighbours] nets of their neighbours"
+
+# EVERY WIRE, WHEN ECO_ROUTE IS all
+# The second routed ECO of the third pass, with the neighbours' nets routed
+# again, stopped with DRT-1231 on the same scan enable pin as the first, 20%
+# into the first iteration. No cell within 3 um of that flop had changed, its
+# net had kept its wire, and pin access alone gave the pin one access point.
+# With ECO_ROUTE = all every signal wire is destroyed and the router starts
+# again from the guides: the unchanged nets keep their guides, and only the
+# touched nets got new ones above.
+if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ni {touched all}} { error "eco: ECO_ROUTE must be touched or all" }
+if {$::env(ECO_ROUTE) eq "all"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "eco: ECO_ROUTE all, the wires of $destroyed more nets destroyed; every net is routed again within its guides"
+}
 global_connect
 global_route -end_incremental -verbose
 

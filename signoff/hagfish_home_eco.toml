@@ -198,6 +198,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; scan_out is tied low in the RTL"
 
+# REGISTERS THAT SYNTHESIS REPLACES BY A CONSTANT
+# Each loads a constant 1 and has no reset, so synthesis ties its output to 1:
+# bits 69 and 70 of a probe carry the port's own quadrant number, and bit 0 of
+# record group 4 is the record's active bit, which a restart always sets.
+[[retimed]]
+registers = ["snp_prb1_data[69]", "snp_prb2_data[70]", "snp_prb3_data[69]", "snp_prb3_data[70]", "u_tracker.g_record[4].restart_group[0]"]
+reason = "flops that load a constant 1 and have no reset are replaced by the constant in synthesis"
+
 # Reset synchroniser on rst_home_n in functional mode
 [[crossing]]
 scheme = "reset"

@@ -35,8 +35,12 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
 # The stock adder map and the default ABC pass give slow arithmetic on this kit.
+# -nofsm keeps every state register in the RTL's own encoding: with the FSM
+# pass, the tracker's 2-bit payload read user came out as a 4-bit one-hot, and
+# the check against the RTL then left the 218 registers loaded on its decodes
+# without a partner.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export SYNTH_HIERARCHICAL = 0

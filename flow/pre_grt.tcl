@@ -41,9 +41,14 @@ if {$trunk_count == 0} { error "pre_grt: no clock trunk nets found" }
 # In the first routed trial the hold repair here inserted 850 buffers on a
 # plateau without moving the total slack, so its iterations are capped. What
 # it leaves is repaired on the routed database with extracted parasitics.
+# Scan links short of the hold margin get their buffers by rule first
+# (flow/hold_fix.tcl): on route-03 the repair sat at -17.8 ps on one scan link
+# for about 1,070 iterations and added about 900 buffers there.
+source $::env(FLOW_SCRIPTS)/hold_fix.tcl
 if {[info commands ::stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
+    fix_scan_hold $::env(HOLD_SLACK_MARGIN) grt_scan_hold
     ::stock_repair_timing_helper -max_iterations 1500 {*}$args
   }
 }

@@ -52,17 +52,3 @@ if {[info commands ::stock_repair_timing_helper] eq ""} {
     ::stock_repair_timing_helper -max_iterations 1500 {*}$args
   }
 }
-
-# SCAN OUTPUT BUFFERS
-# The stitch step holds the scan_out buffers through placement and the tree's
-# repair. They are released here, since with a do-not-touch load on the last
-# flop's net the repair after global routing stops with RSZ-3006 when it tries
-# to buffer that net.
-set released 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match "scan_out_*_port_buffer" [$inst getName]] && [$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    incr released
-  }
-}
-puts "pre_grt: $released scan_out buffers released"

@@ -145,10 +145,8 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# The scan_out buffers are held through placement and the tree's repair, and
-# released before global routing (pre_grt.tcl). They are held only now: with a
-# do-not-touch load on the last flop's net, repair_design stops (RSZ-3006)
-# when it tries to buffer that net, and global_connect skips held cells.
-foreach buffer $::port_buffers {
-  $buffer setDoNotTouch 1
-}
+# The scan_out buffers are not held. Held from after this step's repair, the
+# next one stopped the placement's own repair_design with RSZ-3006, when it
+# tried to buffer the last flop's net of a chain, and held before it, this
+# step's repair stopped the same way. The timing ECO buffers any scan_out port
+# that has lost its buffer and says how many (flow/eco.tcl).

@@ -102,9 +102,11 @@ export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
-# The same aims as above, on extracted parasitics, with 3 ps of hold and 5 ps
-# of setup kept for the difference from sign-off's own extraction.
-export ECO_SETUP_MARGIN = 40
+# On extracted parasitics. Hold keeps 3 ps for the difference from sign-off's
+# own extraction. The setup margin is design review D12's aim: on route-03 the
+# kit update cost 38.3 ps of setup at SS, so an ECO that aimed at 40 ps would
+# leave about 2 on the updated kit.
+export ECO_SETUP_MARGIN = 50
 export ECO_HOLD_MARGIN = 3
 export ECO_SLEW_MARGIN = 10
 # A leaf above 57 ps of clock slew at SS is split. On route-02's worst leaf SS

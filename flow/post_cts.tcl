@@ -1,3 +1,33 @@
+# CLOCK PORT BUFFER
+# Sign-off drives clk_home from a BUFx2 at the port, and the tree builder puts
+# its root buffers at the middle of the sinks, about 94 um east of the port on
+# route-03. Driving that wire from the BUFx2 cost about 92 ps on the mean
+# register arrival at SS (placement estimate of a trial on route-03's
+# placement), and 35 ps with a BUFx12f at the port. The buffer stands at the
+# port and drives every load of the port's net.
+set port [[ord::get_db_block] findBTerm clk_home]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "post_cts: no clk_home port net" }
+set port_net [$port getNet]
+set loads [$port_net getITerms]
+if {[llength $loads] == 0} { error "post_cts: clk_home drives nothing" }
+set port_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set port_buffer [odb::dbInst_create [ord::get_db_block] $port_master clk_home_port_buffer]
+set port_out [odb::dbNet_create [ord::get_db_block] clk_home_port_net]
+$port_out setSigType CLOCK
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $port_out
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_out
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set core [[ord::get_db_block] getCoreArea]
+$port_buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] \
+  [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+$port_buffer setPlacementStatus PLACED
+global_connect
+puts "post_cts: clk_home buffered at the port, [llength $loads] loads moved"
+
 # The port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before the tree is trimmed and timing repaired.
 set ::clock_tree_built 1

@@ -281,6 +281,14 @@ does not ban, routed on M5 and M6 with a non-default rule of double width and
 spacing. Ungated leaves get a buffer matched to a gate, so that gated and
 ungated flops are balanced.
 
+Where placement spreads the registers of one gate over more than 60 um, the
+gate is copied before the tree is built, one copy for each part of at most 60
+um, each with the gate's clock, enable and test enable and standing at the
+middle of its part. On route-03 the registers of one data group's gate spanned
+222.8 um, and the tree builder padded every other branch towards its subtree
+(runs/route-04). A ``BUFx12f`` stands at the ``clk_home`` port and drives the
+trunk, so that the port's driver sees only the buffer.
+
 The tree has about 17,000 flop sinks and 21 macro pins. At about 50 flops per
 gate that is roughly 350 leaf gates, fed by four buffer levels. Delays below are
 read from the SS Liberty at the loads shown, with wires from the platform's RC on
@@ -295,7 +303,7 @@ the non-default rule.
      - drives
      - delay at SS (ps)
    * - root
-     - ``BUFx24`` at the clock pin
+     - ``BUFx12f`` at the clock pin
      - M6 trunk of about 125 um to the centre
      - 55
    * - centre
@@ -360,11 +368,16 @@ The insertion and skew script reports a different figure: the latest arrival
 at any flop or macro clock pin, from an ideal edge at the port, without derate,
 and the spread between the latest late and the earliest early arrival over all
 sinks. In the second pass it read 297.3 ps and 77.0 ps at SS where sign-off read
-337 ps and 62.9 ps. Sign-off's figure is the higher one because of the port
-driver (about 25 ps), which the script leaves out, and the 5% derate (about
-15 ps). Its skew is lower because it covers only the port registers and counts
-from the mean. The script keeps 350 ps and 80 ps as its limits on its own
-figures.
+337 ps and 62.9 ps, and the mean of the script's arrivals was 267.4 ps.
+Sign-off's figure is the higher one because of the port driver, which the
+script leaves out, and the 5% derate (about 15 ps). Without a buffer at the
+port, the ``BUFx2`` drove the wire to the tree's first buffers in the middle
+of the block: on route-03's tree that added about 91 ps to the mean arrival
+in the placement estimate. With a ``BUFx12f`` at the port, the driver adds
+15 ps and the buffer with its wire about 20, 57 ps less in all
+(runs/route-04). Sign-off's skew is lower because it covers only the port
+registers and counts from the mean. The script keeps 350 ps and 80 ps as its
+limits on its own figures.
 
 We aim the frozen tree at about 330 ps and 70 ps by sign-off's definition. The
 kit update raises the capacitance of M5 and M6, where the trunks run, by 6%,

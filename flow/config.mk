@@ -115,8 +115,11 @@ export ECO_CLOCK_SLEW = 57
 # Nets that the ECO's detailed routing routes again: touched (the touched nets
 # and their neighbours' nets) or all (every signal net, within the guides that
 # the unchanged nets keep). On route-03 the touched routing stopped twice with
-# DRT-1231 on an untouched pin (runs/route-03).
-export ECO_ROUTE ?= all
+# DRT-1231 on an untouched pin, and all routed clean but lost 13.6 ps of setup
+# against the edit's estimate (runs/route-03). With touched, each DRT-1231
+# adds the pin's cell to the nets routed again, up to ECO_ROUTE_ATTEMPTS
+# routings (mk/flow.mk, flow/eco_route.sh).
+export ECO_ROUTE ?= touched
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

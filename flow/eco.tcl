@@ -1,5 +1,6 @@
-# Edits and routing of one ECO round on a routed database. The parasitics come
-# from a SPEF that eco_extract.tcl wrote in a session of its own.
+# Edits of one ECO round on a routed database. The parasitics come from a
+# SPEF that eco_extract.tcl wrote in a session of its own; the routing is
+# flow/eco_route.tcl's.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT_DB) 5_1_grt.sdc
 set ::clock_tree_built 1
@@ -232,7 +233,10 @@ puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [
 # net had kept its wire, and pin access alone gave the pin one access point.
 # With ECO_ROUTE = all every signal wire is destroyed and the router starts
 # again from the guides: the unchanged nets keep their guides, and only the
-# touched nets got new ones above.
+# touched nets got new ones above. On route-03 that routed clean, but setup
+# at SS came out 13.6 ps below the edit's estimate, since every net took a
+# new route. With ECO_ROUTE = touched, flow/eco_route.sh routes again the
+# nets of each cell whose pin the router reports without access.
 if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ni {touched all}} { error "eco: ECO_ROUTE must be touched or all" }
 if {$::env(ECO_ROUTE) eq "all"} {
   set destroyed 0
@@ -246,13 +250,7 @@ if {$::env(ECO_ROUTE) eq "all"} {
 global_connect
 global_route -end_incremental -verbose
 
-# A trial may stop here, with the touched nets globally routed only.
-if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
-  orfs_write_db $::env(ECO_OUTPUT_DB)
-  puts "eco: stopped before detailed routing, as ECO_STOP_BEFORE_ROUTE asks"
-} else {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-  detailed_route {*}$route_args
-  orfs_write_db $::env(ECO_OUTPUT_DB)
-}
+# The edited database is written with the touched nets globally routed only.
+# flow/eco_route.sh routes it (flow/eco_route.tcl), in sessions of their own.
+orfs_write_db $::env(ECO_OUTPUT_DB)
+puts "eco: edits written; detailed routing follows in flow/eco_route.tcl"

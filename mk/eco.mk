@@ -42,8 +42,8 @@ eco_check:
 # KIT-UPDATE ECO RUN
 # The frozen routed database, before fill, is copied into a flow folder of its
 # own and taken through one ECO round on the updated kit copy: banned cells
-# swapped in place, extraction with the raised capacitance, repair, and only
-# the touched nets routed again. Fill, final report and GDS follow on the
+# swapped in place, extraction with the raised capacitance, repair, and the
+# touched nets routed again (flow/eco_route.sh). Fill, final report and GDS follow on the
 # same kit copy. The results the ECO's sign-off reads are copied to ECO_WORK.
 KIT_ECO_FLOW    = $(ECO_WORK)/flow
 KIT_ECO_RESULTS = $(KIT_ECO_FLOW)/results/asap7/$(DESIGN)/base
@@ -67,7 +67,7 @@ $(KIT_COPY)/banned_cells.txt: scripts/kit_update.sh scripts/check_kit_update.sh
 
 kit_eco: $(KIT_ECO_GDS)
 
-$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_extract.tcl flow/hold_fix.tcl
+$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_extract.tcl flow/hold_fix.tcl
 	rm -rf $(KIT_ECO_FLOW)
 	mkdir -p $(KIT_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(KIT_ECO_RESULTS)/5_2_drt.odb
@@ -76,7 +76,9 @@ $(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_
 	  ECO_EXTRACT_DB=5_2_drt.odb ECO_EXTRACT_LABEL=before ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_before.spef
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_drt.odb \
 	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt \
-	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_route.odb
+	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_edit.odb
+	flow/eco_route.sh $(KIT_ECO_RESULTS) $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base $(abspath $(KIT_ECO_RESULTS))/5_2_route.odb \
+	  $(ECO_ROUTE_ATTEMPTS) $(KIT_ORFS)
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
 	  ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_LABEL=after ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef
 	$(KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -99,11 +99,14 @@ $(DRT_ODB): $(GRT_ODB)
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
-$(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_extract.tcl flow/hold_fix.tcl
+ECO_ROUTE_ATTEMPTS ?= 4
+
+$(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_extract.tcl flow/hold_fix.tcl
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_before ECO_EXTRACT_DB=5_2_drt.odb ECO_EXTRACT_LABEL=before \
 	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_before.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_drt.odb \
-	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $@)
+	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $(FLOW_RESULTS))/5_2_eco_edit.odb
+	flow/eco_route.sh $(FLOW_RESULTS) $(FLOW_WORK)/logs/asap7/$(DESIGN)/base $(abspath $@) $(ECO_ROUTE_ATTEMPTS) $(ORFS)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_after ECO_EXTRACT_DB=5_2_eco.odb ECO_EXTRACT_LABEL=after \
 	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_after.spef
 

@@ -143,18 +143,56 @@ Setup repair with the ECO's margin of 40 ps took the estimate from 24.2 to
 
     [ERROR DRT-1231] Pin u_resp_combiner.g_bank\[0\].ack_bank\[2\]\[22\]$_DFF_P_/SE does not have access point
 
-The pin's flop was not touched. A new cell beside it had taken the access
-points of its scan enable pin, whose wire was kept. The ECO now also destroys
-the wires of every net of each cell within 0.5 um of a new, moved or resized
-cell, in its row or the rows beside it, and routes them again within their
-old guides (commit 2a79e8e, with a fix in effa5f8). Its edit session ran
-again on route-03 and stopped before detailed routing
-(``ECO_STOP_BEFORE_ROUTE``)::
+The pin's flop was not touched. We took a new cell beside it for the cause,
+and the ECO then also destroyed the wires of every net of each cell within
+0.5 um of a new, moved or resized cell, in its row or the rows beside it, to
+route them again within their old guides (commit 2a79e8e, with a fix in
+effa5f8)::
 
     eco: 8 clock leaves split
     eco: 85779 cells held, 98 cells new, moved or resized, 180 nets to route again, and 1471 nets of their neighbours
 
-Its detailed routing has not run.
+Its routing (``make route``, second try) stopped the same way, on the same
+pin, 4 min 43 s into the first iteration with 28 GB in use. The cause we had
+taken was wrong. A copy of the edit step, stopped before routing, showed:
+
+* no new, moved or resized cell within 3 um of the flop, and the net of its
+  scan enable pin (``net15136``, 14 pins) with its wire kept;
+* ``pin_access`` alone on that database gave the pin one preferred access
+  point, and counted no standard-cell pin without one (294,642 pins);
+* four of the nets whose wires it destroyed have guides within about 3 um of
+  the flop.
+
+So the router lost the pin's access inside its own first iteration, on a net
+that nothing had touched, as the sign-off tool's notes on closing (``signoff
+help closing``, section "asap7, at 20,000 cells and more") report for ECOs on
+this kit. The remedy they give, destroying every wire and keeping the guides,
+became ``ECO_ROUTE = all`` (``flow/config.mk``, commit 9bc6e8c). The third
+try (``make route``) made the same edits, destroyed the wires of the 84,881
+other nets and routed the whole block again within its guides::
+
+    eco: 85779 cells held, 98 cells new, moved or resized, 180 nets to route again, and 1471 nets of their neighbours
+    eco: ECO_ROUTE all, the wires of 84881 more nets destroyed; every net is routed again within its guides
+    [INFO DRT-0199]   Number of violations = 22435.
+    [INFO DRT-0199]   Number of violations = 2703.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 16:09:14, elapsed time = 01:31:22, memory = 31093.45 (MB), peak = 36737.01 (MB)
+    eco after slow: setup WNS 31.7 ps TNS 0.0 ps, hold WNS 11.4 ps TNS 0.0 ps
+    eco after fast: setup WNS 324.4 ps TNS 0.0 ps, hold WNS -2.0 ps TNS -3.4 ps
+
+It routed clean, but every net took a new route: setup at SS came out at
++31.7 ps, 13.6 ps below the edit's estimate of +45.3 and short of the 35 ps
+that the kit update needs, and hold at FF at -2.0 ps. A second round would
+move every net again. Fill ran on it (``5_route.odb``); the final report,
+GDS and sign-off did not run on route-03, which the next pass replaces
+(runs/route-04).
+
+The ECO now routes the touched nets and their neighbours' again by default
+(``ECO_ROUTE = touched``), in a session of its own (``flow/eco_route.tcl``),
+and ``flow/eco_route.sh`` routes again after each ``DRT-1231``, with the nets
+of the reported pin's cell destroyed as well, up to four times. That is the
+first remedy of the same notes. It has not run yet.
 
 Kit-update timing
 -----------------
@@ -207,9 +245,27 @@ tracker endpoints. The worst runs from the buffer's hit data
 at 40 ps on the installed kit, just over the update's cost of 38.3 ps, which
 would leave about 2 ps on the updated kit, short of the 50 ps aim of D12.
 
+Clock latency
+-------------
+
+On the router's database, with the project's extraction at SS and an ideal
+edge at the port, the mean register clock arrival was 300.3 ps against 267.4
+ps on route-02's final database, and the latest 331.0 against 297.3. With
+route-02's sign-off latency of 337 ps, route-03's would be about 370 ps,
+above the 350 ps limit. The causes and the fix are in runs/route-04.
+
+Check against the RTL
+---------------------
+
+The 218 unmatched registers come from one recoded state register: Yosys's FSM
+pass turned the tracker's 2-bit ``read_user`` into four one-hot flops, and
+the restart record and the search registers, loaded on its decodes, found no
+partner. The fix is in the next pass's synthesis (runs/route-04).
+
 Not run in this pass
 --------------------
 
-The second try of the timing ECO, fill, the final report and GDS, the whole
-sign-off run, the own checks and the hand-off views on route-03, and the
-kit-update ECO on it. The sign-off figures in the README are route-02's.
+The final report and GDS, the whole sign-off run, the own checks and the
+hand-off views on route-03, and the kit-update ECO on it: the clock latency
+and the rtl check need a new synthesis and tree, so route-04 replaces this
+pass. The sign-off figures in the README are route-02's.

@@ -228,3 +228,53 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 
      - :doc:`route-03-closure`
+   * - route-03 timing ECO, second try (neighbours' nets)
+     - 2a79e8e
+     - ECO detailed routing, stopped (DRT-1231 on the same pin)
+     - +45.3 after repair (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-03-closure`
+   * - route-03 timing ECO, third try (every net routed again)
+     - 9bc6e8c
+     - ECO detailed routing and fill
+     - +31.7 (project extraction)
+     - 0.000
+     - -2.0 (project extraction, FF)
+     - 
+     - 0 (router)
+     - 
+     - :doc:`route-03-closure`
+   * - rtl check, synthesis without FSM recoding
+     - 503eada
+     - synthesis netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-04-latency`
+   * - route-04 placement, first try
+     - c4d2efe
+     - placement repair, stopped (RSZ-3006)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-04-latency`
+   * - route-04 clock tree trials on route-03's placement
+     - c4d2efe + tree changes
+     - clock tree before repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-04-latency`

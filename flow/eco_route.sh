@@ -1,0 +1,45 @@
+#!/bin/bash
+# Routes an ECO's edited database, again after each DRT-1231.
+#
+#   flow/eco_route.sh RESULTS_DIR LOG_DIR OUTPUT_ODB ATTEMPTS ORFS-COMMAND...
+#
+# Each attempt runs flow/eco_route.tcl through the flow's own Makefile (the
+# command that follows ATTEMPTS, without its target). When an attempt stops
+# with DRT-1231 on a pin, the pin is added to RESULTS_DIR/eco_access_pins.txt,
+# and the next attempt routes the nets of that pin's cell again as well. Any
+# other failure, or DRT-1231 on every attempt, fails.
+set -u
+if [ $# -lt 5 ]; then
+    echo "usage: $0 RESULTS_DIR LOG_DIR OUTPUT_ODB ATTEMPTS ORFS-COMMAND..." >&2
+    exit 2
+fi
+results=$1
+logs=$2
+output=$3
+attempts=$4
+shift 4
+script=$(cd "$(dirname "$0")" && pwd)/eco_route.tcl
+pins=$(cd "$results" && pwd)/eco_access_pins.txt
+rm -f "$pins"
+
+for attempt in $(seq 1 "$attempts"); do
+    log=$logs/5_2_eco_route$attempt.log
+    if "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_eco_route$attempt \
+        ECO_EDIT_DB=5_2_eco_edit.odb ECO_ACCESS_PINS="$pins" ECO_OUTPUT_DB="$output"; then
+        echo "eco route: routed in attempt $attempt"
+        exit 0
+    fi
+    if [ ! -f "$log" ]; then
+        echo "eco route: FAIL, attempt $attempt left no log at $log" >&2
+        exit 1
+    fi
+    pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$/\1/p' "$log" | head -n 1)
+    if [ -z "$pin" ]; then
+        echo "eco route: FAIL, attempt $attempt stopped without DRT-1231 (see $log)" >&2
+        exit 1
+    fi
+    echo "eco route: attempt $attempt stopped with DRT-1231 on $pin; the nets of its cell are routed again"
+    echo "$pin" >> "$pins"
+done
+echo "eco route: FAIL, DRT-1231 in each of $attempts attempts" >&2
+exit 1

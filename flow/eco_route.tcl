@@ -1,0 +1,35 @@
+# Detailed routing of one ECO round, on the database that flow/eco.tcl edited
+# and wrote before routing (ECO_EDIT_DB, in the results folder). The nets of
+# each cell named in ECO_ACCESS_PINS lose their wires first: the router can
+# lose the access of an untouched pin whose wire it kept (DRT-1231), and
+# flow/eco_route.sh then names that pin here and routes again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_EDIT_DB) 5_1_grt.sdc
+set block [ord::get_db_block]
+
+set destroyed 0
+set cells 0
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set file [open $::env(ECO_ACCESS_PINS)]
+  set pins [split [string trim [read $file]] "\n"]
+  close $file
+  foreach pin $pins {
+    set slash [string last / $pin]
+    if {$slash < 1} { error "eco route: cannot read the pin name '$pin'" }
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco route: no cell for the pin $pin" }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+}
+puts "eco route: the wires of $destroyed nets of $cells cells with a pin that lost its access destroyed"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+detailed_route {*}$route_args
+orfs_write_db $::env(ECO_OUTPUT_DB)

@@ -1,0 +1,138 @@
+Fourth full pass: RTL check, clock latency and placement repair
+================================================================
+
+The RTL of aa33be5 (runs/freeze-02), built from an empty build folder on 12
+threads. Route-03 (runs/route-03) left three causes that no ECO on its
+database can remove, so this pass starts from synthesis:
+
+* the check against the RTL fails, because synthesis recoded a state
+  register;
+* the clock tree comes out about 33 ps later on the mean than route-02's,
+  which puts sign-off's clock latency above the specification's 350 ps;
+* the flow as committed after route-03 stops in the placement's own repair
+  (``RSZ-3006``), so a build from an empty folder cannot pass it.
+
+The pass also takes the smaller changes that route-03 showed to be needed.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - change
+     - cause and evidence
+   * - synthesis with ``-nofsm`` (``flow/config.mk``)
+     - the FSM pass recoded the tracker's 2-bit ``read_user`` into four
+       one-hot flops (``read_user[2]`` and ``[3]`` had no partner in the RTL),
+       and the 218 registers loaded on its decodes (the restart record and
+       the search registers) stayed unmatched. ``signoff run --only rtl`` on a
+       synthesis netlist of the frozen RTL made with ``-nofsm``: 4 of 6 items
+       passed, one register and four outputs differing, all through five RTL
+       registers without a partner. Those five load a constant 1 and have no
+       reset, so synthesis ties them off; listed under ``[[retimed]]``, the
+       same run passed 7 of 7 items (597 of 54,155 points rest on the random
+       cycles).
+   * - ``scan_out`` buffers not held (``flow/scan_stitch.tcl``)
+     - the first placement of this pass stopped in ``3_4_place_resized``:
+       ``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+       _015115_``, its load ``scan_out_14_port_buffer/A`` held. Route-03's
+       placement had run an older stitch step and CI's quick flow stops
+       before that repair, so neither had shown it. The ECO still buffers
+       any ``scan_out`` port left without its buffer and counts them.
+   * - clock gates copied by part (``flow/pre_cts.tcl``)
+     - see Clock latency below
+   * - a ``BUFx12f`` at the ``clk_home`` port (``flow/post_cts.tcl``)
+     - see Clock latency below
+   * - scan links buffered by rule before the repair after global routing
+       (``flow/pre_grt.tcl``)
+     - route-03's repair there sat at -17.8 ps on one scan link for about
+       1,070 iterations and added about 900 buffers that did not move it
+   * - ECO setup margin 50 ps (``flow/config.mk``)
+     - design review D12's aim; the update cost route-03 38.3 ps
+   * - ECO routes every net within its guides (``ECO_ROUTE = all``)
+     - route-03's ECO routing stopped twice with ``DRT-1231`` on an untouched
+       pin (runs/route-03)
+
+Clock latency
+-------------
+
+On the router's database of route-03, with the project's extraction at SS and
+an ideal edge at the port, the mean register clock arrival was 300.3 ps
+against 267.4 ps on route-02's final database, and the latest 331.0 against
+297.3. Route-02's sign-off latency was 337 ps, so route-03's would be about
+370 ps against the limit of 350.
+
+``scripts/probes/clock_branches.tcl`` takes the tree builder's balancing
+buffers (``delaybuf*``) and the flow's trim buffers off each register's
+arrival. On the tree databases (placement estimate, clock wires on M5) the
+latest such branch of both passes is the one behind
+``u_wb_buffer.g_egress[14].u_gate``: its 36 registers span 222.8 um, and its
+own subtree took 104.5 ps (route-02) and 107.1 ps (route-03) against 60 to 70
+ps for most gates. The builder pads every other branch towards it: 48.7 ps on
+the mean in route-02 and 75.4 ps in route-03. The next latest were the other
+data groups 14 and 15 and the wait-row keys (spreads of 78 to 127 um).
+
+The port is a second cause. Sign-off drives ``clk_home`` from a
+``BUFx2_ASAP7_75t_R``, and the tree's first buffers stand about 94 um east of
+the port on route-03, at the middle of the sinks. The specification's tree
+plan puts a ``BUFx24`` at the clock pin (Clocking); the flow had none.
+
+Two changes, tried on copies of route-03's placement with the tree step
+stopped before its repair (``CTS_STOP_BEFORE_REPAIR``), judged by the probe
+with the port model (``CLOCK_DRIVER=BUFx2_ASAP7_75t_R``), placement
+estimate, SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - mean register arrival (ps)
+     - mean padding (ps)
+     - latest natural branch (ps)
+     - flow's 99.5th percentile (ps)
+   * - route-03 as built
+     - 393.8
+     - 79.6
+     - 396.3 (``g_egress[14]``, 107.1 below its gate)
+     - 442.1
+   * - gates over 60 um copied by part (24 gates, 51 copies)
+     - 368.9
+     - 49.4
+     - 359.0 (a slot header, 45.1 below its gate)
+     - 415.9
+   * - and a ``BUFx12f`` at the port
+     - 311.7
+     - 46.5
+     - 301.4
+     - 355.5
+
+Without the port model the same probe read 302.4 ps on route-03's tree and
+296.6 ps on the last trial: the ``BUFx2`` at the port cost 91.4 ps on the
+mean before the port buffer and 15.1 ps after it, and the buffer with its
+wire adds about 20. These are placement estimates; sign-off reads extracted
+parasitics and a 5% derate. A copied gate has the original's clock, enable and test enable; the
+rtl check has not yet run on a netlist with copies.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis, floorplan, placement, first try
+     - stopped in placement
+     - ``RSZ-3006`` in the placement's repair (above)
+   * - placement
+     - 25 min (beside route-03's ECO routing)
+     - setup +47.6 ps at SS with ideal clocks (route-03: +47.5)
+   * - clock tree and repair
+     - 8 min
+     - 25 gates split into 66 copies; port buffer; 29 leaves split, 22 gates
+       delayed; flow's 99.5th percentile 354.2 ps (route-03: 442.1); 5,613
+       scan-link buffers, 3,668 hold buffers (route-03: 6,174 and 4,538);
+       setup +47.1 ps (estimate)

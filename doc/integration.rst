@@ -341,10 +341,13 @@ The frozen routed database is rebuilt from the repository with ``make route``
 (and ``make final`` for fill, the final report and GDS) into
 ``build/hagfish_home``. ``make route`` includes the timing ECO, which extracts
 the router's database, repairs slew, hold and setup on the extracted
-parasitics, places only new and resized cells, routes only their nets again and
-extracts the result. The commit that rebuilds the frozen database is named in
+parasitics, places only new and resized cells, routes only their nets and
+their neighbours' nets again, and extracts the result. When the router stops
+with ``DRT-1231`` (a pin without access point) on an untouched pin,
+``flow/eco_route.sh`` routes again with that cell's nets as well, up to four
+times. The commit that rebuilds the frozen database is named in
 the README. A flow run repeats exactly at a fixed thread count, so it is run on
-12 threads (``NUM_CORES=12``).
+12 threads (``NUM_CORES``, 12 by default).
 
 The kit update is applied at build time, never to the installed kit:
 

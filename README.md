@@ -21,20 +21,32 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-Third full pass (runs/route-03): the RTL of commit aa33be5 on the fixed outline
-of 259.2 by 129.6 um, built from an empty build folder with the flow of commit
-295a39c (`make route`). Detailed routing ended with no violation. On the
-router's database the project's extraction reads +24.2 ps of setup at SS (30.8
-ps better than route-02) and -2.5 ps of hold at FF. The timing ECO then split 8
-slow clock leaves, added 31 hold buffers and one slew buffer and swapped 2
-cells to a faster threshold (setup estimate +45.3 ps), but its detailed
-routing stopped with `DRT-1231` on a neighbouring flop's pin. The fix (the
-neighbours' nets routed again too, commit 2a79e8e) has not run yet. So
-route-03 has no fill, GDS, whole sign-off run or own checks yet, and the
-sign-off figures below are still route-02's. The block is **not signed off**.
+Fourth full pass (runs/route-04), in progress: the RTL of commit aa33be5 on the
+fixed outline of 259.2 by 129.6 um, built from an empty build folder with the
+flow of commit 74d6612 on 12 threads. It replaces the third pass, whose
+database no ECO could close: its synthesis had recoded a state register, so
+the check against the RTL left 218 registers without a partner, and its clock
+tree came out about 33 ps later on the mean than route-02's, which would put
+sign-off's clock latency near 370 ps against the 350 ps limit. The fourth pass
+synthesises without the FSM pass (the rtl check passed 7 of 7 items on such a
+netlist), copies clock gates whose registers span more than 60 um, and puts a
+`BUFx12f` at the `clk_home` port (99.5th-percentile sink arrival 354.2 ps in
+the flow's estimate after the tree, against 442.1 ps for route-03). It has
+reached detailed routing: global routing with no overflow, setup +45.4 ps and
+hold +8.0 ps in the flow's estimate. Its timing ECO, fill, GDS and sign-off
+have not run. The block is **not signed off**.
+
+The third pass (runs/route-03) was routed to fill. Its timing ECO stopped
+twice with `DRT-1231` on an untouched pin; routing every net again within its
+guides then came out clean, but at +31.7 ps of setup at SS and -2.0 ps of hold
+at FF in the project's extraction, since every net took a new route. The ECO
+now routes only the touched nets and their neighbours' again, and routes once
+more after each `DRT-1231` with the reported cell's nets as well
+(`flow/eco_route.sh`); that has not run yet. No sign-off run was made on
+route-03.
 
 No routed database is frozen yet: the database freeze follows a whole sign-off
-run of route-03 after its ECO.
+run of route-04 after its ECO.
 
 RTL freeze: commit aa33be5 (runs/freeze-02), moved from bd3cc4d because the
 routed timing of route-02 showed the payload read arbitration and the
@@ -45,7 +57,8 @@ changes need a reason from a report, a review or a failing test.
 Figures come from the runs named in each row. Bench, coverage and mutants are
 from commit 78aa32e on the RTL of aa33be5. Layout figures marked route-02 come
 from the second full pass and its whole sign-off run (RTL bd3cc4d); those
-marked route-03 from the third pass's own extraction.
+marked route-03 and route-04 from the project's own extraction or the flow's
+estimate, as each row says.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,13 +68,13 @@ marked route-03 from the third pass's own extraction.
 | line data in, out | at least 51.2 GB/s | 51.2, 51.2; with each line 3 cycles after its `EVICT`, 51.2, 51.2; forwards from the buffer, 51.2 out | bench `workload` |
 | request to first probe | at most 5 cycles | 4 | bench `latency` |
 | last response to forwarded line out | at most 7 cycles | 7 | bench `latency` |
-| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +24.2 ps after detailed routing, before the ECO (route-03, project extraction); -6.6 ps (route-02, signoff) | runs/route-03, runs/route-02 |
-| hold at FF, 8 ps uncertainty | 0 ps | -2.5 ps before the ECO (route-03, project extraction); -1.9 ps (route-02, signoff) | runs/route-03, runs/route-02 |
+| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +31.7 ps after the ECO, +24.2 ps before it (route-03, project extraction); +45.4 ps after global routing (route-04, flow estimate); -6.6 ps (route-02, signoff) | runs/route-03, runs/route-04, runs/route-02 |
+| hold at FF, 8 ps uncertainty | 0 ps | -2.0 ps after the ECO, -2.5 ps before it (route-03, project extraction); -1.9 ps (route-02, signoff) | runs/route-03, runs/route-02 |
 | kit-update setup margin (design review D12) | at least 35 ps, 50 ps aimed | route-03 before its ECO: +24.2 ps on the installed kit, -14.1 ps on the updated kit, so the update costs 38.3 ps; route-02: -6.6 and -40.8 ps | `scripts/kit_update_timing.tcl`, runs/route-03 |
-| clock latency, skew at SS | at most 350 ps, 80 ps | 337 ps, 62.9 ps (route-02, signoff) | runs/route-02 |
+| clock latency, skew at SS | at most 350 ps, 80 ps | 337 ps, 62.9 ps (route-02, signoff); route-03's mean register arrival was 32.9 ps later than route-02's on the project's extraction, so about 370 ps; route-04's tree: 311.7 ps against route-03's 393.8 on the probe with the port model (placement estimate of a trial) | runs/route-02, runs/route-03, runs/route-04 |
 | clock slew at TT | at most 60 ps | 90.7 ps (route-02, signoff); route-03 has 8 leaves above 57 ps at SS, which its ECO splits | runs/route-02, runs/route-03 |
 | utilization | 53% | 53.5% (route-02, signoff) | runs/route-02 |
-| routing | no overflow, no DRC | route-03: no global-route overflow, 0 detailed-routing violations before the ECO; route-02: 0 judged DRC markers | runs/route-03, runs/route-02 |
+| routing | no overflow, no DRC | route-04: no global-route overflow; route-03: 0 detailed-routing violations after the ECO; route-02: 0 judged DRC markers | runs/route-04, runs/route-03, runs/route-02 |
 | static IR drop | at most 2.5% per rail | 1.81% (route-02, signoff) | runs/route-02 |
 | cells | about 50,000 planned | 67,544 at synthesis (frozen RTL, 64 entries), 69,706 by unit (specification, Units, Size) | runs/freeze-02 |
 | coverage | 90% of lines and branches | 100% lines, 99.65% branches | `signoff --only coverage` at 78aa32e |
@@ -92,34 +105,34 @@ Closed:
 - The planned size corrected in the specification (Units, Size), and the
   insertion delay defined there by sign-off's figure (Clocking).
 
-Built into route-03 and not yet signed off: synthesis that keeps every
-register's RTL name, the payload memory beside the tracker, a buffer on each
-`scan_out` port from the stitch step, clock leaves split after the tree,
-repair margins from route-02's extraction, and the timing ECO between
-detailed routing and fill.
+Built into route-04 and not yet signed off: synthesis that keeps every
+register's RTL name and encoding (no FSM recoding), the payload memory beside
+the tracker, a buffer on each `scan_out` port from the stitch step (no longer
+held through placement), clock gates copied by part and a buffer at the
+`clk_home` port, clock leaves split after the tree, scan links buffered by
+rule before each hold repair, repair margins from route-02's extraction, and
+the timing ECO between detailed routing and fill with a setup margin of 50 ps.
 
 Open (also listed in `signoff/pending`):
-- route-03 is not finished: the second try of its timing ECO (with the
-  neighbours' nets routed again), fill, GDS, the whole sign-off run with
-  `--record`, the own checks with their bad cases and the hand-off views. No
-  `make signoff` has run from an empty build folder on this RTL, and no routed
-  database is frozen.
+- route-04 is not finished: detailed routing, the timing ECO (its routing of
+  touched nets with a new try after each `DRT-1231` has not run on any
+  database), fill, GDS, the whole sign-off run with `--record`, the own checks
+  with their bad cases and the hand-off views. No `make signoff` has run from
+  an empty build folder on this RTL, and no routed database is frozen.
 - Setup, hold, slew, `scan_out` buffers and clock slew stand open with
-  route-02's sign-off figures; route-03 is built to close them and is not yet
-  signed off (figures above).
-- Kit-update margin (design review D12): route-03 keeps 24.2 ps before its ECO
-  and the update costs 38.3 ps; the ECO aims at 40 ps. The worst updated-kit
-  paths run from the buffer's hit data to the tracker's entry slots.
-- The check against the RTL: with route-03's synthesis every array flop carries
-  its RTL word and bit (7 registers without a partner, from 2,706), but 218
-  registers fed by the payload and conflict-queue read data stay unmatched and
-  5,239 points differ (`rtl` run on a synthesis netlist of the current RTL).
-- route-03's clock tree comes out later than route-02's by about 15 ps on the
-  mean sink arrival (placement estimate), with the same number of levels; the
-  cause is not found, and sign-off's latency (337 ps on route-02, limit 350)
-  may not keep its margin.
-- The hold repair after global routing sat on one scan link for about 1,070
-  iterations and added about 900 buffers that did not move the worst slack.
+  route-02's sign-off figures. Route-03's ECO left +31.7 ps of setup at SS
+  and -2.0 ps of hold at FF in the project's extraction.
+- Kit-update margin (design review D12): the update cost route-03 38.3 ps at
+  SS. Route-04's ECO aims at 50 ps. The worst updated-kit paths of route-03
+  ran from the buffer's hit data to the tracker's entry slots.
+- The check against the RTL: route-03's synthesis recoded the tracker's
+  `read_user` into one-hot flops, which left 218 registers without a partner.
+  Without the FSM pass, and with the five flops that load a constant 1 listed
+  as retimed, `rtl` passed 7 of 7 items on a synthesis netlist of the frozen
+  RTL; it has not run on a routed netlist.
+- Clock latency: route-03's tree would read about 370 ps against 350 at
+  sign-off. Route-04's changes take 82 ps off the mean in a placement trial;
+  its routed figure is not measured.
 - Kit-update ECO on the frozen database, its sign-off run, its views and
   release 1.0: not run, since no database is frozen.
 - Dead quadrant: a stall behind a quadrant that keeps its credits clears one
@@ -185,7 +198,7 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 |---|---|
 | `make ci` | the test command: the unit tests, `signoff` on lock, design, bench, coverage and mutants, a quick flow through global placement in `build/ci` with the placement checks, `signoff --early` on it, and the floorplan check with its bad case, side by side |
 | `make test` | `signoff run signoff/hagfish_home.toml --only lock,design,bench,coverage,mutants` |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (`NUM_CORES`, 8 by default); `make route` includes the timing ECO |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (`NUM_CORES`, 12 by default, at which runs repeat); `make route` includes the timing ECO |
 | `make eco` | the timing ECO alone: the router's database extracted, edited, only its touched nets routed again, and extracted again, each in its own session |
 | `make kit_copy`, `make kit_eco` | the updated kit as a copy under `build/`, and the kit-update ECO on a copy of the frozen routed database, to GDS, in `build/hagfish_home_eco` |
 | `make handoff` | the hand-off views of the frozen database in `build/handoff/base` (`HANDOFF_LEVEL=eco` and its variables for the ECO database), and the check of each timing model against full timing |
@@ -193,15 +206,14 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make unit_picture` | the placement picture with the main units in their own colours |
 | `make model` | the two Murphi models |
 
-`.ci/run` passed in 12 minutes 37 seconds from a clean checkout of commit
-15bcabd with an empty HOME, on 12 threads, and in 16 minutes 30 seconds from
-commit 295a39c beside the third pass's global routing on 12 more. The same run
-on commit bebd251 had failed: a `scan_out`
-buffer held from the stitch step made the stitch step's own repair stop
-(`RSZ-3006`), and the buffers are held only after it since 295a39c. Its quick
-flow stops after global placement, where the constraint, macro and supply
-checks run; cell legality and keep-out intrusions are judged on the full
-flow's databases.
+`.ci/run` passed in 12 minutes 24 seconds from a clean checkout of commit
+ee807b4 with an empty HOME, on 12 threads, beside the fourth pass's detailed
+routing on 12 more. Its quick flow stops after global placement, where the
+constraint, macro and supply checks run; cell legality and keep-out
+intrusions are judged on the full flow's databases. That is why it did not
+show that `scan_out` buffers held through placement stop the placement's own
+repair (`RSZ-3006`), which the fourth pass's first placement did; they are no
+longer held.
 
 The third full pass (runs/route-03) took, on 12 threads from an empty build
 folder on a machine shared with other runs: synthesis 6 minutes, floorplan and

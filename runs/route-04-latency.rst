@@ -14,6 +14,11 @@ database can remove, so this pass starts from synthesis:
 
 The pass also takes the smaller changes that route-03 showed to be needed.
 
+.. image:: pictures/units-route-04.png
+   :width: 640
+
+(placed database by unit, ``make unit_picture``)
+
 Changes
 -------
 
@@ -127,8 +132,11 @@ Flow
    * - synthesis, floorplan, placement, first try
      - stopped in placement
      - ``RSZ-3006`` in the placement's repair (above)
+   * - synthesis and floorplan
+     - 7 min
+     - with ``-nofsm``
    * - placement
-     - 25 min (beside route-03's ECO routing)
+     - 13 min (beside route-03's ECO routing)
      - setup +47.6 ps at SS with ideal clocks (route-03: +47.5)
    * - clock tree and repair
      - 8 min
@@ -136,3 +144,15 @@ Flow
        delayed; flow's 99.5th percentile 354.2 ps (route-03: 442.1); 5,613
        scan-link buffers, 3,668 hold buffers (route-03: 6,174 and 4,538);
        setup +47.1 ps (estimate)
+   * - global routing and repair
+     - 30 min
+     - no overflow (M2 45.6%, M3 46.4%, M4 33.9%, M5 19.0%, M6 20.3%, M7
+       2.2%); 844 buffers ahead of 784 scan inputs by rule, then 123 hold
+       buffers (route-03: 1,027); setup +45.4 ps, hold +8.0 ps (flow
+       estimate)
+
+The hold repair at the tree stage sat at +4.2 ps on one scan input
+(``u_wb_buffer.g_ingress[15].group_data[5]/SI``) for about 90 iterations
+while it buffered other links; it ended at the 8 ps margin with 3,668 buffers.
+After global routing, with the short scan links buffered first, the repair
+needed 123 hold buffers and 6 minutes.

@@ -156,3 +156,19 @@ The hold repair at the tree stage sat at +4.2 ps on one scan input
 while it buffered other links; it ended at the 8 ps margin with 3,668 buffers.
 After global routing, with the short scan links buffered first, the repair
 needed 123 hold buffers and 6 minutes.
+
+Check against the RTL on the global-routed database
+---------------------------------------------------
+
+``signoff run --only rtl`` with ``[files]`` naming this pass's synthesis
+netlist and its global-routed database (``5_1_grt.odb``: scan chains, copied
+clock gates, the port buffer and the repair's buffers)::
+
+    PASS  rtl          7 of 7 items passed, 803 s
+        note: compared only with scan_en = 0, test_mode = 0
+        note: behind [[retimed]], and never changed in the random cycles: snp_prb1_data[69], snp_prb2_data[70], snp_prb3_data[69], snp_prb3_data[70]
+        note: not a full proof: 597 of 54155 compare points rest on 20000 random cycles (snp_prb1_data[69], snp_prb2_data[70], snp_prb3_data[69] and 594 more)
+
+The four probe bits behind ``[[retimed]]`` are constants of their port, so no
+random cycle moves them; the points that rest on the random cycles are those
+fed by them and by the restart record's constant active bit.

@@ -28,8 +28,8 @@ database no ECO could close: its synthesis had recoded a state register, so
 the check against the RTL left 218 registers without a partner, and its clock
 tree came out about 33 ps later on the mean than route-02's, which would put
 sign-off's clock latency near 370 ps against the 350 ps limit. The fourth pass
-synthesises without the FSM pass (the rtl check passed 7 of 7 items on such a
-netlist), copies clock gates whose registers span more than 60 um, and puts a
+synthesises without the FSM pass (the rtl check passed 7 of 7 items on its
+global-routed database), copies clock gates whose registers span more than 60 um, and puts a
 `BUFx12f` at the `clk_home` port (99.5th-percentile sink arrival 354.2 ps in
 the flow's estimate after the tree, against 442.1 ps for route-03). It has
 reached detailed routing: global routing with no overflow, setup +45.4 ps and
@@ -128,8 +128,8 @@ Open (also listed in `signoff/pending`):
 - The check against the RTL: route-03's synthesis recoded the tracker's
   `read_user` into one-hot flops, which left 218 registers without a partner.
   Without the FSM pass, and with the five flops that load a constant 1 listed
-  as retimed, `rtl` passed 7 of 7 items on a synthesis netlist of the frozen
-  RTL; it has not run on a routed netlist.
+  as retimed, `rtl` passed 7 of 7 items on route-04's global-routed database;
+  it has not run on a final database.
 - Clock latency: route-03's tree would read about 370 ps against 350 at
   sign-off. Route-04's changes take 82 ps off the mean in a placement trial;
   its routed figure is not measured.

@@ -172,3 +172,10 @@ clock gates, the port buffer and the repair's buffers)::
 The four probe bits behind ``[[retimed]]`` are constants of their port, so no
 random cycle moves them; the points that rest on the random cycles are those
 fed by them and by the restart record's constant active bit.
+
+The same database through ``--only equiv,structure,crossings,size``: equiv
+(6 of 6), crossings (4 of 4) and size passed; structure failed one item,
+``[[allow]] names that match no finding: constant_output snp_prb*_data[64]``.
+Without the FSM pass synthesis no longer ties bit 6 of the probe's home entry
+to 0, so the entry that allowed it as a constant output was taken out of both
+sign-off configurations, and structure then passed 7 of 7.

@@ -142,13 +142,6 @@ reason = "zero field of the probe"
 [[allow]]
 what = "constant_output"
 names = [
-  "snp_prb*_data[64]"
-]
-reason = "home entry bit 6 of the probe: entries are numbered 0 to 63"
-
-[[allow]]
-what = "constant_output"
-names = [
   "snp_prb*_data[69]", "snp_prb*_data[70]"
 ]
 reason = "the target cluster's quadrant bits equal the port's quadrant number"

@@ -24,17 +24,17 @@ Status
 Fourth full pass (runs/route-04), in progress: the RTL of commit aa33be5 on the
 fixed outline of 259.2 by 129.6 um, built from an empty build folder with the
 flow of commit 74d6612 on 12 threads. It replaces the third pass, whose
-database no ECO could close: its synthesis had recoded a state register, so
-the check against the RTL left 218 registers without a partner, and its clock
-tree came out about 33 ps later on the mean than route-02's, which would put
+database no ECO could close: its synthesis had recoded a state register, so the
+check against the RTL left 218 registers without a partner, and its clock tree
+came out about 33 ps later on the mean than route-02's, which would put
 sign-off's clock latency near 370 ps against the 350 ps limit. The fourth pass
 synthesises without the FSM pass (the rtl check passed 7 of 7 items on its
-global-routed database), copies clock gates whose registers span more than 60 um, and puts a
-`BUFx12f` at the `clk_home` port (99.5th-percentile sink arrival 354.2 ps in
-the flow's estimate after the tree, against 442.1 ps for route-03). It has
-reached detailed routing: global routing with no overflow, setup +45.4 ps and
-hold +8.0 ps in the flow's estimate. Its timing ECO, fill, GDS and sign-off
-have not run. The block is **not signed off**.
+global-routed database), copies clock gates whose registers span more than 60
+um, and puts a `BUFx12f` at the `clk_home` port (99.5th-percentile sink arrival
+354.2 ps in the flow's estimate after the tree, against 442.1 ps for route-03).
+It has reached detailed routing: global routing with no overflow, setup +45.4
+ps and hold +8.0 ps in the flow's estimate. Its timing ECO, fill, GDS and
+sign-off have not run. The block is **not signed off**.
 
 The third pass (runs/route-03) was routed to fill. Its timing ECO stopped
 twice with `DRT-1231` on an untouched pin; routing every net again within its

@@ -4,10 +4,11 @@
 #   flow/eco_route.sh RESULTS_DIR LOG_DIR OUTPUT_ODB ATTEMPTS ORFS-COMMAND...
 #
 # Each attempt runs flow/eco_route.tcl through the flow's own Makefile (the
-# command that follows ATTEMPTS, without its target). When an attempt stops
-# with DRT-1231 on a pin, the pin is added to RESULTS_DIR/eco_access_pins.txt,
-# and the next attempt routes the nets of that pin's cell again as well. Any
-# other failure, or DRT-1231 on every attempt, fails.
+# command that follows ATTEMPTS, without its target). When an attempt reports
+# DRT-1231 on a pin, the pin is added to RESULTS_DIR/eco_access_pins.txt and
+# the attempt is stopped, since the router goes on with its iteration after
+# the message; the next attempt routes the nets of that pin's cell again as
+# well. Any other failure, or DRT-1231 in every attempt, fails.
 set -u
 if [ $# -lt 5 ]; then
     echo "usage: $0 RESULTS_DIR LOG_DIR OUTPUT_ODB ATTEMPTS ORFS-COMMAND..." >&2
@@ -24,8 +25,22 @@ rm -f "$pins"
 
 for attempt in $(seq 1 "$attempts"); do
     log=$logs/5_2_eco_route$attempt.log
-    if "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_eco_route$attempt \
-        ECO_EDIT_DB=5_2_eco_edit.odb ECO_ACCESS_PINS="$pins" ECO_OUTPUT_DB="$output"; then
+    rm -f "$log"
+    setsid "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_eco_route$attempt \
+        ECO_EDIT_DB=5_2_eco_edit.odb ECO_ACCESS_PINS="$pins" ECO_OUTPUT_DB="$output" &
+    session=$!
+    stopped=0
+    while kill -0 "$session" 2>/dev/null; do
+        if [ -f "$log" ] && grep -q '^\[ERROR DRT-1231\]' "$log"; then
+            kill -TERM -- "-$session" 2>/dev/null
+            stopped=1
+            break
+        fi
+        sleep "${ECO_ROUTE_POLL:-20}"
+    done
+    wait "$session"
+    status=$?
+    if [ "$status" -eq 0 ] && [ "$stopped" -eq 0 ]; then
         echo "eco route: routed in attempt $attempt"
         exit 0
     fi

@@ -151,11 +151,52 @@ Flow
        buffers (route-03: 1,027); setup +45.4 ps, hold +8.0 ps (flow
        estimate)
 
+   * - detailed routing
+     - 92 min
+     - 23,059 violations after the first iteration, 2,817, 1,853, 17, 7, 7,
+       and none after the seventh; 647,961 um of wire (route-03: 659,034)
+   * - timing ECO, first routing attempt
+     - 5 min extraction, 5 min edits, 24 min routing (stopped)
+     - ``DRT-1231`` on an untouched scan enable pin (below)
+
 The hold repair at the tree stage sat at +4.2 ps on one scan input
 (``u_wb_buffer.g_ingress[15].group_data[5]/SI``) for about 90 iterations
 while it buffered other links; it ended at the 8 ps margin with 3,668 buffers.
 After global routing, with the short scan links buffered first, the repair
 needed 123 hold buffers and 6 minutes.
+
+Routed database and timing ECO
+------------------------------
+
+The project's extraction of the router's database::
+
+    eco before slow: setup WNS 17.3 ps TNS 0.0 ps, hold WNS -12.0 ps TNS -12.0 ps
+    eco before fast: setup WNS 331.0 ps TNS 0.0 ps, hold WNS -9.5 ps TNS -91.7 ps
+
+Setup came out 28.1 ps below the global-route estimate (route-03: 22.3 ps
+below), and hold at FF 9.5 ps short. The ECO's edits, with its setup margin
+of 50 ps::
+
+    eco: clock leaf clknet_1_1__leaf_u_tracker.g_entry\[18\].fields_clk, 9 sinks, worst slew 145.4 ps at SS, split
+    eco: 1 clock leaves split
+    [INFO RSZ-0038] Inserted 2 buffers in 4 nets.
+    hold fix: 7 buffers ahead of 6 scan inputs
+    [INFO RSZ-0032] Inserted 46 hold buffers.
+        final |       0 |      20 |        0 |      0 |     0 |    +0.0% |   50.014 | ...
+    [INFO RSZ-0051] Resized 20 instances: 4 up, 0 up match, 0 down, 16 VT
+    eco: 84691 cells held, 60 cells new, moved or resized, 129 nets to route again, and 518 nets of their neighbours
+
+Its first routing attempt (``flow/eco_route.sh``) reported, 20 minutes into
+the first iteration::
+
+    [ERROR DRT-1231] Pin u_tracker.g_entry\[3\].cluster_field\[1\]$_DFF_P_/SE does not have access point
+
+The router went on with its iteration after the message, so the session was
+stopped by hand after 24 minutes, and the script started its second attempt
+with that flop's nets destroyed as well. As on route-03, no cell within 3 um
+of the flop had changed, and the scan enable net of its pin (14 pins) had
+kept its wire. Both passes' failures were on the scan enable pin of an
+``SDFHx1`` flop.
 
 Check against the RTL on the global-routed database
 ---------------------------------------------------

@@ -99,6 +99,13 @@ run_bench tb_home_tracker_drop "$rtl/home_tracker.sv" "$rtl/home_sram_2p_128x64.
 run_bench tb_home_sram_reset "$rtl/home_sram_2p_128x64.sv" "$rtl/home_sram_1p_128x64.sv" "$rtl/home_reset_sync.sv" \
   "$rtl/home_clock_gate.sv" "$models/fakeregfile_128x64.sv" "$models/fakeram7_128x64.sv"
 
+# ECO ROUTING RETRY
+# flow/eco_route.sh against a stand-in for the flow; a copy that does not list
+# the reported pin fails it.
+if ! bash "$root/tests/unit/eco_route_retry.sh"; then
+  status=1
+fi
+
 if [ "$status" -ne 0 ]; then
   echo "FAIL unit tests"
   exit 1

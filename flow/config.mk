@@ -116,9 +116,10 @@ export ECO_CLOCK_SLEW = 57
 # and their neighbours' nets) or all (every signal net, within the guides that
 # the unchanged nets keep). On route-03 the touched routing stopped twice with
 # DRT-1231 on an untouched pin, and all routed clean but lost 13.6 ps of setup
-# against the edit's estimate (runs/route-03). With touched, each DRT-1231
-# adds the pin's cell to the nets routed again, up to ECO_ROUTE_ATTEMPTS
-# routings (mk/flow.mk, flow/eco_route.sh).
+# against the edit's estimate (runs/route-03). With touched, the scan enable
+# nets are routed again as well, since every DRT-1231 so far named a scan
+# enable pin, and each DRT-1231 adds the pin's cell to the nets routed again,
+# up to ECO_ROUTE_ATTEMPTS routings (mk/flow.mk, flow/eco_route.sh).
 export ECO_ROUTE ?= touched
 
 # FINISH

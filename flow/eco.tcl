@@ -221,10 +221,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [concat [dict values $touched] [dict values $neighbours]] {
+# SCAN ENABLE NETS
+# Each routing of a touched-nets ECO that stopped with DRT-1231 named the scan
+# enable pin of an SDFHx1 flop that nothing had touched, on a net that had
+# kept its wire: once on route-03, twice on route-04, each time another flop
+# (runs/route-04). Every net that reaches a scan flop's SE pin is routed again
+# too. Scan enable is held by case analysis in the functional mode, so these
+# routes do not move functional timing; shift runs at 10 ns.
+set scan_enable {}
+foreach inst [$block getInsts] {
+  if {![string match "SDF*" [[$inst getMaster] getName]]} { continue }
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL"} { continue }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] && ![dict exists $neighbours [$net getName]]} {
+    dict set scan_enable [$net getName] $net
+  }
+}
+foreach net [concat [dict values $touched] [dict values $neighbours] [dict values $scan_enable]] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [dict size $touched] nets to route again, and [dict size $neighbours] nets of their neighbours"
+puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [dict size $touched] nets to route again, [dict size $neighbours] nets of their neighbours and [dict size $scan_enable] scan enable nets"
 
 # EVERY WIRE, WHEN ECO_ROUTE IS all
 # The second routed ECO of the third pass, with the neighbours' nets routed

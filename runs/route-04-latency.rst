@@ -158,6 +158,13 @@ Flow
    * - timing ECO, first routing attempt
      - 5 min extraction, 5 min edits, 24 min routing (stopped)
      - ``DRT-1231`` on an untouched scan enable pin (below)
+   * - timing ECO, second routing attempt
+     - 53 min (stopped)
+     - ``DRT-1231`` on another untouched scan enable pin at the end of the
+       first iteration
+   * - timing ECO, third routing attempt
+     - stopped by hand after a few minutes
+     - the session's time ran out
 
 The hold repair at the tree stage sat at +4.2 ps on one scan input
 (``u_wb_buffer.g_ingress[15].group_data[5]/SI``) for about 90 iterations
@@ -193,10 +200,25 @@ the first iteration::
 
 The router went on with its iteration after the message, so the session was
 stopped by hand after 24 minutes, and the script started its second attempt
-with that flop's nets destroyed as well. As on route-03, no cell within 3 um
-of the flop had changed, and the scan enable net of its pin (14 pins) had
-kept its wire. Both passes' failures were on the scan enable pin of an
-``SDFHx1`` flop.
+with that flop's nets destroyed as well (``flow/eco_route.sh`` now stops an
+attempt itself as soon as the message appears). As on route-03, no cell
+within 3 um of the flop had changed, and the scan enable net of its pin (14
+pins) had kept its wire. The second attempt routed the first iteration to its
+end (1,534 markers at 90%) and then stopped::
+
+    [ERROR DRT-1231] Pin u_wb_buffer.g_slot\[36\].cluster_field\[3\]$_DFF_P_/SE does not have access point
+    Error: eco_route.tcl, 34 DRT-1231
+    eco route: attempt 2 stopped with DRT-1231 on u_wb_buffer.g_slot\[36\].cluster_field\[3\]$_DFF_P_/SE; the nets of its cell are routed again
+
+Each retry costs up to an hour and names another flop, so the retries alone
+do not converge here. All three failures so far, on two passes, are on the
+``SE`` pin of an ``SDFHx1`` flop on an untouched scan enable net that kept its
+wire. The ECO's edit step now destroys the wires of every net that reaches a
+scan flop's ``SE`` pin as well (``flow/eco.tcl``, section Scan enable nets),
+with the retries kept behind it. That change has not run: the third attempt
+was stopped when the session's time ran out, so route-04 has no routed ECO,
+fill, GDS or sign-off run yet. Its router database (``5_2_drt.odb``) is
+where the next ECO starts.
 
 Check against the RTL on the global-routed database
 ---------------------------------------------------

@@ -278,3 +278,23 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 
      - :doc:`route-04-latency`
+   * - route-04 fourth full pass
+     - aa33be5, flow 74d6612
+     - detailed routing
+     - +17.3 (project extraction)
+     - 0.000
+     - -9.5 (project extraction, FF)
+     - 0
+     - 0 (router)
+     - 
+     - :doc:`route-04-latency`
+   * - route-04 timing ECO, routing attempts 1 and 2
+     - ee807b4, 1e0fa13
+     - ECO detailed routing, stopped (DRT-1231 on two scan enable pins)
+     - +50.0 after repair (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-04-latency`

@@ -32,9 +32,13 @@ synthesises without the FSM pass (the rtl check passed 7 of 7 items on its
 global-routed database), copies clock gates whose registers span more than 60
 um, and puts a `BUFx12f` at the `clk_home` port (99.5th-percentile sink arrival
 354.2 ps in the flow's estimate after the tree, against 442.1 ps for route-03).
-It has reached detailed routing: global routing with no overflow, setup +45.4
-ps and hold +8.0 ps in the flow's estimate. Its timing ECO, fill, GDS and
-sign-off have not run. The block is **not signed off**.
+Detailed routing ended with no violation; the project's extraction then read
++17.3 ps of setup at SS and -9.5 ps of hold at FF. Its timing ECO repaired to
++50.0 ps of setup in its estimate with 60 changed cells, but its routing
+stopped twice with `DRT-1231` on the scan enable pin of an untouched flop, each
+time another one. The ECO now also routes every scan enable net again (not yet
+run), so route-04 has no routed ECO, fill, GDS or sign-off run. The block is
+**not signed off**.
 
 The third pass (runs/route-03) was routed to fill. Its timing ECO stopped
 twice with `DRT-1231` on an untouched pin; routing every net again within its
@@ -42,8 +46,8 @@ guides then came out clean, but at +31.7 ps of setup at SS and -2.0 ps of hold
 at FF in the project's extraction, since every net took a new route. The ECO
 now routes only the touched nets and their neighbours' again, and routes once
 more after each `DRT-1231` with the reported cell's nets as well
-(`flow/eco_route.sh`); that has not run yet. No sign-off run was made on
-route-03.
+(`flow/eco_route.sh`); on route-04 that stopped twice (above). No sign-off run
+was made on route-03.
 
 No routed database is frozen yet: the database freeze follows a whole sign-off
 run of route-04 after its ECO.
@@ -114,11 +118,12 @@ rule before each hold repair, repair margins from route-02's extraction, and
 the timing ECO between detailed routing and fill with a setup margin of 50 ps.
 
 Open (also listed in `signoff/pending`):
-- route-04 is not finished: detailed routing, the timing ECO (its routing of
-  touched nets with a new try after each `DRT-1231` has not run on any
-  database), fill, GDS, the whole sign-off run with `--record`, the own checks
-  with their bad cases and the hand-off views. No `make signoff` has run from
-  an empty build folder on this RTL, and no routed database is frozen.
+- route-04 is not finished: the routing of its timing ECO stopped twice with
+  `DRT-1231` on untouched scan enable pins; the ECO's rule that routes every
+  scan enable net again has not run. Fill, GDS, the whole sign-off run with
+  `--record`, the own checks with their bad cases and the hand-off views have
+  not run. No `make signoff` has run from an empty build folder on this RTL,
+  and no routed database is frozen.
 - Setup, hold, slew, `scan_out` buffers and clock slew stand open with
   route-02's sign-off figures. Route-03's ECO left +31.7 ps of setup at SS
   and -2.0 ps of hold at FF in the project's extraction.
@@ -206,9 +211,10 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make unit_picture` | the placement picture with the main units in their own colours |
 | `make model` | the two Murphi models |
 
-`.ci/run` passed in 12 minutes 24 seconds from a clean checkout of commit
-ee807b4 with an empty HOME, on 12 threads, beside the fourth pass's detailed
-routing on 12 more. Its quick flow stops after global placement, where the
+`.ci/run` passed in 16 minutes 4 seconds from a clean checkout of commit
+1e0fa13 with an empty HOME, on 12 threads, beside the fourth pass's ECO
+routing on 12 more, and in 12 minutes 24 seconds from commit ee807b4 beside its
+detailed routing. Its quick flow stops after global placement, where the
 constraint, macro and supply checks run; cell legality and keep-out
 intrusions are judged on the full flow's databases. That is why it did not
 show that `scan_out` buffers held through placement stop the placement's own

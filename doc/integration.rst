@@ -341,11 +341,12 @@ The frozen routed database is rebuilt from the repository with ``make route``
 (and ``make final`` for fill, the final report and GDS) into
 ``build/hagfish_home``. ``make route`` includes the timing ECO, which extracts
 the router's database, repairs slew, hold and setup on the extracted
-parasitics, places only new and resized cells, routes only their nets and
-their neighbours' nets again, and extracts the result. When the router stops
-with ``DRT-1231`` (a pin without access point) on an untouched pin,
-``flow/eco_route.sh`` routes again with that cell's nets as well, up to four
-times. The commit that rebuilds the frozen database is named in
+parasitics, places only new and resized cells, routes their nets, their
+neighbours' nets and every scan enable net again, and extracts the result.
+When the router stops with ``DRT-1231`` (a pin without access point) on an
+untouched pin, ``flow/eco_route.sh`` routes again with that cell's nets as
+well, up to four times. The scan enable nets were added after two such stops
+on route-04 and have not yet run in an ECO (runs/route-04). The commit that rebuilds the frozen database is named in
 the README. A flow run repeats exactly at a fixed thread count, so it is run on
 12 threads (``NUM_CORES``, 12 by default).
 

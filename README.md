@@ -211,10 +211,10 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make unit_picture` | the placement picture with the main units in their own colours |
 | `make model` | the two Murphi models |
 
-`.ci/run` passed in 16 minutes 4 seconds from a clean checkout of commit
-1e0fa13 with an empty HOME, on 12 threads, beside the fourth pass's ECO
-routing on 12 more, and in 12 minutes 24 seconds from commit ee807b4 beside its
-detailed routing. Its quick flow stops after global placement, where the
+`.ci/run` passed in 13 minutes from a clean checkout of commit eb9485f with
+an empty HOME, on 12 threads, alone on the machine; in 16 minutes 4 seconds
+from commit 1e0fa13 beside the fourth pass's ECO routing on 12 more; and in 12
+minutes 24 seconds from commit ee807b4 beside its detailed routing. Its quick flow stops after global placement, where the
 constraint, macro and supply checks run; cell legality and keep-out
 intrusions are judged on the full flow's databases. That is why it did not
 show that `scan_out` buffers held through placement stop the placement's own

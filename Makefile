@@ -1,6 +1,6 @@
 DESIGN     := hagfish_home
 CONFIG     := signoff/$(DESIGN).toml
-NUM_CORES  ?= 8
+NUM_CORES  ?= 12
 export NUM_CORES
 
 .PHONY: all test unit ci ci_flow early floorcheck clean

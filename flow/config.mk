@@ -102,25 +102,25 @@ export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
-# On extracted parasitics. Hold keeps 3 ps for the difference from sign-off's
-# own extraction. The setup margin is design review D12's aim: on route-03 the
-# kit update cost 38.3 ps of setup at SS, so an ECO that aimed at 40 ps would
-# leave about 2 on the updated kit.
-export ECO_SETUP_MARGIN = 50
-export ECO_HOLD_MARGIN = 3
+# On extracted parasitics. The ECO routes every signal net again within its
+# guides (ECO_ROUTE = all), since routing only the touched nets kept stopping
+# with DRT-1231 on pins that nothing had touched: twice on route-03, twice on
+# route-04, and a third time on route-04 on a scan input pin after every scan
+# enable net had been routed again as well (runs/route-04). The other choice,
+# touched, routes the touched nets, their neighbours' nets and every scan
+# enable net, and flow/eco_route.sh adds the cell of each pin reported by
+# DRT-1231, up to ECO_ROUTE_ATTEMPTS routings.
+export ECO_ROUTE ?= all
+# Routed again in full, route-03 came out 13.6 ps of setup at SS and about 5 ps of
+# hold at FF below the edit's estimate. The setup margin is design review
+# D12's aim of 50 ps plus 10 of that loss. The hold margin is the 3 ps kept
+# for sign-off's own extraction plus those 5.
+export ECO_SETUP_MARGIN = 60
+export ECO_HOLD_MARGIN = 8
 export ECO_SLEW_MARGIN = 10
 # A leaf above 57 ps of clock slew at SS is split. On route-02's worst leaf SS
 # read 94.0 ps where TT, which the limit of 60 ps applies to, read 90.7.
 export ECO_CLOCK_SLEW = 57
-# Nets that the ECO's detailed routing routes again: touched (the touched nets
-# and their neighbours' nets) or all (every signal net, within the guides that
-# the unchanged nets keep). On route-03 the touched routing stopped twice with
-# DRT-1231 on an untouched pin, and all routed clean but lost 13.6 ps of setup
-# against the edit's estimate (runs/route-03). With touched, the scan enable
-# nets are routed again as well, since every DRT-1231 so far named a scan
-# enable pin, and each DRT-1231 adds the pin's cell to the nets routed again,
-# up to ECO_ROUTE_ATTEMPTS routings (mk/flow.mk, flow/eco_route.sh).
-export ECO_ROUTE ?= touched
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

@@ -1,5 +1,4 @@
 DESIGN    ?= hagfish_home
-NUM_CORES ?= 12
 
 FLOW_WORK    ?= build/$(DESIGN)
 FLOW_RTL     ?= $(sort $(wildcard rtl/*.sv))

@@ -341,12 +341,13 @@ The frozen routed database is rebuilt from the repository with ``make route``
 (and ``make final`` for fill, the final report and GDS) into
 ``build/hagfish_home``. ``make route`` includes the timing ECO, which extracts
 the router's database, repairs slew, hold and setup on the extracted
-parasitics, places only new and resized cells, routes their nets, their
-neighbours' nets and every scan enable net again, and extracts the result.
-When the router stops with ``DRT-1231`` (a pin without access point) on an
-untouched pin, ``flow/eco_route.sh`` routes again with that cell's nets as
-well, up to four times. The scan enable nets were added after two such stops
-on route-04 and have not yet run in an ECO (runs/route-04). The commit that rebuilds the frozen database is named in
+parasitics, places only new and resized cells, and routes every signal net
+again within its guides, the touched nets on new guides. It then extracts the
+result. Routing only the touched nets, their neighbours' and the scan enable
+nets (``ECO_ROUTE = touched``) stopped with ``DRT-1231`` (a pin without access
+point) on an untouched pin in each of five attempts on route-03 and route-04,
+so a full re-route is the default, and the ECO's margins cover what a full
+re-route cost route-03 (runs/route-04). The commit that rebuilds the frozen database is named in
 the README. A flow run repeats exactly at a fixed thread count, so it is run on
 12 threads (``NUM_CORES``, 12 by default).
 
@@ -363,7 +364,8 @@ The kit update is applied at build time, never to the installed kit:
    platform: each banned instance is swapped in place to the LVT cell of the
    same function and size, the database is extracted with the raised
    capacitance, slew, hold and setup are repaired at SS and FF, only new and
-   resized cells are placed and only their nets routed again. Fill, the final
+   resized cells are placed, and the nets are routed again as in the timing
+ECO. Fill, the final
    report and GDS follow on the same copy, and the results the ECO's sign-off
    reads are copied to ``build/hagfish_home_eco``.
 #. ``make signoff_eco`` signs the ECO database off against

@@ -43,8 +43,12 @@ eco_check:
 # The frozen routed database, before fill, is copied into a flow folder of its
 # own and taken through one ECO round on the updated kit copy: banned cells
 # swapped in place, extraction with the raised capacitance, repair, and the
-# touched nets routed again (flow/eco_route.sh). Fill, final report and GDS follow on the
-# same kit copy. The results the ECO's sign-off reads are copied to ECO_WORK.
+# routing of flow/eco_route.sh (every signal net within its guides, as the
+# timing ECO's ECO_ROUTE sets). Fill, final report and GDS follow on the same
+# kit copy. The results the ECO's sign-off reads are copied to ECO_WORK.
+# A full re-route cost route-03 13.6 ps of setup and about 5 ps of hold
+# against the edit's estimate, so the repair aims 15 ps of setup and 8 ps of
+# hold above zero on the updated kit.
 KIT_ECO_FLOW    = $(ECO_WORK)/flow
 KIT_ECO_RESULTS = $(KIT_ECO_FLOW)/results/asap7/$(DESIGN)/base
 KIT_ECO_GDS     = $(ECO_WORK)/6_final.gds
@@ -54,7 +58,7 @@ KIT_ORFS = $(MAKE) -j1 --no-print-directory -C $(KIT_ECO_FLOW) -f $(FLOW_HOME)/M
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	PLATFORM_DIR=$(abspath $(KIT_COPY)) \
-	ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 ECO_SLEW_MARGIN=10
+	ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10
 
 .PHONY: kit_copy kit_eco
 

@@ -54,11 +54,13 @@ Changes
        (``flow/pre_grt.tcl``)
      - route-03's repair there sat at -17.8 ps on one scan link for about
        1,070 iterations and added about 900 buffers that did not move it
-   * - ECO setup margin 50 ps (``flow/config.mk``)
+   * - ECO setup margin 50 ps (``flow/config.mk``), 60 ps after the third
+       routing attempt
      - design review D12's aim; the update cost route-03 38.3 ps
-   * - ECO routes every net within its guides (``ECO_ROUTE = all``)
-     - route-03's ECO routing stopped twice with ``DRT-1231`` on an untouched
-       pin (runs/route-03)
+   * - ECO routes every net within its guides (``ECO_ROUTE = all``), with
+       margins of 60 ps of setup and 8 ps of hold
+     - the ECO's routing of only the touched nets stopped with ``DRT-1231`` on
+       an untouched pin twice on route-03 and three times on this pass (below)
 
 Clock latency
 -------------
@@ -165,6 +167,10 @@ Flow
    * - timing ECO, third routing attempt
      - stopped by hand after a few minutes
      - the session's time ran out
+   * - timing ECO, every scan enable net routed again, 8 threads
+     - 4 min extraction, 5 min edits, 1 h 36 min routing (stopped)
+     - 8,943 violations after the first iteration, 910 after the second,
+       then ``DRT-1231`` on an untouched scan input pin (below)
 
 The hold repair at the tree stage sat at +4.2 ps on one scan input
 (``u_wb_buffer.g_ingress[15].group_data[5]/SI``) for about 90 iterations
@@ -211,14 +217,32 @@ end (1,534 markers at 90%) and then stopped::
     eco route: attempt 2 stopped with DRT-1231 on u_wb_buffer.g_slot\[36\].cluster_field\[3\]$_DFF_P_/SE; the nets of its cell are routed again
 
 Each retry costs up to an hour and names another flop, so the retries alone
-do not converge here. All three failures so far, on two passes, are on the
+do not converge here. All three failures so far, on two passes, were on the
 ``SE`` pin of an ``SDFHx1`` flop on an untouched scan enable net that kept its
-wire. The ECO's edit step now destroys the wires of every net that reaches a
-scan flop's ``SE`` pin as well (``flow/eco.tcl``, section Scan enable nets),
-with the retries kept behind it. That change has not run: the third attempt
-was stopped when the session's time ran out, so route-04 has no routed ECO,
-fill, GDS or sign-off run yet. Its router database (``5_2_drt.odb``) is
-where the next ECO starts.
+wire. The edit step then destroyed the wires of every net that reaches a scan
+flop's ``SE`` pin as well (``flow/eco.tcl``, section Scan enable nets), and
+the ECO ran again with the same edits (``make route``, 8 threads)::
+
+    eco: 84691 cells held, 60 cells new, moved or resized, 129 nets to route again, 518 nets of their neighbours and 1631 scan enable nets
+    [INFO DRT-0199]   Number of violations = 8943.
+    [INFO DRT-0199]   Number of violations = 910.
+    [ERROR DRT-1231] Pin u_wb_buffer.drain_queue\[0\]\[7\]$_DFFE_PP_/SI does not have access point
+
+This time the first iteration passed, and the third stopped after 1 h 36 min
+on the scan input of a flop whose net nothing had touched. In the router's
+source (``FlexDRWorker::initNets_searchRepair`` and ``initNet_term_helper``)
+a routing window that starts from kept wires takes as a net's pins those that
+a kept wire ends on inside the window, and stops with this message when none
+of such a pin's access points lies inside the window. We take the cause to be
+a kept wire that meets a pin at a point that the new session's pin access no
+longer offers; that was not shown on the database. Which pin it hits depends
+on the windows of each iteration, which fits each attempt naming another
+flop, and routing the reported cell's nets again cannot converge at an hour
+or more per attempt. The ECO now routes every signal net again within its
+guides (``ECO_ROUTE = all``, the default), the remedy that routed route-03
+clean. Since route-03 lost 13.6 ps of setup and about 5 ps of hold against its
+edit's estimate that way, the ECO's margins rose to 60 ps of setup and 8 ps
+of hold (``flow/config.mk``).
 
 Check against the RTL on the global-routed database
 ---------------------------------------------------

@@ -113,10 +113,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 export ECO_ROUTE ?= all
 # Routed again in full, route-03 came out 13.6 ps of setup at SS and about 5 ps of
 # hold at FF below the edit's estimate. The setup margin is design review
-# D12's aim of 50 ps plus 10 of that loss. The hold margin is the 3 ps kept
-# for sign-off's own extraction plus those 5.
+# D12's aim of 50 ps plus 10 of that loss. Route-04's full re-route came out
+# at +52.9 ps of setup at SS and +1.1 ps of hold at FF in sign-off against an
+# estimate of +62.8 and +8.0 ps, so the hold margin is 10 ps.
 export ECO_SETUP_MARGIN = 60
-export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 # A leaf above 57 ps of clock slew at SS is split. On route-02's worst leaf SS
 # read 94.0 ps where TT, which the limit of 60 ps applies to, read 90.7.

@@ -154,7 +154,14 @@ global_connect
 # repair, then setup with hold kept. The margins stand for the difference
 # between this extraction and signoff's, and for what the frozen database
 # keeps for the kit update (ECO_SETUP_MARGIN).
+#
+# The repair skips nets that the case analysis makes constant, but sign-off
+# judges their slew in every mode: on route-04 the test_mode port drove one
+# inverter 215 um away at 1.08 ns. The test ports' case analysis is lifted for
+# the slew repair only.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 fix_scan_hold $::env(ECO_HOLD_MARGIN) eco_scan_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 2000 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations 2000 -verbose

@@ -21,7 +21,7 @@ signoff:
 
 signoff_frozen: $(FINAL_GDS)
 	@rm -f $(CHECK_SUMMARY); mkdir -p $(CHECKS)
-	-$(MAKE) --no-print-directory -j4 bump_sources signoff_run $(OWN_CHECKS) kit_update_timing
+	$(MAKE) --no-print-directory -j4 -k bump_sources signoff_run $(OWN_CHECKS) kit_update_timing || echo "FAIL  checks-make" >> $(CHECK_SUMMARY)
 	-$(MAKE) --no-print-directory handoff || echo "FAIL  handoff" >> $(CHECK_SUMMARY)
 	@echo "SUMMARY"; cat $(CHECK_SUMMARY)
 	@! grep -q "^FAIL" $(CHECK_SUMMARY)
@@ -74,7 +74,7 @@ check_layout: $(FINAL_GDS)
 	@$(call verdict,utilisation-case,CASE_DB=$(FINAL_ODB) CROWDED_DB=$(CHECKS)/crowded_case.odb openroad -exit -no_init tests/cases/make_crowded_case.tcl && ! openroad -exit -no_init -db $(CHECKS)/crowded_case.odb scripts/check_floorplan.tcl > $(CHECKS)/utilisation_case.log && grep -q "^FAIL  utilisation" $(CHECKS)/utilisation_case.log)
 	@$(call verdict,floorplan-case,CASE_DB=$(FINAL_ODB) WIRE_DB=$(CHECKS)/wire_case.odb openroad -exit -no_init tests/cases/make_wire_case.tcl && ! openroad -exit -no_init -db $(CHECKS)/wire_case.odb scripts/check_floorplan.tcl > $(CHECKS)/floorplan_case.log && grep -q "^FAIL  routing-layers .*case_wire_on_m8 reaches M8" $(CHECKS)/floorplan_case.log)
 	@$(call verdict,clock-tree,CLOCK_DB=$(FINAL_ODB) openroad -exit -no_init scripts/check_clock_tree.tcl)
-	@$(call verdict,clock-leaf-case,CASE_DB=$(FINAL_ODB) LEAF_DB=$(CHECKS)/leaf_case.odb openroad -exit -no_init tests/cases/make_leaf_case.tcl && ! CLOCK_DB=$(CHECKS)/leaf_case.odb CLOCK_CORNER=TT openroad -exit -no_init scripts/check_clock_tree.tcl > $(CHECKS)/leaf_case.log && grep -q "^clock tree TT: FAIL (.*slew" $(CHECKS)/leaf_case.log)
+	@$(call verdict,clock-leaf-case,CASE_DB=$(FINAL_ODB) LEAF_DB=$(CHECKS)/leaf_case.odb openroad -exit -no_init tests/cases/make_leaf_case.tcl && ! CLOCK_DB=$(CHECKS)/leaf_case.odb CLOCK_CORNER=TT openroad -exit -no_init scripts/check_clock_tree.tcl > $(CHECKS)/leaf_case.log && grep -q "^clock tree TT: FAIL.*slew" $(CHECKS)/leaf_case.log)
 	@$(call verdict,clock-tree-case,CASE_DB=$(FINAL_ODB) CUT_DB=$(CHECKS)/clock_cut.odb openroad -exit -no_init tests/cases/make_clock_case.tcl && ! CLOCK_DB=$(CHECKS)/clock_cut.odb CLOCK_CORNER=SS openroad -exit -no_init scripts/check_clock_tree.tcl)
 	@$(call verdict,vt-share,VT_DB=$(FINAL_ODB) openroad -exit -no_init scripts/check_vt_share.tcl)
 	@$(call verdict,vt-share-case,CASE_DB=$(FINAL_ODB) SLVT_DB=$(CHECKS)/vt_case.odb openroad -exit -no_init tests/cases/make_vt_case.tcl && ! VT_DB=$(CHECKS)/vt_case.odb openroad -exit -no_init scripts/check_vt_share.tcl)

@@ -171,6 +171,18 @@ Flow
      - 4 min extraction, 5 min edits, 1 h 36 min routing (stopped)
      - 8,943 violations after the first iteration, 910 after the second,
        then ``DRT-1231`` on an untouched scan input pin (below)
+   * - timing ECO, every net routed again, 12 threads
+     - 3 min extraction, 4 min edits, 1 h 46 min routing, 3 min extraction
+     - 404 cells new, moved or resized; 22,731 violations after the first
+       iteration, none after the eighth; setup +52.9 ps, hold +3.6 ps
+       (project's extraction)
+   * - fill, final report, GDS
+     - 6 min
+     -
+   * - sign-off run and own checks
+     - 26 min, then the hand-off views (23 min)
+     - SIGNOFF FAIL: slew on ``test_mode``, one DRC marker; the SS timing
+       model 5.5 ps off on one port (below)
 
 The hold repair at the tree stage sat at +4.2 ps on one scan input
 (``u_wb_buffer.g_ingress[15].group_data[5]/SI``) for about 90 iterations
@@ -243,6 +255,166 @@ guides (``ECO_ROUTE = all``, the default), the remedy that routed route-03
 clean. Since route-03 lost 13.6 ps of setup and about 5 ps of hold against its
 edit's estimate that way, the ECO's margins rose to 60 ps of setup and 8 ps
 of hold (``flow/config.mk``).
+
+ECO routed in full and sign-off
+------------------------------
+
+The ECO then ran from the router's database again (``make signoff_frozen``,
+12 threads, commit 1077639). With the higher margins its edits were larger::
+
+    hold fix: 194 buffers ahead of 193 scan inputs
+    [INFO RSZ-0032] Inserted 200 hold buffers.
+        final |       0 |      33 |        0 |      0 |     2 |    +0.0% |   62.786 | ...
+    [INFO RSZ-0051] Resized 33 instances: 8 up, 0 up match, 0 down, 25 VT
+    eco: 84688 cells held, 404 cells new, moved or resized, 817 nets to route again, 5780 nets of their neighbours and 1310 scan enable nets
+    eco: ECO_ROUTE all, the wires of 77879 more nets destroyed; every net is routed again within its guides
+
+Detailed routing needed one attempt, 1 h 46 min and 33.6 GB at its peak::
+
+    [INFO DRT-0199]   Number of violations = 22731.
+    [INFO DRT-0199]   Number of violations = 2841.
+    [INFO DRT-0199]   Number of violations = 1913.
+    [INFO DRT-0199]   Number of violations = 52.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    eco after slow: setup WNS 52.9 ps TNS 0.0 ps, hold WNS 25.1 ps TNS 0.0 ps
+    eco after fast: setup WNS 332.0 ps TNS 0.0 ps, hold WNS 3.6 ps TNS 0.0 ps
+
+Fill, the final report and GDS followed, then the whole sign-off run with
+``--record`` beside the own checks (26 min)::
+
+    FAIL  electrical   7 of 14 items passed, 293 s
+            fail slew/func/SS: 2 pins over; worst _082303_/A 1.078 ns (at most 0.32), test_mode 0.4654 ns (at most 0.32)
+    FAIL  slack        42 of 44 items passed, 300 s
+            fail pending/setup/*: nothing fails under the pending row hagfish_home:slack:setup/*: remove the row
+    FAIL  drc          3 of 4 items passed, 742 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (196.62, 51.67) in hagfish_home; stock blocks have none
+    FAIL  rtl          7 of 8 items passed, 1350 s
+            fail pending/*: nothing fails under the pending row hagfish_home:rtl: remove the row
+    FAIL  clocks       10 of 11 items passed, 1577 s
+            fail pending/slew/*: nothing fails under the pending row hagfish_home:clocks:slew/*: remove the row
+    SIGNOFF FAIL hagfish_home (not signed off): 23 passed; failed: rtl, drc, slack, clocks, electrical; ...
+
+Every item that route-02 left open now passes except slew, and the only
+other failure is one DRC marker. The rest of the failures are pending rows
+with nothing under them, which the pending list no longer has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - route-02 (sign-off)
+     - route-04 (sign-off)
+   * - setup at SS
+     - 0 ps
+     - -6.6 ps
+     - +52.9 ps (``u_tracker.drain_space_seen`` to ``forward_slot[0]``)
+   * - hold at FF
+     - 0 ps
+     - -1.9 ps
+     - +1.1 ps (``dat_in_hdr[10]`` to ``u_wb_buffer.arrival_address[8]``)
+   * - clock latency, skew at SS
+     - 350 ps, 80 ps
+     - 337 ps, 62.9 ps
+     - 295.3 ps, 61.5 ps (port skew 30.1 ps, limit 62.5)
+   * - clock slew at TT
+     - 60 ps
+     - 90.7 ps
+     - 47.1 ps
+   * - slew
+     - 0.32 ns
+     - 9 pins over
+     - 1 pin and 1 port over (``test_mode``, below)
+   * - ``scan_out`` port buffers
+     - every port
+     - 10 missing
+     - none missing
+   * - check against the RTL
+     - pass
+     - 3 of 6 items
+     - pass (596 of 54,155 points on random cycles)
+   * - DRC, judged markers
+     - 0
+     - 0
+     - 1 (``V1.S.2``, 68 of 338 windows)
+   * - static IR drop, VDD and VSS
+     - 2.5%
+     - 1.81%
+     - 1.61%, 2.30%
+   * - utilization, power at the workload
+     - 53%
+     - 53.5%, 76.4 mW
+     - 53.9%, 77.2 mW
+   * - wire
+     -
+     - 608,465 um
+     - 648,133 um, 0 router violations
+   * - updated-kit setup at SS (``kit_update_timing.tcl``)
+     - at least 0 before the kit ECO
+     - -40.8 ps
+     - +4.7 ps (+52.9 on the installed kit, 14 banned cells swapped)
+
+The clock tree's changes held after routing: sign-off's latency fell from
+route-02's 337 ps to 295.3 ps, below the specification's aim of 330 ps, and
+skew from 62.9 to 61.5 ps. Setup keeps 52.9 ps, above design review D12's
+50 ps aim, but the update costs this database 48.2 ps (+52.9 to +4.7 ps on
+the project's extraction), 9.9 ps more than route-03's 38.3 ps, so the
+kit-update ECO starts with 4.7 ps.
+
+The own checks that ran beside it (reset-X, scan shift, bump feed points, the
+kit-update timing on both kits) passed, each with its bad case failing. The
+layout checks did not run there: the clock-leaf case's pattern held a
+parenthesis that broke the ``$(call ...)`` of its make rule, that make stopped
+with ``unterminated call to function 'call'``, and ``signoff_frozen`` ignored
+the error, so its summary had no line for them. With the pattern fixed and the
+target now writing ``FAIL  checks-make`` when that make stops, ``make
+check_layout`` on the same database passed floorplan, clock tree and VT share,
+and each bad case failed::
+
+    clock tree SS: insertion 321.7 ps (limit 350), skew 75.7 ps (limit 80), 17157 sinks, ...
+    clock tree SS: worst sink slew 64.0 ps at u_wb_buffer.u_wb0.u_macro/rclk (limit 60 at TT), widest leaf 51.2 um (...), widest gate 130.3 um (u_wb_buffer.g_egress\[14\].u_gate.u_icg_part2)
+    clock tree TT: worst sink slew 47.1 ps at u_tracker.entry_slot[58][6]$_DFFE_PP_/CLK (limit 60 at TT), ...
+    vt share: RVT 44351, LVT 32185, SLVT 8556, SRAM 0, 85092 cells, SLVT 10.1% (limit 32%), ... PASS
+
+The own clock check reads the latest sink against an ideal port, so its
+insertion (321.7 ps) and skew (75.7 ps) differ from sign-off's mean port
+register arrival (295.3 ps) and skew (61.5 ps), as the specification's
+Clocking section explains.
+
+The hand-off views were built from this database (``make handoff``). The
+check of the timing models against full timing failed at SS on one port::
+
+    req     req_ready              output     356.0     350.5    -5.5     156.7     161.0    +4.3
+    handoff: SS model against full timing, 18 ports, largest difference -5.5 ps, 1 over 5 ps, FAIL
+    handoff: TT model against full timing, 18 ports, largest difference -3.7 ps, 0 over 5 ps, PASS
+    handoff: FF model against full timing, 18 ports, largest difference -2.7 ps, 0 over 5 ps, PASS
+
+The SS model gives ``req_ready`` a clock-to-output 5.5 ps earlier than full
+timing, against the check's 5 ps; every other port at SS is within 1.2 ps.
+The cause has not been looked into.
+
+Slew. The ``test_mode`` port on the east edge drives one ``INVx1`` at x = 43.5
+um, 215 um away, through one wire. The functional SDC holds ``test_mode`` at 0 by case analysis, and
+the repair skips a constant net, as a probe on this database showed
+(placement estimate, 463 ps at the inverter): ``repair_design`` left it as it
+was, and with the case analysis lifted it inserted 2 buffers and the
+inverter's input came to 68 ps. The ECO now lifts the case analysis of
+``scan_en`` and ``test_mode`` for its slew repair (``flow/eco.tcl``).
+
+DRC. The marker lies by the ``ICGx8DC`` of the slot-105 header gate. The
+deck ran on 68 of the die's 338 windows, so more such markers may lie in the
+others. The router does not know the rule and reported none. No fix has been
+tried.
+
+The next ECO routes in full again, so its timing moves: route-04's came out
+9.9 ps of setup and 6.9 ps of hold below the edit's estimate in sign-off,
+and the ECO's hold margin rose from 8 to 10 ps (``flow/config.mk``).
+
+.. image:: pictures/route-04.png
+   :width: 640
+
+(final database, ``flow/picture.tcl``)
 
 Check against the RTL on the global-routed database
 ---------------------------------------------------

@@ -10,16 +10,16 @@ hagfish_home,bench_req_to_probe_cycles,4
 hagfish_home,bench_requests_per_cycle,1
 hagfish_home,bench_responses_per_cycle,4
 hagfish_home,bench_rsp_to_line_cycles,7
-hagfish_home,cell_area_um2,13788
+hagfish_home,cell_area_um2,13898.9
 hagfish_home,core_area_um2,31931.4
 hagfish_home,die_area_um2,33592.3
 hagfish_home,excepted_endpoints,5822
 hagfish_home,exceptions,6
-hagfish_home,hold_slack_ns,-0.001852
+hagfish_home,hold_slack_ns,0.001106
 hagfish_home,max_delays_ns,11.25
 hagfish_home,period_ns,1.25
-hagfish_home,power_mw,76.4288
-hagfish_home,setup_slack_ns,-0.006596
-hagfish_home,synth_cells,67530
-hagfish_home,timed_endpoints,72711
-hagfish_home,wire_length_um,608465
+hagfish_home,power_mw,77.1957
+hagfish_home,setup_slack_ns,0.052943
+hagfish_home,synth_cells,67972
+hagfish_home,timed_endpoints,73027
+hagfish_home,wire_length_um,648133

@@ -298,3 +298,23 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 
      - :doc:`route-04-latency`
+   * - route-04 timing ECO, every scan enable net routed again
+     - eb9485f
+     - ECO detailed routing, stopped (DRT-1231 on a scan input pin, third iteration)
+     - +50.0 after repair (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-04-latency`
+   * - route-04 timing ECO routed in full, sign-off
+     - 1077639
+     - final database, whole sign-off run (SIGNOFF FAIL: slew on test_mode, 1 DRC marker)
+     - +52.9 (signoff)
+     - 0.000
+     - +1.1 (signoff, FF)
+     - 0
+     - 0 (router), 1 (signoff deck)
+     - 13,899
+     - :doc:`route-04-latency`

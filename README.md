@@ -10,7 +10,7 @@ SEC-DED corrected on read), which also drains evicted lines to memory. The
 block is flat in ASAP7 at 800 MHz (`clk_home`, 1.25 ns), with 11 SRAM macros
 and a 64-entry tracker.
 
-![placement of the third pass by unit](runs/pictures/units-route-03.png)
+![placement of the fourth pass by unit](runs/pictures/units-route-04.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), what
 is seen at the ports (`doc/interface.rst`), integration notes
@@ -21,36 +21,29 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-Fourth full pass (runs/route-04), in progress: the RTL of commit aa33be5 on the
-fixed outline of 259.2 by 129.6 um, built from an empty build folder with the
-flow of commit 74d6612 on 12 threads. It replaces the third pass, whose
-database no ECO could close: its synthesis had recoded a state register, so the
-check against the RTL left 218 registers without a partner, and its clock tree
-came out about 33 ps later on the mean than route-02's, which would put
-sign-off's clock latency near 370 ps against the 350 ps limit. The fourth pass
-synthesises without the FSM pass (the rtl check passed 7 of 7 items on its
-global-routed database), copies clock gates whose registers span more than 60
-um, and puts a `BUFx12f` at the `clk_home` port (99.5th-percentile sink arrival
-354.2 ps in the flow's estimate after the tree, against 442.1 ps for route-03).
-Detailed routing ended with no violation; the project's extraction then read
-+17.3 ps of setup at SS and -9.5 ps of hold at FF. Its timing ECO repaired to
-+50.0 ps of setup in its estimate with 60 changed cells, but its routing
-stopped twice with `DRT-1231` on the scan enable pin of an untouched flop, each
-time another one. The ECO now also routes every scan enable net again (not yet
-run), so route-04 has no routed ECO, fill, GDS or sign-off run. The block is
-**not signed off**.
+Fourth full pass (runs/route-04): the RTL of commit aa33be5 on the fixed
+outline of 259.2 by 129.6 um, built on 12 threads with the flow of commit
+74d6612 up to detailed routing and the timing ECO of commit 1077639, which
+routes every net again within its guides. Its whole sign-off run
+(`make signoff_frozen` at commit 1077639, recorded in `runs/signoff.csv`) gave
+**SIGNOFF FAIL** on two items: one pin over the slew limit (the `test_mode`
+port drives one inverter 215 um away, 1.078 ns at SS) and one DRC marker
+(`V1.S.2`, a V1 corner spacing that the router does not model). Its other
+failures were pending rows with nothing left under them, which the pending
+list no longer has. Setup, hold, clock slew, clock latency, `scan_out`
+buffers, the check against the RTL, IR drop and the kit-update margin, all
+open after route-02, now pass. The block is **not signed off**.
 
-The third pass (runs/route-03) was routed to fill. Its timing ECO stopped
-twice with `DRT-1231` on an untouched pin; routing every net again within its
-guides then came out clean, but at +31.7 ps of setup at SS and -2.0 ps of hold
-at FF in the project's extraction, since every net took a new route. The ECO
-now routes only the touched nets and their neighbours' again, and routes once
-more after each `DRT-1231` with the reported cell's nets as well
-(`flow/eco_route.sh`); on route-04 that stopped twice (above). No sign-off run
-was made on route-03.
+The ECO now lifts the test ports' case analysis for its slew repair, since the
+repair skips nets that the case analysis makes constant; that ECO has not been
+routed. The DRC marker has no fix yet. No routed database is frozen, so the
+kit-update ECO, its sign-off run and release 1.0 have not run.
 
-No routed database is frozen yet: the database freeze follows a whole sign-off
-run of route-04 after its ECO.
+Routing only the ECO's touched nets stopped with `DRT-1231` on a pin that
+nothing had touched in each of five attempts on route-03 and route-04, the
+last after every scan enable net was routed again as well. The ECO therefore
+routes every net again; route-04's came out 9.9 ps of setup and 6.9 ps of hold
+below the edit's estimate, which the ECO's margins cover.
 
 RTL freeze: commit aa33be5 (runs/freeze-02), moved from bd3cc4d because the
 routed timing of route-02 showed the payload read arbitration and the
@@ -58,11 +51,9 @@ buffer's forward-queue decision as the worst paths. Both modules are proved
 equivalent to the frozen RTL of bd3cc4d (`tests/equiv/run.sh`). Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Figures come from the runs named in each row. Bench, coverage and mutants are
-from commit 78aa32e on the RTL of aa33be5. Layout figures marked route-02 come
-from the second full pass and its whole sign-off run (RTL bd3cc4d); those
-marked route-03 and route-04 from the project's own extraction or the flow's
-estimate, as each row says.
+The figures below come from route-04's sign-off run at commit 1077639
+(runs/route-04) unless a row names another run; bench, coverage and mutants
+ran in the same sign-off run on the RTL of aa33be5.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -72,17 +63,19 @@ estimate, as each row says.
 | line data in, out | at least 51.2 GB/s | 51.2, 51.2; with each line 3 cycles after its `EVICT`, 51.2, 51.2; forwards from the buffer, 51.2 out | bench `workload` |
 | request to first probe | at most 5 cycles | 4 | bench `latency` |
 | last response to forwarded line out | at most 7 cycles | 7 | bench `latency` |
-| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +31.7 ps after the ECO, +24.2 ps before it (route-03, project extraction); +45.4 ps after global routing (route-04, flow estimate); -6.6 ps (route-02, signoff) | runs/route-03, runs/route-04, runs/route-02 |
-| hold at FF, 8 ps uncertainty | 0 ps | -2.0 ps after the ECO, -2.5 ps before it (route-03, project extraction); -1.9 ps (route-02, signoff) | runs/route-03, runs/route-02 |
-| kit-update setup margin (design review D12) | at least 35 ps, 50 ps aimed | route-03 before its ECO: +24.2 ps on the installed kit, -14.1 ps on the updated kit, so the update costs 38.3 ps; route-02: -6.6 and -40.8 ps | `scripts/kit_update_timing.tcl`, runs/route-03 |
-| clock latency, skew at SS | at most 350 ps, 80 ps | 337 ps, 62.9 ps (route-02, signoff); route-03's mean register arrival was 32.9 ps later than route-02's on the project's extraction, so about 370 ps; route-04's tree: 311.7 ps against route-03's 393.8 on the probe with the port model (placement estimate of a trial) | runs/route-02, runs/route-03, runs/route-04 |
-| clock slew at TT | at most 60 ps | 90.7 ps (route-02, signoff); route-03 has 8 leaves above 57 ps at SS, which its ECO splits | runs/route-02, runs/route-03 |
-| utilization | 53% | 53.5% (route-02, signoff) | runs/route-02 |
-| routing | no overflow, no DRC | route-04: no global-route overflow; route-03: 0 detailed-routing violations after the ECO; route-02: 0 judged DRC markers | runs/route-04, runs/route-03, runs/route-02 |
-| static IR drop | at most 2.5% per rail | 1.81% (route-02, signoff) | runs/route-02 |
-| cells | about 50,000 planned | 67,544 at synthesis (frozen RTL, 64 entries), 69,706 by unit (specification, Units, Size) | runs/freeze-02 |
-| coverage | 90% of lines and branches | 100% lines, 99.65% branches | `signoff --only coverage` at 78aa32e |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | `signoff --only mutants` at 78aa32e |
+| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +52.9 ps | route-04 sign-off |
+| hold at FF, 8 ps uncertainty | 0 ps | +1.1 ps (+22.6 ps at SS) | route-04 sign-off |
+| kit-update setup margin (design review D12) | at least the update's cost | +52.9 ps on the installed kit and +4.7 ps on the updated kit (project extraction), so the update costs 48.2 ps | `scripts/kit_update_timing.tcl`, route-04 |
+| clock latency, skew at SS | at most 350 ps, 80 ps | 295.3 ps, 61.5 ps; port skew 30.1 ps (limit 62.5) | route-04 sign-off |
+| clock slew at TT | at most 60 ps | 47.1 ps | route-04 sign-off |
+| slew | at most 0.32 ns | 1 pin and 1 port over: `test_mode` net, 1.078 ns at SS | route-04 sign-off |
+| utilization | 53% | 53.9% | route-04 sign-off |
+| routing | no overflow, no DRC | no global-route overflow, 0 router violations, 0 opens and shorts; 1 judged DRC marker (`V1.S.2`) in the 68 of 338 windows the deck ran | route-04 sign-off |
+| static IR drop | at most 2.5% per rail | 1.61% VDD, 2.30% VSS | route-04 sign-off |
+| power at the workload | | 77.2 mW, 53.8 mW of it in the macros | route-04 sign-off |
+| cells | about 50,000 planned | 67,972 at synthesis (frozen RTL, 64 entries), 62,979 without buffers and ties | route-04 sign-off |
+| coverage | 90% of lines and branches | 100% lines, 99.65% branches | route-04 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | route-04 sign-off |
 
 Closed and open
 ---------------
@@ -98,7 +91,8 @@ Closed:
   mutant that survived (mutants 30 of 30).
 - The incremental global routing of an ECO gives new guides only to the nets
   it touched, and a one-buffer ECO on route-02 routed with no marker
-  (runs/eco-01).
+  (runs/eco-01). Detailed routing of only those nets kept stopping with
+  `DRT-1231` on larger ECOs, so the ECO routes every net again (above).
 - Hand-off views (`make handoff`), with late and early timing models per corner
   checked against full timing within 5 ps on route-02.
 - Kit-update ECO scripts: the kit copy only inside the build folder, a check of
@@ -108,38 +102,39 @@ Closed:
   stopped before detailed routing passed the ECO's own targets (runs/eco-01).
 - The planned size corrected in the specification (Units, Size), and the
   insertion delay defined there by sign-off's figure (Clocking).
-
-Built into route-04 and not yet signed off: synthesis that keeps every
-register's RTL name and encoding (no FSM recoding), the payload memory beside
-the tracker, a buffer on each `scan_out` port from the stitch step (no longer
-held through placement), clock gates copied by part and a buffer at the
-`clk_home` port, clock leaves split after the tree, scan links buffered by
-rule before each hold repair, repair margins from route-02's extraction, and
-the timing ECO between detailed routing and fill with a setup margin of 50 ps.
+- On route-04, in its whole sign-off run: setup (+52.9 ps at SS, above design
+  review D12's 50 ps), hold (+1.1 ps at FF), clock latency (295.3 ps), skew
+  (61.5 ps), clock slew (47.1 ps at TT), `scan_out` port buffers, the check
+  against the RTL (596 of 54,155 points on random cycles), IR drop, the
+  macros, the grid and routing. The causes fixed for them: synthesis without
+  FSM recoding and five constant flops listed as retimed, `scan_out` buffers
+  from the stitch step, clock gates copied by part and a `BUFx12f` at the
+  `clk_home` port, clock leaves split, scan links buffered by rule before
+  each hold repair, repair margins from route-02's extraction, and the timing
+  ECO between detailed routing and fill with margins of 60 ps of setup and 8
+  ps of hold (runs/route-04).
 
 Open (also listed in `signoff/pending`):
-- route-04 is not finished: the routing of its timing ECO stopped twice with
-  `DRT-1231` on untouched scan enable pins; the ECO's rule that routes every
-  scan enable net again has not run. Fill, GDS, the whole sign-off run with
-  `--record`, the own checks with their bad cases and the hand-off views have
-  not run. No `make signoff` has run from an empty build folder on this RTL,
-  and no routed database is frozen.
-- Setup, hold, slew, `scan_out` buffers and clock slew stand open with
-  route-02's sign-off figures. Route-03's ECO left +31.7 ps of setup at SS
-  and -2.0 ps of hold at FF in the project's extraction.
-- Kit-update margin (design review D12): the update cost route-03 38.3 ps at
-  SS. Route-04's ECO aims at 50 ps. The worst updated-kit paths of route-03
-  ran from the buffer's hit data to the tracker's entry slots.
-- The check against the RTL: route-03's synthesis recoded the tracker's
-  `read_user` into one-hot flops, which left 218 registers without a partner.
-  Without the FSM pass, and with the five flops that load a constant 1 listed
-  as retimed, `rtl` passed 7 of 7 items on route-04's global-routed database;
-  it has not run on a final database.
-- Clock latency: route-03's tree would read about 370 ps against 350 at
-  sign-off. Route-04's changes take 82 ps off the mean in a placement trial;
-  its routed figure is not measured.
-- Kit-update ECO on the frozen database, its sign-off run, its views and
-  release 1.0: not run, since no database is frozen.
+- Slew on route-04: the `test_mode` net, 1.078 ns at SS, because the slew
+  repair skips nets that the case analysis makes constant. The ECO now lifts
+  the test ports' case analysis for its slew repair; on route-04's database a
+  probe of that repair inserted 2 buffers and brought the pin to 68 ps in the
+  placement estimate. The ECO has not been routed with it.
+- DRC on route-04: one `V1.S.2` marker (V1 corner-to-corner spacing with M2
+  end-caps) by the slot-105 header gate, in the 68 of the die's 338 windows
+  that the deck ran. The router does not model the rule. No fix tried.
+- No routed database is frozen, and no `make signoff` has run from an empty
+  build folder on this RTL. The kit-update ECO on the frozen database, its
+  sign-off run, its views and release 1.0 have not run. Route-04 keeps +4.7
+  ps of setup at SS on the updated kit before that ECO.
+- The hand-off timing model at SS gives `req_ready` a clock-to-output 5.5 ps
+  earlier than full timing on route-04, against the check's 5 ps. TT and FF
+  pass. Not looked into yet.
+- The layout checks (floorplan, clock tree, VT share) did not run inside
+  route-04's `make signoff_frozen`, because a parenthesis in a case's pattern
+  broke that make rule and the target did not report the missing verdicts.
+  Both are fixed in `mk/signoff.mk`, and `make check_layout` then passed on
+  the same database, but no `make signoff_frozen` has run with the fix.
 - Dead quadrant: a stall behind a quadrant that keeps its credits clears one
   timeout at a time, so each stalled request costs a full timeout
   (interface, Configuration under traffic).
@@ -183,13 +178,16 @@ signal wire on M8 and 3,000 um2 of added buffers (the floorplan check, which
 CI also runs on a pin moved to the wrong edge), an installed Liberty file
 with one update mark, an ECO database with an SLVT flop, with 15% of its
 instances moved, with 46.4% SLVT and at 62.9% utilization, and timing models
-with a clock-to-output arc 60 ps late or an early arc 20 ps late. The cases of
-the clock-tree, ECO and model checks were run by hand on route-02's database
-(runs/route-03, runs/eco-01, doc/integration.rst); the others failed on their
-case in the second pass's `make signoff` (commit e824fc8). The clock-tree
-check also prints the worst sink slew and the widest leaf and gate, and judges
-the slew at TT. The design is flat, so its timing is the `signoff` command's
-own.
+with a clock-to-output arc 60 ps late or an early arc 20 ps late. On route-04
+the checks of the frozen level passed and each bad case failed: reset-X, scan
+shift, bump feed points and kit-update timing in `make signoff_frozen`, and
+floorplan, clock tree and VT share in `make check_layout` after it (the layout
+rule had not run inside it, runs/route-04). The hand-off model check failed at
+SS by 0.5 ps over its 5 ps (Open, above). The cases of the ECO and model
+checks were run by hand on route-02's database (runs/eco-01,
+doc/integration.rst). The clock-tree check also prints the worst sink slew
+and the widest leaf and gate, and judges the slew at TT. The design is flat,
+so its timing is the `signoff` command's own.
 
 Building
 --------
@@ -211,10 +209,11 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make unit_picture` | the placement picture with the main units in their own colours |
 | `make model` | the two Murphi models |
 
-`.ci/run` passed in 13 minutes from a clean checkout of commit eb9485f with
-an empty HOME, on 12 threads, alone on the machine; in 16 minutes 4 seconds
-from commit 1e0fa13 beside the fourth pass's ECO routing on 12 more; and in 12
-minutes 24 seconds from commit ee807b4 beside its detailed routing. Its quick flow stops after global placement, where the
+`.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+13 minutes 16 seconds from commit 1079a12 beside the end of the fourth pass's
+full ECO routing, in 13 minutes from commit eb9485f alone on the machine, and
+in 16 minutes 4 seconds from commit 1e0fa13 beside an ECO routing on 12 more
+threads. Its quick flow stops after global placement, where the
 constraint, macro and supply checks run; cell legality and keep-out
 intrusions are judged on the full flow's databases. That is why it did not
 show that `scan_out` buffers held through placement stop the placement's own

@@ -210,8 +210,9 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
-13 minutes 16 seconds from commit 1079a12 beside the end of the fourth pass's
-full ECO routing, in 13 minutes from commit eb9485f alone on the machine, and
+14 minutes 53 seconds from commit 6c9277d beside an ECO routing, in 13 minutes
+16 seconds from commit 1079a12 beside the end of the fourth pass's full ECO
+routing, in 13 minutes from commit eb9485f alone on the machine, and
 in 16 minutes 4 seconds from commit 1e0fa13 beside an ECO routing on 12 more
 threads. Its quick flow stops after global placement, where the
 constraint, macro and supply checks run; cell legality and keep-out

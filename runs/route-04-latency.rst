@@ -402,10 +402,13 @@ was, and with the case analysis lifted it inserted 2 buffers and the
 inverter's input came to 68 ps. The ECO now lifts the case analysis of
 ``scan_en`` and ``test_mode`` for its slew repair (``flow/eco.tcl``).
 
-DRC. The marker lies by the ``ICGx8DC`` of the slot-105 header gate. The
-deck ran on 68 of the die's 338 windows, so more such markers may lie in the
-others. The router does not know the rule and reported none. No fix has been
-tried.
+DRC. The marker lies by the ``ICGx8DC`` of the slot-105 header gate, at the
+corner of the V1 that takes ``clknet_leaf_50_clk_home`` (a tree net with the
+tree's non-default rule) down to the gate's clock pin, at (196.605, 51.651)
+in the final DEF. No other net's V1 lies within 0.18 um of it in the DEF, so
+the second V1 may be the cell's own. The deck ran on 68 of the die's 338
+windows, so more such markers may lie in the others. The router does not know
+the rule and reported none. No fix has been tried.
 
 The next ECO routes in full again, so its timing moves: route-04's came out
 9.9 ps of setup and 6.9 ps of hold below the edit's estimate in sign-off,

@@ -13,7 +13,7 @@ at 8 um):
   memory and cores to the first pass's detailed routing.
 
 Both used the trial outline of 250 by 125 um. The machine ran both builds, the
-testbench helpers and a CI rehearsal at once, so the times below are long.
+testbench runs and a CI rehearsal at once, so the times below are long.
 
 .. image:: pictures/cts-03.png
    :width: 640

@@ -390,9 +390,10 @@ check of the timing models against full timing failed at SS on one port::
     handoff: TT model against full timing, 18 ports, largest difference -3.7 ps, 0 over 5 ps, PASS
     handoff: FF model against full timing, 18 ports, largest difference -2.7 ps, 0 over 5 ps, PASS
 
-The SS model gives ``req_ready`` a clock-to-output 5.5 ps earlier than full
-timing, against the check's 5 ps; every other port at SS is within 1.2 ps.
-The cause has not been looked into.
+The SS model gives ``req_ready`` 5.5 ps less setup slack than full timing,
+that is a clock-to-output 5.5 ps later, which errs on the safe side for setup
+but is over the check's 5 ps. Every other port at SS is within 1.2 ps. The
+cause has not been looked into.
 
 Slew. The ``test_mode`` port on the east edge drives one ``INVx1`` at x = 43.5
 um, 215 um away, through one wire. The functional SDC holds ``test_mode`` at 0 by case analysis, and

@@ -127,9 +127,10 @@ Open (also listed in `signoff/pending`):
   build folder on this RTL. The kit-update ECO on the frozen database, its
   sign-off run, its views and release 1.0 have not run. Route-04 keeps +4.7
   ps of setup at SS on the updated kit before that ECO.
-- The hand-off timing model at SS gives `req_ready` a clock-to-output 5.5 ps
-  earlier than full timing on route-04, against the check's 5 ps. TT and FF
-  pass. Not looked into yet.
+- The hand-off timing model at SS gives `req_ready` 5.5 ps less setup slack
+  than full timing on route-04 (a clock-to-output that much later, so on the
+  safe side for setup), against the check's 5 ps. TT and FF pass. The cause
+  has not been looked into.
 - The layout checks (floorplan, clock tree, VT share) did not run inside
   route-04's `make signoff_frozen`, because a parenthesis in a case's pattern
   broke that make rule and the target did not report the missing verdicts.

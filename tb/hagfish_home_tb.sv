@@ -373,8 +373,8 @@ module hagfish_home_tb;
     cpl_sink.restart(16);
     forward_sink.restart(8);
     drain_sink.restart(8);
-    clusters.flush();
-    data.flush();
+    clusters.start(cycle);
+    data.start(cycle);
   endfunction
 
   // STIMULUS HELPERS
@@ -2028,6 +2028,7 @@ module hagfish_home_tb;
     end
 
     chain_past_timeout();
+    chain_behind_line_wait();
 
     // LONGEST TIMEOUT
     timeout_fill(255);
@@ -2060,8 +2061,8 @@ module hagfish_home_tb;
     last.expect_timeout = 1;
     send(last);
     wait_for(last, 800, "timeout at the end of a chain");
-    $display("chain past the timeout: read at the end taken at edge %0d, active from edge %0d, ERR_TIMEOUT at edge %0d",
-             last.req_edge, score.activation_edge(last), last.cpl_edge);
+    $display("chain past the timeout: read at the end taken at edge %0d, %s, ERR_TIMEOUT at edge %0d",
+             last.req_edge, score.describe_activation(last), last.cpl_edge);
     last.release_edge = cycle + 1;
     settle();
     foreach (chain[i]) begin
@@ -2080,6 +2081,34 @@ module hagfish_home_tb;
              chain[11].req_edge, chain[11].cpl_edge);
     clusters.delay_min = 1;
     clusters.delay_max = 3;
+  endtask
+
+  // A CHAIN BEHIND A READ THAT WAITS FOR ITS LINE
+  // The owner answers FWD_EVICTED 48 cycles before its line arrives. A read of the same hash waits
+  // behind that read, which is done only once it has the line, so the timeout of 6 units (80 to 112
+  // cycles) starts after the line. The waiting read's one sharer answers after its ERR_TIMEOUT.
+  task automatic chain_behind_line_wait();
+    home_txn r;
+    home_txn behind;
+    int      start;
+    apply_config(config_packet(4'hf, 0, 0, 0, 0, 6));
+    r = forward_read(READ_SHARED, fresh_addr(), core_of(9), '0, 6'd44);
+    behind = request(READ_UNIQUE, collide(r.addr, 11), core_of(12), 64'd1 << 27);
+    behind.hold_mask[27] = 1'b1;
+    behind.expect_timeout = 1;
+    send(r);
+    send(behind);
+    send(evict(r.line));
+    start = cycle;
+    while ((r.req_edge < 0 || r.n_rsp < r.n_expected) && cycle - start < 200) @(cycle_event);
+    wait_cycles(48);
+    if (r.cpl_seen) score.fail($sformatf("%s completed with status %0d before the owner's line was sent", r.describe(), r.cpl_status));
+    send_line(r.line);
+    wait_for(behind, 400, "timeout behind a read that waited for its line");
+    $display("chain behind a line wait: FWD_EVICTED at edge %0d, line in at edge %0d, read behind %s, ERR_TIMEOUT at edge %0d",
+             r.fwd_rsp_edge, r.line.sent_edge, score.describe_activation(behind), behind.cpl_edge);
+    behind.release_edge = cycle + 1;
+    settle();
   endtask
 
   // Every entry holds a request whose responses come only after its timeout, so each must time out

@@ -33,10 +33,7 @@ class home_cluster_model;
   int            holds;
   int            four_to_one;     // cycles with four responses to one entry
   int            last_pulse [4];
-  int            quiet_since [4]; // last pulse, or the edge the count owed left zero
-  int            owed_before [4];
-  int            young [4][$];    // edges of responses taken in the last 3 cycles
-  int            settled_before [4];
+  int            due [4][$];      // edge by which each credit owed must be back, oldest first
 
   function new(home_ref_model score, home_random random);
     this.score = score;
@@ -48,11 +45,14 @@ class home_cluster_model;
     foreach (ready[q]) ready[q].delete();
     foreach (credits[q]) credits[q] = 0;
     foreach (last_pulse[q]) last_pulse[q] = -1;
-    foreach (quiet_since[q]) quiet_since[q] = 0;
-    foreach (owed_before[q]) owed_before[q] = 0;
-    foreach (young[q]) young[q].delete();
-    foreach (settled_before[q]) settled_before[q] = 0;
+    foreach (due[q]) due[q].delete();
     valid = '0;
+  endfunction
+
+  // HOME_UP: the 8 grants of every port are owed from this edge
+  function void start(int at);
+    flush();
+    foreach (due[q]) repeat (8) due[q].push_back(at + 4);
   endfunction
 
   // Responses that a test keeps back without a release edge do not count as traffic.
@@ -113,34 +113,21 @@ class home_cluster_model;
   function void on_credit(int q, int at);
     credits[q]++;
     last_pulse[q] = at;
+    if (due[q].size() != 0) void'(due[q].pop_front());
     if (credits[q] > 8)
       score.fail($sformatf("response port %0d: home returned a credit it did not owe (%0d held, 8 at most)", q, credits[q]));
   endfunction
 
-  // Home owes the credits the mesh stop lacks, 8 after home_up. While it owes any, a pulse must come
-  // at most 4 cycles after the last one, or after the edge at which the count left zero. Once the
-  // pulses have started, a cycle without one is allowed only when every credit still owed is for a
-  // response taken in the last 3 cycles. Such a response may not be in home's count yet, so the ports
-  // cannot tell a count that left zero again from a missed pulse, and only the 4-cycle bound applies.
+  // Home owes the credits the mesh stop lacks, the 8 grants from home_up and one for each response.
+  // Each is due at most 4 cycles after its response, and a backlog drains at one per cycle, so a
+  // cycle without a pulse is allowed only while no credit owed is overdue. A late credit is given 4
+  // more cycles, so one miss is reported once.
   function void check_returns(int cycle);
     for (int q = 0; q < 4; q++) begin
-      int owed;
-      bit pulse;
-      owed = 8 - credits[q];
-      pulse = last_pulse[q] == cycle;
-      while (young[q].size() != 0 && young[q][0] <= cycle - 3) void'(young[q].pop_front());
-      if (owed_before[q] == 0 || pulse) quiet_since[q] = cycle;
-      if (!pulse && last_pulse[q] == cycle - 1 && settled_before[q] > 0) begin
-        score.fail($sformatf("response port %0d: no credit at edge %0d after one at edge %0d while home owes %0d for responses taken by edge %0d",
-                             q, cycle, cycle - 1, settled_before[q], cycle - 4));
-        quiet_since[q] = cycle;
-      end else if (owed > 0 && cycle - quiet_since[q] >= 4) begin
-        score.fail($sformatf("response port %0d: no credit in the 4 cycles after edge %0d while home owes %0d", q,
-                             quiet_since[q], owed));
-        quiet_since[q] = cycle;
-      end
-      owed_before[q] = owed;
-      settled_before[q] = owed - young[q].size();
+      if (last_pulse[q] == cycle || due[q].size() == 0 || due[q][0] > cycle) continue;
+      score.fail($sformatf("response port %0d: no credit at edge %0d while home owes %0d, the oldest due by edge %0d",
+                           q, cycle, due[q].size(), due[q][0]));
+      foreach (due[q][i]) if (due[q][i] <= cycle) due[q][i] = cycle + 4;
     end
   endfunction
 
@@ -179,7 +166,7 @@ class home_cluster_model;
       if (credits[q] == 0 || ready[q].size() == 0) continue;
       r = ready[q].pop_front();
       credits[q]--;
-      young[q].push_back(next_edge);
+      due[q].push_back(next_edge + 4);
       valid[q] = 1'b1;
       data[q] = r.pack(33'({random.next(), 1'b0}));
       responses++;

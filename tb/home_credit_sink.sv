@@ -15,6 +15,7 @@ class home_credit_sink;
   int            delay = 2;
   int            transfers;
   int            withheld_at = -1;  // last edge a credit was kept back
+  int            starved_at = -1;   // last edge at which home held no credit
   int            stray;             // pulses for credits that home no longer counts
 
   function new(string name, home_ref_model score, int limit);
@@ -34,18 +35,20 @@ class home_credit_sink;
 
   // RETURN FOR THE NEXT EDGE
   function bit credit(int next_edge);
+    bit back;
+    back = 0;
     if (withhold) begin
       withheld_at = next_edge;
-      return 0;
-    end
-    if (due.size() != 0 && due[0] <= next_edge) begin
+    end else if (due.size() != 0 && due[0] <= next_edge) begin
       void'(due.pop_front());
       held--;
-      return 1;
+      back = 1;
+    end else if (stray != 0) begin
+      stray--;
+      back = 1;
     end
-    if (stray == 0) return 0;
-    stray--;
-    return 1;
+    if (held >= limit) starved_at = next_edge;
+    return back;
   endfunction
 
   // LIMITS

@@ -24,11 +24,7 @@ class home_data_model;
   int            lines_in;
   int            lines_out;
   int            last_pulse;
-  int            quiet_since;     // last pulse, the edge the count owed left zero, or a full buffer
-  int            owed_before;
-  int            young [$];       // edges of lines taken in the last 3 cycles
-  int            settled_before;
-  bit            room_before;     // 2 slots to spare, so home could not withhold
+  int            due [$];         // edge by which each credit owed must be back, oldest first
 
   function new(home_ref_model score, home_random random);
     this.score = score;
@@ -41,11 +37,13 @@ class home_data_model;
     held = 0;
     valid = 0;
     last_pulse = -1;
-    quiet_since = 0;
-    owed_before = 0;
-    young.delete();
-    settled_before = 0;
-    room_before = 0;
+    due.delete();
+  endfunction
+
+  // HOME_UP: the 8 grants are owed from this edge
+  function void start(int at);
+    flush();
+    repeat (8) due.push_back(at + 4);
   endfunction
 
   // Slots of lines whose EVICT has been taken may be freed before the drain shows on the port.
@@ -63,35 +61,23 @@ class home_data_model;
   function void on_credit(int at);
     credits++;
     last_pulse = at;
+    if (due.size() != 0) void'(due.pop_front());
     if (credits > 8) score.fail($sformatf("data ingress: home returned a credit it did not owe (%0d held, 8 at most)", credits));
     if (credits + held > 128 && credits + held > 128 + claimed())
       score.fail($sformatf("data credit granted with %0d lines in a buffer of 128 slots", held));
   endfunction
 
-  // Home owes the credits the memory side lacks, 8 after home_up, and may withhold them only while
-  // the lines held and the credits out fill the buffer. Otherwise a pulse must come at most 4 cycles
-  // after the last one, or after the edge at which the count left zero, and once the pulses have
-  // started, in every cycle while home owes a credit for a line taken 3 or more cycles earlier. That
-  // rule is applied only with 2 slots to spare, because the ports do not show when home frees a slot.
+  // Home owes the credits the memory side lacks, the 8 grants from home_up and one for each line, and
+  // follows the rule of the response ports while the buffer has room. It may withhold them while the
+  // lines held and the credits out fill the buffer. The ports do not show when home frees a slot, so
+  // the lines held are an upper bound, and every credit owed is given 4 cycles from the last edge at
+  // which the buffer was full.
   function void check_returns(int cycle);
-    int owed;
-    bit pulse;
-    owed = 8 - credits;
-    pulse = last_pulse == cycle;
-    while (young.size() != 0 && young[0] <= cycle - 3) void'(young.pop_front());
-    if (owed_before == 0 || pulse || held + credits >= 128) quiet_since = cycle;
-    if (!pulse && last_pulse == cycle - 1 && room_before && settled_before > 0) begin
-      score.fail($sformatf("data ingress: no credit at edge %0d after one at edge %0d while home owes %0d for lines taken by edge %0d with %0d lines held",
-                           cycle, cycle - 1, settled_before, cycle - 4, held));
-      quiet_since = cycle;
-    end else if (owed > 0 && cycle - quiet_since >= 4) begin
-      score.fail($sformatf("data ingress: no credit in the 4 cycles after edge %0d while home owes %0d with %0d lines held",
-                           quiet_since, owed, held));
-      quiet_since = cycle;
-    end
-    owed_before = owed;
-    settled_before = owed - young.size();
-    room_before = held + credits <= 126;
+    if (held + credits >= 128) foreach (due[i]) if (due[i] < cycle + 4) due[i] = cycle + 4;
+    if (last_pulse == cycle || due.size() == 0 || due[0] > cycle) return;
+    score.fail($sformatf("data ingress: no credit at edge %0d while home owes %0d, the oldest due by edge %0d, with %0d lines held",
+                         cycle, due.size(), due[0], held));
+    foreach (due[i]) if (due[i] <= cycle) due[i] = cycle + 4;
   endfunction
 
   function void on_drain();
@@ -115,7 +101,7 @@ class home_data_model;
       data = line.data;
       held++;
       lines_in++;
-      young.push_back(cycle + 1);
+      due.push_back(cycle + 5);
       score.on_line(line, cycle + 1);
       return;
     end

@@ -138,9 +138,14 @@ class home_ref_model;
     if (hash_tail.exists(t.hash) && !hash_tail[t.hash].cpl_seen) t.pred = hash_tail[t.hash];
     t.independent = (t.pred == null);
 
+    if (configs.size() != 0) t.blocker = configs[$];
+
     // A reserved opcode may hold an entry of its hash until its ERR_OPCODE, so a request behind it
     // may start late and its probes are not ordered against independent requests.
-    if (reserved_tail.exists(t.hash) && !reserved_tail[t.hash].cpl_seen) t.independent = 0;
+    if (reserved_tail.exists(t.hash) && !reserved_tail[t.hash].cpl_seen) begin
+      t.independent = 0;
+      if (t.blocker == null || reserved_tail[t.hash].id > t.blocker.id) t.blocker = reserved_tail[t.hash];
+    end
     hash_tail[t.hash] = t;
 
     if (t.op == home_txn::EVICT) begin
@@ -198,39 +203,84 @@ class home_ref_model;
     return (t.n_expected == 0) ? t.req_edge : t.last_rsp_edge;
   endfunction
 
-  // EARLIEST EDGES OF ACTIVATION, DONE AND EXPIRY
-  // A request behind another of its hash becomes active when that one is done, and its timeout counts
-  // from there. The predecessor is done no sooner than its last response or its line, or it has timed
-  // out in its own window. NEVER stands for an entry that cannot be done yet.
+  // ACTIVATION, DONE AND EXPIRY
+  // A request is active from the edge that takes it, unless it waits behind another of its hash. It
+  // then becomes active when that one is done: at its last response, at its own activation when it
+  // waits for no response, or when it times out. A read answered FWD_EVICTED is done once it has
+  // forwarded its line, and an EVICT once it has drained its line. The ports show the last response
+  // exactly. A line leaves dat_out some cycles after home issues it and an ERR_TIMEOUT some cycles
+  // after the timeout fires, so those cases have an earliest edge (the line's arrival, the earliest
+  // expiry) and a latest one (the completion). NEVER stands for an entry that cannot be done yet.
   localparam int NEVER = 32'h3fff_ffff;
 
-  function int activation_edge(home_txn t);
-    int done;
-    if (t.pred == null) return t.req_edge;
-    done = done_edge(t.pred);
-    return (done > t.req_edge) ? done : t.req_edge;
+  function int later_of(int a, int b);
+    return (a > b) ? a : b;
   endfunction
 
-  function int done_edge(home_txn t);
+  function int sooner_of(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function int earliest_activation(home_txn t);
+    if (t.pred == null) return t.req_edge;
+    return later_of(t.req_edge, earliest_done(t.pred));
+  endfunction
+
+  // A request taken behind a CONFIG or a reserved opcode may start only once that has completed.
+  function int latest_activation(home_txn t);
+    int start;
+    start = (t.pred == null) ? t.req_edge : later_of(t.req_edge, latest_done(t.pred));
+    if (t.blocker != null) start = later_of(start, t.blocker.cpl_seen ? t.blocker.cpl_edge : NEVER);
+    if (t.first_probe_edge >= 0) start = sooner_of(start, t.first_probe_edge);
+    return start;
+  endfunction
+
+  function int earliest_done(home_txn t);
     int start;
     int normal;
-    int expiry;
-    start = activation_edge(t);
+    start = earliest_activation(t);
     if (start >= NEVER) return NEVER;
-    if (t.op == home_txn::EVICT) begin
-      if (t.line == null || !t.line.sent) return NEVER;
-      return (t.line.sent_edge > start) ? t.line.sent_edge : start;
-    end
+    if (t.op == home_txn::EVICT) return (t.line != null && t.line.sent) ? later_of(t.line.sent_edge, start) : NEVER;
     if (t.owner_disabled || t.n_expected == 0) return start;
+    if (t.cpl_seen && t.cpl_status == ERR_TIMEOUT) return start + 16 * (t.timeout_units - 1);
     normal = NEVER;
-    if (t.n_rsp >= t.n_expected) normal = (t.last_rsp_edge > start) ? t.last_rsp_edge : start;
-    expiry = start + 16 * (t.timeout_units - 1);
-    return (expiry < normal) ? expiry : normal;
+    if (t.n_rsp >= t.n_expected) normal = later_of(t.last_rsp_edge, start);
+    if (normal < NEVER && t.fwd_evicted_rsp)
+      normal = (t.line != null && t.line.sent) ? later_of(t.line.sent_edge, normal) : NEVER;
+    if (t.cpl_seen) return normal;
+    return sooner_of(normal, start + 16 * (t.timeout_units - 1));
+  endfunction
+
+  // The last response gives the edge exactly. A full completion queue may hold an entry back, which
+  // only happens while home has no completion credit, and then the completion on the port is the bound.
+  function int latest_done(home_txn t);
+    int start;
+    int seen;
+    int done;
+    start = latest_activation(t);
+    if (start >= NEVER) return NEVER;
+    seen = t.cpl_seen ? t.cpl_edge : NEVER;
+    if (t.op == home_txn::EVICT || t.fwd_evicted_rsp) return seen;
+    if (t.owner_disabled || t.n_expected == 0) done = start;
+    else if (t.n_rsp < t.n_expected || (t.cpl_seen && t.cpl_status == ERR_TIMEOUT)) done = start + 16 * t.timeout_units + 16;
+    else done = later_of(t.last_rsp_edge, start);
+    if (cpl_sink.starved_at >= earliest_done(t) - 16) return seen;
+    return sooner_of(done, seen);
+  endfunction
+
+  function string describe_activation(home_txn t);
+    int earliest;
+    int latest;
+    earliest = earliest_activation(t);
+    latest = latest_activation(t);
+    if (earliest == latest) return $sformatf("active from edge %0d", earliest);
+    if (latest < earliest || latest >= NEVER) return $sformatf("active from edge %0d at the earliest", earliest);
+    return $sformatf("active from between edges %0d and %0d", earliest, latest);
   endfunction
 
   function int earliest_expiry(home_txn t);
     int start;
-    start = activation_edge(t);
+    start = earliest_activation(t);
     if (start >= NEVER) return NEVER;
     return start + 16 * (t.timeout_units - 1);
   endfunction
@@ -462,8 +512,8 @@ class home_ref_model;
       fail($sformatf("%s timed out, though an EVICT waits for no response (its line %s)", t.describe(),
                      (t.line != null && t.line.sent) ? $sformatf("in at edge %0d", t.line.sent_edge) : "not yet sent"));
     else if (at < expiry)
-      fail($sformatf("%s timed out at edge %0d, before its earliest expiry at edge %0d (active from edge %0d at the earliest, timeout %0d units)",
-                     t.describe(), at, expiry, activation_edge(t), t.timeout_units));
+      fail($sformatf("%s timed out at edge %0d, before its earliest expiry at edge %0d (%s, timeout %0d units)",
+                     t.describe(), at, expiry, describe_activation(t), t.timeout_units));
     else if (answered >= 0 && t.n_expected == 0)
       fail($sformatf("%s timed out with no probe to wait for", t.describe()));
     else if (answered >= 0 && answered + 12 < expiry)
@@ -652,18 +702,19 @@ class home_ref_model;
   endfunction
 
   // PERIODIC CHECKS
+  // The ERR_TIMEOUT of a watched request is due within the window from its latest activation, plus 12
+  // cycles for the completion to reach the port.
   function void tick(int at);
     foreach (watch[i]) begin
       home_txn t;
       int start;
       t = watch[i];
       if (t.cpl_seen || t.timeout_reported) continue;
-      start = t.req_edge + 4;
-      if (t.pred != null) start = !t.pred.cpl_seen ? NEVER : (t.pred.cpl_edge > start) ? t.pred.cpl_edge : start;
-      if (t.first_probe_edge >= 0 && t.first_probe_edge < start) start = t.first_probe_edge;
+      start = latest_activation(t);
       if (start >= NEVER) continue;
       if (at > start + 16 * t.timeout_units + 16 + 12) begin
-        fail($sformatf("%s has not timed out %0d cycles after it became active", t.describe(), at - start));
+        fail($sformatf("%s has not timed out %0d cycles after it became active at edge %0d", t.describe(), at - start,
+                       start));
         t.timeout_reported = 1;
       end
     end

@@ -76,6 +76,7 @@ class home_txn;
   bit [3:0]   cpl_status;
   bit [1:0]   cpl_source;
   home_txn    pred;
+  home_txn    blocker;          // CONFIG or reserved opcode ahead, which it may wait for
   bit         independent;
   bit         timeout_reported;
   bit         config_checked;

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 # A copy of rtl/ with one edit, on which a testbench check must fail.
-usage="usage: make_bench_mutant.sh claim_28|lost_inv|early_retire|double_read|config_from_port|response_credit_gap|data_credit_gap|timer_at_take|slot_62 FOLDER"
+usage="usage: make_bench_mutant.sh claim_28|lost_inv|early_retire|double_read|config_from_port|response_credit_gap|data_credit_gap|response_credit_late|data_credit_late|timer_at_take|timer_before_line|slot_62 FOLDER"
 name="${1:?$usage}"
 folder="${2:?$usage}"
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -52,11 +52,43 @@ case "$name" in
     old="assign grant = home_up & (credits_outstanding != 4'd8) & (free_count > {4'd0, credits_outstanding});"
     new="assign grant = home_up & (credits_outstanding != 4'd8) & (free_count > {4'd0, credits_outstanding}) & ~dat_in_credit;"
     ;;
+  response_credit_late)
+    # once a run of response credits ends, the next pulse waits two more cycles
+    file=home_resp_combiner.sv
+    old="logic [3:0] credit_owed [4];"
+    new="logic [3:0] credit_owed [4]; logic [1:0] credit_history [4];"
+    old2="credit_owed[q] <= 4'd8;"
+    new2="credit_owed[q] <= 4'd8; credit_history[q] <= 2'd0;"
+    old3="response_credit[q] <= home_up & (credit_owed[q] != 4'd0);"
+    new3="response_credit[q] <= home_up & (credit_owed[q] != 4'd0) & (response_credit[q] | (credit_history[q] == 2'd0)); credit_history[q] <= {credit_history[q][0], response_credit[q]};"
+    old4="credit_owed[q]     <= credit_owed[q] - 4'(home_up & (credit_owed[q] != 4'd0)) + 4'(capture_valid[q]);"
+    new4="credit_owed[q]     <= credit_owed[q] - 4'(home_up & (credit_owed[q] != 4'd0) & (response_credit[q] | (credit_history[q] == 2'd0))) + 4'(capture_valid[q]);"
+    ;;
+  data_credit_late)
+    # once a run of data credits ends, the next pulse waits two more cycles
+    file=home_wb_buffer.sv
+    old="logic       grant;"
+    new="logic       grant; logic [1:0] grant_history;"
+    old2="dat_in_credit       <= 1'b0;"
+    new2="dat_in_credit       <= 1'b0; grant_history <= 2'd0;"
+    old3="dat_in_credit       <= grant;"
+    new3="dat_in_credit       <= grant; grant_history <= {grant_history[0], dat_in_credit};"
+    old4="assign grant = home_up & (credits_outstanding != 4'd8) & (free_count > {4'd0, credits_outstanding});"
+    new4="assign grant = home_up & (credits_outstanding != 4'd8) & (free_count > {4'd0, credits_outstanding}) & (dat_in_credit | (grant_history == 2'd0));"
+    ;;
   timer_at_take)
     # the timeout counter is loaded when the entry is allocated, not when it becomes active
     file=home_tracker.sv
     old="if (~entry_valid[e] | restart_set[e]) begin"
     new="if (~entry_valid[e]) begin"
+    ;;
+  timer_before_line)
+    # a request behind a read answered FWD_EVICTED starts its timer at that read's last response, not after its line
+    file=home_tracker.sv
+    old="if (~entry_valid[e] | restart_set[e]) begin"
+    new="if (~entry_valid[e] | (restart_set[e] & ~|(release_onehot & entry_forward_evicted)) | early_set[e]) begin"
+    old2="assign push_waiting = decode(stage2_entry) & {N{push_valid}};"
+    new2="assign push_waiting = decode(stage2_entry) & {N{push_valid}}; logic [N-1:0] early_set; always_comb begin early_set = '0; for (int p = 0; p < N; p++) if (entry_has_next[p] & (entry_count[p] != 7'd0) & (entry_count[p] <= 7'(hit_count[p]))) early_set = early_set | decode(entry_next[p]); end"
     ;;
   slot_62)
     # bit 3 of the slot number that entry 62 gives its forward from the buffer is inverted
@@ -85,3 +117,5 @@ edit() {
 
 edit "$old" "$new"
 if [ -n "${old2:-}" ]; then edit "$old2" "$new2"; fi
+if [ -n "${old3:-}" ]; then edit "$old3" "$new3"; fi
+if [ -n "${old4:-}" ]; then edit "$old4" "$new4"; fi

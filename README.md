@@ -155,17 +155,19 @@ Known weaknesses of the testbench:
   ports, so an RTL that returned such an entry to the pool early would pass.
 - The count-reset phase cannot cover entry 0, and the entry-claim phase covers
   each index bit with one set of eight entries.
-- Once credit pulses have started, a cycle without one is allowed while every
-  credit still owed is for a response or line taken in the last 3 cycles,
-  because the ports do not show whether such a credit is in home's count yet.
-  The next pulse is then due within 4 cycles. Data credits are held to one per
-  cycle only while the buffer has 2 slots to spare beyond the lines held and
-  the credits out, because the ports do not show when home frees a slot.
-- A chained request is taken to be active no sooner than its predecessor's
-  last response, the line of a predecessor `EVICT` or the predecessor's
-  earliest expiry, and no later than its own first probe or its predecessor's
-  completion. The timeout window is measured from those bounds, which are a
-  few cycles wider than the activation itself.
+- Data credits may be withheld while the lines held and the credits out add
+  up to the 128 slots, and for 4 cycles after. Home frees a slot before its
+  drain shows on `dat_out`, so an RTL that kept credits back for a few cycles
+  with a slot already free would pass.
+- Behind an `EVICT`, a read answered `FWD_EVICTED` or a request that timed
+  out, a chained request is taken to be active between the line's arrival or
+  the earliest expiry and the predecessor's completion, because home issues a
+  line some cycles before it leaves `dat_out` and sends `ERR_TIMEOUT` some
+  cycles after the timeout fires. Behind a predecessor that completes on its
+  last response the activation is exact, except that the latest edge becomes
+  the predecessor's completion while home is out of completion credits.
+- The end of each timeout window allows 12 cycles for the `ERR_TIMEOUT`
+  completion to reach `cpl_data` after the timeout fires.
 
 Own checks: `scripts/check_clock_tree.tcl`, `check_vt_share.tcl`,
 `check_reset_x.sh`, `check_scan_shift.sh`, `check_floorplan.tcl`,

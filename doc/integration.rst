@@ -200,7 +200,7 @@ them is kept in the repository.
    * - timing models
      - ``hagfish_home_SS.lib``, ``_TT``, ``_FF``
      - setup and hold checks of every input, late clock-to-output of every
-       output, in functional mode
+       output, in functional mode; output pins carry no capacitance
    * - early timing models
      - ``hagfish_home_SS_early.lib``, ``_TT``, ``_FF``
      - the same model with the early clock-to-output of every output, for hold
@@ -316,11 +316,24 @@ on all nine outputs at every corner, because it overstated each output's hold
 slack by the spread between its fastest and slowest paths (281 ps at SS on
 ``snp_prb3_valid``).
 
-Note that the early tables are the late ones moved by a constant, so they
-keep the late model's interpolation error at the output load. At 10 fF the
-model's clock-to-output is up to 3.5 ps later than the full timing, which is
-pessimistic for setup and optimistic for hold by about as much (``req_ready``
-at SS reads -3.5 ps and +2.8 ps). Each spread is taken at the block's own pin
+The timer gives each output pin of a model the capacitance of the wire from
+its port buffer to the pin, which its clock-to-output tables already hold, so
+a timer at the top counts that wire twice. The late model was therefore late
+by the wire's share: ``req_ready`` read -3.5 ps and +2.8 ps at SS on
+route-02, -5.5 ps of setup on route-04, and -5.5 ps and +4.3 ps on route-05's
+routed database (2.0 fF), pessimistic for setup and optimistic for hold. The pins
+that the check does not time carry up to 9.2 fF (``snp_prb3_data[68]``), and
+86 outputs carry more than 1 fF. ``scripts/handoff_model.tcl`` now writes 0
+for the capacitance of every output pin and bus. On route-05's routed
+database before its timing ECO (``make handoff`` with ``HANDOFF_DB`` set to
+``5_2_route.odb``), the SS check then read::
+
+    req     req_ready              output     356.9     356.6    -0.3     159.6     159.9    +0.3
+    handoff: SS model against full timing, 18 ports, largest difference +0.6 ps, 0 over 5 ps, PASS
+
+against -5.5 ps before the change, and both bad models below still failed.
+TT and FF have not run with the change. Note that the early tables are the
+late ones moved by a constant, so each spread is taken at the block's own pin
 load and applied at every load of the table.
 
 The check was seen to fail on two bad models. ``make handoff_check_case``

@@ -318,3 +318,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router), 1 (signoff deck)
      - 13,899
      - :doc:`route-04-latency`
+   * - route-05 rebuild from an empty folder, second timing ECO
+     - 12bf106
+     - timing ECO started after detailed routing; no ECO routing or sign-off yet
+     - +45.4 (flow estimate, global route)
+     - 0.000
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - :doc:`route-05-rebuild`

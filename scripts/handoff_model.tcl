@@ -27,7 +27,24 @@ close $output
 read_sdc $model_sdc
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_out/${design}_$corner.lib
-puts "handoff: $corner timing model written"
+
+# OUTPUT PIN CAPACITANCE
+# The clock-to-output tables already hold the wire from each port buffer to
+# its pin, and the model also gives that wire as the pin's capacitance, which
+# a timer adds to the load a second time. On route-05's routed database that
+# put req_ready 5.5 ps late at SS (2.0 fF) and up to 9.2 fF on other outputs,
+# late for setup and early for hold. Output pins are given no capacitance.
+set model_file $handoff_out/${design}_$corner.lib
+set input [open $model_file]
+set text [read $input]
+close $input
+set outputs [regexp -all {direction : output;} $text]
+set zeroed [regsub -all {(direction : output;\s*\n\s*capacitance : )[-0-9.eE+]+;} $text {\10;} text]
+if {$outputs == 0 || $zeroed != $outputs} { fail "$zeroed of $outputs output pin and bus capacitances set to 0" }
+set output [open $model_file w]
+puts -nonewline $output $text
+close $output
+puts "handoff: $corner timing model written, $zeroed output pin and bus capacitances set to 0"
 
 # OUTPUT ARRIVALS FOR THE EARLY MODEL
 # The model carries the late clock-to-output only. The early and late arrival

@@ -36,7 +36,10 @@ open after route-02, now pass. The block is **not signed off**.
 
 The ECO now lifts the test ports' case analysis for its slew repair, since the
 repair skips nets that the case analysis makes constant; that ECO has not been
-routed. The DRC marker has no fix yet. No routed database is frozen, so the
+routed. A fifth pass (runs/route-05), `make signoff_frozen` at commit 12bf106
+from an empty build folder on a new machine, gave route-04's figures at every
+stage up to detailed routing, where it ran far slower than route-04's; its
+timing ECO, fill and sign-off run have no result yet. The DRC marker has no fix yet. No routed database is frozen, so the
 kit-update ECO, its sign-off run and release 1.0 have not run.
 
 Routing only the ECO's touched nets stopped with `DRT-1231` on a pin that
@@ -88,7 +91,16 @@ Closed:
   reference model, twelve runs all passing, coverage and mutants in CI. Three
   checks of the testbench were tightened and each was seen to fail on its own
   RTL copy, and a phase that forwards from every tracker entry kills the one
-  mutant that survived (mutants 30 of 30).
+  mutant that survived (mutants 30 of 30). Credit pulses during a backlog
+  are now held to one per cycle from each credit's due edge, and a chained
+  request's timeout is measured from its predecessor's last response, or from
+  the line it waited for; a new timeout phase waits behind a read that is
+  answered `FWD_EVICTED`. Each of the three was seen to fail on its own RTL
+  copy (`tests/cases/make_bench_mutant.sh` `response_credit_late`,
+  `data_credit_late`, `timer_before_line`). With them, the bench passed on the
+  RTL and on the synthesis netlist of route-05 from every start, coverage
+  stayed at 100% of lines and 99.65% of branches, and the mutants at 100% and
+  100%.
 - The incremental global routing of an ECO gives new guides only to the nets
   it touched, and a one-buffer ECO on route-02 routed with no marker
   (runs/eco-01). Detailed routing of only those nets kept stopping with
@@ -127,10 +139,13 @@ Open (also listed in `signoff/pending`):
   build folder on this RTL. The kit-update ECO on the frozen database, its
   sign-off run, its views and release 1.0 have not run. Route-04 keeps +4.7
   ps of setup at SS on the updated kit before that ECO.
-- The hand-off timing model at SS gives `req_ready` 5.5 ps less setup slack
-  than full timing on route-04 (a clock-to-output that much later, so on the
-  safe side for setup), against the check's 5 ps. TT and FF pass. The cause
-  has not been looked into.
+- The hand-off timing model at SS gave `req_ready` 5.5 ps less setup slack
+  than full timing on route-04, against the check's 5 ps. The cause is the
+  model's output pin capacitance, which counts the port wire a second time
+  (up to 9.2 fF on outputs that the check does not time, optimistic for hold
+  at the top). The model script now writes 0 there, and on route-05's routed
+  database before its timing ECO the SS check passed with its largest
+  difference at +0.6 ps; no final database has been checked with it.
 - The layout checks (floorplan, clock tree, VT share) did not run inside
   route-04's `make signoff_frozen`, because a parenthesis in a case's pattern
   broke that make rule and the target did not report the missing verdicts.
@@ -186,8 +201,10 @@ the checks of the frozen level passed and each bad case failed: reset-X, scan
 shift, bump feed points and kit-update timing in `make signoff_frozen`, and
 floorplan, clock tree and VT share in `make check_layout` after it (the layout
 rule had not run inside it, runs/route-04). The hand-off model check failed at
-SS by 0.5 ps over its 5 ps (Open, above). The cases of the ECO and model
-checks were run by hand on route-02's database (runs/eco-01,
+SS by 0.5 ps over its 5 ps (Open, above); with the model script of this
+commit it passed at SS on route-05's routed database before the ECO, and both
+bad models failed there. The cases of the ECO and model checks were run by
+hand on route-02's database (runs/eco-01,
 doc/integration.rst). The clock-tree check also prints the worst sink slew
 and the widest leaf and gate, and judges the slew at TT. The design is flat,
 so its timing is the `signoff` command's own.
@@ -213,7 +230,9 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
-14 minutes 53 seconds from commit 6c9277d beside an ECO routing, in 13 minutes
+23 minutes 49 seconds from commit 9718d40 beside route-05's detailed routing
+on a slower machine (over the 20 minutes aimed at; it has not run alone on
+that machine), in 14 minutes 53 seconds from commit 6c9277d beside an ECO routing, in 13 minutes
 16 seconds from commit 1079a12 beside the end of the fourth pass's full ECO
 routing, in 13 minutes from commit eb9485f alone on the machine, and
 in 16 minutes 4 seconds from commit 1e0fa13 beside an ECO routing on 12 more
@@ -227,7 +246,9 @@ longer held.
 The third full pass (runs/route-03) took, on 12 threads from an empty build
 folder on a machine shared with other runs: synthesis 6 minutes, floorplan and
 placement 20, the clock tree 14, global routing with its repair 40 and
-detailed routing 94. Detailed routing peaks at about 34 GB of memory, so
+detailed routing 94. On the machine of route-05 detailed routing took 3 h
+38 min for the same result, while the stages before it took about as long as
+on route-04's (runs/route-05). Detailed routing peaks at about 34 GB of memory, so
 nothing else large may run beside it: an ECO trial beside a placement and a
 clock-tree run was killed for lack of memory (runs/eco-01). `build/` may be a
 link to a cache folder. Every result is rebuilt from the committed files.

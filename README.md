@@ -230,9 +230,10 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
-23 minutes 49 seconds from commit 9718d40 beside route-05's detailed routing
-on a slower machine (over the 20 minutes aimed at; it has not run alone on
-that machine), in 14 minutes 53 seconds from commit 6c9277d beside an ECO routing, in 13 minutes
+25 minutes 3 seconds from commit ca1c02f and in 23 minutes 49 seconds from
+commit 9718d40, each beside one of route-05's detailed routing runs on a
+slower machine (over the 20 minutes aimed at; it has not run alone on that
+machine), in 14 minutes 53 seconds from commit 6c9277d beside an ECO routing, in 13 minutes
 16 seconds from commit 1079a12 beside the end of the fourth pass's full ECO
 routing, in 13 minutes from commit eb9485f alone on the machine, and
 in 16 minutes 4 seconds from commit 1e0fa13 beside an ECO routing on 12 more

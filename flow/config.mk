@@ -101,6 +101,17 @@ export CAP_MARGIN = 10
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 
+# FIRST DETAILED ROUTING
+# The router's database serves only the timing ECO's extraction: with
+# ECO_ROUTE = all the ECO destroys every signal wire and routes the block
+# again within its guides. So the first routing stops after its first
+# iteration, which lays every net (route-05: 23,059 markers left, 46 of the
+# stage's 218 minutes on this machine kind), and its wires stand for the
+# final ones in that extraction. flow/eco.tcl refuses ECO_ROUTE = touched on
+# such a database, whose kept wires would carry the markers into the result.
+export FIRST_ROUTE_ITERATIONS ?= 1
+export DETAILED_ROUTE_END_ITERATION = $(FIRST_ROUTE_ITERATIONS)
+
 # TIMING ECO ON THE ROUTED DATABASE
 # On extracted parasitics. The ECO routes every signal net again within its
 # guides (ECO_ROUTE = all), since routing only the touched nets kept stopping

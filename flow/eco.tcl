@@ -262,6 +262,11 @@ puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [
 # new route. With ECO_ROUTE = touched, flow/eco_route.sh routes again the
 # nets of each cell whose pin the router reports without access.
 if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ni {touched all}} { error "eco: ECO_ROUTE must be touched or all" }
+# The first detailed routing may stop early (FIRST_ROUTE_ITERATIONS in
+# flow/config.mk); its wires then still carry markers and must not be kept.
+if {$::env(ECO_ROUTE) eq "touched" && [info exists ::env(FIRST_ROUTE_ITERATIONS)] && $::env(FIRST_ROUTE_ITERATIONS) < 64} {
+  error "eco: ECO_ROUTE touched needs a finished first routing, but FIRST_ROUTE_ITERATIONS is $::env(FIRST_ROUTE_ITERATIONS)"
+}
 if {$::env(ECO_ROUTE) eq "all"} {
   set destroyed 0
   foreach net [$block getNets] {

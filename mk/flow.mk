@@ -87,9 +87,11 @@ $(CTS_ODB): $(PLACED_ODB) flow/pre_cts.tcl flow/post_cts.tcl
 $(GRT_ODB): $(CTS_ODB) flow/pre_grt.tcl flow/hold_fix.tcl
 	$(ORFS) do-5_1_grt
 
-# The router's database is kept as 5_2_drt.odb. The timing ECO then extracts
-# it, edits and routes again only the nets it touched, and extracts its own
-# result, each in a session of its own. Fill follows on the ECO's database.
+# The router's database is kept as 5_2_drt.odb. The first routing stops after
+# FIRST_ROUTE_ITERATIONS (flow/config.mk), since the timing ECO only extracts
+# it. The ECO then edits, routes again (every signal net within its guides
+# with ECO_ROUTE = all) and extracts its own result, each in a session of its
+# own. Fill follows on the ECO's database.
 DRT_ODB = $(FLOW_RESULTS)/5_2_drt.odb
 ECO_STAGE_ODB = $(FLOW_RESULTS)/5_2_eco.odb
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl

@@ -360,7 +360,10 @@ result. Routing only the touched nets, their neighbours' and the scan enable
 nets (``ECO_ROUTE = touched``) stopped with ``DRT-1231`` (a pin without access
 point) on an untouched pin in each of five attempts on route-03 and route-04,
 so a full re-route is the default, and the ECO's margins cover what a full
-re-route cost route-03 (runs/route-04). The commit that rebuilds the frozen database is named in
+re-route cost route-03 (runs/route-04). Since the router's database then
+serves only the ECO's extraction, the first detailed routing stops after its
+first iteration (``FIRST_ROUTE_ITERATIONS``, 1 by default), which lays every
+net but leaves markers for the ECO's routing to clear (runs/route-06). The commit that rebuilds the frozen database is named in
 the README. A flow run repeats exactly at a fixed thread count, so it is run on
 12 threads (``NUM_CORES``, 12 by default).
 
@@ -378,8 +381,7 @@ The kit update is applied at build time, never to the installed kit:
    same function and size, the database is extracted with the raised
    capacitance, slew, hold and setup are repaired at SS and FF, only new and
    resized cells are placed, and the nets are routed again as in the timing
-ECO. Fill, the final
-   report and GDS follow on the same copy, and the results the ECO's sign-off
+   ECO. Fill, the final report and GDS follow on the same copy, and the results the ECO's sign-off
    reads are copied to ``build/hagfish_home_eco``.
 #. ``make signoff_eco`` signs the ECO database off against
    ``signoff/hagfish_home_eco.toml``, which holds the same limits, the updated

@@ -362,8 +362,9 @@ point) on an untouched pin in each of five attempts on route-03 and route-04,
 so a full re-route is the default, and the ECO's margins cover what a full
 re-route cost route-03 (runs/route-04). Since the router's database then
 serves only the ECO's extraction, the first detailed routing stops after its
-first iteration (``FIRST_ROUTE_ITERATIONS``, 1 by default), which lays every
-net but leaves markers for the ECO's routing to clear (runs/route-06). The commit that rebuilds the frozen database is named in
+second iteration (``FIRST_ROUTE_ITERATIONS``, 1 by default, counted from 0),
+which lays every net but leaves markers for the ECO's routing to clear
+(runs/route-06). The commit that rebuilds the frozen database is named in
 the README. A flow run repeats exactly at a fixed thread count, so it is run on
 12 threads (``NUM_CORES``, 12 by default).
 

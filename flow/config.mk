@@ -104,11 +104,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 # FIRST DETAILED ROUTING
 # The router's database serves only the timing ECO's extraction: with
 # ECO_ROUTE = all the ECO destroys every signal wire and routes the block
-# again within its guides. So the first routing stops after its first
-# iteration, which lays every net (route-05: 23,059 markers left, 46 of the
-# stage's 218 minutes on this machine kind), and its wires stand for the
-# final ones in that extraction. flow/eco.tcl refuses ECO_ROUTE = touched on
-# such a database, whose kept wires would carry the markers into the result.
+# again within its guides. So the first routing stops early, and its wires
+# stand for the final ones in that extraction. The router counts iterations
+# from 0 and stops after the one named, so 1 gives two iterations (route-05:
+# 23,059 and 2,817 markers left, 2 h 1 min of the stage's 3 h 38 min).
+# flow/eco.tcl refuses ECO_ROUTE = touched on such a database, whose kept
+# wires would carry the markers into the result.
 export FIRST_ROUTE_ITERATIONS ?= 1
 export DETAILED_ROUTE_END_ITERATION = $(FIRST_ROUTE_ITERATIONS)
 

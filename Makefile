@@ -2,6 +2,9 @@ DESIGN     := hagfish_home
 CONFIG     := signoff/$(DESIGN).toml
 NUM_CORES  ?= 12
 export NUM_CORES
+# Detailed routing alone runs on 14 threads: it is the longest stage by far
+# (3 h 38 min on 12 threads on route-05's machine) and nothing runs beside it.
+ROUTE_CORES ?= 14
 
 .PHONY: all test unit ci ci_flow early floorcheck clean
 

@@ -102,27 +102,29 @@ export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 
 # FIRST DETAILED ROUTING
-# The router's database serves only the timing ECO's extraction: with
-# ECO_ROUTE = all the ECO destroys every signal wire and routes the block
-# again within its guides. So the first routing stops early, and its wires
-# stand for the final ones in that extraction. The router counts iterations
-# from 0 and stops after the one named, so 1 gives two iterations (route-05:
-# 23,059 and 2,817 markers left, 2 h 1 min of the stage's 3 h 38 min).
-# flow/eco.tcl refuses ECO_ROUTE = touched on such a database, whose kept
-# wires would carry the markers into the result.
-export FIRST_ROUTE_ITERATIONS ?= 1
+# Runs to its end: the timing ECO keeps its wires and routes only the nets it
+# touched (ECO_ROUTE = held). FIRST_ROUTE_ITERATIONS set lower stops the
+# router after that iteration (it counts from 0, so 1 gives two iterations);
+# flow/eco.tcl then accepts only ECO_ROUTE = all, since kept wires would
+# carry the markers into the result.
+export FIRST_ROUTE_ITERATIONS ?= 64
 export DETAILED_ROUTE_END_ITERATION = $(FIRST_ROUTE_ITERATIONS)
 
 # TIMING ECO ON THE ROUTED DATABASE
-# On extracted parasitics. The ECO routes every signal net again within its
-# guides (ECO_ROUTE = all), since routing only the touched nets kept stopping
-# with DRT-1231 on pins that nothing had touched: twice on route-03, twice on
-# route-04, and a third time on route-04 on a scan input pin after every scan
-# enable net had been routed again as well (runs/route-04). The other choice,
-# touched, routes the touched nets, their neighbours' nets and every scan
-# enable net, and flow/eco_route.sh adds the cell of each pin reported by
-# DRT-1231, up to ECO_ROUTE_ATTEMPTS routings.
-export ECO_ROUTE ?= all
+# On extracted parasitics. ECO_ROUTE = held keeps every wire that the edit did
+# not remove and routes the touched nets and their neighbours' nets only:
+# flow/eco_route.tcl gives each kept wire a FIXED path in front
+# (flow/held_wires.tcl), so the router leaves it as it is, and takes that path
+# off again after the routing; scripts/check_held_wires.tcl compares the kept
+# wires entry by entry. Kept wires that the router read as ROUTED stopped the
+# ECO with DRT-1231 on pins that nothing had touched: twice on route-03, three
+# times on route-04 (runs/route-04). ECO_ROUTE = all destroys every signal
+# wire and routes the block again within its guides, which took 1 h 46 min on
+# route-04 and about twice that on route-05's machine. ECO_ROUTE = touched
+# keeps the wires as ROUTED and routes the touched nets, their neighbours'
+# nets and every scan enable net again, with flow/eco_route.sh adding the
+# cell of each pin reported by DRT-1231, up to ECO_ROUTE_ATTEMPTS routings.
+export ECO_ROUTE ?= held
 # Routed again in full, route-03 came out 13.6 ps of setup at SS and about 5 ps of
 # hold at FF below the edit's estimate. The setup margin is design review
 # D12's aim of 50 ps plus 10 of that loss. Route-04's full re-route came out

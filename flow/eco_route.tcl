@@ -2,13 +2,15 @@
 # and wrote before routing (ECO_EDIT_DB, in the results folder). The nets of
 # each cell named in ECO_ACCESS_PINS lose their wires first: the router can
 # lose the access of an untouched pin whose wire it kept (DRT-1231), and
-# flow/eco_route.sh then names that pin here and routes again.
+# flow/eco_route.sh then names that pin here and routes again. With
+# ECO_ROUTE = held the router keeps every other wire as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_EDIT_DB) 5_1_grt.sdc
 set block [ord::get_db_block]
 
 set destroyed 0
 set cells 0
+set access_nets {}
 if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
   set file [open $::env(ECO_ACCESS_PINS)]
   set pins [split [string trim [read $file]] "\n"]
@@ -23,13 +25,37 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
       odb::dbWire_destroy [$net getWire]
+      lappend access_nets [$net getName]
       incr destroyed
     }
   }
 }
 puts "eco route: the wires of $destroyed nets of $cells cells with a pin that lost its access destroyed"
+# Their names, for scripts/check_held_wires.tcl.
+set file [open $::env(RESULTS_DIR)/5_2_eco_access_nets.txt w]
+foreach name $access_nets { puts $file $name }
+close $file
+
+# ECO_ROUTE = held: every kept wire is held fixed for the routing and
+# released before the database is written (flow/held_wires.tcl).
+set saved {}
+if {$::env(ECO_ROUTE) eq "held"} {
+  source [file dirname [info script]]/held_wires.tcl
+  set start [clock seconds]
+  set saved [hold_wires $block]
+  puts "eco route: [dict size $saved] kept wires held fixed ([expr {[clock seconds] - $start}] s)"
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr unrouted }
+}
+puts "eco route: $unrouted nets to route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args
+if {[dict size $saved]} {
+  set start [clock seconds]
+  puts "eco route: [release_wires $block $saved] held wires released, none changed by the router ([expr {[clock seconds] - $start}] s)"
+}
 orfs_write_db $::env(ECO_OUTPUT_DB)

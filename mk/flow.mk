@@ -87,27 +87,27 @@ $(CTS_ODB): $(PLACED_ODB) flow/pre_cts.tcl flow/post_cts.tcl
 $(GRT_ODB): $(CTS_ODB) flow/pre_grt.tcl flow/hold_fix.tcl
 	$(ORFS) do-5_1_grt
 
-# The router's database is kept as 5_2_drt.odb. The first routing stops after
-# FIRST_ROUTE_ITERATIONS (flow/config.mk), since the timing ECO only extracts
-# it. The ECO then edits, routes again (every signal net within its guides
-# with ECO_ROUTE = all) and extracts its own result, each in a session of its
-# own. Fill follows on the ECO's database.
+# The router's database is kept as 5_2_drt.odb. The timing ECO extracts it,
+# edits, routes the nets it touched with every other wire held (ECO_ROUTE =
+# held, flow/config.mk) and extracts its own result, each in a session of its
+# own. Fill follows on the ECO's database. Detailed routing runs on
+# ROUTE_CORES threads.
 DRT_ODB = $(FLOW_RESULTS)/5_2_drt.odb
 ECO_STAGE_ODB = $(FLOW_RESULTS)/5_2_eco.odb
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 $(DRT_ODB): $(GRT_ODB)
-	$(ORFS) do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
 ECO_ROUTE_ATTEMPTS ?= 4
 
-$(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_extract.tcl flow/hold_fix.tcl
+$(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_before ECO_EXTRACT_DB=5_2_drt.odb ECO_EXTRACT_LABEL=before \
 	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_before.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_drt.odb \
 	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $(FLOW_RESULTS))/5_2_eco_edit.odb
-	flow/eco_route.sh $(FLOW_RESULTS) $(FLOW_WORK)/logs/asap7/$(DESIGN)/base $(abspath $@) $(ECO_ROUTE_ATTEMPTS) $(ORFS)
+	flow/eco_route.sh $(FLOW_RESULTS) $(FLOW_WORK)/logs/asap7/$(DESIGN)/base $(abspath $@) $(ECO_ROUTE_ATTEMPTS) $(ORFS) NUM_CORES=$(ROUTE_CORES)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_after ECO_EXTRACT_DB=5_2_eco.odb ECO_EXTRACT_LABEL=after \
 	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_after.spef
 

@@ -11,7 +11,7 @@ CHECK_SUMMARY = $(CHECKS)/summary.txt
 BUMP_TOML     = signoff/hagfish_home.bumps.toml
 ECO_CONFIG    = signoff/$(DESIGN)_eco.toml
 
-.PHONY: signoff signoff_frozen signoff_eco signoff_run signoff_eco_run own_checks check_reset check_scan check_layout bump_sources kit_update_timing
+.PHONY: signoff signoff_frozen signoff_eco signoff_run signoff_eco_run own_checks check_reset check_scan check_layout check_held bump_sources kit_update_timing
 
 signoff:
 	-$(MAKE) --no-print-directory signoff_frozen
@@ -54,7 +54,18 @@ signoff_run: $(FINAL_GDS)
 	@$(call verdict,signoff,signoff run $(CONFIG) --record --out build/signoff/full | tee $(CHECKS)/signoff.log; grep -q "^SIGNOFF \(PASS\|OPEN\)" $(CHECKS)/signoff.log)
 
 # OWN CHECKS AND THEIR BAD CASES
-OWN_CHECKS = check_reset check_scan check_layout
+OWN_CHECKS = check_reset check_scan check_layout check_held
+
+# The timing ECO's kept wires against its edited database (ECO_ROUTE = held).
+ECO_EDIT_ODB    = $(FLOW_RESULTS)/5_2_eco_edit.odb
+ECO_ACCESS_NETS = $(FLOW_RESULTS)/5_2_eco_access_nets.txt
+HELD_CHECK = EDIT_DB=$(ECO_EDIT_ODB) ACCESS_NETS=$(ECO_ACCESS_NETS) openroad -exit -no_init scripts/check_held_wires.tcl
+
+check_held: $(FINAL_GDS)
+	@mkdir -p $(CHECKS)
+	@$(call verdict,held-wires,ROUTED_DB=$(ECO_STAGE_ODB) $(HELD_CHECK) > $(CHECKS)/held_wires.log 2>&1; grep "^\(PASS\|FAIL\)" $(CHECKS)/held_wires.log; grep -q "^check_held_wires: PASS" $(CHECKS)/held_wires.log)
+	@$(call verdict,held-wires-case,EDIT_DB=$(ECO_EDIT_ODB) ROUTED_DB=$(ECO_STAGE_ODB) CASE_DIR=$(CHECKS) openroad -exit -no_init tests/cases/make_held_case.tcl && \
+	  for case in lost changed unrouted; do ! ROUTED_DB=$(CHECKS)/held_$$case.odb $(HELD_CHECK) > $(CHECKS)/held_$$case.log 2>&1 && grep -q "^check_held_wires: FAIL" $(CHECKS)/held_$$case.log || exit 1; done)
 
 own_checks: $(OWN_CHECKS)
 

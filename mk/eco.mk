@@ -37,18 +37,20 @@ eco_check:
 	@$(call verdict,eco-banned-case,CASE_DB=$(ECO_ODB) FLOP_DB=$(ECO_CHECKS)/flop_case.odb $(ECO_OPENROAD) tests/cases/make_eco_flop_case.tcl && ! ECO_DB=$(ECO_CHECKS)/flop_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/flop_case.log && grep -q "^FAIL  banned .*SDFHx1_ASAP7_75t_SL" $(ECO_CHECKS)/flop_case.log)
 	@$(call verdict,eco-location-case,CASE_DB=$(ECO_ODB) MOVED_DB=$(ECO_CHECKS)/moved_case.odb $(ECO_OPENROAD) tests/cases/make_eco_moved_case.tcl && ! ECO_DB=$(ECO_CHECKS)/moved_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/moved_case.log && grep -q "^FAIL  frozen-location" $(ECO_CHECKS)/moved_case.log)
 	@$(call verdict,eco-slvt-case,CASE_DB=$(ECO_ODB) SLVT_DB=$(ECO_CHECKS)/slvt_case.odb $(ECO_OPENROAD) tests/cases/make_vt_case.tcl && ! ECO_DB=$(ECO_CHECKS)/slvt_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/slvt_case.log && grep -q "^FAIL  slvt-share" $(ECO_CHECKS)/slvt_case.log)
+	@$(call verdict,eco-held-wires,EDIT_DB=$(KIT_ECO_RESULTS)/5_2_eco_edit.odb ROUTED_DB=$(KIT_ECO_RESULTS)/5_2_route.odb ACCESS_NETS=$(KIT_ECO_RESULTS)/5_2_eco_access_nets.txt $(ECO_OPENROAD) scripts/check_held_wires.tcl > $(ECO_CHECKS)/held_wires.log 2>&1; grep "^\(PASS\|FAIL\)" $(ECO_CHECKS)/held_wires.log; grep -q "^check_held_wires: PASS" $(ECO_CHECKS)/held_wires.log)
 	@$(call verdict,eco-utilization-case,CASE_DB=$(ECO_ODB) CROWDED_DB=$(ECO_CHECKS)/crowded_case.odb $(ECO_OPENROAD) tests/cases/make_crowded_case.tcl && ! ECO_DB=$(ECO_CHECKS)/crowded_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/crowded_case.log && grep -q "^FAIL  utilization" $(ECO_CHECKS)/crowded_case.log)
 
 # KIT-UPDATE ECO RUN
 # The frozen routed database, before fill, is copied into a flow folder of its
 # own and taken through one ECO round on the updated kit copy: banned cells
 # swapped in place, extraction with the raised capacitance, repair, and the
-# routing of flow/eco_route.sh (every signal net within its guides, as the
-# timing ECO's ECO_ROUTE sets). Fill, final report and GDS follow on the same
-# kit copy. The results the ECO's sign-off reads are copied to ECO_WORK.
-# A full re-route cost route-03 13.6 ps of setup and about 5 ps of hold
-# against the edit's estimate, so the repair aims 15 ps of setup and 8 ps of
-# hold above zero on the updated kit.
+# routing of flow/eco_route.sh (the touched nets only, every other wire held,
+# as the timing ECO's ECO_ROUTE sets). Fill, final report and GDS follow on
+# the same kit copy. The results the ECO's sign-off reads are copied to
+# ECO_WORK. A full re-route cost route-03 13.6 ps of setup and about 5 ps of
+# hold against the edit's estimate, so the repair aims 15 ps of setup and 8
+# ps of hold above zero on the updated kit; with the other wires held the
+# loss is expected to be smaller, which no run has measured yet.
 KIT_ECO_FLOW    = $(ECO_WORK)/flow
 KIT_ECO_RESULTS = $(KIT_ECO_FLOW)/results/asap7/$(DESIGN)/base
 KIT_ECO_GDS     = $(ECO_WORK)/6_final.gds
@@ -71,7 +73,7 @@ $(KIT_COPY)/banned_cells.txt: scripts/kit_update.sh scripts/check_kit_update.sh
 
 kit_eco: $(KIT_ECO_GDS)
 
-$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_extract.tcl flow/hold_fix.tcl
+$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl
 	rm -rf $(KIT_ECO_FLOW)
 	mkdir -p $(KIT_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(KIT_ECO_RESULTS)/5_2_drt.odb
@@ -82,7 +84,7 @@ $(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_
 	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt \
 	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_edit.odb
 	flow/eco_route.sh $(KIT_ECO_RESULTS) $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base $(abspath $(KIT_ECO_RESULTS))/5_2_route.odb \
-	  $(ECO_ROUTE_ATTEMPTS) $(KIT_ORFS)
+	  $(ECO_ROUTE_ATTEMPTS) $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES)
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
 	  ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_LABEL=after ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef
 	$(KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

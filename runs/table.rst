@@ -328,3 +328,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router)
      - 
      - :doc:`route-05-rebuild`
+   * - route-06 first routing stopped early
+     - 3fa23de
+     - second iteration of detailed routing; the session ended
+     - 
+     - 
+     - 
+     - 0
+     - 23,059 after the first iteration
+     - 
+     - :doc:`route-06-early-stop`

@@ -221,8 +221,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 |---|---|
 | `make ci` | the test command: the unit tests, `signoff` on lock, design, bench, coverage and mutants, a quick flow through global placement in `build/ci` with the placement checks, `signoff --early` on it, and the floorplan check with its bad case, side by side |
 | `make test` | `signoff run signoff/hagfish_home.toml --only lock,design,bench,coverage,mutants` |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (`NUM_CORES`, 12 by default, at which runs repeat); `make route` includes the timing ECO |
-| `make eco` | the timing ECO alone: the router's database extracted, edited, routed again within its guides, and extracted again, each in its own session |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (`NUM_CORES`, 12 by default, and `ROUTE_CORES`, 14, for detailed routing, at which runs repeat); `make route` includes the timing ECO |
+| `make eco` | the timing ECO alone: the router's database extracted, edited, the touched nets routed with every other wire held, and extracted again, each in its own session |
 | `make kit_copy`, `make kit_eco` | the updated kit as a copy under `build/`, and the kit-update ECO on a copy of the frozen routed database, to GDS, in `build/hagfish_home_eco` |
 | `make handoff` | the hand-off views of the frozen database in `build/handoff/base` (`HANDOFF_LEVEL=eco` and its variables for the ECO database), and the check of each timing model against full timing |
 | `make signoff` | both levels: the flow to GDS and the kit-update ECO, a whole sign-off run with `--record` for each, the own checks with their bad cases, the bump feed points, the kit-update timing and the hand-off views (`make signoff_frozen` and `make signoff_eco` run one level) |

@@ -129,9 +129,14 @@ export ECO_ROUTE ?= held
 # hold at FF below the edit's estimate. The setup margin is design review
 # D12's aim of 50 ps plus 10 of that loss. Route-04's full re-route came out
 # at +52.9 ps of setup at SS and +1.1 ps of hold at FF in sign-off against an
-# estimate of +62.8 and +8.0 ps, so the hold margin is 10 ps.
+# estimate of +62.8 and +8.0 ps, with a hold margin of 8 ps. A margin of 10 ps
+# put buffers ahead of 887 scan inputs on route-07 (7 at 8 ps on route-04),
+# 1,249 cells new, moved or resized and 19,283 nets to route, whose first
+# held routing took about an hour before it stopped with DRT-1231. With the
+# other wires held, only the touched nets move from the edit's estimate, so
+# the margin is 8 ps again.
 export ECO_SETUP_MARGIN = 60
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 8
 export ECO_SLEW_MARGIN = 10
 # A leaf above 57 ps of clock slew at SS is split. On route-02's worst leaf SS
 # read 94.0 ps where TT, which the limit of 60 ps applies to, read 90.7.

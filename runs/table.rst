@@ -338,3 +338,13 @@ global-route overflow, DRC is the detailed router's count.
      - 23,059 after the first iteration
      - 
      - :doc:`route-06-early-stop`
+   * - route-07 full routing, held-wire ECO at 10 ps hold margin
+     - 0e3697d
+     - ECO routing stopped with DRT-1231 in its third iteration
+     - +17.3 (project's extraction of the routed database)
+     - 0.000
+     - -9.5
+     - 0
+     - 0 (router, first routing)
+     - 
+     - :doc:`route-07-held-eco`

@@ -1,0 +1,151 @@
+Seventh pass: one full routing and a timing ECO with every other wire held
+==========================================================================
+
+``make grt`` and then ``make signoff_frozen`` at commit @COMMIT@ from an empty
+build folder, on a machine of route-05's kind (15 cores, 47 GB): 12 threads
+up to global routing, 14 for detailed routing (``ROUTE_CORES``), with nothing
+else running beside detailed routing. CI's test command ran beside the
+placement.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - change
+     - cause and evidence
+   * - the first detailed routing runs to its end
+       (``FIRST_ROUTE_ITERATIONS = 64``)
+     - route-06 (runs/route-06): a routing stopped early and a full re-route
+       in the ECO do not fit in one session on this kind of machine
+   * - the timing ECO routes only the nets it touched and their neighbours'
+       nets, with every other wire held fixed (``ECO_ROUTE = held``,
+       ``flow/held_wires.tcl``)
+     - kept wires read as ``ROUTED`` stopped five ECO routings with
+       ``DRT-1231`` on route-03 and route-04; a probe on the flow's ``gcd``
+       showed that the router routes only the nets without a wire when every
+       kept wire starts with a ``FIXED`` path (runs/route-06)
+   * - ``scripts/check_held_wires.tcl`` with three bad cases, run by
+       ``make signoff_frozen`` (``held-wires``, ``held-wires-case``) and by the
+       kit-update ECO's checks (``eco-held-wires``)
+     - the held wires must leave the stage entry for entry as they entered it
+   * - detailed routing on 14 threads
+     - it is the longest stage and nothing runs beside it
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures (route-05 in brackets)
+   * - synthesis
+     - 5 min
+     - as route-04 and route-05
+   * - floorplan and placement
+     - 10 min
+     - 
+   * - clock tree and repair
+     - 8 min
+     - 5,613 buffers ahead of 3,959 scan inputs, 3,668 hold buffers (the same)
+   * - global routing and repair
+     - 28 min
+     - no overflow, 844 buffers ahead of 784 scan inputs, 123 hold buffers,
+       hold +8.0 ps (the same)
+   * - detailed routing, 14 threads
+     - 1 h 37 min
+     - pin access 5 min 37 s; 23,059 violations after the first iteration
+       (24 min), 2,817 after the second (34 min), then as route-05 to none
+       after the eighth; 647,961 um of wire (the same); peak 35.6 GB
+   * - timing ECO, hold margin 10 ps: extraction and edits
+     - about 10 min
+     - before: setup +17.3 ps at SS, hold -9.5 ps at FF (route-04: the same);
+       1 clock leaf split, 4 slew buffers, 888 buffers ahead of 887 scan
+       inputs, 349 hold buffers, 33 cells resized; 1,249 cells new, moved or
+       resized, 2,497 nets touched and 16,725 nets of their neighbours
+   * - its held routing, first attempt
+     - 1 h 5 min (stopped)
+     - 67,348 kept wires held in 9 s, 19,283 nets to route; 22,530
+       violations after the first iteration (26 min), 1,245 after the second
+       (32 min), then ``DRT-1231`` at the start of the third
+   * - its second attempt
+     - stopped by hand after about 12 minutes
+     - see below
+   * - timing ECO again, hold margin 8 ps (commit 31790b0): extraction and
+       edits
+     - about 10 min
+     - the same extraction; 1 clock leaf split, 4 slew buffers, 194 buffers
+       ahead of 193 scan inputs, 200 hold buffers (hold +8.0 ps estimated),
+       33 cells resized (setup +62.8 ps estimated); 406 cells new, moved or
+       resized, 820 nets touched and 5,837 nets of their neighbours
+   * - its held routing, first attempt
+     - about 12 min (stopped)
+     - 79,065 kept wires held in 9 s, 6,723 nets to route; pin access 6 min,
+       then ``DRT-1231`` at half of the first iteration, on
+       ``u_tracker.g_entry\[3\].cluster_field\[1\]$_DFF_P_/SE``
+   * - its second attempt
+     - @ATTEMPT2@
+     - the flop's 4 nets routed again as well (6,727 nets)
+
+Detailed routing on 14 threads gave the same violation counts and wire length
+as route-04 and route-05 on 12, in 1 h 37 min against route-05's 3 h 38 min.
+The router's processor time fell too (19 h 18 min against 36 h 20 min for the
+whole stage), so most of the gain is the machine's, not the two threads'.
+
+The held routing and DRT-1231
+-----------------------------
+
+With the hold margin of 10 ps the ECO buffered 887 scan inputs (route-04's
+ECO, at 8 ps, buffered 6), so it touched 1,249 cells, and with the nets of
+their neighbours 19,283 nets had to be routed, about a fifth of the block.
+Its first two iterations took about as long as the full routing's. The third
+stopped at once::
+
+    [ERROR DRT-1231] Pin u_tracker.entry_forward_issued\[31\]$_SDFFE_PP0P_/SI does not have access point
+
+In the edited database that pin's net (``_003396_``) had kept its wire, so it
+was held, and nothing on it had changed; the flop's clock, ``QN`` and scan
+enable nets were being routed again as neighbours' nets. So a held net can
+still stop the router in a search-and-repair window, as kept ``ROUTED`` nets
+did on route-03 and route-04: holding the wires keeps them in place but does
+not by itself remove ``DRT-1231``. ``flow/eco_route.sh`` started a second
+attempt with that flop's nets routed again; at about an hour an attempt, that
+could not end in the session, so it was stopped, the hold margin went back to
+8 ps (commit 31790b0) and the ECO ran again from its extraction.
+
+
+The second ECO, at 8 ps, stopped in the same way after about 5 minutes of routing,
+on the scan enable pin of ``u_tracker.g_entry[3].cluster_field[1]``, the
+same pin that stopped route-04's first touched-nets routing. Its net
+(``net14354``, 14 pins) had kept its wire.
+
+Where the kept wires meet the two pins
+--------------------------------------
+
+Read from the edited database (``5_2_eco_edit.odb``) in a session of its
+own: each pin's preferred access point as the database holds it, turned
+through the flop's ``MX`` orientation, against the last point of the kept
+wire on the pin (database units)::
+
+    pin                                                     access point    kept wire ends at
+    u_tracker.g_entry[3].cluster_field[1]$_DFF_P_/SE       (71829, 80307)  (71820, 80415)
+    u_tracker.entry_forward_issued[31]$_SDFFE_PP0P_/SI     (116757, 53847) (116850, 53883)
+
+Neither kept wire ends on the access point that the database holds for its
+pin. In the router's source a search-and-repair window that holds part of a
+net takes as that net's pins those on which its wire ends inside the window,
+and stops with ``DRT-1231`` when none of a pin's access points lies there;
+route-04 found that the ECO session's pin access gave the scan enable pin one
+access point. That fits both stops: the wires were laid on access points of
+the first routing's session, and the ECO's session, with new cells in the
+rows, offers others. Holding the wire keeps it where it was and so cannot
+help. It was not shown which access points the ECO session computed.
+
+The next step follows from that: before the held routing, run the router's
+pin access in the ECO's session, and route again every net whose kept wire
+meets a pin away from all of that pin's access points, instead of waiting for
+the router to name them one at a time, an attempt each.

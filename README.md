@@ -35,18 +35,25 @@ buffers, the check against the RTL, IR drop and the kit-update margin, all
 open after route-02, now pass. The block is **not signed off**.
 
 The ECO now lifts the test ports' case analysis for its slew repair, since the
-repair skips nets that the case analysis makes constant; that ECO has not been
-routed. A fifth pass (runs/route-05), `make signoff_frozen` at commit 12bf106
-from an empty build folder on a new machine, gave route-04's figures at every
-stage up to detailed routing, where it ran far slower than route-04's; its
-timing ECO, fill and sign-off run have no result yet. The DRC marker has no fix yet. No routed database is frozen, so the
-kit-update ECO, its sign-off run and release 1.0 have not run.
+repair skips nets that the case analysis makes constant, and routes only the
+nets it touched and their neighbours' nets with every other wire held fixed
+(`ECO_ROUTE = held`, `flow/held_wires.tcl`); neither has been through a
+sign-off run yet. Route-05 and route-06 (runs/route-05, runs/route-06), each
+from an empty build folder, repeated route-04's figures up to detailed
+routing and ended with their sessions before any sign-off run. Route-07
+(runs/route-07), at commit 0e3697d and 31790b0, routed the block once in
+full in 1 h 37 min on 14 threads with route-04's result; its timing ECO at a
+hold margin of 10 ps touched 1,249 cells, and its held routing of 19,283
+nets stopped with `DRT-1231` on a held net's pin after about an hour. The ECO
+then ran again at 8 ps (406 cells, 6,723 nets to route); @ROUTE07@ The DRC
+marker has no fix yet. No routed database is frozen, so the kit-update ECO,
+its sign-off run and release 1.0 have not run.
 
-Routing only the ECO's touched nets stopped with `DRT-1231` on a pin that
-nothing had touched in each of five attempts on route-03 and route-04, the
-last after every scan enable net was routed again as well. The ECO therefore
-routes every net again; route-04's came out 9.9 ps of setup and 6.9 ps of hold
-below the edit's estimate, which the ECO's margins cover.
+Routing only the ECO's touched nets with the other wires kept as `ROUTED`
+stopped with `DRT-1231` on a pin that nothing had touched in each of five
+attempts on route-03 and route-04; holding those wires fixed did not remove
+it on route-07. Route-04's ECO routed every net again and came out 9.9 ps of
+setup and 6.9 ps of hold below the edit's estimate.
 
 RTL freeze: commit aa33be5 (runs/freeze-02), moved from bd3cc4d because the
 routed timing of route-02 showed the payload read arbitration and the
@@ -103,8 +110,12 @@ Closed:
   100%.
 - The incremental global routing of an ECO gives new guides only to the nets
   it touched, and a one-buffer ECO on route-02 routed with no marker
-  (runs/eco-01). Detailed routing of only those nets kept stopping with
-  `DRT-1231` on larger ECOs, so the ECO routes every net again (above).
+  (runs/eco-01). The ECO's detailed routing holds every kept wire fixed and
+  routes only the nets without a wire; on the flow's `gcd` the kept wires
+  came out entry for entry as they went in and the touched nets routed with
+  no marker (runs/route-06), and `scripts/check_held_wires.tcl` fails on its
+  three bad cases there. On this block `DRT-1231` still stopped a held
+  routing (Open, below).
 - Hand-off views (`make handoff`), with late and early timing models per corner
   checked against full timing within 5 ps on route-02.
 - Kit-update ECO scripts: the kit copy only inside the build folder, a check of
@@ -135,6 +146,12 @@ Open (also listed in `signoff/pending`):
 - DRC on route-04: one `V1.S.2` marker (V1 corner-to-corner spacing with M2
   end-caps) by the slot-105 header gate, in the 68 of the die's 338 windows
   that the deck ran. The router does not model the rule. No fix tried.
+- The ECO's routing on this block: with every other wire held, the router
+  still stopped with `DRT-1231` on the scan input of a flop whose net had
+  kept its wire, after two iterations of about an hour of routing 19,283 nets
+  (route-07). `flow/eco_route.sh` routes the named cell's nets again in a new
+  attempt, which costs the whole routing again. The held wires' check has not
+  yet run on this block.
 - No routed database is frozen, and no `make signoff` has run from an empty
   build folder on this RTL. The kit-update ECO on the frozen database, its
   sign-off run, its views and release 1.0 have not run. Route-04 keeps +4.7
@@ -187,7 +204,8 @@ Known weaknesses of the testbench:
 Own checks: `scripts/check_clock_tree.tcl`, `check_vt_share.tcl`,
 `check_reset_x.sh`, `check_scan_shift.sh`, `check_floorplan.tcl`,
 `check_kit_update.sh`, `check_installed_kit.sh`, `check_eco.tcl`,
-`kit_update_timing.tcl`, `bump_sources.tcl` and the hand-off model check.
+`kit_update_timing.tcl`, `bump_sources.tcl`, `check_held_wires.tcl` and the
+hand-off model check.
 `make signoff` runs each on the final database or netlist of its level, with
 a bad case where it has one: a floating `cpl_valid` (reset-X, 204 unknown
 samples), a flop cut from its clock, a leaf driver weakened to a hold cell
@@ -196,7 +214,10 @@ signal wire on M8 and 3,000 um2 of added buffers (the floorplan check, which
 CI also runs on a pin moved to the wrong edge), an installed Liberty file
 with one update mark, an ECO database with an SLVT flop, with 15% of its
 instances moved, with 46.4% SLVT and at 62.9% utilization, and timing models
-with a clock-to-output arc 60 ps late or an early arc 20 ps late. On route-04
+with a clock-to-output arc 60 ps late or an early arc 20 ps late, and an ECO
+routing with a kept wire lost, one left held and a touched net unrouted (the
+held wires' check, seen to fail on each on the flow's `gcd`, runs/route-06;
+not yet run on this block). On route-04
 the checks of the frozen level passed and each bad case failed: reset-X, scan
 shift, bump feed points and kit-update timing in `make signoff_frozen`, and
 floorplan, clock tree and VT share in `make check_layout` after it (the layout
@@ -230,7 +251,9 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
-25 minutes 3 seconds from commit ca1c02f and in 23 minutes 49 seconds from
+11 minutes 40 seconds from commit 0e3697d beside route-07's placement and
+clock tree, in 23 minutes 10 seconds from commit c2ec440 beside route-06's
+detailed routing, in 25 minutes 3 seconds from commit ca1c02f and in 23 minutes 49 seconds from
 commit 9718d40, each beside one of route-05's detailed routing runs on a
 slower machine (over the 20 minutes aimed at; it has not run alone on that
 machine), in 14 minutes 53 seconds from commit 6c9277d beside an ECO routing, in 13 minutes
@@ -249,7 +272,7 @@ folder on a machine shared with other runs: synthesis 6 minutes, floorplan and
 placement 20, the clock tree 14, global routing with its repair 40 and
 detailed routing 94. On the machine of route-05 detailed routing took 3 h
 38 min for the same result, while the stages before it took about as long as
-on route-04's (runs/route-05). Detailed routing peaks at about 34 GB of memory, so
+on route-04's (runs/route-05); on route-07's, 1 h 37 min on 14 threads. Detailed routing peaks at about 34 GB of memory, so
 nothing else large may run beside it: an ECO trial beside a placement and a
 clock-tree run was killed for lack of memory (runs/eco-01). `build/` may be a
 link to a cache folder. Every result is rebuilt from the committed files.

@@ -354,24 +354,26 @@ The frozen routed database is rebuilt from the repository with ``make route``
 (and ``make final`` for fill, the final report and GDS) into
 ``build/hagfish_home``. ``make route`` includes the timing ECO, which extracts
 the router's database, repairs slew, hold and setup on the extracted
-parasitics, places only new and resized cells, and routes the nets it touched
-and the nets of their neighbours' cells, the touched nets on new guides, with
-every other wire held (``ECO_ROUTE = held``): each kept wire gets a ``FIXED``
-path of one point in front for the routing, which the router reads as a fixed
-net, and loses it again before the database is written
-(``flow/held_wires.tcl``). It then extracts the result.
-``scripts/check_held_wires.tcl`` compares every kept wire of the edited and the
-routed database entry by entry and checks that each net left without a wire
-got one; it fails on a kept wire lost, one changed and one touched net left
-unrouted. Kept wires that the router read as ``ROUTED``
-(``ECO_ROUTE = touched``) stopped the ECO with ``DRT-1231`` (a pin without
-access point) on an untouched pin in each of five attempts on route-03 and
-route-04 (runs/route-04); routing every net again (``ECO_ROUTE = all``) took
-1 h 46 min on route-04 and about twice that on route-05's machine, which no
-session could fit beside a full first routing. The first detailed routing
-runs to its end (``FIRST_ROUTE_ITERATIONS``, 64 by default, counted from 0;
-a lower value stops the router early and allows only ``ECO_ROUTE = all``,
-runs/route-06). The commit that rebuilds the frozen database is named in
+parasitics, places only new and resized cells, and routes every signal net
+again within its guides, the touched nets on new guides (``ECO_ROUTE =
+all``). It then extracts the result. Since the router's database then serves
+only the ECO's extraction, the first detailed routing stops after its second
+iteration (``FIRST_ROUTE_ITERATIONS``, 1 by default, counted from 0).
+
+Two modes keep wires, and both need a first routing run to its end
+(``FIRST_ROUTE_ITERATIONS=64``). ``ECO_ROUTE=held`` routes the nets the ECO
+touched and the nets of their neighbours' cells with every other wire held:
+each kept wire gets a ``FIXED`` path of one point in front for the routing,
+which the router reads as a fixed net, and loses it again before the
+database is written (``flow/held_wires.tcl``);
+``scripts/check_held_wires.tcl`` then compares every kept wire of the edited
+and the routed database entry by entry and checks that each net left without
+a wire got one, and fails on a kept wire lost, one left held and a touched net
+unrouted. ``ECO_ROUTE=touched`` keeps the wires as ``ROUTED``. Both stopped
+with ``DRT-1231`` (a pin without access point) on pins of nets that had kept
+their wires: five attempts on route-03 and route-04 and four on route-07
+(runs/route-04, runs/route-07), the same pins from run to run, which is why
+the full re-route is the default. The commit that rebuilds the frozen database is named in
 the README. A flow run repeats exactly at a fixed thread count, so it is run on
 12 threads (``NUM_CORES``, 12 by default), and detailed routing, the first
 and the ECO's, on 14 (``ROUTE_CORES``).
@@ -389,8 +391,8 @@ The kit update is applied at build time, never to the installed kit:
    platform: each banned instance is swapped in place to the LVT cell of the
    same function and size, the database is extracted with the raised
    capacitance, slew, hold and setup are repaired at SS and FF, only new and
-   resized cells are placed, and the touched nets are routed with every
-   other wire held, as in the timing ECO. Fill, the final report and GDS follow on the same copy, and the results the ECO's sign-off
+   resized cells are placed, and the nets are routed again as in the timing
+   ECO. Fill, the final report and GDS follow on the same copy, and the results the ECO's sign-off
    reads are copied to ``build/hagfish_home_eco``.
 #. ``make signoff_eco`` signs the ECO database off against
    ``signoff/hagfish_home_eco.toml``, which holds the same limits, the updated

@@ -102,12 +102,13 @@ export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 
 # FIRST DETAILED ROUTING
-# Runs to its end: the timing ECO keeps its wires and routes only the nets it
-# touched (ECO_ROUTE = held). FIRST_ROUTE_ITERATIONS set lower stops the
-# router after that iteration (it counts from 0, so 1 gives two iterations);
-# flow/eco.tcl then accepts only ECO_ROUTE = all, since kept wires would
-# carry the markers into the result.
-export FIRST_ROUTE_ITERATIONS ?= 64
+# With ECO_ROUTE = all the timing ECO destroys every signal wire and routes
+# the block again, so the first routing only feeds the ECO's extraction and
+# stops after its second iteration (the router counts from 0 and stops after
+# the one named; route-07: 23,059 and 2,817 markers, 58 of its 97 minutes on
+# 14 threads). ECO_ROUTE = held or touched keeps wires, so it needs
+# FIRST_ROUTE_ITERATIONS = 64, a routing to its end, which flow/eco.tcl checks.
+export FIRST_ROUTE_ITERATIONS ?= 1
 export DETAILED_ROUTE_END_ITERATION = $(FIRST_ROUTE_ITERATIONS)
 
 # TIMING ECO ON THE ROUTED DATABASE
@@ -120,11 +121,17 @@ export DETAILED_ROUTE_END_ITERATION = $(FIRST_ROUTE_ITERATIONS)
 # ECO with DRT-1231 on pins that nothing had touched: twice on route-03, three
 # times on route-04 (runs/route-04). ECO_ROUTE = all destroys every signal
 # wire and routes the block again within its guides, which took 1 h 46 min on
-# route-04 and about twice that on route-05's machine. ECO_ROUTE = touched
+# route-04. ECO_ROUTE = touched
 # keeps the wires as ROUTED and routes the touched nets, their neighbours'
 # nets and every scan enable net again, with flow/eco_route.sh adding the
 # cell of each pin reported by DRT-1231, up to ECO_ROUTE_ATTEMPTS routings.
-export ECO_ROUTE ?= held
+# On route-07 the held routing stopped with DRT-1231 in each of its four
+# finished attempts, each on a pin of a held net, two of them the same scan
+# enable pins that stopped route-04's touched-nets routing (runs/route-07).
+# Routing every net again is the one mode that has ended without it on this
+# block (route-03, route-04), so it is the default again; on route-07's
+# machine a full routing takes about 1 h 40 min on 14 threads.
+export ECO_ROUTE ?= all
 # Routed again in full, route-03 came out 13.6 ps of setup at SS and about 5 ps of
 # hold at FF below the edit's estimate. The setup margin is design review
 # D12's aim of 50 ps plus 10 of that loss. Route-04's full re-route came out
@@ -134,9 +141,9 @@ export ECO_ROUTE ?= held
 # 1,249 cells new, moved or resized and 19,283 nets to route, whose first
 # held routing took about an hour before it stopped with DRT-1231. With the
 # other wires held, only the touched nets move from the edit's estimate, so
-# the margin is 8 ps again.
+# the margin is 8 ps there, and 10 ps when every net is routed again.
 export ECO_SETUP_MARGIN = 60
-export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_MARGIN = $(if $(filter held,$(ECO_ROUTE)),8,10)
 export ECO_SLEW_MARGIN = 10
 # A leaf above 57 ps of clock slew at SS is split. On route-02's worst leaf SS
 # read 94.0 ps where TT, which the limit of 60 ps applies to, read 90.7.

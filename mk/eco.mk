@@ -37,20 +37,23 @@ eco_check:
 	@$(call verdict,eco-banned-case,CASE_DB=$(ECO_ODB) FLOP_DB=$(ECO_CHECKS)/flop_case.odb $(ECO_OPENROAD) tests/cases/make_eco_flop_case.tcl && ! ECO_DB=$(ECO_CHECKS)/flop_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/flop_case.log && grep -q "^FAIL  banned .*SDFHx1_ASAP7_75t_SL" $(ECO_CHECKS)/flop_case.log)
 	@$(call verdict,eco-location-case,CASE_DB=$(ECO_ODB) MOVED_DB=$(ECO_CHECKS)/moved_case.odb $(ECO_OPENROAD) tests/cases/make_eco_moved_case.tcl && ! ECO_DB=$(ECO_CHECKS)/moved_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/moved_case.log && grep -q "^FAIL  frozen-location" $(ECO_CHECKS)/moved_case.log)
 	@$(call verdict,eco-slvt-case,CASE_DB=$(ECO_ODB) SLVT_DB=$(ECO_CHECKS)/slvt_case.odb $(ECO_OPENROAD) tests/cases/make_vt_case.tcl && ! ECO_DB=$(ECO_CHECKS)/slvt_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/slvt_case.log && grep -q "^FAIL  slvt-share" $(ECO_CHECKS)/slvt_case.log)
+ifneq ($(ECO_ROUTE),held)
+	@echo "SKIP  eco-held-wires: ECO_ROUTE is $(ECO_ROUTE), the ECO keeps no wire" >> $(ECO_SUMMARY)
+else
 	@$(call verdict,eco-held-wires,EDIT_DB=$(KIT_ECO_RESULTS)/5_2_eco_edit.odb ROUTED_DB=$(KIT_ECO_RESULTS)/5_2_route.odb ACCESS_NETS=$(KIT_ECO_RESULTS)/5_2_eco_access_nets.txt $(ECO_OPENROAD) scripts/check_held_wires.tcl > $(ECO_CHECKS)/held_wires.log 2>&1; grep "^\(PASS\|FAIL\)" $(ECO_CHECKS)/held_wires.log; grep -q "^check_held_wires: PASS" $(ECO_CHECKS)/held_wires.log)
+endif
 	@$(call verdict,eco-utilization-case,CASE_DB=$(ECO_ODB) CROWDED_DB=$(ECO_CHECKS)/crowded_case.odb $(ECO_OPENROAD) tests/cases/make_crowded_case.tcl && ! ECO_DB=$(ECO_CHECKS)/crowded_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/crowded_case.log && grep -q "^FAIL  utilization" $(ECO_CHECKS)/crowded_case.log)
 
 # KIT-UPDATE ECO RUN
 # The frozen routed database, before fill, is copied into a flow folder of its
 # own and taken through one ECO round on the updated kit copy: banned cells
 # swapped in place, extraction with the raised capacitance, repair, and the
-# routing of flow/eco_route.sh (the touched nets only, every other wire held,
-# as the timing ECO's ECO_ROUTE sets). Fill, final report and GDS follow on
+# routing of flow/eco_route.sh (every net again, or with ECO_ROUTE = held the
+# touched nets with every other wire held, as for the timing ECO). Fill, final report and GDS follow on
 # the same kit copy. The results the ECO's sign-off reads are copied to
 # ECO_WORK. A full re-route cost route-03 13.6 ps of setup and about 5 ps of
 # hold against the edit's estimate, so the repair aims 15 ps of setup and 8
-# ps of hold above zero on the updated kit; with the other wires held the
-# loss is expected to be smaller, which no run has measured yet.
+# ps of hold above zero on the updated kit.
 KIT_ECO_FLOW    = $(ECO_WORK)/flow
 KIT_ECO_RESULTS = $(KIT_ECO_FLOW)/results/asap7/$(DESIGN)/base
 KIT_ECO_GDS     = $(ECO_WORK)/6_final.gds

@@ -61,11 +61,20 @@ ECO_EDIT_ODB    = $(FLOW_RESULTS)/5_2_eco_edit.odb
 ECO_ACCESS_NETS = $(FLOW_RESULTS)/5_2_eco_access_nets.txt
 HELD_CHECK = EDIT_DB=$(ECO_EDIT_ODB) ACCESS_NETS=$(ECO_ACCESS_NETS) openroad -exit -no_init scripts/check_held_wires.tcl
 
+# The routing mode is flow/config.mk's unless the command line sets it. With
+# ECO_ROUTE = all every wire is routed again, so there is no kept wire to
+# compare, and the summary says so.
+ECO_ROUTE ?= $(shell sed -n 's/^export ECO_ROUTE ?= *//p' flow/config.mk)
+
 check_held: $(FINAL_GDS)
 	@mkdir -p $(CHECKS)
+ifneq ($(ECO_ROUTE),held)
+	@echo "SKIP  held-wires: ECO_ROUTE is $(ECO_ROUTE), the ECO keeps no wire" >> $(CHECK_SUMMARY)
+else
 	@$(call verdict,held-wires,ROUTED_DB=$(ECO_STAGE_ODB) $(HELD_CHECK) > $(CHECKS)/held_wires.log 2>&1; grep "^\(PASS\|FAIL\)" $(CHECKS)/held_wires.log; grep -q "^check_held_wires: PASS" $(CHECKS)/held_wires.log)
 	@$(call verdict,held-wires-case,EDIT_DB=$(ECO_EDIT_ODB) ROUTED_DB=$(ECO_STAGE_ODB) CASE_DIR=$(CHECKS) openroad -exit -no_init tests/cases/make_held_case.tcl && \
 	  for case in lost changed unrouted; do ! ROUTED_DB=$(CHECKS)/held_$$case.odb $(HELD_CHECK) > $(CHECKS)/held_$$case.log 2>&1 && grep -q "^check_held_wires: FAIL" $(CHECKS)/held_$$case.log || exit 1; done)
+endif
 
 own_checks: $(OWN_CHECKS)
 

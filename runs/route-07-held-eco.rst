@@ -1,7 +1,7 @@
 Seventh pass: one full routing and a timing ECO with every other wire held
 ==========================================================================
 
-``make grt`` and then ``make signoff_frozen`` at commit @COMMIT@ from an empty
+``make grt`` and then ``make signoff_frozen`` at commit 0e3697d (ECO at 31790b0 the second time) from an empty
 build folder, on a machine of route-05's kind (15 cores, 47 GB): 12 threads
 up to global routing, 14 for detailed routing (``ROUTE_CORES``), with nothing
 else running beside detailed routing. CI's test command ran beside the
@@ -88,8 +88,18 @@ Flow
        then ``DRT-1231`` at half of the first iteration, on
        ``u_tracker.g_entry\[3\].cluster_field\[1\]$_DFF_P_/SE``
    * - its second attempt
-     - @ATTEMPT2@
-     - the flop's 4 nets routed again as well (6,727 nets)
+     - 20 min (stopped)
+     - the flop's 4 nets routed again as well (6,727 nets); ``DRT-1231`` at
+       the end of the first iteration on
+       ``u_wb_buffer.g_slot\[36\].cluster_field\[3\]$_DFF_P_/SE``
+   * - its third attempt
+     - 41 min (stopped)
+     - 6,731 nets; 12,901 violations after the first iteration (17 min), 496
+       after the second, then ``DRT-1231`` on
+       ``u_tracker.entry_forward_issued\[31\]$_SDFFE_PP0P_/SI``
+   * - its fourth attempt
+     - stopped by hand in pin access
+     - the session's time for runs was out
 
 Detailed routing on 14 threads gave the same violation counts and wire length
 as route-04 and route-05 on 12, in 1 h 37 min against route-05's 3 h 38 min.
@@ -118,10 +128,19 @@ could not end in the session, so it was stopped, the hold margin went back to
 8 ps (commit 31790b0) and the ECO ran again from its extraction.
 
 
-The second ECO, at 8 ps, stopped in the same way after about 5 minutes of routing,
-on the scan enable pin of ``u_tracker.g_entry[3].cluster_field[1]``, the
-same pin that stopped route-04's first touched-nets routing. Its net
-(``net14354``, 14 pins) had kept its wire.
+The second ECO, at 8 ps, stopped in the same way after about 5 minutes of
+routing, on the scan enable pin of ``u_tracker.g_entry[3].cluster_field[1]``,
+the same pin that stopped route-04's first touched-nets routing. Its net
+(``net14354``, 14 pins) had kept its wire. ``flow/eco_route.sh`` then routed
+that flop's nets again, and the next attempts stopped on the scan enable pin
+of ``u_wb_buffer.g_slot[36].cluster_field[3]``, the pin of route-04's second
+attempt, and on the scan input of ``u_tracker.entry_forward_issued[31]``, the
+pin that stopped the ECO at 10 ps. So the pins are the same from run to run
+and from one routing mode to the other: holding the kept wires fixed changed
+neither which pins lose their access nor how the retries go, one pin an
+attempt. The held routing has not ended on this block, so
+``scripts/check_held_wires.tcl`` and the release step's own comparison have
+run only on the flow's ``gcd``.
 
 Where the kept wires meet the two pins
 --------------------------------------
@@ -145,7 +164,27 @@ the first routing's session, and the ECO's session, with new cells in the
 rows, offers others. Holding the wire keeps it where it was and so cannot
 help. It was not shown which access points the ECO session computed.
 
-The next step follows from that: before the held routing, run the router's
-pin access in the ECO's session, and route again every net whose kept wire
-meets a pin away from all of that pin's access points, instead of waiting for
-the router to name them one at a time, an attempt each.
+A fix at that cause would run the router's pin access in the ECO's session
+and route again every net whose kept wire meets a pin away from all of that
+pin's access points. The database interface of this OpenROAD gives Tcl and
+Python only each pin's preferred access point (the lists of all of them come
+back as objects that neither can read), and by that point alone 185,861 of
+the 254,577 pin connections of the kept wires lie elsewhere, so the test
+cannot be made from a script yet. It stays open.
+
+Decision
+--------
+
+Routing every net again (``ECO_ROUTE = all``) is the one mode that has ended
+on this block (route-03, route-04), and on this machine a full routing takes
+about 1 h 40 min on 14 threads, so it fits in a session beside a first
+routing that stops after its second iteration. The defaults go back to that
+(``flow/config.mk``): ``ECO_ROUTE = all``, ``FIRST_ROUTE_ITERATIONS = 1``
+(58 minutes of the first routing's 97 here), and a hold margin of 10 ps, the
+one route-04's full re-route needed; with ``ECO_ROUTE = held`` the margin is
+8 ps. The held mode, its check and its bad cases stay for the fix above.
+Expected time of ``make signoff_frozen`` from an empty folder on this
+machine: about 50 minutes to global routing, 1 hour of first routing, 10
+minutes of extraction and edits, about 1 h 40 min of ECO routing, 10 minutes
+of extraction, fill and GDS, then the sign-off run and checks, about 5 h 30
+min in all.

@@ -348,3 +348,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router, first routing)
      - 
      - :doc:`route-07-held-eco`
+   * - route-07 held-wire ECO at 8 ps hold margin
+     - 31790b0
+     - ECO routing stopped with DRT-1231 in three attempts
+     - +62.8 (ECO estimate after edits)
+     - 0.000
+     - +8.0 (ECO estimate)
+     - 0
+     - 496 after the second iteration of the third attempt
+     - 
+     - :doc:`route-07-held-eco`

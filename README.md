@@ -35,25 +35,31 @@ buffers, the check against the RTL, IR drop and the kit-update margin, all
 open after route-02, now pass. The block is **not signed off**.
 
 The ECO now lifts the test ports' case analysis for its slew repair, since the
-repair skips nets that the case analysis makes constant, and routes only the
-nets it touched and their neighbours' nets with every other wire held fixed
-(`ECO_ROUTE = held`, `flow/held_wires.tcl`); neither has been through a
-sign-off run yet. Route-05 and route-06 (runs/route-05, runs/route-06), each
+repair skips nets that the case analysis makes constant; that has not been
+through a sign-off run yet. Route-05 and route-06 (runs/route-05, runs/route-06), each
 from an empty build folder, repeated route-04's figures up to detailed
 routing and ended with their sessions before any sign-off run. Route-07
 (runs/route-07), at commit 0e3697d and 31790b0, routed the block once in
 full in 1 h 37 min on 14 threads with route-04's result; its timing ECO at a
 hold margin of 10 ps touched 1,249 cells, and its held routing of 19,283
 nets stopped with `DRT-1231` on a held net's pin after about an hour. The ECO
-then ran again at 8 ps (406 cells, 6,723 nets to route); @ROUTE07@ The DRC
+then ran again at 8 ps (406 cells, 6,723 nets to route) and stopped with
+`DRT-1231` in each of three attempts, on the same pins that stopped route-04's
+touched-nets routing and the first ECO. The ECO therefore routes every net
+again by default (`ECO_ROUTE = all`), after a first routing that stops after
+its second iteration; on route-07's machine that should fit
+`make signoff_frozen` in about 5 h 30 min. The DRC
 marker has no fix yet. No routed database is frozen, so the kit-update ECO,
 its sign-off run and release 1.0 have not run.
 
 Routing only the ECO's touched nets with the other wires kept as `ROUTED`
 stopped with `DRT-1231` on a pin that nothing had touched in each of five
-attempts on route-03 and route-04; holding those wires fixed did not remove
-it on route-07. Route-04's ECO routed every net again and came out 9.9 ps of
-setup and 6.9 ps of hold below the edit's estimate.
+attempts on route-03 and route-04; holding those wires fixed
+(`ECO_ROUTE = held`, `flow/held_wires.tcl`) did not remove it in four
+attempts on route-07. In the edited database neither kept wire of the first
+two pins ends on the access point that the database holds for its pin.
+Route-04's ECO routed every net again and came out 9.9 ps of setup and 6.9
+ps of hold below the edit's estimate.
 
 RTL freeze: commit aa33be5 (runs/freeze-02), moved from bd3cc4d because the
 routed timing of route-02 showed the payload read arbitration and the
@@ -110,12 +116,13 @@ Closed:
   100%.
 - The incremental global routing of an ECO gives new guides only to the nets
   it touched, and a one-buffer ECO on route-02 routed with no marker
-  (runs/eco-01). The ECO's detailed routing holds every kept wire fixed and
-  routes only the nets without a wire; on the flow's `gcd` the kept wires
-  came out entry for entry as they went in and the touched nets routed with
-  no marker (runs/route-06), and `scripts/check_held_wires.tcl` fails on its
-  three bad cases there. On this block `DRT-1231` still stopped a held
-  routing (Open, below).
+  (runs/eco-01). With `ECO_ROUTE = held` the ECO's detailed routing holds
+  every kept wire fixed and routes only the nets without a wire; on the
+  flow's `gcd` the kept wires came out entry for entry as they went in and
+  the touched nets routed with no marker (runs/route-06), and
+  `scripts/check_held_wires.tcl` fails on its three bad cases there. On this
+  block `DRT-1231` still stopped it (Open, below), so the default is a full
+  re-route.
 - Hand-off views (`make handoff`), with late and early timing models per corner
   checked against full timing within 5 ps on route-02.
 - Kit-update ECO scripts: the kit copy only inside the build folder, a check of
@@ -146,12 +153,15 @@ Open (also listed in `signoff/pending`):
 - DRC on route-04: one `V1.S.2` marker (V1 corner-to-corner spacing with M2
   end-caps) by the slot-105 header gate, in the 68 of the die's 338 windows
   that the deck ran. The router does not model the rule. No fix tried.
-- The ECO's routing on this block: with every other wire held, the router
-  still stopped with `DRT-1231` on the scan input of a flop whose net had
-  kept its wire, after two iterations of about an hour of routing 19,283 nets
-  (route-07). `flow/eco_route.sh` routes the named cell's nets again in a new
-  attempt, which costs the whole routing again. The held wires' check has not
-  yet run on this block.
+- The ECO's routing of only the nets it touched: with every other wire held,
+  the router still stopped with `DRT-1231` on pins of held nets in four
+  attempts, the same pins as before (route-07); each retry of
+  `flow/eco_route.sh` costs the whole routing again and names one more pin.
+  The likely cause is that the ECO session's pin access offers other access
+  points than the first routing's; a fix would route again each net whose
+  kept wire meets a pin off its access points, but the database interface
+  gives scripts only the preferred one. The ECO routes every net again
+  until then. The held wires' check has not run on this block.
 - No routed database is frozen, and no `make signoff` has run from an empty
   build folder on this RTL. The kit-update ECO on the frozen database, its
   sign-off run, its views and release 1.0 have not run. Route-04 keeps +4.7
@@ -243,7 +253,7 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make ci` | the test command: the unit tests, `signoff` on lock, design, bench, coverage and mutants, a quick flow through global placement in `build/ci` with the placement checks, `signoff --early` on it, and the floorplan check with its bad case, side by side |
 | `make test` | `signoff run signoff/hagfish_home.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (`NUM_CORES`, 12 by default, and `ROUTE_CORES`, 14, for detailed routing, at which runs repeat); `make route` includes the timing ECO |
-| `make eco` | the timing ECO alone: the router's database extracted, edited, the touched nets routed with every other wire held, and extracted again, each in its own session |
+| `make eco` | the timing ECO alone: the router's database extracted, edited, routed again (every net within its guides, or with `ECO_ROUTE=held` the touched nets with every other wire held), and extracted again, each in its own session |
 | `make kit_copy`, `make kit_eco` | the updated kit as a copy under `build/`, and the kit-update ECO on a copy of the frozen routed database, to GDS, in `build/hagfish_home_eco` |
 | `make handoff` | the hand-off views of the frozen database in `build/handoff/base` (`HANDOFF_LEVEL=eco` and its variables for the ECO database), and the check of each timing model against full timing |
 | `make signoff` | both levels: the flow to GDS and the kit-update ECO, a whole sign-off run with `--record` for each, the own checks with their bad cases, the bump feed points, the kit-update timing and the hand-off views (`make signoff_frozen` and `make signoff_eco` run one level) |

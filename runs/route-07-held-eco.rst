@@ -5,7 +5,9 @@ Seventh pass: one full routing and a timing ECO with every other wire held
 build folder, on a machine of route-05's kind (15 cores, 47 GB): 12 threads
 up to global routing, 14 for detailed routing (``ROUTE_CORES``), with nothing
 else running beside detailed routing. CI's test command ran beside the
-placement.
+placement. Every figure up to detailed routing is route-04's, so route-04's
+placement picture (runs/pictures/units-route-04.png) is not made again; no
+routed picture was made, since no ECO routing ended.
 
 Changes
 -------

@@ -261,6 +261,7 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+8 minutes 41 seconds from commit db75912 alone on route-07's machine, in
 11 minutes 40 seconds from commit 0e3697d beside route-07's placement and
 clock tree, in 23 minutes 10 seconds from commit c2ec440 beside route-06's
 detailed routing, in 25 minutes 3 seconds from commit ca1c02f and in 23 minutes 49 seconds from

@@ -102,13 +102,15 @@ export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 
 # FIRST DETAILED ROUTING
-# With ECO_ROUTE = all the timing ECO destroys every signal wire and routes
-# the block again, so the first routing only feeds the ECO's extraction and
-# stops after its second iteration (the router counts from 0 and stops after
-# the one named; route-07: 23,059 and 2,817 markers, 58 of its 97 minutes on
-# 14 threads). ECO_ROUTE = held or touched keeps wires, so it needs
-# FIRST_ROUTE_ITERATIONS = 64, a routing to its end, which flow/eco.tcl checks.
-export FIRST_ROUTE_ITERATIONS ?= 1
+# The first routing runs to its end, so that the timing ECO's extraction
+# reads the wires of a finished routing and ECO_ROUTE = held or touched has
+# wires to keep (flow/eco.tcl checks that). Route-07: 1 h 37 min on 14
+# threads, 0 violations after the eighth iteration. FIRST_ROUTE_ITERATIONS = 1
+# stops it after its second iteration (the router counts from 0 and stops
+# after the one named; route-07: 23,059 and 2,817 markers, 58 of the 97
+# minutes), which serves ECO_ROUTE = all only, with the ECO then made on the
+# parasitics of an unfinished routing.
+export FIRST_ROUTE_ITERATIONS ?= 64
 export DETAILED_ROUTE_END_ITERATION = $(FIRST_ROUTE_ITERATIONS)
 
 # TIMING ECO ON THE ROUTED DATABASE

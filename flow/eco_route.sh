@@ -9,6 +9,10 @@
 # the attempt is stopped, since the router goes on with its iteration after
 # the message; the next attempt routes the nets of that pin's cell again as
 # well. Any other failure, or DRT-1231 in every attempt, fails.
+#
+# ECO_EDIT_NAME names the edited database in RESULTS_DIR (5_2_eco_edit.odb),
+# and ECO_ROUTE_STEM the logs, the pin list and the net list (5_2_eco_route),
+# so that the cut-spacing fix (flow/cut_fix.tcl) routes the same way.
 set -u
 if [ $# -lt 5 ]; then
     echo "usage: $0 RESULTS_DIR LOG_DIR OUTPUT_ODB ATTEMPTS ORFS-COMMAND..." >&2
@@ -20,14 +24,22 @@ output=$3
 attempts=$4
 shift 4
 script=$(cd "$(dirname "$0")" && pwd)/eco_route.tcl
-pins=$(cd "$results" && pwd)/eco_access_pins.txt
+edit=${ECO_EDIT_NAME:-5_2_eco_edit.odb}
+stem=${ECO_ROUTE_STEM:-5_2_eco_route}
+if [ "$stem" = 5_2_eco_route ]; then
+    pins=$(cd "$results" && pwd)/eco_access_pins.txt
+    nets=5_2_eco_access_nets.txt
+else
+    pins=$(cd "$results" && pwd)/${stem}_access_pins.txt
+    nets=${stem}_access_nets.txt
+fi
 rm -f "$pins"
 
 for attempt in $(seq 1 "$attempts"); do
-    log=$logs/5_2_eco_route$attempt.log
+    log=$logs/$stem$attempt.log
     rm -f "$log"
-    setsid "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_eco_route$attempt \
-        ECO_EDIT_DB=5_2_eco_edit.odb ECO_ACCESS_PINS="$pins" ECO_OUTPUT_DB="$output" &
+    setsid "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=$stem$attempt \
+        ECO_EDIT_DB="$edit" ECO_ACCESS_PINS="$pins" ECO_ACCESS_NETS="$nets" ECO_OUTPUT_DB="$output" &
     session=$!
     stopped=0
     while kill -0 "$session" 2>/dev/null; do

@@ -32,7 +32,7 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
 }
 puts "eco route: the wires of $destroyed nets of $cells cells with a pin that lost its access destroyed"
 # Their names, for scripts/check_held_wires.tcl.
-set file [open $::env(RESULTS_DIR)/5_2_eco_access_nets.txt w]
+set file [open $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_ACCESS_NETS)] ? $::env(ECO_ACCESS_NETS) : "5_2_eco_access_nets.txt"}] w]
 foreach name $access_nets { puts $file $name }
 close $file
 

@@ -111,8 +111,31 @@ $(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh f
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_after ECO_EXTRACT_DB=5_2_eco.odb ECO_EXTRACT_LABEL=after \
 	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_after.spef
 
-$(ROUTED_ODB): $(ECO_STAGE_ODB)
-	cp $(ECO_STAGE_ODB) $(FLOW_RESULTS)/5_2_route.odb
+# CUT-SPACING FIX
+# The router does not model the deck's V1 corner rule for cuts with M2
+# end-caps (V1.S.2). Each place in flow/cut_fix_points.txt, a marker of an
+# earlier sign-off run on the same inputs (the flow repeats exactly at its
+# thread counts), gets its V1 cuts blocked and their nets routed again with
+# every other wire kept (flow/cut_fix.tcl, flow/eco_route.sh,
+# flow/cut_fix_release.tcl). With no place listed the stage copies the ECO's
+# database.
+CUT_FIX_POINTS = flow/cut_fix_points.txt
+CUT_FIX_ODB    = $(FLOW_RESULTS)/5_2_cut_fix.odb
+
+$(CUT_FIX_ODB): $(ECO_STAGE_ODB) $(CUT_FIX_POINTS) flow/cut_fix.tcl flow/cut_fix_release.tcl
+	if grep -qv '^[[:space:]]*\(#\|$$\)' $(CUT_FIX_POINTS); then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cut_fix.tcl RUN_LOG_NAME_STEM=5_2_cut_fix CUT_FIX_INPUT_DB=5_2_eco.odb \
+	    CUT_FIX_POINTS=$(abspath $(CUT_FIX_POINTS)) CUT_FIX_OUTPUT_DB=$(abspath $(FLOW_RESULTS))/5_2_cut_fix_edit.odb \
+	    CUT_FIX_LIST=$(abspath $(FLOW_RESULTS))/5_2_cut_fix_list.txt && \
+	  ECO_EDIT_NAME=5_2_cut_fix_edit.odb ECO_ROUTE_STEM=5_2_cut_fix_route flow/eco_route.sh $(FLOW_RESULTS) \
+	    $(FLOW_WORK)/logs/asap7/$(DESIGN)/base $(abspath $(FLOW_RESULTS))/5_2_cut_fix_routed.odb $(ECO_ROUTE_ATTEMPTS) $(ORFS) NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cut_fix_release.tcl RUN_LOG_NAME_STEM=5_2_cut_fix_release \
+	    CUT_FIX_ROUTED_DB=5_2_cut_fix_routed.odb CUT_FIX_LIST=$(abspath $(FLOW_RESULTS))/5_2_cut_fix_list.txt \
+	    CUT_FIX_OUTPUT_DB=$(abspath $@); \
+	else cp $(ECO_STAGE_ODB) $@; fi
+
+$(ROUTED_ODB): $(CUT_FIX_ODB)
+	cp $(CUT_FIX_ODB) $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FILL, FINAL REPORT AND GDS

@@ -133,6 +133,11 @@ export DETAILED_ROUTE_END_ITERATION = $(FIRST_ROUTE_ITERATIONS)
 # Routing every net again is the one mode that has ended without it on this
 # block (route-03, route-04), so it is the default again; on route-07's
 # machine a full routing takes about 1 h 40 min on 14 threads.
+# ECO_ROUTE = special holds every net that kept its wire as a special net
+# (flow/special_wires.tcl): the router then neither routes those nets nor
+# needs access points on their pins. On the flow's gcd it routed only the
+# nets without a wire and gave every held wire back unchanged; the kit-update
+# ECO uses it (KIT_ECO_ROUTE in mk/eco.mk).
 export ECO_ROUTE ?= all
 # Routed again in full, route-03 came out 13.6 ps of setup at SS and about 5 ps of
 # hold at FF below the edit's estimate. The setup margin is design review
@@ -145,7 +150,7 @@ export ECO_ROUTE ?= all
 # other wires held, only the touched nets move from the edit's estimate, so
 # the margin is 8 ps there, and 10 ps when every net is routed again.
 export ECO_SETUP_MARGIN = 60
-export ECO_HOLD_MARGIN = $(if $(filter held,$(ECO_ROUTE)),8,10)
+export ECO_HOLD_MARGIN = $(if $(filter held special,$(ECO_ROUTE)),8,10)
 export ECO_SLEW_MARGIN = 10
 # A leaf above 57 ps of clock slew at SS is split. On route-02's worst leaf SS
 # read 94.0 ps where TT, which the limit of 60 ps applies to, read 90.7.

@@ -1,7 +1,7 @@
 # Edits of one ECO round on a routed database. The parasitics come from a
 # SPEF that eco_extract.tcl wrote in a session of its own; the routing is
 # flow/eco_route.tcl's.
-if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ni {held touched all}} { error "eco: ECO_ROUTE must be held, touched or all" }
+if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ni {special held touched all}} { error "eco: ECO_ROUTE must be special, held, touched or all" }
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT_DB) 5_1_grt.sdc
 set ::clock_tree_built 1
@@ -236,11 +236,11 @@ foreach inst [$block getInsts] {
 # (runs/route-04). Every net that reaches a scan flop's SE pin is routed again
 # too. Scan enable is held by case analysis in the functional mode, so these
 # routes do not move functional timing; shift runs at 10 ns.
-# With ECO_ROUTE = held the router reads every kept wire as fixed and does
-# not route its net, so the scan enable nets keep their wires.
+# With ECO_ROUTE = held or special the router does not route a net that kept
+# its wire, so the scan enable nets keep theirs.
 set scan_enable {}
 set scan_flops {}
-if {$::env(ECO_ROUTE) ne "held"} { set scan_flops [$block getInsts] }
+if {$::env(ECO_ROUTE) ni {held special}} { set scan_flops [$block getInsts] }
 foreach inst $scan_flops {
   if {![string match "SDF*" [[$inst getMaster] getName]]} { continue }
   set iterm [$inst findITerm SE]
@@ -267,10 +267,11 @@ puts "eco: [llength $locked] cells held, $changed cells new, moved or resized, [
 # new route. With ECO_ROUTE = touched, flow/eco_route.sh routes again the
 # nets of each cell whose pin the router reports without access. With
 # ECO_ROUTE = held, flow/eco_route.tcl holds every kept wire fixed
-# (flow/held_wires.tcl).
+# (flow/held_wires.tcl), and with ECO_ROUTE = special as special wiring
+# (flow/special_wires.tcl).
 # The first detailed routing may stop early (FIRST_ROUTE_ITERATIONS in
 # flow/config.mk); its wires then still carry markers and must not be kept.
-if {$::env(ECO_ROUTE) in {touched held} && [info exists ::env(FIRST_ROUTE_ITERATIONS)] && $::env(FIRST_ROUTE_ITERATIONS) < 64} {
+if {$::env(ECO_ROUTE) in {touched held special} && [info exists ::env(FIRST_ROUTE_ITERATIONS)] && $::env(FIRST_ROUTE_ITERATIONS) < 64} {
   error "eco: ECO_ROUTE $::env(ECO_ROUTE) needs a finished first routing, but FIRST_ROUTE_ITERATIONS is $::env(FIRST_ROUTE_ITERATIONS)"
 }
 if {$::env(ECO_ROUTE) eq "all"} {

@@ -37,13 +37,21 @@ foreach name $access_nets { puts $file $name }
 close $file
 
 # ECO_ROUTE = held: every kept wire is held fixed for the routing and
-# released before the database is written (flow/held_wires.tcl).
+# released before the database is written (flow/held_wires.tcl). With
+# ECO_ROUTE = special every net that kept its wire is held as a special net
+# (flow/special_wires.tcl), whose pins then need no access point.
 set saved {}
+set special {}
 if {$::env(ECO_ROUTE) eq "held"} {
   source [file dirname [info script]]/held_wires.tcl
   set start [clock seconds]
   set saved [hold_wires $block]
   puts "eco route: [dict size $saved] kept wires held fixed ([expr {[clock seconds] - $start}] s)"
+} elseif {$::env(ECO_ROUTE) eq "special"} {
+  source [file dirname [info script]]/special_wires.tcl
+  set start [clock seconds]
+  set special [hold_special $block {}]
+  puts "eco route: [dict size $special] nets with a kept wire held as special nets ([expr {[clock seconds] - $start}] s)"
 }
 set unrouted 0
 foreach net [$block getNets] {
@@ -57,5 +65,9 @@ detailed_route {*}$route_args
 if {[dict size $saved]} {
   set start [clock seconds]
   puts "eco route: [release_wires $block $saved] held wires released, none changed by the router ([expr {[clock seconds] - $start}] s)"
+}
+if {[dict size $special]} {
+  set start [clock seconds]
+  puts "eco route: [release_special $block $special] special nets given back their wires, none changed ([expr {[clock seconds] - $start}] s)"
 }
 orfs_write_db $::env(ECO_OUTPUT_DB)

@@ -3,6 +3,10 @@
 # the update's marks. Every check runs with its bad case, one openroad
 # session at a time, and the target fails at the end if any of them failed.
 ECO_WORK      ?= build/hagfish_home_eco
+# The kit update mostly swaps cells in place, so its ECO routes only the nets
+# it touched, with every other net held as a special net
+# (flow/special_wires.tcl).
+KIT_ECO_ROUTE ?= special
 ECO_ODB       ?= $(ECO_WORK)/6_final.odb
 ECO_FROZEN    ?= $(FINAL_ODB)
 ECO_KIT       ?= $(KIT_COPY)
@@ -37,8 +41,8 @@ eco_check:
 	@$(call verdict,eco-banned-case,CASE_DB=$(ECO_ODB) FLOP_DB=$(ECO_CHECKS)/flop_case.odb $(ECO_OPENROAD) tests/cases/make_eco_flop_case.tcl && ! ECO_DB=$(ECO_CHECKS)/flop_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/flop_case.log && grep -q "^FAIL  banned .*SDFHx1_ASAP7_75t_SL" $(ECO_CHECKS)/flop_case.log)
 	@$(call verdict,eco-location-case,CASE_DB=$(ECO_ODB) MOVED_DB=$(ECO_CHECKS)/moved_case.odb $(ECO_OPENROAD) tests/cases/make_eco_moved_case.tcl && ! ECO_DB=$(ECO_CHECKS)/moved_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/moved_case.log && grep -q "^FAIL  frozen-location" $(ECO_CHECKS)/moved_case.log)
 	@$(call verdict,eco-slvt-case,CASE_DB=$(ECO_ODB) SLVT_DB=$(ECO_CHECKS)/slvt_case.odb $(ECO_OPENROAD) tests/cases/make_vt_case.tcl && ! ECO_DB=$(ECO_CHECKS)/slvt_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/slvt_case.log && grep -q "^FAIL  slvt-share" $(ECO_CHECKS)/slvt_case.log)
-ifneq ($(ECO_ROUTE),held)
-	@echo "SKIP  eco-held-wires: ECO_ROUTE is $(ECO_ROUTE), the ECO keeps no wire" >> $(ECO_SUMMARY)
+ifeq ($(filter held special,$(KIT_ECO_ROUTE)),)
+	@echo "SKIP  eco-held-wires: KIT_ECO_ROUTE is $(KIT_ECO_ROUTE), the ECO keeps no wire" >> $(ECO_SUMMARY)
 else
 	@$(call verdict,eco-held-wires,EDIT_DB=$(KIT_ECO_RESULTS)/5_2_eco_edit.odb ROUTED_DB=$(KIT_ECO_RESULTS)/5_2_route.odb ACCESS_NETS=$(KIT_ECO_RESULTS)/5_2_eco_access_nets.txt $(ECO_OPENROAD) scripts/check_held_wires.tcl > $(ECO_CHECKS)/held_wires.log 2>&1; grep "^\(PASS\|FAIL\)" $(ECO_CHECKS)/held_wires.log; grep -q "^check_held_wires: PASS" $(ECO_CHECKS)/held_wires.log)
 endif
@@ -48,12 +52,11 @@ endif
 # The frozen routed database, before fill, is copied into a flow folder of its
 # own and taken through one ECO round on the updated kit copy: banned cells
 # swapped in place, extraction with the raised capacitance, repair, and the
-# routing of flow/eco_route.sh (every net again, or with ECO_ROUTE = held the
-# touched nets with every other wire held, as for the timing ECO). Fill, final report and GDS follow on
-# the same kit copy. The results the ECO's sign-off reads are copied to
-# ECO_WORK. A full re-route cost route-03 13.6 ps of setup and about 5 ps of
-# hold against the edit's estimate, so the repair aims 15 ps of setup and 8
-# ps of hold above zero on the updated kit.
+# routing of flow/eco_route.sh in the mode KIT_ECO_ROUTE names. Fill, final
+# report and GDS follow on the same kit copy. The results the ECO's sign-off
+# reads are copied to ECO_WORK. A full re-route cost route-03 13.6 ps of setup
+# and about 5 ps of hold against the edit's estimate, so the repair aims 15 ps
+# of setup and 8 ps of hold above zero on the updated kit.
 KIT_ECO_FLOW    = $(ECO_WORK)/flow
 KIT_ECO_RESULTS = $(KIT_ECO_FLOW)/results/asap7/$(DESIGN)/base
 KIT_ECO_GDS     = $(ECO_WORK)/6_final.gds
@@ -63,7 +66,7 @@ KIT_ORFS = $(MAKE) -j1 --no-print-directory -C $(KIT_ECO_FLOW) -f $(FLOW_HOME)/M
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	PLATFORM_DIR=$(abspath $(KIT_COPY)) \
-	ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10
+	ECO_ROUTE=$(KIT_ECO_ROUTE) ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10
 
 .PHONY: kit_copy kit_eco
 
@@ -76,7 +79,7 @@ $(KIT_COPY)/banned_cells.txt: scripts/kit_update.sh scripts/check_kit_update.sh
 
 kit_eco: $(KIT_ECO_GDS)
 
-$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl
+$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/special_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl
 	rm -rf $(KIT_ECO_FLOW)
 	mkdir -p $(KIT_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(KIT_ECO_RESULTS)/5_2_drt.odb

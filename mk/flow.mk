@@ -102,7 +102,7 @@ $(DRT_ODB): $(GRT_ODB)
 
 ECO_ROUTE_ATTEMPTS ?= 4
 
-$(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl
+$(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/special_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_before ECO_EXTRACT_DB=5_2_drt.odb ECO_EXTRACT_LABEL=before \
 	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_before.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_drt.odb \

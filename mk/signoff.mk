@@ -56,7 +56,8 @@ signoff_run: $(FINAL_GDS)
 # OWN CHECKS AND THEIR BAD CASES
 OWN_CHECKS = check_reset check_scan check_layout check_held
 
-# The timing ECO's kept wires against its edited database (ECO_ROUTE = held).
+# The timing ECO's kept wires against its edited database (ECO_ROUTE = held
+# or special).
 ECO_EDIT_ODB    = $(FLOW_RESULTS)/5_2_eco_edit.odb
 ECO_ACCESS_NETS = $(FLOW_RESULTS)/5_2_eco_access_nets.txt
 HELD_CHECK = EDIT_DB=$(ECO_EDIT_ODB) ACCESS_NETS=$(ECO_ACCESS_NETS) openroad -exit -no_init scripts/check_held_wires.tcl
@@ -68,7 +69,7 @@ ECO_ROUTE ?= $(shell sed -n 's/^export ECO_ROUTE ?= *//p' flow/config.mk)
 
 check_held: $(FINAL_GDS)
 	@mkdir -p $(CHECKS)
-ifneq ($(ECO_ROUTE),held)
+ifeq ($(filter held special,$(ECO_ROUTE)),)
 	@echo "SKIP  held-wires: ECO_ROUTE is $(ECO_ROUTE), the ECO keeps no wire" >> $(CHECK_SUMMARY)
 else
 	@$(call verdict,held-wires,ROUTED_DB=$(ECO_STAGE_ODB) $(HELD_CHECK) > $(CHECKS)/held_wires.log 2>&1; grep "^\(PASS\|FAIL\)" $(CHECKS)/held_wires.log; grep -q "^check_held_wires: PASS" $(CHECKS)/held_wires.log)

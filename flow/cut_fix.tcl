@@ -88,8 +88,10 @@ foreach point $points {
   foreach entry $found {
     if {[lindex $entry 3] == $px && [lindex $entry 4] == $py} { lappend near $entry }
   }
-  if {[llength $near] < 2} {
-    error "cut fix: [llength $near] V1 cut of a signal wire within [expr {$reach / double($dbu)}] um of $rule at ([expr {$px / double($dbu)}], [expr {$py / double($dbu)}]); a pair is needed"
+  # The other cut of a pair can be a pin shape of a cell (route-08: the CLK
+  # pin of an ICGx8DC), which stays where it is.
+  if {![llength $near]} {
+    error "cut fix: no V1 cut of a signal wire within [expr {$reach / double($dbu)}] um of $rule at ([expr {$px / double($dbu)}], [expr {$py / double($dbu)}])"
   }
   foreach entry $near {
     lassign $entry net cut

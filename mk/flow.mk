@@ -118,17 +118,22 @@ $(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh f
 # thread counts), gets its V1 cuts blocked and their nets routed again with
 # every other wire kept (flow/cut_fix.tcl, flow/eco_route.sh,
 # flow/cut_fix_release.tcl). With no place listed the stage copies the ECO's
-# database.
+# database. Its routing holds every other net as a special net
+# (ECO_ROUTE = special): routed with the other wires kept as they were, the
+# one clock net of route-08's marker stopped with DRT-1231 on the scan enable
+# pin of a flop nearby, the pin that had stopped route-04's and route-07's
+# ECO routings.
+CUT_FIX_ROUTE  ?= special
 CUT_FIX_POINTS = flow/cut_fix_points.txt
 CUT_FIX_ODB    = $(FLOW_RESULTS)/5_2_cut_fix.odb
 
-$(CUT_FIX_ODB): $(ECO_STAGE_ODB) $(CUT_FIX_POINTS) flow/cut_fix.tcl flow/cut_fix_release.tcl
+$(CUT_FIX_ODB): $(ECO_STAGE_ODB) $(CUT_FIX_POINTS) flow/cut_fix.tcl flow/cut_fix_release.tcl flow/special_wires.tcl
 	if grep -qv '^[[:space:]]*\(#\|$$\)' $(CUT_FIX_POINTS); then \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cut_fix.tcl RUN_LOG_NAME_STEM=5_2_cut_fix CUT_FIX_INPUT_DB=5_2_eco.odb \
 	    CUT_FIX_POINTS=$(abspath $(CUT_FIX_POINTS)) CUT_FIX_OUTPUT_DB=$(abspath $(FLOW_RESULTS))/5_2_cut_fix_edit.odb \
 	    CUT_FIX_LIST=$(abspath $(FLOW_RESULTS))/5_2_cut_fix_list.txt && \
 	  ECO_EDIT_NAME=5_2_cut_fix_edit.odb ECO_ROUTE_STEM=5_2_cut_fix_route flow/eco_route.sh $(FLOW_RESULTS) \
-	    $(FLOW_WORK)/logs/asap7/$(DESIGN)/base $(abspath $(FLOW_RESULTS))/5_2_cut_fix_routed.odb $(ECO_ROUTE_ATTEMPTS) $(ORFS) NUM_CORES=$(ROUTE_CORES) && \
+	    $(FLOW_WORK)/logs/asap7/$(DESIGN)/base $(abspath $(FLOW_RESULTS))/5_2_cut_fix_routed.odb $(ECO_ROUTE_ATTEMPTS) $(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_ROUTE=$(CUT_FIX_ROUTE) && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cut_fix_release.tcl RUN_LOG_NAME_STEM=5_2_cut_fix_release \
 	    CUT_FIX_ROUTED_DB=5_2_cut_fix_routed.odb CUT_FIX_LIST=$(abspath $(FLOW_RESULTS))/5_2_cut_fix_list.txt \
 	    CUT_FIX_OUTPUT_DB=$(abspath $@); \

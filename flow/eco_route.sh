@@ -10,6 +10,10 @@
 # the message; the next attempt routes the nets of that pin's cell again as
 # well. Any other failure, or DRT-1231 in every attempt, fails.
 #
+# When the router leaves violations against held wires (ECO_ROUTE = held or
+# special), flow/eco_route.tcl names those nets, and the next attempt routes
+# them again too.
+#
 # ECO_EDIT_NAME names the edited database in RESULTS_DIR (5_2_eco_edit.odb),
 # and ECO_ROUTE_STEM the logs, the pin list and the net list (5_2_eco_route),
 # so that the cut-spacing fix (flow/cut_fix.tcl) routes the same way.
@@ -33,13 +37,14 @@ else
     pins=$(cd "$results" && pwd)/${stem}_access_pins.txt
     nets=${stem}_access_nets.txt
 fi
-rm -f "$pins"
+conflicts=$(cd "$results" && pwd)/${stem}_conflict_nets.txt
+rm -f "$pins" "$conflicts"
 
 for attempt in $(seq 1 "$attempts"); do
     log=$logs/$stem$attempt.log
     rm -f "$log"
     setsid "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=$stem$attempt \
-        ECO_EDIT_DB="$edit" ECO_ACCESS_PINS="$pins" ECO_ACCESS_NETS="$nets" ECO_OUTPUT_DB="$output" &
+        ECO_EDIT_DB="$edit" ECO_ACCESS_PINS="$pins" ECO_ACCESS_NETS="$nets" ECO_CONFLICT_NETS="$conflicts" ECO_OUTPUT_DB="$output" &
     session=$!
     stopped=0
     while kill -0 "$session" 2>/dev/null; do
@@ -59,6 +64,12 @@ for attempt in $(seq 1 "$attempts"); do
     if [ ! -f "$log" ]; then
         echo "eco route: FAIL, attempt $attempt left no log at $log" >&2
         exit 1
+    fi
+    held=$(sed -n 's/^eco route: violations with held nets: //p' "$log" | head -n 1)
+    if [ "$stopped" -eq 0 ] && [ -n "$held" ]; then
+        echo "eco route: attempt $attempt left violations with the held nets $held; they are routed again"
+        echo "$held" | tr ' ' '\n' >> "$conflicts"
+        continue
     fi
     pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$/\1/p' "$log" | head -n 1)
     if [ -z "$pin" ]; then

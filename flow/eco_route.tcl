@@ -31,6 +31,24 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
   }
 }
 puts "eco route: the wires of $destroyed nets of $cells cells with a pin that lost its access destroyed"
+
+# A held net that the router could not route round in an earlier attempt is
+# routed again as well (ECO_CONFLICT_NETS, written by flow/eco_route.sh).
+if {[info exists ::env(ECO_CONFLICT_NETS)] && [file exists $::env(ECO_CONFLICT_NETS)]} {
+  set file [open $::env(ECO_CONFLICT_NETS)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set conflicts 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco route: no net $name" }
+    if {[$net getWire] eq "NULL"} { continue }
+    odb::dbWire_destroy [$net getWire]
+    lappend access_nets $name
+    incr conflicts
+  }
+  puts "eco route: the wires of $conflicts held nets of earlier violations destroyed"
+}
 # Their names, for scripts/check_held_wires.tcl.
 set file [open $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_ACCESS_NETS)] ? $::env(ECO_ACCESS_NETS) : "5_2_eco_access_nets.txt"}] w]
 foreach name $access_nets { puts $file $name }
@@ -69,5 +87,27 @@ if {[dict size $saved]} {
 if {[dict size $special]} {
   set start [clock seconds]
   puts "eco route: [release_special $block $special] special nets given back their wires, none changed ([expr {[clock seconds] - $start}] s)"
+}
+
+# LEFT VIOLATIONS
+# The router cannot move a held wire, so a violation against one can stay to
+# the last iteration (kit-update ECO of route-08: one M2 short). The held nets
+# of each violation are named for flow/eco_route.sh, which routes them again
+# in the next attempt.
+set report [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+set violations 0
+set held_nets {}
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" $line]} { incr violations }
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {([dict exists $special $name] || [dict exists $saved $name]) && $name ni $held_nets} { lappend held_nets $name }
+    }
+  }
+}
+close $report
+if {$violations} {
+  if {[llength $held_nets]} { puts "eco route: violations with held nets: [join $held_nets { }]" }
+  error "eco route: $violations violations left after routing, [llength $held_nets] held nets in them"
 }
 orfs_write_db $::env(ECO_OUTPUT_DB)

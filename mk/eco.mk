@@ -56,7 +56,11 @@ endif
 # report and GDS follow on the same kit copy. The results the ECO's sign-off
 # reads are copied to ECO_WORK. A full re-route cost route-03 13.6 ps of setup
 # and about 5 ps of hold against the edit's estimate, so the repair aims 15 ps
-# of setup and 8 ps of hold above zero on the updated kit.
+# of setup and 8 ps of hold above zero on the updated kit. A second round
+# repairs on the extraction of the first round's routing: on route-08 the
+# first came out at -9.0 ps of setup at SS against its estimate of +18.3 ps,
+# because one net of its new slew buffers, routed among held wires, took a
+# detour, and one pin at SS was 0.3253 ns against the 0.32 ns limit.
 KIT_ECO_FLOW    = $(ECO_WORK)/flow
 KIT_ECO_RESULTS = $(KIT_ECO_FLOW)/results/asap7/$(DESIGN)/base
 KIT_ECO_GDS     = $(ECO_WORK)/6_final.gds
@@ -89,6 +93,14 @@ $(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_drt.odb \
 	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt \
 	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_edit.odb
+	flow/eco_route.sh $(KIT_ECO_RESULTS) $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base $(abspath $(KIT_ECO_RESULTS))/5_2_route.odb \
+	  $(ECO_ROUTE_ATTEMPTS) $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES)
+	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
+	  ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_LABEL=after ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef
+	cd $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base && for log in 5_2_eco_route*.log 5_2_eco_after.log; do mv $$log r1_$$log; done
+	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_r2 ECO_INPUT_DB=5_2_route.odb \
+	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt \
+	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_edit.odb
 	flow/eco_route.sh $(KIT_ECO_RESULTS) $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base $(abspath $(KIT_ECO_RESULTS))/5_2_route.odb \
 	  $(ECO_ROUTE_ATTEMPTS) $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES)
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \

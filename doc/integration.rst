@@ -352,31 +352,38 @@ Rebuilding the database and the kit update
 
 The frozen routed database is rebuilt from the repository with ``make route``
 (and ``make final`` for fill, the final report and GDS) into
-``build/hagfish_home``. ``make route`` includes the timing ECO, which extracts
-the router's database, repairs slew, hold and setup on the extracted
-parasitics, places only new and resized cells, and routes every signal net
-again within its guides, the touched nets on new guides (``ECO_ROUTE =
-all``). It then extracts the result. Since the router's database then serves
-only the ECO's extraction, the first detailed routing stops after its second
-iteration (``FIRST_ROUTE_ITERATIONS``, 1 by default, counted from 0).
+``build/hagfish_home``. Detailed routing runs to its end. ``make route`` then
+runs the timing ECO: it extracts the router's database, repairs slew, hold
+and setup on the extracted parasitics, places only new and resized cells,
+routes every signal net again within its guides, the touched nets on new
+guides (``ECO_ROUTE = all``), and extracts the result. The cut-spacing fix
+follows: each place in ``flow/cut_fix_points.txt`` (a ``V1.S.2`` marker of an
+earlier sign-off run on the same inputs) gets its routed V1 cut blocked by an
+obstruction of the cut's size, and that net is routed again with every other
+net held; the obstruction is then taken off. The frozen database of route-08
+has one such place, a clock leaf net's V1 cut 20.6 nm from the ``CLK`` pin
+shape of a header clock gate.
 
-Two modes keep wires, and both need a first routing run to its end
-(``FIRST_ROUTE_ITERATIONS=64``). ``ECO_ROUTE=held`` routes the nets the ECO
-touched and the nets of their neighbours' cells with every other wire held:
-each kept wire gets a ``FIXED`` path of one point in front for the routing,
-which the router reads as a fixed net, and loses it again before the
-database is written (``flow/held_wires.tcl``);
-``scripts/check_held_wires.tcl`` then compares every kept wire of the edited
-and the routed database entry by entry and checks that each net left without
-a wire got one, and fails on a kept wire lost, one left held and a touched net
-unrouted. ``ECO_ROUTE=touched`` keeps the wires as ``ROUTED``. Both stopped
-with ``DRT-1231`` (a pin without access point) on pins of nets that had kept
-their wires: five attempts on route-03 and route-04 and four on route-07
-(runs/route-04, runs/route-07), the same pins from run to run, which is why
-the full re-route is the default. The commit that rebuilds the frozen database is named in
-the README. A flow run repeats exactly at a fixed thread count, so it is run on
-12 threads (``NUM_CORES``, 12 by default), and detailed routing, the first
-and the ECO's, on 14 (``ROUTE_CORES``).
+Routings that keep wires hold them as special nets (``ECO_ROUTE = special``,
+``flow/special_wires.tcl``): every net that kept its wire becomes a special
+net whose shapes are special boxes, so the router neither routes it nor
+needs access points on its pins, and after the routing each net gets its own
+wire back, compared entry by entry with the saved one. The cut-spacing fix
+and the kit-update ECO route this way. ``scripts/check_held_wires.tcl``
+compares every kept wire of the edited and the routed database entry by
+entry and checks that each net left without a wire got one. An attempt that
+leaves a violation against a held wire routes that held net again in the
+next attempt. Kept wires read as ``ROUTED`` (``ECO_ROUTE = touched``) or held
+by a ``FIXED`` path in front (``ECO_ROUTE = held``) stopped with ``DRT-1231``
+(a pin without access point) on pins of held nets, the same pins from run to
+run (runs/route-04, runs/route-07, runs/route-08). The timing ECO of the
+frozen database routed every net again, the one mode that had ended on this
+block before special nets.
+
+The commit that rebuilds the frozen database is named in the README. A flow
+run repeats exactly at a fixed thread count, so it is run on 12 threads
+(``NUM_CORES``, 12 by default), and detailed routing on 14 (``ROUTE_CORES``).
+Detailed routing peaks at about 35 GB, so nothing large may run beside it.
 
 The kit update is applied at build time, never to the installed kit:
 
@@ -391,9 +398,11 @@ The kit update is applied at build time, never to the installed kit:
    platform: each banned instance is swapped in place to the LVT cell of the
    same function and size, the database is extracted with the raised
    capacitance, slew, hold and setup are repaired at SS and FF, only new and
-   resized cells are placed, and the nets are routed again as in the timing
-   ECO. Fill, the final report and GDS follow on the same copy, and the results the ECO's sign-off
-   reads are copied to ``build/hagfish_home_eco``.
+   resized cells are placed, and only the nets it touched and their
+   neighbours' nets are routed again, every other net held as a special net
+   (``KIT_ECO_ROUTE``). Fill, the final report and GDS follow on the same
+   copy, and the results the ECO's sign-off reads are copied to
+   ``build/hagfish_home_eco``.
 #. ``make signoff_eco`` signs the ECO database off against
    ``signoff/hagfish_home_eco.toml``, which holds the same limits, the updated
    kit's corners and a ``[frozen]`` table, and runs the ECO's own targets (no
@@ -407,6 +416,11 @@ Known limits
 
 * The timing models cover port arcs only at the load they were checked at
   (10 fF), and the early model's spread is taken at the block's own pin load.
+* The frozen database keeps 0.1 ps of hold at FF, on an input port path
+  (``dat_in_data[520]`` to a buffer ingress flop), against the interface's
+  input delay. In flat timing at a top, hold inside a block has read 4 to 6
+  ps worse than alone on this kit, so the chip's own timing must confirm it.
+* The kit-update ECO database is not signed off (README).
 * The three SPEF files hold one extraction, since ASAP7 has one set of rules.
 * Antenna rules are not checked, because the kit has none.
 * The macros are fake register files and RAMs with a LEF and Liberty but no

@@ -701,6 +701,11 @@ reserve lets the ECO repair by swaps and small resizes in place instead of movin
 cells. It is checked early by timing the first routed database on the updated
 kit.
 
+Database freeze is commit 61e31f4, which rebuilds the routed database of
+route-08 (runs/route-08). That database keeps +46.5 ps of setup at SS in
+sign-off, and -2.1 ps on the updated kit before the ECO (the project's
+extraction with the banned cells swapped), so the update costs it 48.6 ps.
+
 Targets
 -------
 
@@ -713,67 +718,67 @@ Targets
      - measured
    * - clock
      - 800 MHz, setup met at SS, 0.63 V, 100 C
-     - open
+     - +46.5 ps at SS (route-08)
    * - hold
      - met at FF and SS
-     - open
+     - +0.1 ps at FF, +15.3 ps at SS (route-08)
    * - setup and hold uncertainty
      - 40 ps, 8 ps
-     - open
+     - in the constraints (route-08)
    * - clock insertion
      - at most 350 ps
-     - open
+     - 295.8 ps (route-08)
    * - clock skew
      - at most 80 ps
-     - open
+     - 61.5 ps (route-08)
    * - request and completion port budget
      - 500 ps
-     - open
+     - met (route-08)
    * - snoop port budget
      - 560 ps
-     - open
+     - met (route-08)
    * - data port budget
      - 625 ps
-     - open
+     - met (route-08)
    * - SLVT share
      - at most 32% of cells
-     - open
+     - 10.0% (route-08)
    * - utilization
      - 53%
-     - open
+     - 54.0% (route-08)
    * - outline
      - 2:1, long edges north and south, fixed at 259.2 by 129.6 um
-     - open
+     - 259.2 by 129.6 um (route-08)
    * - pin sides
      - directory west, snoop north, data south
-     - open
+     - met (route-08)
    * - layers
      - signals up to M7, M8 and M9 for power
-     - open
+     - met (route-08)
    * - static IR drop
      - at most 2.5% per rail, 2.5 mW per macro
-     - open
+     - 1.61% VDD, 2.31% VSS (route-08)
    * - ack counter update
      - one cycle, four responses to one entry allowed
      - open
    * - request to first probe
      - at most 5 cycles
-     - open
+     - 4 cycles (bench)
    * - last response to forwarded line out
      - at most 7 cycles
-     - open
+     - 7 cycles (bench)
    * - requests, probes, responses per cycle
      - 1, 4, 4
-     - open
+     - 1, 4, 4 (bench)
    * - line data in and out
      - 51.2 GB/s each way
-     - open
+     - 51.2 GB/s each way (bench)
    * - outstanding transactions
      - 64 (64 to 128 allowed), set from the first synthesis
-     - open
+     - 64
    * - scan
      - 16 chains, shift at 100 MHz
-     - open
+     - 16 chains, shift met at 100 MHz (route-08)
    * - ECO
      - no banned cell, at least 90% in place, every target above on the raised RC
      - open

@@ -358,3 +358,33 @@ global-route overflow, DRC is the detailed router's count.
      - 496 after the second iteration of the third attempt
      - 
      - :doc:`route-07-held-eco`
+   * - route-08 timing ECO routed in full, first sign-off
+     - fa43683
+     - SIGNOFF FAIL: the V1.S.2 marker and the slew row with nothing under it
+     - +46.5 (sign-off)
+     - 0.000
+     - +1.0 (sign-off)
+     - 0
+     - 0 (router), 1 judged deck marker
+     - 13,960
+     - :doc:`route-08-signoff`
+   * - route-08 cut-spacing fix, with the wires kept as routed
+     - 1e12f66
+     - stopped with DRT-1231 on a scan enable pin after 20 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`route-08-signoff`
+   * - route-08 cut-spacing fix with special nets, sign-off
+     - 4c32cac
+     - SIGNOFF PASS; database freeze
+     - +46.5 (sign-off)
+     - 0.000
+     - +0.1 (sign-off)
+     - 0
+     - 0 (router), 0 judged deck markers
+     - 13,960
+     - :doc:`route-08-signoff`

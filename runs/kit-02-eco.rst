@@ -42,8 +42,8 @@ held net, which the router cannot move. ``flow/eco_route.tcl`` now fails on
 any violation it leaves and names the held nets in them, and
 ``flow/eco_route.sh`` routes those nets again in the next attempt. The
 second attempt routed 651 nets with 0 violations in 10 minutes (peak 25.3
-GB); its first attempt had been killed once for memory beside a sign-off
-run, and ran again alone.
+GB); the routing had been killed once for lack of memory beside the start of
+a sign-off run, and ran again from the edited database.
 
 The extraction after the routing::
 
@@ -77,7 +77,18 @@ and it is now. Its own targets (``scripts/check_eco.tcl``)::
     PASS  utilization     54.1% of the 31931 um2 core, 53% within 5 points
 
 and each of its bad cases failed (an SLVT flop, 15% of instances moved,
-46% SLVT, 62.9% utilization), as did the installed kit's.
+46% SLVT, 62.9% utilization), as did the installed kit's. The held wires'
+check passed on this block for the first time (``eco-held-wires``: every
+kept wire of the edited database unchanged, every net without a wire
+routed)::
+
+    PASS  kept-wires      86001 wires of the edited database: 0 changed (), 0 lost ()
+    PASS  routed-nets     651 nets without a wire before routing (1 of them after DRT-1231): 0 still without one ()
+
+The one net that the check counts under ``DRT-1231`` is the held net of the
+first attempt's short, which the script lists with the nets of lost access
+points. The ECO level's hand-off views were built, and its timing models
+matched full timing within 0.5 ps at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +147,46 @@ and each of its bad cases failed (an SLVT flop, 15% of instances moved,
 The frozen and updated-kit columns are route-08's sign-off run and
 ``scripts/kit_update_timing.tcl`` on it; the ECO column is this sign-off
 run, on the updated kit's Liberty and extraction rules.
+
+Second round, on a copy
+-----------------------
+
+``make kit_eco`` now runs a second round on the extraction of the first
+round's routing (``mk/eco.mk``). It ran on a copy of the first round's
+results in ``build/kit_round2`` with the recipe's commands, by hand::
+
+    eco: clock leaf clknet_leaf_158_clk_home_regs, 30 sinks, worst slew 57.3 ps at SS, split
+    [INFO RSZ-0038] Inserted 1 buffers in 7 nets.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    [INFO RSZ-0051] Resized 7 instances: 2 up, 0 up match, 0 down, 5 VT
+    eco: 85956 cells held, 20 cells new, moved or resized, 37 nets to route again, 403 nets of their neighbours and 0 scan enable nets
+    eco route: attempt 1 left violations with the held nets _045391_; they are routed again
+    eco route: routed in attempt 2
+    eco after slow: setup WNS 13.7 ps TNS 0.0 ps, hold WNS 26.9 ps TNS 0.0 ps
+    eco after fast: setup WNS 326.0 ps TNS 0.0 ps, hold WNS -1.8 ps TNS -4.5 ps
+
+The routings took 17 and 5 minutes (peak 16.9 GB). A sign-off run of the
+timing and electrical checks on the copy (``signoff run
+signoff/hagfish_home_eco.toml -D eco=build/kit_round2 --only
+slack,electrical,clocks``, its own ``--out``, not recorded)::
+
+    fail hold/func/FF: -0.001798 ns (at least 0), u_tracker.g_entry[49].forward_field$_DFF_P_/QN to u_tracker.read_forward$_DFFE_PP_/SI; 5 of 35509 endpoints miss, by 0.004485 ns in all
+    fail pending/setup/*: nothing fails under the pending row hagfish_home_eco:slack:setup/*: remove the row
+    fail slew/func/SS: 1 pins over; worst _090798_/A 0.3253 ns (at most 0.32)
+
+So the second round mends setup (+13.7 ps at SS in the project's
+extraction), but breaks hold on five scan links at FF by up to 1.8 ps,
+where its own estimate kept 8 ps, and leaves the slew pin as it was: the
+ECO's slew repair does not see ``_090798_/A`` over its 10% margin, so its
+timing and sign-off's read that pin's slew differently. That was not
+traced. The second round's database has not had a whole sign-off run.
+
+What next
+---------
+
+* Hold on scan links after a held routing: the frozen level needed a 10 ps
+  margin with a full re-route, and the kit ECO uses 8 ps; scan links could
+  take the frozen level's rule of buffering by rule instead of repair alone.
+* The slew pin: compare the ECO's slew at ``_090798_/A`` with sign-off's
+  before choosing a margin.
+* A third round, or both fixes in the second, then the whole sign-off run.

@@ -228,8 +228,8 @@ The own checks on the frozen database all passed (clock tree at SS: 322.4
 ps insertion, 75.8 ps skew; scan shift through 16 chains of up to 1,071
 flops; reset-X; floorplan; SLVT share; bump feed points) and each bad case
 failed. The hand-off models matched full timing within 0.5 ps at SS, TT
-and FF on the database before the fix, so the ``handoff_model`` row left the
-pending list.
+and FF, before the fix and on the final database, so the ``handoff_model``
+row left the pending list.
 
 What is not checked
 -------------------

@@ -388,3 +388,23 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router), 0 judged deck markers
      - 13,960
      - :doc:`route-08-signoff`
+   * - kit-02 kit-update ECO, first round, sign-off on the updated kit
+     - 61e31f4
+     - SIGNOFF FAIL: setup at SS (pending) and one slew pin
+     - -9.0 (sign-off)
+     - -0.009
+     - +3.9 (sign-off)
+     - 0
+     - 0 (router)
+     - 
+     - :doc:`kit-02-eco`
+   * - kit-02 second round, on a copy
+     - 9cf9c40
+     - timing and electrical checks only: hold at FF on five scan links, the slew pin
+     - +13.7 (project's extraction)
+     - 0.000
+     - -1.8 (sign-off)
+     - 0
+     - 0 (router)
+     - 
+     - :doc:`kit-02-eco`

@@ -53,8 +53,10 @@ on the updated kit, where one net of its new slew buffers took a long way
 round the held wires (pending), and one pin at 0.3253 ns of slew at SS
 against 0.32 (not pending before the run, listed now). Its own targets and
 their bad cases passed. A second ECO round on the routed result is now part
-of `make kit_eco`; it ran on a copy (runs/kit-02) and has not been signed
-off. Release 1.0 is not made.
+of `make kit_eco`. Run on a copy, it mended setup (+13.7 ps at SS) but
+missed hold at FF by 1.8 ps on five scan links and left the slew pin, in a
+sign-off run of the timing and electrical checks only (runs/kit-02); it has
+had no whole sign-off run. Release 1.0 is not made.
 
 RTL freeze: commit aa33be5 (runs/freeze-02), moved from bd3cc4d because the
 routed timing of route-02 showed the payload read arbitration and the
@@ -137,8 +139,9 @@ Open (also listed in `signoff/pending` where a check judges it):
 - The kit-update ECO is not signed off: setup -9.0 ps at SS and one slew pin
   at 0.3253 ns on the updated kit after its first round (runs/kit-02), with
   their rows in `signoff/pending`. The second round that `make kit_eco` now
-  runs has not had its sign-off run, and the ECO level's hand-off views come
-  from the first round. Release 1.0 waits for it.
+  runs mends setup but misses hold at FF by 1.8 ps on scan links (on a copy,
+  not recorded), and the ECO level's hand-off views, built and checked
+  within 0.5 ps, come from the first round. Release 1.0 waits for it.
 - One `make signoff` from an empty build folder at the freeze commit has not
   run (route-08 was built in steps, above).
 - Hold at FF keeps 0.1 ps. Tool notes for this kit report hold inside a block

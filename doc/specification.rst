@@ -781,4 +781,4 @@ Targets
      - 16 chains, shift met at 100 MHz (route-08)
    * - ECO
      - no banned cell, at least 90% in place, every target above on the raised RC
-     - open
+     - no banned cell, 100% in place; setup -9.0 ps at SS and one slew pin over (runs/kit-02)

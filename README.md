@@ -121,8 +121,8 @@ Closed:
   cut-spacing fix for `V1.S.2`, which the router does not model.
 - ECO routing of only the nets an edit touched: every other net is held as a
   special net (`ECO_ROUTE = special`, `flow/special_wires.tcl`), so the router
-  needs no access point on a held pin, the cause of the `DRT-1231` stops of
-  every earlier attempt. On route-08 it routed the cut-spacing fix's net in 8
+  needs no access point on a held pin; `DRT-1231` on held pins had stopped
+  every earlier attempt to keep wires. On route-08 it routed the cut-spacing fix's net in 8
   seconds and gave 86,630 held wires back unchanged
   (`scripts/check_held_wires.tcl` passed), and it routed the kit-update ECO.
 - Hand-off views (`make handoff`) of the frozen database: GDS, abstract,

@@ -231,8 +231,9 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
-11 minutes 48 seconds from commit 61e31f4 beside the kit-update ECO's
-routing and a sign-off DRC run, in
+9 minutes 10 seconds from commit e8a9e23 alone on the machine, in 12 minutes
+29 seconds from commit 9cf9c40 and in 11 minutes 48 seconds from commit
+61e31f4, each beside kit-update ECO runs and sign-off runs, in
 8 minutes 41 seconds from commit db75912 alone on route-07's machine, in
 11 minutes 40 seconds from commit 0e3697d beside route-07's placement and
 clock tree, and in 23 to 25 minutes from commits c2ec440, ca1c02f and 9718d40

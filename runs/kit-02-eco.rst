@@ -168,7 +168,8 @@ results in ``build/kit_round2`` with the recipe's commands, by hand::
 The routings took 17 and 5 minutes (peak 16.9 GB). A sign-off run of the
 timing and electrical checks on the copy (``signoff run
 signoff/hagfish_home_eco.toml -D eco=build/kit_round2 --only
-slack,electrical,clocks``, its own ``--out``, not recorded)::
+slack,electrical,clocks``, its own ``--out``, not recorded; the clocks
+group had not ended when this record was written)::
 
     fail hold/func/FF: -0.001798 ns (at least 0), u_tracker.g_entry[49].forward_field$_DFF_P_/QN to u_tracker.read_forward$_DFFE_PP_/SI; 5 of 35509 endpoints miss, by 0.004485 ns in all
     fail pending/setup/*: nothing fails under the pending row hagfish_home_eco:slack:setup/*: remove the row

@@ -90,6 +90,12 @@ puts "eco: $port_buffers scan outputs buffered"
 # longer side of their box, and its driver, a buffer or clock gate, is cloned
 # at the far half, so the number of stages stays the same. The net loses pins,
 # so its wires are routed again too.
+# A split also routes the leaf's parent net again, among held wires. In the
+# kit-update ECO's second round on route-08, the split of a leaf at 57.3 ps
+# (signoff's figure at TT for the round before: 55.1 ps against the limit of
+# 60) gave the parent net a new route (62.9 to 69.3 fF at FF), which put a
+# sibling leaf 10.6 ps later at FF and five scan links 1.8 ps short of hold.
+# A round with ECO_CLOCK_SPLIT = 0 splits no leaf.
 set sink_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set sink_pins [sta::sta_to_db_pin $pin] $pin
@@ -108,7 +114,8 @@ proc sink_box {iterms} {
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 set split_nets {}
-foreach net [$block getNets] {
+set split_nets_on [expr {![info exists ::env(ECO_CLOCK_SPLIT)] || $::env(ECO_CLOCK_SPLIT)}]
+foreach net [expr {$split_nets_on ? [$block getNets] : {}}] {
   set driver ""
   set sinks {}
   set worst 0.0
@@ -150,6 +157,56 @@ foreach net [$block getNets] {
 puts "eco: [dict size $split_nets] clock leaves split"
 global_connect
 
+# SLEW BY RULE
+# repair_design reads each net's slew from the extraction but plans its
+# buffers on its own wire estimate, which is lower. On route-08's kit-update
+# ECO it found _090798_/A over the margin in both rounds and inserted no
+# buffer on that net: the pin read 0.3253 ns at SS in sign-off (limit 0.32),
+# on a 39 um net (23.3 fF of wire) driven by an SDFHx1 output, whose size the
+# flow may not change. Each net that still has a load pin above the limit
+# less the margin after repair_design gets a BUFx4 at its driver, which then
+# drives the net's loads over the same wire. The kit-update ECO sets
+# ECO_SLEW_RULE = 1; the frozen database's timing ECO runs without it, as at
+# the database freeze.
+proc fix_slew_by_rule {margin} {
+  set_max_transition [expr {320.0 * (1.0 - $margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_transition 320.0 [current_design]
+  set nets {}
+  set pins 0
+  set parsed 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} { continue }
+    incr parsed
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} { continue }
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} { continue }
+    incr pins
+    dict set nets [get_full_name $net] $db_net
+  }
+  if {$parsed != [regexp -all {\(VIOLATED\)} $text]} { error "slew fix: $parsed of [regexp -all {\(VIOLATED\)} $text] violation lines read" }
+  set count 0
+  dict for {name db_net} $nets {
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { continue }
+    lassign [[$driver getInst] getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    incr count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    puts "slew fix: net $name buffered at its driver [[$driver getInst] getName]"
+  }
+  puts "slew fix: $count buffers on the nets of $pins load pins above the limit less $margin%"
+}
+
 # REPAIR
 # Slew and capacitance first, then hold, by rule on scan links and by the
 # repair, then setup with hold kept. The margins stand for the difference
@@ -162,6 +219,9 @@ global_connect
 # the slew repair only.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+if {[info exists ::env(ECO_SLEW_RULE)] && $::env(ECO_SLEW_RULE)} {
+  fix_slew_by_rule $::env(ECO_SLEW_MARGIN)
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 fix_scan_hold $::env(ECO_HOLD_MARGIN) eco_scan_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 2000 -verbose

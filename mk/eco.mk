@@ -61,6 +61,10 @@ endif
 # first came out at -9.0 ps of setup at SS against its estimate of +18.3 ps,
 # because one net of its new slew buffers, routed among held wires, took a
 # detour, and one pin at SS was 0.3253 ns against the 0.32 ns limit.
+# The second round splits no clock leaf (ECO_CLOCK_SPLIT = 0): on route-08 a
+# split there routed the leaf's parent net again and cost five scan links
+# their hold at FF. Both rounds buffer by rule each net with a pin still over
+# the slew limit less the margin after repair_design (ECO_SLEW_RULE = 1).
 KIT_ECO_FLOW    = $(ECO_WORK)/flow
 KIT_ECO_RESULTS = $(KIT_ECO_FLOW)/results/asap7/$(DESIGN)/base
 KIT_ECO_GDS     = $(ECO_WORK)/6_final.gds
@@ -70,7 +74,7 @@ KIT_ORFS = $(MAKE) -j1 --no-print-directory -C $(KIT_ECO_FLOW) -f $(FLOW_HOME)/M
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	PLATFORM_DIR=$(abspath $(KIT_COPY)) \
-	ECO_ROUTE=$(KIT_ECO_ROUTE) ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10
+	ECO_ROUTE=$(KIT_ECO_ROUTE) ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10 ECO_SLEW_RULE=1
 
 .PHONY: kit_copy kit_eco
 
@@ -98,7 +102,7 @@ $(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
 	  ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_LABEL=after ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef
 	cd $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base && for log in 5_2_eco_route*.log 5_2_eco_after.log; do mv $$log r1_$$log; done
-	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_r2 ECO_INPUT_DB=5_2_route.odb \
+	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_r2 ECO_INPUT_DB=5_2_route.odb ECO_CLOCK_SPLIT=0 \
 	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt \
 	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_edit.odb
 	flow/eco_route.sh $(KIT_ECO_RESULTS) $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base $(abspath $(KIT_ECO_RESULTS))/5_2_route.odb \

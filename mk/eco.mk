@@ -112,3 +112,17 @@ $(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_
 	$(KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(KIT_ECO_RESULTS)/6_final.odb $(KIT_ECO_RESULTS)/6_final.v $(KIT_ECO_RESULTS)/1_2_yosys.v $(ECO_WORK)/
 	cp $(KIT_ECO_RESULTS)/6_final.gds $@
+
+# PICTURE OF THE ECO
+# The ECO database's placed cells, with a cross over each instance that the
+# ECO added, moved or resized against the frozen database.
+ECO_PNG = $(ECO_CHECKS)/eco.png
+
+.PHONY: eco_picture
+eco_picture: $(ECO_PNG)
+
+$(ECO_PNG): $(KIT_ECO_GDS) flow/eco_picture.tcl
+	@mkdir -p $(ECO_CHECKS)
+	ECO_PICTURE_ODB=$(ECO_ODB) FROZEN_DB=$(FINAL_ODB) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 1 -gui flow/eco_picture.tcl > $(ECO_CHECKS)/eco_picture.log 2>&1
+	grep "^eco picture: [1-9]" $(ECO_CHECKS)/eco_picture.log && test -s $@

@@ -23,6 +23,7 @@ signoff_frozen: $(FINAL_GDS)
 	@rm -f $(CHECK_SUMMARY); mkdir -p $(CHECKS)
 	$(MAKE) --no-print-directory -j4 -k bump_sources signoff_run $(OWN_CHECKS) kit_update_timing || echo "FAIL  checks-make" >> $(CHECK_SUMMARY)
 	-$(MAKE) --no-print-directory handoff || echo "FAIL  handoff" >> $(CHECK_SUMMARY)
+	-$(MAKE) --no-print-directory route_picture || echo "FAIL  route-picture" >> $(CHECK_SUMMARY)
 	@echo "SUMMARY"; cat $(CHECK_SUMMARY)
 	@! grep -q "^FAIL" $(CHECK_SUMMARY)
 
@@ -33,6 +34,7 @@ signoff_eco: $(KIT_ECO_GDS)
 	-$(MAKE) --no-print-directory -k installed_kit_check eco_check CHECK_SUMMARY=$(ECO_SUMMARY)
 	-$(MAKE) --no-print-directory handoff HANDOFF_LEVEL=eco HANDOFF_DB=$(ECO_ODB) HANDOFF_NETLIST=$(ECO_WORK)/6_final.v \
 	  HANDOFF_GDS=$(KIT_ECO_GDS) KIT=$(KIT_COPY) || echo "FAIL  handoff-eco" >> $(ECO_SUMMARY)
+	-$(MAKE) --no-print-directory eco_picture || echo "FAIL  eco-picture" >> $(ECO_SUMMARY)
 	@echo "SUMMARY"; cat $(ECO_SUMMARY)
 	@! grep -q "^FAIL" $(ECO_SUMMARY)
 

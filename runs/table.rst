@@ -408,3 +408,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router)
      - 
      - :doc:`kit-02-eco`
+   * - kit-03 second round without leaf split, slew by rule, on a copy
+     - 3eddd9e
+     - project's extraction only
+     - +15.8 (project's extraction)
+     - 0.000
+     - +7.1 (project's extraction)
+     - 0
+     - 0 (router)
+     - 
+     - :doc:`kit-03-round2-trial`

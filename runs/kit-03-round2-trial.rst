@@ -112,6 +112,10 @@ limit of 300 ps, no pin was over the limit, and ``_090798_/A`` read 39.7 ps.
      - 325.3 ps
      - 325.3 ps (sign-off)
      - 39.7 ps
+   * - sign-off, slack and electrical groups
+     - setup -9.0 ps, hold +3.9 ps, one slew pin over
+     - hold -1.8 ps, one slew pin over
+     - setup +15.8 ps, hold +3.8 ps, every item passed
    * - clock leaves split, cells changed, nets routed
      - 0, 21, 651
      - 1, 20, 451
@@ -127,11 +131,33 @@ database.
 
 .. image:: pictures/kit-03.png
 
+Sign-off of the timing and electrical checks
+--------------------------------------------
+
+The trial's database went through fill and GDS on the updated kit copy
+(``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``, as in
+``mk/eco.mk``), and then ``signoff run signoff/hagfish_home_eco.toml -D
+eco=build/kit_trial3 --only slack,electrical -j 1`` (its own ``--out``, not
+recorded; one core, beside the first detailed routing of a ``make signoff``
+from an empty build folder)::
+
+    FAIL  electrical   13 of 14 items passed, 751 s
+            fail pending/slew/*: nothing fails under the pending row hagfish_home_eco:electrical:slew/*: remove the row
+    FAIL  slack        42 of 43 items passed, 753 s
+            fail pending/setup/*: nothing fails under the pending row hagfish_home_eco:slack:setup/*: remove the row
+    figures: period_ns=1.25 setup_slack_ns=0.015784 hold_slack_ns=0.0038
+
+Every timing and electrical item passed: setup +15.8 ps at SS, hold +3.8 ps
+(against +7.1 ps in the project's extraction, 3.3 ps lower, as 2.7 ps was on
+kit-02's first round). The only failures are the two pending rows of
+kit-02's misses, which no longer have anything under them; they are removed
+(``signoff/pending``).
+
 Not run
 -------
 
-* No sign-off run on the trial's database: its routing shared the machine
-  with the first detailed routing of a ``make signoff`` from an empty build
-  folder, which needs 35 GB, and a sign-off run about 15 to 20 GB.
-* The first round with the slew rule has not run; it runs in that
-  ``make signoff``, whose ECO level then gives the sign-off figures.
+* No whole sign-off run of the trial's database; the other groups were not
+  run on it.
+* The first round with the slew rule has not run; it runs in the
+  ``make signoff`` from an empty build folder, whose ECO level then gives the
+  sign-off figures of the recipe as committed.

@@ -410,10 +410,10 @@ global-route overflow, DRC is the detailed router's count.
      - :doc:`kit-02-eco`
    * - kit-03 second round without leaf split, slew by rule, on a copy
      - 3eddd9e
-     - project's extraction only
-     - +15.8 (project's extraction)
+     - timing and electrical checks only: every item passed
+     - +15.8 (sign-off)
      - 0.000
-     - +7.1 (project's extraction)
+     - +3.8 (sign-off)
      - 0
      - 0 (router)
      - 

@@ -394,14 +394,19 @@ The kit update is applied at build time, never to the installed kit:
    10% on M1 to M4 and 6% on M5 to M7 in its extraction rules and wire
    estimates. The script refuses any folder outside the build folder.
 #. ``make kit_eco`` copies the frozen routed database (before fill) into
-   ``build/hagfish_home_eco/flow`` and runs one ECO round with the copy as the
-   platform: each banned instance is swapped in place to the LVT cell of the
-   same function and size, the database is extracted with the raised
-   capacitance, slew, hold and setup are repaired at SS and FF, only new and
-   resized cells are placed, and only the nets it touched and their
-   neighbours' nets are routed again, every other net held as a special net
-   (``KIT_ECO_ROUTE``). Fill, the final report and GDS follow on the same
-   copy, and the results the ECO's sign-off reads are copied to
+   ``build/hagfish_home_eco/flow`` and runs two ECO rounds with the copy as
+   the platform. In the first, each banned instance is swapped in place to
+   the LVT cell of the same function and size, the database is extracted
+   with the raised capacitance, slew, hold and setup are repaired at SS and
+   FF, only new and resized cells are placed, and only the nets it touched
+   and their neighbours' nets are routed again, every other net held as a
+   special net (``KIT_ECO_ROUTE``). The second round repairs on the
+   extraction of the first round's routing and splits no clock leaf, since a
+   split routes the leaf's parent net again (runs/kit-03). In both rounds a
+   net still over the slew limit less the margin after the repair gets a
+   buffer at its driver, because the repair plans its buffers on its own
+   wire estimate. Fill, the final report and GDS follow on the same copy,
+   and the results the ECO's sign-off reads are copied to
    ``build/hagfish_home_eco``.
 #. ``make signoff_eco`` signs the ECO database off against
    ``signoff/hagfish_home_eco.toml``, which holds the same limits, the updated
@@ -409,7 +414,9 @@ The kit update is applied at build time, never to the installed kit:
    banned instance, at least 90% of the frozen instances in place, SLVT share,
    utilization) and its hand-off views.
 
-``make signoff`` runs both levels from an empty build folder.
+``make signoff`` runs both levels from an empty build folder. Started on an
+empty folder, it rebuilt the frozen database to the figure of route-08 and
+signed it off in about 3 h 50 min on 15 cores (runs/route-09).
 
 Known limits
 ------------

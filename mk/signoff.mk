@@ -28,7 +28,12 @@ signoff_frozen: $(FINAL_GDS)
 	@! grep -q "^FAIL" $(CHECK_SUMMARY)
 
 # The ECO level's summary collects its sign-off run, its own targets and its views.
-signoff_eco: $(KIT_ECO_GDS)
+# KIT_ECO_GDS is defined in mk/eco.mk, which the Makefile includes after this
+# file, so these prerequisites are expanded a second time, once every file is
+# read: read once, they were empty, and make signoff on an empty build folder
+# went to the ECO's sign-off run without building the ECO database.
+.SECONDEXPANSION:
+signoff_eco: $$(KIT_ECO_GDS)
 	@rm -f $(ECO_SUMMARY); mkdir -p $(ECO_CHECKS)
 	-$(MAKE) --no-print-directory signoff_eco_run CHECK_SUMMARY=$(ECO_SUMMARY)
 	-$(MAKE) --no-print-directory -k installed_kit_check eco_check CHECK_SUMMARY=$(ECO_SUMMARY)
@@ -38,7 +43,7 @@ signoff_eco: $(KIT_ECO_GDS)
 	@echo "SUMMARY"; cat $(ECO_SUMMARY)
 	@! grep -q "^FAIL" $(ECO_SUMMARY)
 
-signoff_eco_run: $(KIT_ECO_GDS)
+signoff_eco_run: $$(KIT_ECO_GDS)
 	@$(call verdict,signoff-eco,signoff run $(ECO_CONFIG) --record --out build/signoff/eco_full | tee $(ECO_CHECKS)/signoff.log; grep -q "^SIGNOFF \(PASS\|OPEN\)" $(ECO_CHECKS)/signoff.log)
 	@$(call verdict,clock-tree-eco,CLOCK_DB=$(ECO_ODB) PLATFORM_DIR=$(abspath $(KIT_COPY)) openroad -exit -no_init scripts/check_clock_tree.tcl)
 	@$(call verdict,kit-update-timing-eco,KIT_DB=$(ECO_ODB) KIT_COPY=$(KIT_COPY) openroad -exit -no_init scripts/kit_update_timing.tcl > $(ECO_CHECKS)/kit_update_timing.log 2>&1; grep "^kit update timing" $(ECO_CHECKS)/kit_update_timing.log; grep -q "^kit update timing: setup WNS" $(ECO_CHECKS)/kit_update_timing.log)

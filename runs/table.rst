@@ -418,3 +418,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router)
      - 
      - :doc:`kit-03-round2-trial`
+   * - route-09 make signoff from an empty build folder, frozen level
+     - 14cf2ea
+     - SIGNOFF PASS; route-08 rebuilt to the figure
+     - +46.5 (sign-off)
+     - 0.000
+     - +0.1 (sign-off)
+     - 0
+     - 0 (router), 0 judged deck markers
+     - 13,960
+     - :doc:`route-09-rebuild`

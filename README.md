@@ -21,28 +21,22 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-**`hagfish_home` is signed off (SIGNOFF PASS)** on route-08 (runs/route-08), a
-whole `signoff run --record` from `make signoff_frozen` at commit 4c32cac,
-recorded in `runs/signoff.csv`. Every own check passed on the same database,
-each bad case failed, and the hand-off views were built and checked. The RTL
-is that of commit aa33be5 on the fixed outline of 259.2 by 129.6 um.
+**`hagfish_home` is signed off (SIGNOFF PASS)** from one `make signoff`
+started on an empty build folder (runs/route-09): a whole `signoff run
+--record` at commit 14cf2ea, recorded in `runs/signoff.csv`, with every own
+check passing and each bad case failing on the same database. That run
+rebuilt route-08 (runs/route-08, the first SIGNOFF PASS, built in steps) to
+the figure: the same first routing (647,961 um), the same ECO edits and
+routing, the same cut-spacing fix, and a byte-identical layout picture. The
+RTL is that of commit aa33be5 on the fixed outline of 259.2 by 129.6 um.
 
 Database freeze: commit 61e31f4 rebuilds the frozen routed database with
-`make final` (its flow files are those of the run; the commit adds only a
-check on violations left after an ECO routing, which route-08's routings did
-not have). It keeps +46.5 ps of setup at SS (design review D12 aims at 50 ps
-and asks for at least the update's cost) and, before the kit-update ECO,
--2.1 ps on the updated kit (`scripts/kit_update_timing.tcl`, project's
-extraction), so the update costs it 48.6 ps.
-
-Route-08 was not built in one run from an empty build folder. Its first
-detailed routing is route-07's (run to its end, at the settings now
-committed, with every earlier stage equal to route-04's), the timing ECO
-routed every net again, and after the first sign-off run found the `V1.S.2`
-marker of route-04 at the same place, the cut-spacing fix stage was added
-and run, and fill, GDS and the sign-off run followed. One `make signoff` from
-an empty folder is still to be run; on this machine it takes about 4 h 30
-min to the frozen level's sign-off.
+`make final`; later commits change no input of the frozen level (the
+kit-update ECO's switches in `flow/eco.tcl` are off for it). It keeps +46.5
+ps of setup at SS (design review D12 aims at 50 ps and asks for at least the
+update's cost) and, before the kit-update ECO, -2.1 ps on the updated kit
+(`scripts/kit_update_timing.tcl`, project's extraction), so the update costs
+it 48.6 ps.
 
 The kit-update ECO (runs/kit-02) ran on the frozen database with the wires of
 every net it did not touch held as special nets: 14 banned cells swapped, 21
@@ -64,9 +58,11 @@ buffer's forward-queue decision as the worst paths. Both modules are proved
 equivalent to the frozen RTL of bd3cc4d (`tests/equiv/run.sh`). Later RTL
 changes need a reason from a report, a review or a failing test.
 
-The figures below come from route-08's sign-off run at commit 4c32cac
-(runs/route-08) unless a row names another run; bench, coverage and mutants
-ran in the same sign-off run on the RTL of aa33be5.
+The figures below come from route-09's sign-off run at commit 14cf2ea, in
+`make signoff` from an empty build folder (runs/route-09), unless a row names
+another run; every figure of that run equals route-08's (runs/route-08,
+commit 4c32cac). Bench, coverage and mutants ran in the same sign-off run on
+the RTL of aa33be5.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -76,19 +72,19 @@ ran in the same sign-off run on the RTL of aa33be5.
 | line data in, out | at least 51.2 GB/s | 51.2, 51.2; with each line 3 cycles after its `EVICT`, 51.2, 51.2; forwards from the buffer, 51.2 out | bench `workload` |
 | request to first probe | at most 5 cycles | 4 | bench `latency` |
 | last response to forwarded line out | at most 7 cycles | 7 | bench `latency` |
-| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +46.5 ps (`u_tracker.drain_space_seen` to `forward_slot[5]`) | route-08 sign-off |
-| hold at FF, 8 ps uncertainty | 0 ps | +0.1 ps (`dat_in_data[520]` to a buffer ingress flop; +15.3 ps at SS) | route-08 sign-off |
-| kit-update setup margin (design review D12) | at least the update's cost | +46.5 ps on the installed kit and -2.1 ps on the updated kit (project extraction), so the update costs 48.6 ps | `scripts/kit_update_timing.tcl`, route-08 |
-| clock latency, skew at SS | at most 350 ps, 80 ps | 295.8 ps, 61.5 ps; port skew 30.0 ps (limit 62.5) | route-08 sign-off |
-| clock slew at TT | at most 60 ps | 46.3 ps | route-08 sign-off |
-| slew, capacitance | at most 0.32 ns, 23.04 fF | 0 pins over; worst 0.306 ns, 14.5 fF at SS | route-08 sign-off |
-| utilization | 53% | 54.0% | route-08 sign-off |
-| routing | no overflow, no DRC | no global-route overflow, 0 router violations, 0 opens and shorts; 0 judged DRC markers in the 68 of 338 windows the deck ran, and 0 in two more draws of 68 (`--seed 1`, `--seed 2`) | route-08 sign-off |
-| static IR drop | at most 2.5% per rail | 1.61% VDD, 2.31% VSS | route-08 sign-off |
-| power at the workload | | 77.2 mW, 53.8 mW of it in the macros | route-08 sign-off |
-| cells | about 50,000 planned | 67,972 at synthesis (frozen RTL, 64 entries), 62,979 without buffers and ties; 85,937 placed | route-08 sign-off |
-| coverage | 90% of lines and branches | 100% lines, 99.65% branches | route-08 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | route-08 sign-off |
+| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +46.5 ps (`u_tracker.drain_space_seen` to `forward_slot[5]`) | route-09 sign-off |
+| hold at FF, 8 ps uncertainty | 0 ps | +0.1 ps (`dat_in_data[520]` to a buffer ingress flop; +15.3 ps at SS) | route-09 sign-off |
+| kit-update setup margin (design review D12) | at least the update's cost | +46.5 ps on the installed kit and -2.1 ps on the updated kit (project extraction), so the update costs 48.6 ps | `scripts/kit_update_timing.tcl`, route-09 |
+| clock latency, skew at SS | at most 350 ps, 80 ps | 295.8 ps, 61.5 ps; port skew 30.0 ps (limit 62.5) | route-09 sign-off |
+| clock slew at TT | at most 60 ps | 46.3 ps | route-09 sign-off |
+| slew, capacitance | at most 0.32 ns, 23.04 fF | 0 pins over; worst 0.306 ns, 14.5 fF at SS | route-09 sign-off |
+| utilization | 53% | 54.0% | route-09 sign-off |
+| routing | no overflow, no DRC | no global-route overflow, 0 router violations, 0 opens and shorts; 0 judged DRC markers in the 68 of 338 windows the deck ran, and 0 in two more draws of 68 (`--seed 1`, `--seed 2`) | route-09 sign-off |
+| static IR drop | at most 2.5% per rail | 1.61% VDD, 2.31% VSS | route-09 sign-off |
+| power at the workload | | 77.2 mW, 53.8 mW of it in the macros | route-09 sign-off |
+| cells | about 50,000 planned | 67,972 at synthesis (frozen RTL, 64 entries), 62,979 without buffers and ties; 85,937 placed | route-09 sign-off |
+| coverage | 90% of lines and branches | 100% lines, 99.65% branches | route-09 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | route-09 sign-off |
 
 The kit-update ECO's figures (runs/kit-02, first round, sign-off on the
 updated kit): setup -9.0 ps at SS, hold +3.9 ps at FF, one slew pin at 0.3253

@@ -104,3 +104,27 @@ failed::
 
 So the database freeze, 61e31f4, rebuilds route-08 from committed files in
 one run from an empty folder, to the figure.
+
+The ECO level
+-------------
+
+The same ``make signoff`` then went on to the ECO level, and there it
+failed: ``signoff_eco`` started the ECO's sign-off run with no ECO database
+(``error run: files.odb: there is no file build/hagfish_home_eco/6_final.odb``).
+Its prerequisite, ``$(KIT_ECO_GDS)``, is defined in ``mk/eco.mk``, which the
+Makefile reads after ``mk/signoff.mk``, so it had expanded to nothing. The
+earlier ECO runs had built the ECO with ``make kit_eco`` first, which hid
+it. That sign-off run was stopped about a minute in, before it wrote to
+``runs/signoff.csv``, and so was ``make signoff``. Commit c3d5d11 expands
+those prerequisites a second time (``.SECONDEXPANSION``), and ``make -n
+signoff_eco`` in a clean clone now lists the kit-update ECO's steps before its sign-off run.
+``make signoff_eco`` at c3d5d11 then began the ECO level on this build
+folder. Its log, read while it ran, showed the first round's lines (14
+banned instances swapped, 16 slew violations mended with 10 buffers, 8 more
+buffers by the slew rule on 17 pins, 8 scan-link and 3 other hold buffers,
+29 cells changed, 856 nets routed with 85,804 held, 0 routing violations)
+and the second round, the fill and the GDS done, with the ECO's sign-off run
+under way. The machine was then replaced and the build folder went with it,
+before that sign-off run gave its verdict; no figure of it is recorded.
+Both levels are therefore run again by one ``make signoff`` from an empty
+folder in one invocation (runs/route-10).

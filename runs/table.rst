@@ -428,3 +428,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router), 0 judged deck markers
      - 13,960
      - :doc:`route-09-rebuild`
+   * - route-10 (replacement machine)
+     - fcae689
+     - sign-off of the frozen level; ECO level not reached
+     - +46.5 (sign-off)
+     - 0.000
+     - +0.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 13,960
+     - :doc:`route-10-rebuild`

@@ -50,7 +50,7 @@ their bad cases passed. A second ECO round on the routed result is now part
 of `make kit_eco`. Run on a copy, it mended setup (+13.7 ps at SS) but
 missed hold at FF by 1.8 ps on five scan links and left the slew pin, in a
 sign-off run of the timing and electrical checks only (runs/kit-02); it has
-had no whole sign-off run. Release 1.0 is not made.
+had no whole sign-off run. The second round as now scripted (no leaf split, slew buffers by rule) passed a sign-off run of the timing and electrical checks on a copy (runs/kit-03) and has had no whole sign-off run. route-10 (commit fcae689, a replacement machine) signed the frozen level off again from an empty folder with every figure equal. Release 1.0 is not made.
 
 RTL freeze: commit aa33be5 (runs/freeze-02), moved from bd3cc4d because the
 routed timing of route-02 showed the payload read arbitration and the
@@ -138,8 +138,12 @@ Open (also listed in `signoff/pending` where a check judges it):
   runs mends setup but misses hold at FF by 1.8 ps on scan links (on a copy,
   not recorded), and the ECO level's hand-off views, built and checked
   within 0.5 ps, come from the first round. Release 1.0 waits for it.
-- One `make signoff` from an empty build folder at the freeze commit has not
-  run (route-08 was built in steps, above).
+- One `make signoff` that ends both levels has not run. route-09 ran the
+  frozen level from an empty folder (SIGNOFF PASS); the `make signoff_eco`
+  that followed it was lost with its machine before its verdict, and
+  route-10, on the replacement machine, gave SIGNOFF PASS for the frozen
+  level again (every figure equal, lock check included) and ended with the
+  session before the ECO level.
 - Hold at FF keeps 0.1 ps. Tool notes for this kit report hold inside a block
   4 to 6 ps worse in flat timing at a top than alone, so the chip's timing
   must confirm it (doc/integration.rst).

@@ -2,8 +2,10 @@ DESIGN     := hagfish_home
 CONFIG     := signoff/$(DESIGN).toml
 NUM_CORES  ?= 12
 export NUM_CORES
-# Detailed routing alone runs on 14 threads: it is the longest stage by far
-# (3 h 38 min on 12 threads on route-05's machine) and nothing runs beside it.
+# Detailed routing runs on 14 threads: the first routing is the longest stage
+# by far (3 h 38 min on 12 threads on route-05's machine) and nothing runs
+# beside it. In make signoff the kit-update ECO's routings run beside the
+# frozen level's checks.
 ROUTE_CORES ?= 14
 
 .PHONY: all test unit ci ci_flow early floorcheck clean

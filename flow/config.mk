@@ -130,15 +130,18 @@ export DETAILED_ROUTE_END_ITERATION = $(FIRST_ROUTE_ITERATIONS)
 # On route-07 the held routing stopped with DRT-1231 in each of its four
 # finished attempts, each on a pin of a held net, two of them the same scan
 # enable pins that stopped route-04's touched-nets routing (runs/route-07).
-# Routing every net again is the one mode that has ended without it on this
-# block (route-03, route-04), so it is the default again; on route-07's
-# machine a full routing takes about 1 h 40 min on 14 threads.
+# Routing every net again (ECO_ROUTE = all) ended without it on this block
+# (route-03, route-04, route-08 to route-10), but took 1 h 10 min to 2 h on 14
+# threads, the second longest stage of the flow.
 # ECO_ROUTE = special holds every net that kept its wire as a special net
 # (flow/special_wires.tcl): the router then neither routes those nets nor
 # needs access points on their pins. On the flow's gcd it routed only the
-# nets without a wire and gave every held wire back unchanged; the kit-update
-# ECO uses it (KIT_ECO_ROUTE in mk/eco.mk).
-export ECO_ROUTE ?= all
+# nets without a wire and gave every held wire back unchanged; it routed the
+# cut-spacing fix on route-08 (1 net, 86,630 held wires unchanged) and both
+# rounds of the kit-update ECO (runs/kit-02, kit-03) without DRT-1231. It is
+# the default from route-11 on, so that the timing ECO routes only the nets
+# it touched and their neighbours' nets.
+export ECO_ROUTE ?= special
 # Routed again in full, route-03 came out 13.6 ps of setup at SS and about 5 ps of
 # hold at FF below the edit's estimate. The setup margin is design review
 # D12's aim of 50 ps plus 10 of that loss. Route-04's full re-route came out

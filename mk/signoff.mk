@@ -13,9 +13,13 @@ ECO_CONFIG    = signoff/$(DESIGN)_eco.toml
 
 .PHONY: signoff signoff_frozen signoff_eco signoff_run signoff_eco_run own_checks check_reset check_scan check_layout check_held bump_sources kit_update_timing
 
+# The frozen database and the updated kit's copy are built first; the two
+# levels then run side by side, since the ECO level reads only the frozen
+# level's database and its kit copy. One after the other they took longer
+# than a working session on route-10's machine (about 7 h 30 min).
 signoff:
-	-$(MAKE) --no-print-directory signoff_frozen
-	-$(MAKE) --no-print-directory signoff_eco
+	-$(MAKE) --no-print-directory $(FINAL_GDS) kit_copy
+	-$(MAKE) --no-print-directory -j2 -k signoff_frozen signoff_eco
 	@echo "SUMMARY"; cat $(CHECK_SUMMARY) $(ECO_SUMMARY)
 	@! grep -q "^FAIL" $(CHECK_SUMMARY) $(ECO_SUMMARY)
 
@@ -112,7 +116,11 @@ check_layout: $(FINAL_GDS)
 # capacitance, to size the setup margin the frozen design must keep.
 KIT_COPY = $(FLOW_WORK)/kit_update/asap7
 
-kit_update_timing: $(FINAL_ODB)
-	@$(call verdict,kit-update-copy,scripts/kit_update.sh $(KIT_COPY) && scripts/check_kit_update.sh $(KIT_COPY))
+# The copy's check builds a copy of its own, so that it never rewrites the
+# one that the ECO level, running beside it, reads.
+KIT_COPY_CASE = $(CHECKS)/kit_update_copy/asap7
+
+kit_update_timing: $(FINAL_ODB) $(KIT_COPY)/banned_cells.txt
+	@$(call verdict,kit-update-copy,scripts/kit_update.sh $(KIT_COPY_CASE) && scripts/check_kit_update.sh $(KIT_COPY_CASE))
 	@$(call verdict,kit-update-timing,KIT_DB=$(FINAL_ODB) KIT_COPY=$(KIT_COPY) openroad -exit -no_init scripts/kit_update_timing.tcl > $(CHECKS)/kit_update_timing.log 2>&1; grep "^kit update timing" $(CHECKS)/kit_update_timing.log; grep -q "^kit update timing: setup WNS" $(CHECKS)/kit_update_timing.log)
 	@$(call verdict,kit-update-timing-installed,KIT_DB=$(FINAL_ODB) KIT_COPY=installed openroad -exit -no_init scripts/kit_update_timing.tcl > $(CHECKS)/kit_installed_timing.log 2>&1; grep "^kit update timing" $(CHECKS)/kit_installed_timing.log; grep -q "^kit update timing: setup WNS" $(CHECKS)/kit_installed_timing.log)

@@ -355,8 +355,12 @@ The frozen routed database is rebuilt from the repository with ``make route``
 ``build/hagfish_home``. Detailed routing runs to its end. ``make route`` then
 runs the timing ECO: it extracts the router's database, repairs slew, hold
 and setup on the extracted parasitics, places only new and resized cells,
-routes every signal net again within its guides, the touched nets on new
-guides (``ECO_ROUTE = all``), and extracts the result. The cut-spacing fix
+routes the touched nets and their neighbours' nets with every other net
+held as a special net (``ECO_ROUTE = special``, from commit b81dd55 on), and
+extracts the result. Up to route-10 it routed every signal net again within
+its guides, the touched nets on new guides (``ECO_ROUTE = all``), and the
+database signed off on route-08 to route-10 is that one; ``ECO_ROUTE=all`` on
+make's command line selects that mode (not run from b81dd55). The cut-spacing fix
 follows: each place in ``flow/cut_fix_points.txt`` (a ``V1.S.2`` marker of an
 earlier sign-off run on the same inputs) gets its routed V1 cut blocked by an
 obstruction of the cut's size, and that net is routed again with every other
@@ -377,8 +381,10 @@ next attempt. Kept wires read as ``ROUTED`` (``ECO_ROUTE = touched``) or held
 by a ``FIXED`` path in front (``ECO_ROUTE = held``) stopped with ``DRT-1231``
 (a pin without access point) on pins of held nets, the same pins from run to
 run (runs/route-04, runs/route-07, runs/route-08). The timing ECO of the
-frozen database routed every net again, the one mode that had ended on this
-block before special nets.
+frozen database routed every net again up to route-10, the one mode that had
+ended on this block before special nets; on route-11 the special-net routing
+of its 6,723 touched nets took 47 minutes and gave 79,065 held wires back
+unchanged (runs/route-11).
 
 The commit that rebuilds the frozen database is named in the README. A flow
 run repeats exactly at a fixed thread count, so it is run on 12 threads

@@ -438,3 +438,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router)
      - 13,960
      - :doc:`route-10-rebuild`
+   * - route-11 timing ECO with untouched nets held (replacement machine)
+     - b81dd55
+     - SIGNOFF PASS of the frozen level (from make signoff_frozen); kit-update ECO not ended
+     - +52.9 (sign-off)
+     - 0.000
+     - +0.8 (sign-off)
+     - 0
+     - 0 (router)
+     - 13,899
+     - :doc:`route-11-special-eco`

@@ -30,9 +30,26 @@ the figure: the same first routing (647,961 um), the same ECO edits and
 routing, the same cut-spacing fix, and a byte-identical layout picture. The
 RTL is that of commit aa33be5 on the fixed outline of 259.2 by 129.6 um.
 
-Database freeze: commit 61e31f4 rebuilds the frozen routed database with
-`make final`; later commits change no input of the frozen level (the
-kit-update ECO's switches in `flow/eco.tcl` are off for it). It keeps +46.5
+Route-11 (commit b81dd55, runs/route-11): the frozen level's timing ECO now
+routes only the nets it touched and their neighbours' nets (6,723), every
+other net held as a special net (`ECO_ROUTE = special`), in 47 minutes where
+routing every net again took about 2 hours on route-10's machine kind; its
+own extraction read +52.9 ps of setup at SS and +4.1 ps of hold at FF, and
+every held wire came back unchanged. `make signoff` now runs the two levels
+side by side once the frozen database is built. The database that b81dd55
+builds gave **SIGNOFF PASS** in a whole sign-off run with `--record` (setup
++52.9 ps at SS, hold +0.8 ps at FF, 77.2 mW; `runs/signoff.csv`), from `make
+signoff_frozen` after its top `make signoff` was stopped, so not from one
+`make signoff` of both levels; the kit-update ECO on it was still in its
+first routing when the session ended. The README's figure table below is
+still route-09's; the signed-off database of route-08 to
+route-10 comes from f053f16, and `ECO_ROUTE=all` on make's command line
+selects that routing mode at HEAD (not run from b81dd55).
+
+Database freeze (route-08 to route-10): commit 61e31f4 rebuilds that frozen
+routed database with `make final`; later commits up to f053f16 change no
+input of the frozen level (the kit-update ECO's switches in `flow/eco.tcl`
+are off for it), and b81dd55 changes only the timing ECO's routing mode. It keeps +46.5
 ps of setup at SS (design review D12 aims at 50 ps and asks for at least the
 update's cost) and, before the kit-update ECO, -2.1 ps on the updated kit
 (`scripts/kit_update_timing.tcl`, project's extraction), so the update costs
@@ -147,9 +164,16 @@ Open (also listed in `signoff/pending` where a check judges it):
 - Hold at FF keeps 0.1 ps. Tool notes for this kit report hold inside a block
   4 to 6 ps worse in flat timing at a top than alone, so the chip's timing
   must confirm it (doc/integration.rst).
-- The timing ECO of the frozen level still routes every net again; the
-  special-net mode that now routes the kit-update ECO has not been used for
-  it.
+- The timing ECO of the frozen level routes only the touched nets from
+  b81dd55 on (route-11, SIGNOFF PASS of the frozen level outside one `make
+  signoff`); the kit-update ECO on that database did not end.
+- `make signoff` at b81dd55 runs the two levels side by side; it has not run
+  as a whole. On route-11 the kit-update ECO's first routing (30.7 GB
+  resident) beside the frozen level's sign-off run (about 13 GB) left under
+  4 GB of the 47 GB free, so the two may not fit side by side.
+- On route-11's machine kind the frozen level alone took 5 h 5 min to GDS
+  (first detailed routing 2 h 51 min), so one `make signoff` of both levels
+  takes longer than a working session there.
 - The deck judges a fifth of the die's windows in each run; three draws of
   68 windows each found no marker, and windows that no draw took are not
   checked.
@@ -204,7 +228,7 @@ routing with a kept wire lost, one left held and a touched net unrouted (the
 held wires' check, seen to fail on each on the flow's `gcd`, runs/route-06).
 On route-08 the checks of the frozen level passed in `make signoff_frozen`
 and each bad case failed; the held wires' check has no kept wire to compare
-there, since its timing ECO routes every net again; run by hand on the
+there, since up to route-10 its timing ECO routed every net again; run by hand on the
 cut-spacing fix's routing, it passed (86,630 wires unchanged). The ECO level's checks
 ran in `make signoff_eco` (runs/kit-02). The clock-tree check also prints the worst sink slew
 and the widest leaf and gate, and judges the slew at TT. The design is flat,
@@ -223,7 +247,7 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make ci` | the test command: the unit tests, `signoff` on lock, design, bench, coverage and mutants, a quick flow through global placement in `build/ci` with the placement checks, `signoff --early` on it, and the floorplan check with its bad case, side by side |
 | `make test` | `signoff run signoff/hagfish_home.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (`NUM_CORES`, 12 by default, and `ROUTE_CORES`, 14, for detailed routing, at which runs repeat); `make route` includes the timing ECO |
-| `make eco` | the timing ECO alone: the router's database extracted, edited, routed again (every net within its guides; `ECO_ROUTE=special` routes only the touched nets with every other net held as a special net), and extracted again, each in its own session; then the cut-spacing fix of the places in `flow/cut_fix_points.txt` |
+| `make eco` | the timing ECO alone: the router's database extracted, edited, routed again (only the touched nets and their neighbours' nets, every other net held as a special net; `ECO_ROUTE=all` routes every net again within its guides, as up to route-10), and extracted again, each in its own session; then the cut-spacing fix of the places in `flow/cut_fix_points.txt` |
 | `make kit_copy`, `make kit_eco` | the updated kit as a copy under `build/`, and the kit-update ECO on a copy of the frozen routed database, in two rounds with every untouched net held, to GDS, in `build/hagfish_home_eco` |
 | `make handoff` | the hand-off views of the frozen database in `build/handoff/base` (`HANDOFF_LEVEL=eco` and its variables for the ECO database), and the check of each timing model against full timing |
 | `make signoff` | both levels: the flow to GDS and the kit-update ECO, a whole sign-off run with `--record` for each, the own checks with their bad cases, the bump feed points, the kit-update timing and the hand-off views (`make signoff_frozen` and `make signoff_eco` run one level) |
@@ -231,6 +255,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+16 minutes 10 seconds from commit b81dd55 at low priority beside route-11's
+placement and global routing, in
 9 minutes 10 seconds from commit e8a9e23 alone on the machine, in 12 minutes
 29 seconds from commit 9cf9c40 and in 11 minutes 48 seconds from commit
 61e31f4, each beside kit-update ECO runs and sign-off runs, in

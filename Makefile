@@ -4,8 +4,8 @@ NUM_CORES  ?= 12
 export NUM_CORES
 # Detailed routing runs on 14 threads: the first routing is the longest stage
 # by far (3 h 38 min on 12 threads on route-05's machine) and nothing runs
-# beside it. In make signoff the kit-update ECO's routings run beside the
-# frozen level's checks.
+# beside it. In make signoff the ECO level follows the frozen level's checks,
+# so that no routing runs beside a sign-off run.
 ROUTE_CORES ?= 14
 
 .PHONY: all test unit ci ci_flow early floorcheck clean

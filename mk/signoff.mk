@@ -13,13 +13,18 @@ ECO_CONFIG    = signoff/$(DESIGN)_eco.toml
 
 .PHONY: signoff signoff_frozen signoff_eco signoff_run signoff_eco_run own_checks check_reset check_scan check_layout check_held bump_sources kit_update_timing
 
-# The frozen database and the updated kit's copy are built first; the two
-# levels then run side by side, since the ECO level reads only the frozen
-# level's database and its kit copy. One after the other they took longer
-# than a working session on route-10's machine (about 7 h 30 min).
+# The frozen level first, then the ECO level, one after the other. Side by
+# side (b81dd55 to 29f07a1), the kit-update ECO's routing (28 GB resident)
+# and the frozen level's sign-off run and own checks filled the 47 GB of
+# route-12's machine, and the routing was killed for lack of memory
+# (runs/route-12). A level that fails does not stop the other; the summary
+# at the end fails if either did, or if either summary is missing (each is
+# removed first, so that a level whose database could not be built leaves
+# no earlier summary behind).
 signoff:
-	-$(MAKE) --no-print-directory $(FINAL_GDS) kit_copy
-	-$(MAKE) --no-print-directory -j2 -k signoff_frozen signoff_eco
+	@rm -f $(CHECK_SUMMARY) $(ECO_SUMMARY)
+	-$(MAKE) --no-print-directory signoff_frozen
+	-$(MAKE) --no-print-directory signoff_eco
 	@echo "SUMMARY"; cat $(CHECK_SUMMARY) $(ECO_SUMMARY)
 	@! grep -q "^FAIL" $(CHECK_SUMMARY) $(ECO_SUMMARY)
 

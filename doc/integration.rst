@@ -232,9 +232,10 @@ the edge at ``clk_home``, rising and falling, timed as the model is timed
 (without derates and port loads). The early model is a copy of the late one in
 which the delay tables of each output's clock-to-output arcs are moved by its
 early arrival less its late arrival. Its transition tables and input checks
-are those of the late model, and its library name ends in ``_early``. The
-outputs are moved by 12.8 to 296.9 ps at SS, 10.0 to 201.3 ps at TT and 8.4 to
-152.9 ps at FF, and 119 outputs tied to a constant have no arc in either model.
+are those of the late model, and its library name ends in ``_early``. On
+route-12's frozen database the 1,002 outputs with an arc are moved by 14.6 to
+306.4 ps at SS, 11.0 to 222.2 ps at TT and 8.8 to 175.2 ps at FF, and
+outputs tied to a constant have no arc in either model.
 The top reads the late model for setup and the early one for hold, at each
 corner::
 
@@ -332,7 +333,8 @@ database before its timing ECO (``make handoff`` with ``HANDOFF_DB`` set to
     handoff: SS model against full timing, 18 ports, largest difference +0.6 ps, 0 over 5 ps, PASS
 
 against -5.5 ps before the change, and both bad models below still failed.
-TT and FF have not run with the change. Note that the early tables are the
+On route-12's frozen database all three corners ran with the change, the
+largest differences +0.5 ps at SS, +0.4 ps at TT and -0.3 ps at FF. Note that the early tables are the
 late ones moved by a constant, so each spread is taken at the block's own pin
 load and applied at every load of the table.
 
@@ -384,7 +386,8 @@ run (runs/route-04, runs/route-07, runs/route-08). The timing ECO of the
 frozen database routed every net again up to route-10, the one mode that had
 ended on this block before special nets; on route-11 the special-net routing
 of its 6,723 touched nets took 47 minutes and gave 79,065 held wires back
-unchanged (runs/route-11).
+unchanged (runs/route-11), and 23 minutes on route-12's machine with the
+same result (runs/route-12).
 
 The commit that rebuilds the frozen database is named in the README. A flow
 run repeats exactly at a fixed thread count, so it is run on 12 threads
@@ -420,20 +423,28 @@ The kit update is applied at build time, never to the installed kit:
    banned instance, at least 90% of the frozen instances in place, SLVT share,
    utilization) and its hand-off views.
 
-``make signoff`` runs both levels from an empty build folder. Started on an
-empty folder, it rebuilt the frozen database to the figure of route-08 and
-signed it off in about 3 h 50 min on 15 cores (runs/route-09).
+``make signoff`` runs both levels, the frozen level's checks first and the
+ECO level after them (from commit cf30db7; side by side, the ECO's routing
+was killed for lack of memory beside the frozen level's sign-off run on
+route-12). Started on an empty folder at 29f07a1, it built the frozen
+database to GDS in 2 h 15 min on 15 cores and signed it off with its checks,
+views and picture in another 31 minutes (runs/route-12); the ECO level alone
+took 2 h 15 min after that, alone (runs/kit-04).
 
 Known limits
 ------------
 
 * The timing models cover port arcs only at the load they were checked at
   (10 fF), and the early model's spread is taken at the block's own pin load.
-* The frozen database keeps 0.1 ps of hold at FF, on an input port path
-  (``dat_in_data[520]`` to a buffer ingress flop), against the interface's
-  input delay. In flat timing at a top, hold inside a block has read 4 to 6
-  ps worse than alone on this kit, so the chip's own timing must confirm it.
-* The kit-update ECO database is not signed off (README).
+* The frozen database keeps 0.8 ps of hold at FF (route-12), on an input
+  port path (``dat_in_hdr[6]`` to ``u_wb_buffer.arrival_address[4]``),
+  against the interface's input delay. In flat timing at a top, hold inside
+  a block has read 4 to 6 ps worse than alone on this kit, so the chip's
+  own timing must confirm it.
+* The kit-update ECO database gives SIGNOFF PASS on the updated kit
+  (runs/kit-04), but the project's clock-tree check reads 80.0 ps of skew at
+  SS on it, just over the 80 ps limit (sign-off's figure: 65.9 ps). The chip
+  should take the ECO database's clock figures from its own timing.
 * The three SPEF files hold one extraction, since ASAP7 has one set of rules.
 * Antenna rules are not checked, because the kit has none.
 * The macros are fake register files and RAMs with a LEF and Liberty but no

@@ -701,10 +701,15 @@ reserve lets the ECO repair by swaps and small resizes in place instead of movin
 cells. It is checked early by timing the first routed database on the updated
 kit.
 
-Database freeze is commit 61e31f4, which rebuilds the routed database of
-route-08 (runs/route-08). That database keeps +46.5 ps of setup at SS in
-sign-off, and -2.1 ps on the updated kit before the ECO (the project's
-extraction with the banned cells swapped), so the update costs it 48.6 ps.
+Database freeze: the frozen routed database is the one that ``make final``
+builds from commit b81dd55 on, signed off in one ``make signoff`` from an
+empty build folder at commit 29f07a1 (runs/route-12). Its timing ECO routes
+only the nets it touched and their neighbours' nets. That database keeps
++52.9 ps of setup at SS in sign-off, and +9.2 ps on the updated kit before
+the kit-update ECO (the project's extraction with the banned cells swapped),
+so the update costs it 43.7 ps. Route-08 to route-10 signed off the database
+of commit 61e31f4's flow (every net routed again in the timing ECO), with
++46.5 ps at SS and -2.1 ps on the updated kit.
 
 Targets
 -------
@@ -718,46 +723,46 @@ Targets
      - measured
    * - clock
      - 800 MHz, setup met at SS, 0.63 V, 100 C
-     - +46.5 ps at SS (route-08)
+     - +52.9 ps at SS (route-12)
    * - hold
      - met at FF and SS
-     - +0.1 ps at FF, +15.3 ps at SS (route-08)
+     - +0.8 ps at FF, +19.4 ps at SS (route-12)
    * - setup and hold uncertainty
      - 40 ps, 8 ps
-     - in the constraints (route-08)
+     - in the constraints (route-12)
    * - clock insertion
      - at most 350 ps
-     - 295.8 ps (route-08)
+     - 296.7 ps (route-12)
    * - clock skew
      - at most 80 ps
-     - 61.5 ps (route-08)
+     - 63.6 ps (route-12)
    * - request and completion port budget
      - 500 ps
-     - met (route-08)
+     - met (route-12)
    * - snoop port budget
      - 560 ps
-     - met (route-08)
+     - met (route-12)
    * - data port budget
      - 625 ps
-     - met (route-08)
+     - met (route-12)
    * - SLVT share
      - at most 32% of cells
-     - 10.0% (route-08)
+     - 10.1% (route-12)
    * - utilization
      - 53%
-     - 54.0% (route-08)
+     - 53.9% (route-12)
    * - outline
      - 2:1, long edges north and south, fixed at 259.2 by 129.6 um
-     - 259.2 by 129.6 um (route-08)
+     - 259.2 by 129.6 um (route-12)
    * - pin sides
      - directory west, snoop north, data south
-     - met (route-08)
+     - met (route-12)
    * - layers
      - signals up to M7, M8 and M9 for power
-     - met (route-08)
+     - met (route-12)
    * - static IR drop
      - at most 2.5% per rail, 2.5 mW per macro
-     - 1.61% VDD, 2.31% VSS (route-08)
+     - 1.61% VDD, 2.32% VSS (route-12)
    * - ack counter update
      - one cycle, four responses to one entry allowed
      - open
@@ -778,7 +783,9 @@ Targets
      - 64
    * - scan
      - 16 chains, shift at 100 MHz
-     - 16 chains, shift met at 100 MHz (route-08)
+     - 16 chains, shift met at 100 MHz (route-12)
    * - ECO
      - no banned cell, at least 90% in place, every target above on the raised RC
-     - no banned cell, 100% in place; setup -9.0 ps at SS and one slew pin over (runs/kit-02)
+     - no banned cell, 100.0% in place, setup +8.2 ps at SS and hold +2.1 ps
+       at FF on the raised RC, SIGNOFF PASS; the project's clock-tree check
+       reads 80.0 ps of skew at SS, just over 80 (runs/kit-04)

@@ -448,3 +448,23 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router)
      - 13,899
      - :doc:`route-11-special-eco`
+   * - route-12 make signoff from an empty build folder (replacement machine)
+     - 29f07a1
+     - SIGNOFF PASS of the frozen level; the ECO level's routing killed for lack of memory beside it
+     - +52.9 (sign-off)
+     - 0.000
+     - +0.8 (sign-off)
+     - 0
+     - 0 (router)
+     - 13,899
+     - :doc:`route-12-make-signoff`
+   * - kit-04 kit-update ECO on route-12's frozen database (make signoff_eco)
+     - 29f07a1
+     - SIGNOFF PASS of the ECO level on the updated kit; the project's clock-skew figure 80.0 ps at SS, just over 80
+     - +8.2 (sign-off)
+     - 0.000
+     - +2.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 13,907
+     - :doc:`kit-04-make-signoff-eco`

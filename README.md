@@ -21,53 +21,37 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-**`hagfish_home` is signed off (SIGNOFF PASS)** from one `make signoff`
-started on an empty build folder (runs/route-09): a whole `signoff run
---record` at commit 14cf2ea, recorded in `runs/signoff.csv`, with every own
-check passing and each bad case failing on the same database. That run
-rebuilt route-08 (runs/route-08, the first SIGNOFF PASS, built in steps) to
-the figure: the same first routing (647,961 um), the same ECO edits and
-routing, the same cut-spacing fix, and a byte-identical layout picture. The
-RTL is that of commit aa33be5 on the fixed outline of 259.2 by 129.6 um.
+**`hagfish_home` is signed off (SIGNOFF PASS)** from one `make signoff` on
+an empty build folder at commit 29f07a1 (runs/route-12): a whole `signoff
+run --record` with the lock check, recorded in `runs/signoff.csv`, every own
+check passing and each bad case failing on the same database, the hand-off
+views built and checked, and the layout picture. Its frozen routed database
+is the one that b81dd55 first built (runs/route-11), every figure equal: the
+timing ECO routes only the nets it touched and their neighbours' nets, with
+every other net held as a special net (`ECO_ROUTE = special`). The RTL is
+that of commit aa33be5 on the fixed outline of 259.2 by 129.6 um.
 
-Route-11 (commit b81dd55, runs/route-11): the frozen level's timing ECO now
-routes only the nets it touched and their neighbours' nets (6,723), every
-other net held as a special net (`ECO_ROUTE = special`), in 47 minutes where
-routing every net again took about 2 hours on route-10's machine kind; its
-own extraction read +52.9 ps of setup at SS and +4.1 ps of hold at FF, and
-every held wire came back unchanged. `make signoff` now runs the two levels
-side by side once the frozen database is built. The database that b81dd55
-builds gave **SIGNOFF PASS** in a whole sign-off run with `--record` (setup
-+52.9 ps at SS, hold +0.8 ps at FF, 77.2 mW; `runs/signoff.csv`), from `make
-signoff_frozen` after its top `make signoff` was stopped, so not from one
-`make signoff` of both levels; the kit-update ECO on it was still in its
-first routing when the session ended. The README's figure table below is
-still route-09's; the signed-off database of route-08 to
-route-10 comes from f053f16, and `ECO_ROUTE=all` on make's command line
-selects that routing mode at HEAD (not run from b81dd55).
+**`hagfish_home_eco`, the kit-update ECO on that database, gives SIGNOFF
+PASS** in a whole `signoff run --record` on the updated kit (runs/kit-04):
+setup +8.2 ps at SS, hold +2.1 ps at FF, no banned instance, and ports,
+pins, pin order, outline and logic as frozen. It ran in `make signoff_eco`
+alone, in the same clone and build folder at 29f07a1, because the ECO level
+of route-12's `make signoff` was killed for lack of memory beside the
+frozen level's checks. The project's clock-tree check fails on the ECO
+database by a hair: 80.0 ps of skew at SS against its 80 ps limit (sign-off
+reads 65.9 ps), listed in `signoff/pending`. From commit cf30db7 `make
+signoff` runs the ECO level after the frozen level's checks; no single
+`make signoff` has yet ended both levels, so release 1.0 is not made.
 
-Database freeze (route-08 to route-10): commit 61e31f4 rebuilds that frozen
-routed database with `make final`; later commits up to f053f16 change no
-input of the frozen level (the kit-update ECO's switches in `flow/eco.tcl`
-are off for it), and b81dd55 changes only the timing ECO's routing mode. It keeps +46.5
-ps of setup at SS (design review D12 aims at 50 ps and asks for at least the
-update's cost) and, before the kit-update ECO, -2.1 ps on the updated kit
-(`scripts/kit_update_timing.tcl`, project's extraction), so the update costs
-it 48.6 ps.
-
-The kit-update ECO (runs/kit-02) ran on the frozen database with the wires of
-every net it did not touch held as special nets: 14 banned cells swapped, 21
-cells changed and 651 nets routed again, every instance at its frozen
-place, no banned cell left. Its whole sign-off run (`make signoff_eco`,
-recorded) gave **SIGNOFF FAIL** for `hagfish_home_eco`: setup -9.0 ps at SS
-on the updated kit, where one net of its new slew buffers took a long way
-round the held wires (pending), and one pin at 0.3253 ns of slew at SS
-against 0.32 (not pending before the run, listed now). Its own targets and
-their bad cases passed. A second ECO round on the routed result is now part
-of `make kit_eco`. Run on a copy, it mended setup (+13.7 ps at SS) but
-missed hold at FF by 1.8 ps on five scan links and left the slew pin, in a
-sign-off run of the timing and electrical checks only (runs/kit-02); it has
-had no whole sign-off run. The second round as now scripted (no leaf split, slew buffers by rule) passed a sign-off run of the timing and electrical checks on a copy (runs/kit-03) and has had no whole sign-off run. route-10 (commit fcae689, a replacement machine) signed the frozen level off again from an empty folder with every figure equal. Release 1.0 is not made.
+Database freeze: the frozen routed database is the one `make final` builds
+at 29f07a1 (and from b81dd55 on); later commits change no input of the
+frozen level. It keeps +52.9 ps of setup at SS (design review D12 aims at
+50 ps and asks for at least the update's cost) and +9.2 ps on the updated
+kit before the kit-update ECO (`scripts/kit_update_timing.tcl`, project's
+extraction), so the update costs it 43.7 ps. Route-08 to route-10 signed off
+the database of f053f16's flow (routing every net again in the timing ECO,
++46.5 ps at SS); `ECO_ROUTE=all` on make's command line selects that mode,
+not run from b81dd55.
 
 RTL freeze: commit aa33be5 (runs/freeze-02), moved from bd3cc4d because the
 routed timing of route-02 showed the payload read arbitration and the
@@ -75,11 +59,10 @@ buffer's forward-queue decision as the worst paths. Both modules are proved
 equivalent to the frozen RTL of bd3cc4d (`tests/equiv/run.sh`). Later RTL
 changes need a reason from a report, a review or a failing test.
 
-The figures below come from route-09's sign-off run at commit 14cf2ea, in
-`make signoff` from an empty build folder (runs/route-09), unless a row names
-another run; every figure of that run equals route-08's (runs/route-08,
-commit 4c32cac). Bench, coverage and mutants ran in the same sign-off run on
-the RTL of aa33be5.
+The figures below come from route-12's sign-off run of the frozen level at
+commit 29f07a1, in `make signoff` from an empty build folder
+(runs/route-12), unless a row names another run. Bench, coverage and
+mutants ran in the same sign-off run on the RTL of aa33be5.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -89,25 +72,40 @@ the RTL of aa33be5.
 | line data in, out | at least 51.2 GB/s | 51.2, 51.2; with each line 3 cycles after its `EVICT`, 51.2, 51.2; forwards from the buffer, 51.2 out | bench `workload` |
 | request to first probe | at most 5 cycles | 4 | bench `latency` |
 | last response to forwarded line out | at most 7 cycles | 7 | bench `latency` |
-| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +46.5 ps (`u_tracker.drain_space_seen` to `forward_slot[5]`) | route-09 sign-off |
-| hold at FF, 8 ps uncertainty | 0 ps | +0.1 ps (`dat_in_data[520]` to a buffer ingress flop; +15.3 ps at SS) | route-09 sign-off |
-| kit-update setup margin (design review D12) | at least the update's cost | +46.5 ps on the installed kit and -2.1 ps on the updated kit (project extraction), so the update costs 48.6 ps | `scripts/kit_update_timing.tcl`, route-09 |
-| clock latency, skew at SS | at most 350 ps, 80 ps | 295.8 ps, 61.5 ps; port skew 30.0 ps (limit 62.5) | route-09 sign-off |
-| clock slew at TT | at most 60 ps | 46.3 ps | route-09 sign-off |
-| slew, capacitance | at most 0.32 ns, 23.04 fF | 0 pins over; worst 0.306 ns, 14.5 fF at SS | route-09 sign-off |
-| utilization | 53% | 54.0% | route-09 sign-off |
-| routing | no overflow, no DRC | no global-route overflow, 0 router violations, 0 opens and shorts; 0 judged DRC markers in the 68 of 338 windows the deck ran, and 0 in two more draws of 68 (`--seed 1`, `--seed 2`) | route-09 sign-off |
-| static IR drop | at most 2.5% per rail | 1.61% VDD, 2.31% VSS | route-09 sign-off |
-| power at the workload | | 77.2 mW, 53.8 mW of it in the macros | route-09 sign-off |
-| cells | about 50,000 planned | 67,972 at synthesis (frozen RTL, 64 entries), 62,979 without buffers and ties; 85,937 placed | route-09 sign-off |
-| coverage | 90% of lines and branches | 100% lines, 99.65% branches | route-09 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | route-09 sign-off |
+| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +52.9 ps (`u_wb_buffer.g_hit[1].group_data[31]` to `u_tracker.entry_slot[9][0]`) | route-12 sign-off |
+| hold at FF, 8 ps uncertainty | 0 ps | +0.8 ps (`dat_in_hdr[6]` to `u_wb_buffer.arrival_address[4]`; +19.4 ps at SS) | route-12 sign-off |
+| kit-update setup margin (design review D12) | at least the update's cost | +52.9 ps on the installed kit and +9.2 ps on the updated kit (project extraction), so the update costs 43.7 ps | `scripts/kit_update_timing.tcl`, route-12 |
+| clock latency, skew at SS | at most 350 ps, 80 ps | 296.7 ps, 63.6 ps; port skew 30.6 ps (limit 62.5) | route-12 sign-off |
+| clock slew at TT | at most 60 ps | 44.4 ps | route-12 sign-off |
+| slew, capacitance | at most 0.32 ns, 23.04 fF | 0 pins over; worst 0.300 ns and 14.9 fF at SS | route-12 sign-off |
+| utilization | 53% | 53.9% | route-12 sign-off |
+| routing | no overflow, no DRC | no global-route overflow, 0 router violations, 0 opens and shorts; 0 judged DRC markers in the 68 of 338 windows the deck ran (route-09 found 0 in two more draws of 68 on the database of f053f16's flow) | route-12 sign-off |
+| static IR drop | at most 2.5% per rail | 1.61% VDD, 2.32% VSS | route-12 sign-off |
+| power at the workload | | 77.2 mW, 53.8 mW of it in the macros | route-12 sign-off |
+| cells | about 50,000 planned | 67,972 at synthesis (frozen RTL, 64 entries), 62,979 without buffers and ties; 85,094 placed | route-12 sign-off |
+| coverage | 90% of lines and branches | 100% lines, 99.65% branches | route-12 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | route-12 sign-off |
 
-The kit-update ECO's figures (runs/kit-02, first round, sign-off on the
-updated kit): setup -9.0 ps at SS, hold +3.9 ps at FF, one slew pin at 0.3253
-ns, clock latency 301.1 ps, skew 62.8 ps, clock slew 55.1 ps at TT, IR drop
-1.62% VDD and 2.35% VSS, 77.5 mW, 0 judged DRC markers, every instance in
-place, SLVT 9.9%, no banned cell.
+The kit-update ECO's figures (runs/kit-04, `make signoff_eco` at 29f07a1 on
+route-12's frozen database; sign-off on the updated kit unless a row names
+the project's scripts):
+
+| target | limit | frozen (route-12) | ECO (kit-04) |
+|---|---|---|---|
+| banned instances | none | 14 | 0 |
+| setup at SS, WNS and TNS | 0 ps | +52.9 ps, 0 (installed kit); +9.2 ps on the updated kit before the ECO (project's extraction) | +8.2 ps, 0 |
+| hold at FF, WNS and TNS | 0 ps | +0.8 ps, 0 | +2.1 ps, 0 (+23.6 ps at SS) |
+| clock latency, skew at SS (sign-off) | 350 ps, 80 ps | 296.7 ps, 63.6 ps | 302.6 ps, 65.9 ps |
+| clock insertion, skew at SS (`scripts/check_clock_tree.tcl`) | 350 ps, 80 ps | 324.8 ps, 77.7 ps | 332.7 ps, **80.0 ps (fails)** |
+| clock slew at TT | 60 ps | 44.4 ps | 53.8 ps |
+| slew, capacitance, worst over the corners | 0.32 ns, 23.04 fF | 0.300 ns, 15.3 fF | 0.288 ns, 16.1 fF |
+| static IR drop | 2.5% per rail | 1.61% VDD, 2.32% VSS | 1.62% VDD, 2.37% VSS |
+| power at the workload | | 77.2 mW | 77.5 mW |
+| instances in place (project's check) | at least 90% | | 89,449 of 89,451 (100.0%); 2 moved or gone |
+| SLVT share, utilization | at most 32%, 53% | 10.1%, 53.9% | 10.0%, 53.9% |
+| cells placed, cell area | | 85,094, 13,899 um2 | 85,193, 13,907 um2 |
+| wire, vias | no DRC | 649,347 um, 916,463; 0 router violations, 0 judged markers | 649,451 um, 927,086; 0, 0 |
+| nets routed again | | | 2,102 in round 1, 630 in round 2, every held wire unchanged |
 
 Closed and open
 ---------------
@@ -123,14 +121,17 @@ Closed:
   last response, or from the line it waited for; each tightened check was
   seen to fail on its own RTL copy (`tests/cases/make_bench_mutant.sh`
   `response_credit_late`, `data_credit_late`, `timer_before_line`).
-- Sign-off of the frozen level: SIGNOFF PASS on route-08, with the own checks
-  and their bad cases. The causes fixed on the way: synthesis without FSM
+- Sign-off of the frozen level: SIGNOFF PASS from one `make signoff` on an
+  empty build folder (route-12, commit 29f07a1; first on route-08), with the
+  lock check, the own checks and their bad cases, the hand-off views and the
+  picture. The causes fixed on the way: synthesis without FSM
   recoding and five constant flops listed as retimed, `scan_out` buffers from
   the stitch step, clock gates copied by part and a `BUFx12f` at the
   `clk_home` port, clock leaves split, scan links buffered by rule before
   each hold repair, repair margins from route-02's extraction, the timing ECO
   between detailed routing and fill (margins of 60 ps of setup and 10 ps of
-  hold, the test ports' case analysis lifted for its slew repair), and the
+  hold, 8 ps with the wires held, the test ports' case analysis lifted for
+  its slew repair), and the
   cut-spacing fix for `V1.S.2`, which the router does not model.
 - ECO routing of only the nets an edit touched: every other net is held as a
   special net (`ECO_ROUTE = special`, `flow/special_wires.tcl`), so the router
@@ -138,45 +139,45 @@ Closed:
   every earlier attempt to keep wires. On route-08 it routed the cut-spacing fix's net in 8
   seconds and gave 86,630 held wires back unchanged
   (`scripts/check_held_wires.tcl` passed), and it routed the kit-update ECO.
-- Hand-off views (`make handoff`) of the frozen database: GDS, abstract,
-  netlists, SPEF, SDC per mode, and late and early timing models at SS, TT and
-  FF, each model within 0.5 ps of full timing on the checked ports.
+- Hand-off views (`make handoff`) of the frozen database (route-12) and of
+  the ECO database (kit-04): GDS, abstract, netlists, SPEF, SDC per mode, and
+  late and early timing models at SS, TT and FF, each model within 0.6 ps of
+  full timing on the checked ports.
 - Kit-update scripts: the kit copy only inside the build folder, a check of
   the installed kit, the ECO's sign-off configuration with its `[frozen]`
   table and its own targets, each seen to fail on a bad case
   (`scripts/check_eco.tcl`), and `make kit_eco`.
+- Kit-update ECO: SIGNOFF PASS of `hagfish_home_eco` on route-12's frozen
+  database (runs/kit-04), with no banned instance, 100.0% of instances in
+  place and every other own target of the ECO and its bad cases passing;
+  only the clock-skew figure of the project's clock-tree check misses (Open).
 - The planned size corrected in the specification (Units, Size), and the
   insertion delay defined there by sign-off's figure (Clocking).
 
 Open (also listed in `signoff/pending` where a check judges it):
-- The kit-update ECO is not signed off: setup -9.0 ps at SS and one slew pin
-  at 0.3253 ns on the updated kit after its first round (runs/kit-02), with
-  their rows in `signoff/pending`. The second round that `make kit_eco` now
-  runs mends setup but misses hold at FF by 1.8 ps on scan links (on a copy,
-  not recorded), and the ECO level's hand-off views, built and checked
-  within 0.5 ps, come from the first round. Release 1.0 waits for it.
-- One `make signoff` that ends both levels has not run. route-09 ran the
-  frozen level from an empty folder (SIGNOFF PASS); the `make signoff_eco`
-  that followed it was lost with its machine before its verdict, and
-  route-10, on the replacement machine, gave SIGNOFF PASS for the frozen
-  level again (every figure equal, lock check included) and ended with the
-  session before the ECO level.
-- Hold at FF keeps 0.1 ps. Tool notes for this kit report hold inside a block
-  4 to 6 ps worse in flat timing at a top than alone, so the chip's timing
-  must confirm it (doc/integration.rst).
-- The timing ECO of the frozen level routes only the touched nets from
-  b81dd55 on (route-11, SIGNOFF PASS of the frozen level outside one `make
-  signoff`); the kit-update ECO on that database did not end.
-- `make signoff` at b81dd55 runs the two levels side by side; it has not run
-  as a whole. On route-11 the kit-update ECO's first routing (30.7 GB
-  resident) beside the frozen level's sign-off run (about 13 GB) left under
-  4 GB of the 47 GB free, so the two may not fit side by side.
+- The kit-update ECO misses the project's clock-skew target by a hair: 80.0
+  ps at SS on the raised RC (`scripts/check_clock_tree.tcl`, latest less
+  earliest arrival over all 17,157 sinks; 77.7 ps on the frozen database),
+  against 80 ps; sign-off's clocks check passed with 65.9 ps. Listed in
+  `signoff/pending` (`eco_clock_skew`); no repair tried yet (runs/kit-04).
+- No single `make signoff` has ended both levels, so release 1.0 is not
+  made. Route-12's `make signoff` at 29f07a1 signed the frozen level off from
+  an empty folder; its ECO level's routing was killed for lack of memory
+  beside the frozen level's checks, and the ECO level then passed sign-off in
+  `make signoff_eco` alone (kit-04). From cf30db7 `make signoff` runs the
+  levels one after the other (not yet run as a whole): on route-12's machine
+  kind that is about 2 h 45 min for the frozen level and about 2 h 15 min for
+  the ECO level, about 5 h in all.
 - On route-11's machine kind the frozen level alone took 5 h 5 min to GDS
   (first detailed routing 2 h 51 min), so one `make signoff` of both levels
   takes longer than a working session there.
-- The deck judges a fifth of the die's windows in each run; three draws of
-  68 windows each found no marker, and windows that no draw took are not
-  checked.
+- Hold at FF keeps 0.8 ps. Tool notes for this kit report hold inside a block
+  4 to 6 ps worse in flat timing at a top than alone, so the chip's timing
+  must confirm it (doc/integration.rst).
+- The deck judges a fifth of the die's windows in each run. On the database
+  of f053f16's flow three draws of 68 windows each found no marker; on the
+  database that b81dd55 and later build only the default draw has run
+  (route-11, route-12). Windows that no draw took are not checked.
 - Dead quadrant: a stall behind a quadrant that keeps its credits clears one
   timeout at a time, so each stalled request costs a full timeout
   (interface, Configuration under traffic).
@@ -226,11 +227,11 @@ instances moved, with 46.4% SLVT and at 62.9% utilization, and timing models
 with a clock-to-output arc 60 ps late or an early arc 20 ps late, and an ECO
 routing with a kept wire lost, one left held and a touched net unrouted (the
 held wires' check, seen to fail on each on the flow's `gcd`, runs/route-06).
-On route-08 the checks of the frozen level passed in `make signoff_frozen`
-and each bad case failed; the held wires' check has no kept wire to compare
-there, since up to route-10 its timing ECO routed every net again; run by hand on the
-cut-spacing fix's routing, it passed (86,630 wires unchanged). The ECO level's checks
-ran in `make signoff_eco` (runs/kit-02). The clock-tree check also prints the worst sink slew
+On route-12 the checks of the frozen level passed in `make signoff` and
+each bad case failed, the held wires' check among them (79,065 kept wires
+unchanged, 6,723 nets routed). The ECO level's checks ran in `make
+signoff_eco` (runs/kit-04): all passed and each bad case failed, except the
+clock-tree check's skew at SS (Open). The clock-tree check also prints the worst sink slew
 and the widest leaf and gate, and judges the slew at TT. The design is flat,
 so its timing is the `signoff` command's own.
 
@@ -250,11 +251,13 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make eco` | the timing ECO alone: the router's database extracted, edited, routed again (only the touched nets and their neighbours' nets, every other net held as a special net; `ECO_ROUTE=all` routes every net again within its guides, as up to route-10), and extracted again, each in its own session; then the cut-spacing fix of the places in `flow/cut_fix_points.txt` |
 | `make kit_copy`, `make kit_eco` | the updated kit as a copy under `build/`, and the kit-update ECO on a copy of the frozen routed database, in two rounds with every untouched net held, to GDS, in `build/hagfish_home_eco` |
 | `make handoff` | the hand-off views of the frozen database in `build/handoff/base` (`HANDOFF_LEVEL=eco` and its variables for the ECO database), and the check of each timing model against full timing |
-| `make signoff` | both levels: the flow to GDS and the kit-update ECO, a whole sign-off run with `--record` for each, the own checks with their bad cases, the bump feed points, the kit-update timing and the hand-off views (`make signoff_frozen` and `make signoff_eco` run one level) |
+| `make signoff` | both levels, one after the other: the flow to GDS and the kit-update ECO, a whole sign-off run with `--record` for each, the own checks with their bad cases, the bump feed points, the kit-update timing and the hand-off views (`make signoff_frozen` and `make signoff_eco` run one level) |
 | `make unit_picture` | the placement picture with the main units in their own colours |
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+10 minutes 3 seconds from commit cf30db7 at low priority beside the
+kit-update ECO's routing (runs/kit-04), in
 16 minutes 10 seconds from commit b81dd55 at low priority beside route-11's
 placement and global routing, in
 9 minutes 10 seconds from commit e8a9e23 alone on the machine, in 12 minutes
@@ -280,6 +283,8 @@ detailed routing 94. On the machine of route-05 detailed routing took 3 h
 on route-04's (runs/route-05); on route-07's, 1 h 37 min on 14 threads. Detailed routing peaks at about 34 GB of memory, so
 nothing else large may run beside it: an ECO trial beside a placement and a
 clock-tree run (runs/eco-01) and the kit-update ECO's routing beside the
-start of a sign-off run (runs/kit-02) were killed for lack of memory. The
-ECO routings with held special nets peak at about 25 GB. `build/` may be a
+start of a sign-off run (runs/kit-02) and beside the frozen level's
+sign-off run (runs/route-12) were killed for lack of memory. The kit-update
+ECO's routings with held special nets peak at about 30 to 33 GB, the frozen
+level's timing ECO routing at about 36 GB. `build/` may be a
 link to a cache folder. Every result is rebuilt from the committed files.

@@ -56,6 +56,31 @@ if {[info exists ::env(ECO_BANNED)] && $::env(ECO_BANNED) ne ""} {
 }
 puts "eco: $swapped banned instances swapped in place"
 
+# EARLY CLOCK LEAVES
+# flow/eco_skew.tcl plans, in a session with the SS corner alone, which leaf
+# clock buffers take a slower threshold flavour of the same cell, so that the
+# project's clock skew stays within its target on the updated kit. The kit-
+# update ECO gives the plan in ECO_SKEW_PLAN; the frozen database's timing ECO
+# gives none. A flavour swap keeps the cell's layout and its wires.
+set skew_swaps 0
+if {[info exists ::env(ECO_SKEW_PLAN)] && $::env(ECO_SKEW_PLAN) ne ""} {
+  set file [open $::env(ECO_SKEW_PLAN)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq ""} { continue }
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] != 2} { error "eco: bad line in $::env(ECO_SKEW_PLAN): $line" }
+    lassign $fields name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "eco: no instance $name or no cell $master_name" }
+    if {[footprint [[$inst getMaster] getName]] ne [footprint $master_name]} { error "eco: $master_name is no flavour of [[$inst getMaster] getName]" }
+    $inst swapMaster $master
+    incr skew_swaps
+  }
+  close $file
+}
+puts "eco: $skew_swaps early clock leaf buffers given a slower flavour"
+
 # SCAN OUTPUT BUFFERS
 # Databases stitched before the stitch step buffered scan_out have a port
 # on the last flop's net. Each such port gets its own buffer.

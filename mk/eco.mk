@@ -78,6 +78,23 @@ KIT_ORFS = $(MAKE) -j1 --no-print-directory -C $(KIT_ECO_FLOW) -f $(FLOW_HOME)/M
 
 .PHONY: kit_copy kit_eco
 
+# Early clock leaves (flow/eco_skew.tcl): before each round's edits, a session
+# with the SS corner alone plans which leaf clock buffers take a slower
+# flavour, so that the project's clock skew (scripts/check_clock_tree.tcl,
+# limit 80 ps) keeps ECO_SKEW_TARGET on the round's extraction. On kit-04's
+# database the figure was 80.0 ps at SS; a target of 78 ps swapped one leaf
+# buffer there (BUFx12f from SLVT to LVT), which put its one sink 3.9 ps
+# later and the figure at 77.9 ps. The 2 ps kept below the limit are for the
+# rest of the round. $(1) database, $(2) its SPEF, $(3) round.
+ECO_SKEW_TARGET ?= 78
+define kit_eco_skew
+	ECO_SKEW_DB=$(KIT_ECO_RESULTS)/$(1) ECO_SPEF=$(KIT_ECO_RESULTS)/$(2) PLATFORM_DIR=$(abspath $(KIT_COPY)) \
+	  ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt ECO_SKEW_PLAN=$(KIT_ECO_RESULTS)/5_2_eco_skew_$(3).txt \
+	  openroad -exit -no_init -threads 2 flow/eco_skew.tcl > $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base/5_2_eco_skew_$(3).log 2>&1 \
+	  || { tail -n 20 $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base/5_2_eco_skew_$(3).log; exit 1; }
+	grep "^eco skew: after" $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base/5_2_eco_skew_$(3).log
+endef
+
 kit_copy: $(KIT_COPY)/banned_cells.txt
 
 $(KIT_COPY)/banned_cells.txt: scripts/kit_update.sh scripts/check_kit_update.sh
@@ -87,23 +104,25 @@ $(KIT_COPY)/banned_cells.txt: scripts/kit_update.sh scripts/check_kit_update.sh
 
 kit_eco: $(KIT_ECO_GDS)
 
-$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/special_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl
+$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/special_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl
 	rm -rf $(KIT_ECO_FLOW)
 	mkdir -p $(KIT_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(KIT_ECO_RESULTS)/5_2_drt.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/1_2_yosys.v $(KIT_ECO_RESULTS)/
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_before \
 	  ECO_EXTRACT_DB=5_2_drt.odb ECO_EXTRACT_LABEL=before ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_before.spef
+	$(call kit_eco_skew,5_2_drt.odb,5_2_eco_before.spef,r1)
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT_DB=5_2_drt.odb \
-	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt \
+	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt ECO_SKEW_PLAN=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_skew_r1.txt \
 	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_before.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_edit.odb
 	flow/eco_route.sh $(KIT_ECO_RESULTS) $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base $(abspath $(KIT_ECO_RESULTS))/5_2_route.odb \
 	  $(ECO_ROUTE_ATTEMPTS) $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES)
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
 	  ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_LABEL=after ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef
 	cd $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base && for log in 5_2_eco_route*.log 5_2_eco_after.log; do mv $$log r1_$$log; done
+	$(call kit_eco_skew,5_2_route.odb,5_2_eco_after.spef,r2)
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_r2 ECO_INPUT_DB=5_2_route.odb ECO_CLOCK_SPLIT=0 \
-	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt \
+	  ECO_BANNED=$(abspath $(KIT_COPY))/banned_cells.txt ECO_SKEW_PLAN=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_skew_r2.txt \
 	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_edit.odb
 	flow/eco_route.sh $(KIT_ECO_RESULTS) $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base $(abspath $(KIT_ECO_RESULTS))/5_2_route.odb \
 	  $(ECO_ROUTE_ATTEMPTS) $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES)

@@ -159,7 +159,12 @@ Open (also listed in `signoff/pending` where a check judges it):
   ps at SS on the raised RC (`scripts/check_clock_tree.tcl`, latest less
   earliest arrival over all 17,157 sinks; 77.7 ps on the frozen database),
   against 80 ps; sign-off's clocks check passed with 65.9 ps. Listed in
-  `signoff/pending` (`eco_clock_skew`); no repair tried yet (runs/kit-04).
+  `signoff/pending` (`eco_clock_skew`; runs/kit-04). A repair stands in the
+  kit-update ECO from the commit after 987620f: before each round,
+  `flow/eco_skew.tcl` gives each leaf clock buffer whose sink lies more than
+  78 ps ahead of the latest sink a slower flavour of the same cell. Applied
+  to kit-04's ECO database, its one swap (a `BUFx12f` from SLVT to LVT) gave
+  77.9 ps at SS, TT and FF unchanged; no `make signoff` has run with it yet.
 - No single `make signoff` has ended both levels, so release 1.0 is not
   made. Route-12's `make signoff` at 29f07a1 signed the frozen level off from
   an empty folder; its ECO level's routing was killed for lack of memory

@@ -405,7 +405,10 @@ The kit update is applied at build time, never to the installed kit:
 #. ``make kit_eco`` copies the frozen routed database (before fill) into
    ``build/hagfish_home_eco/flow`` and runs two ECO rounds with the copy as
    the platform. In the first, each banned instance is swapped in place to
-   the LVT cell of the same function and size, the database is extracted
+   the LVT cell of the same function and size, each leaf clock buffer with a
+   sink more than 78 ps ahead of the latest sink takes a slower flavour of
+   the same cell (``flow/eco_skew.tcl``, planned in a session with SS alone,
+   from commit cefa7bb), the database is extracted
    with the raised capacitance, slew, hold and setup are repaired at SS and
    FF, only new and resized cells are placed, and only the nets it touched
    and their neighbours' nets are routed again, every other net held as a

@@ -686,7 +686,11 @@ the extraction rules.
 
 The ECO reads the frozen routed database, swaps each banned instance for its LVT
 match, repairs timing on the raised RC with unchanged cells locked, and routes
-incrementally. It must leave no banned instance, meet every target below on the
+incrementally. The raised RC moves clock arrivals unevenly (on kit-04 the
+latest sink 7.9 ps later and the earliest 5.6 ps), so ahead of its repair the
+ECO gives each leaf clock buffer whose sink lies more than 78 ps ahead of the
+latest sink a slower flavour of the same cell, which keeps its layout and
+wires, and holds the clock-tree script's skew within 80 ps. It must leave no banned instance, meet every target below on the
 raised RC, and keep at least 90% of instances at their frozen location.
 ``hagfish_home_eco`` has the same limits as ``hagfish_home``, with a ``[frozen]``
 table, corners on the updated extraction rules, and its own targets.

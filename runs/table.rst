@@ -468,3 +468,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router)
      - 13,907
      - :doc:`kit-04-make-signoff-eco`
+   * - route-13 one make signoff from an empty folder through both levels
+     - 987620f
+     - SIGNOFF PASS of both levels, every figure equal to route-12 and kit-04; make signoff fails on the ECO's project clock skew, 80.0 ps at SS against 80; two more drc draws passed
+     - +52.9 / +8.2 (sign-off)
+     - 0.000
+     - +0.8 / +2.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 13,899 / 13,907
+     - :doc:`route-13-make-signoff`

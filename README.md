@@ -41,7 +41,10 @@ frozen level's checks. The project's clock-tree check fails on the ECO
 database by a hair: 80.0 ps of skew at SS against its 80 ps limit (sign-off
 reads 65.9 ps), listed in `signoff/pending`. From commit cf30db7 `make
 signoff` runs the ECO level after the frozen level's checks; no single
-`make signoff` has yet ended both levels, so release 1.0 is not made.
+`make signoff` then ended both levels for the first time at 987620f
+(runs/route-13, 4 h 49 min from an empty folder): SIGNOFF PASS for both,
+every figure equal to route-12's and kit-04's, and the same clock-skew miss.
+Release 1.0 is not made.
 
 Database freeze: the frozen routed database is the one `make final` builds
 at 29f07a1 (and from b81dd55 on); later commits change no input of the
@@ -160,17 +163,19 @@ Open (also listed in `signoff/pending` where a check judges it):
   earliest arrival over all 17,157 sinks; 77.7 ps on the frozen database),
   against 80 ps; sign-off's clocks check passed with 65.9 ps. Listed in
   `signoff/pending` (`eco_clock_skew`; runs/kit-04). A repair stands in the
-  kit-update ECO from the commit after 987620f: before each round,
+  kit-update ECO from commit cefa7bb: before each round,
   `flow/eco_skew.tcl` gives each leaf clock buffer whose sink lies more than
   78 ps ahead of the latest sink a slower flavour of the same cell. Applied
   to kit-04's ECO database, its one swap (a `BUFx12f` from SLVT to LVT) gave
   77.9 ps at SS, TT and FF unchanged; no `make signoff` has run with it yet.
-- No single `make signoff` has ended both levels, so release 1.0 is not
-  made. Route-12's `make signoff` at 29f07a1 signed the frozen level off from
+- Release 1.0 is not made. Route-13's `make signoff` at 987620f ended both
+  levels with SIGNOFF PASS each, but failed on the clock-skew miss above,
+  since 987620f has no repair for it; no `make signoff` has run at cefa7bb or
+  later. Before route-13: Route-12's `make signoff` at 29f07a1 signed the frozen level off from
   an empty folder; its ECO level's routing was killed for lack of memory
   beside the frozen level's checks, and the ECO level then passed sign-off in
   `make signoff_eco` alone (kit-04). From cf30db7 `make signoff` runs the
-  levels one after the other (not yet run as a whole): on route-12's machine
+  levels one after the other (route-13 ran it whole): on route-12's machine
   kind that is about 2 h 45 min for the frozen level and about 2 h 15 min for
   the ECO level, about 5 h in all.
 - On route-11's machine kind the frozen level alone took 5 h 5 min to GDS
@@ -182,7 +187,9 @@ Open (also listed in `signoff/pending` where a check judges it):
 - The deck judges a fifth of the die's windows in each run. On the database
   of f053f16's flow three draws of 68 windows each found no marker; on the
   database that b81dd55 and later build only the default draw has run
-  (route-11, route-12). Windows that no draw took are not checked.
+  (route-11, route-12), and two more draws on route-13's (`--seed 1` and
+  `--seed 2`), both without a judged marker. Windows that no draw took are
+  not checked.
 - Dead quadrant: a stall behind a quadrant that keeps its credits clears one
   timeout at a time, so each stalled request costs a full timeout
   (interface, Configuration under traffic).

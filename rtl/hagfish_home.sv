@@ -173,6 +173,7 @@ module hagfish_home #(
   logic [5:0]    search_cluster;
   logic [7:0]    search_core;
   logic [7:0]    search_tag;
+  logic          search_unique;
   logic          result_valid;
   logic [6:0]    result_entry;
   logic          result_hit;
@@ -192,6 +193,10 @@ module hagfish_home #(
   logic [39:0]   forward_address;
   logic [7:0]    forward_core;
   logic [7:0]    forward_tag;
+  logic          forward_unique;
+  logic [7:0]    finish_stamp;
+  logic          done_push;
+  logic [7:0]    done_stamp;
   logic          done_valid;
   logic [6:0]    done_entry;
   logic          done_drain;
@@ -263,6 +268,7 @@ module hagfish_home #(
     .search_cluster        (search_cluster),
     .search_core           (search_core),
     .search_tag            (search_tag),
+    .search_unique         (search_unique),
     .result_valid          (result_valid),
     .result_entry          (result_entry),
     .result_hit            (result_hit),
@@ -282,6 +288,10 @@ module hagfish_home #(
     .forward_address       (forward_address),
     .forward_core          (forward_core),
     .forward_tag           (forward_tag),
+    .forward_unique        (forward_unique),
+    .finish_stamp          (finish_stamp),
+    .done_push             (done_push),
+    .done_stamp            (done_stamp),
     .done_valid            (done_valid),
     .done_entry            (done_entry),
     .done_drain            (done_drain),
@@ -395,6 +405,7 @@ module hagfish_home #(
     .search_cluster  (search_cluster),
     .search_core     (search_core),
     .search_tag      (search_tag),
+    .search_unique   (search_unique),
     .result_valid    (result_valid),
     .result_entry    (result_entry),
     .result_hit      (result_hit),
@@ -414,6 +425,10 @@ module hagfish_home #(
     .forward_address (forward_address),
     .forward_core    (forward_core),
     .forward_tag     (forward_tag),
+    .forward_unique  (forward_unique),
+    .finish_stamp    (finish_stamp),
+    .done_push       (done_push),
+    .done_stamp      (done_stamp),
     .done_valid      (done_valid),
     .done_entry      (done_entry),
     .done_drain      (done_drain),

@@ -89,14 +89,15 @@ module home_resp_combiner #(
   end
 
   // FAST SEARCH PORT
-  // The first FWD_EVICTED of the cycle starts its slot search straight from the capture register.
+  // The first FWD_EVICTED of the cycle starts its slot search straight from the capture register. A response whose
+  // entry number lies past the tracker is dropped here, so it starts no search.
   logic [3:0] evicted_valid;
   logic [3:0] evicted_first;
   logic [3:0] fast_taken;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      evicted_valid[q] = capture_valid[q] & (capture_kind[q] == KIND_FWD_EVICTED);
+      evicted_valid[q] = capture_valid[q] & (capture_kind[q] == KIND_FWD_EVICTED) & (int'(capture_entry[q]) < N);
     end
   end
 

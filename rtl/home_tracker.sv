@@ -78,6 +78,7 @@ module home_tracker #(
   output logic [5:0]                   search_cluster,
   output logic [7:0]                   search_core,
   output logic [7:0]                   search_tag,
+  output logic                         search_unique,
   input  logic                         result_valid,
   input  logic [6:0]                   result_entry,
   input  logic                         result_hit,
@@ -101,8 +102,12 @@ module home_tracker #(
   output logic [39:0]                  forward_address,
   output logic [7:0]                   forward_core,
   output logic [7:0]                   forward_tag,
+  output logic                         forward_unique,
 
   // COMPLETIONS OF LINES SENT
+  output logic [7:0]                   finish_stamp,
+  input  logic                         done_push,
+  input  logic [7:0]                   done_stamp,
   input  logic                         done_valid,
   input  logic [6:0]                   done_entry,
   input  logic                         done_drain,
@@ -563,23 +568,97 @@ module home_tracker #(
   // Forwards from the buffer and EVICTs complete from the buffer's done queue instead.
   assign completion_candidates = entry_valid & ~entry_completed & (entry_immediate | entry_timed_out | (entry_done & ~entry_forward_evicted));
 
+  // FINISH ORDER
+  // An entry takes the stamp of the cycle in which it becomes a completion candidate, and a line leaving the buffer
+  // gives its done queue place the same stamp. Completions go out one stamp after another, and within a stamp the
+  // payload read takes the lowest entry first. A new candidate has this cycle's stamp, so its match needs no stored
+  // stamp. Stamps are eight bits because at most every entry and every done queue place hold one at a time.
+  logic [7:0]   serve_stamp;
+  logic [7:0]   entry_stamp [N];
+  logic [N-1:0] candidate_seen;
+  logic [N-1:0] candidate_new;
+  logic [N-1:0] stamp_match;
+  logic [N-1:0] completion_ready;       // candidates of the stamp being served
+  logic         finish_latest;
+  logic         finish_any;
+  logic [7:0]   finish_stamp_next;
+  logic         done_member;
+  logic         serve_left;
+
+  assign candidate_new = completion_candidates & ~candidate_seen;
+  assign finish_latest = finish_stamp == serve_stamp;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      stamp_match[e] = candidate_seen[e] ? (entry_stamp[e] == serve_stamp) : finish_latest;
+    end
+  end
+
+  assign completion_ready  = completion_candidates & stamp_match;
+  assign done_member       = done_valid & (done_stamp == serve_stamp);
+  assign finish_any        = (|candidate_new) | done_push;
+  assign finish_stamp_next = finish_stamp + 8'(finish_any);
+
+  // The stamp moves on once its last member goes, unless nothing later has finished. A line leaving now reaches the
+  // done queue only at the edge, so it counts as a member already.
+  assign serve_left = (|(completion_ready & ~completion_grant_onehot)) | (done_member & ~done_pop) | (done_push & finish_latest);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_seen <= '0;
+      finish_stamp   <= 8'd0;
+      serve_stamp    <= 8'd0;
+    end else begin
+      candidate_seen <= completion_candidates;
+      finish_stamp   <= finish_stamp_next;
+      if (~serve_left & (serve_stamp != finish_stamp_next)) begin
+        serve_stamp <= serve_stamp + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (candidate_new[e]) begin
+        entry_stamp[e] <= finish_stamp;
+      end
+    end
+  end
+
   assign any_forward    = |forward_candidates;
   assign any_again      = |again_candidates;
-  assign any_completion = |completion_candidates;
+  assign any_completion = |completion_ready;
   assign any_restart    = |entry_restart;
 
+  // Re-searches go round the entries from the last one granted. Lowest first let the entries that a stream of EVICTs
+  // keeps reusing hold every other waiting EVICT off for as long as the stream lasted.
+  logic [N-1:0] again_after;            // entries above the last re-search granted
+  logic [N-1:0] again_upper;
+  logic         any_again_upper;
+
+  assign again_upper     = again_candidates & again_after;
+  assign any_again_upper = |again_upper;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      again_after <= '1;
+    end else if (grant_again) begin
+      again_after <= ~((again_pick << 1) - N'(1));
+    end
+  end
+
   assign forward_pick    = lowest_one(forward_candidates);
-  assign again_pick      = lowest_one(again_candidates);
-  assign completion_pick = lowest_one(completion_candidates);
+  assign again_pick      = any_again_upper ? lowest_one(again_upper) : lowest_one(again_candidates);
+  assign completion_pick = lowest_one(completion_ready);
   assign restart_pick    = lowest_one(entry_restart);
 
   assign forward_index    = lowest_index(forward_candidates);
-  assign again_index      = lowest_index(again_candidates);
-  assign completion_index = lowest_index(completion_candidates);
+  assign again_index      = any_again_upper ? lowest_index(again_upper) : lowest_index(again_candidates);
+  assign completion_index = lowest_index(completion_ready);
   assign restart_index    = lowest_index(entry_restart);
 
-  // An entry number past the tracker selects no entry and reads address 0.
-  assign fast_index = (int'(fast_search_entry) < N) ? fast_search_entry : 7'd0;
+  // The combiner raises the fast search only for an entry number inside the tracker.
+  assign fast_index = fast_search_entry;
 
   // A restart that lost to a completion goes ahead of the next one, so a steady stream of completions cannot hold a chain back.
   logic         want_completion;
@@ -706,11 +785,12 @@ module home_tracker #(
   assign forward_address = payload_address;
   assign forward_core    = payload_core;
   assign forward_tag     = payload_tag;
+  assign forward_unique  = payload_opcode != OP_READ_SHARED;
 
   // COMPLETION PUSH
-  // The done queue pushes in any cycle without a payload completion return. Both check the same space, which leaves room
-  // for a done push and a payload return one cycle apart.
-  assign done_pop        = done_valid & ~read_completion_return & completion_space;
+  // The done queue pushes in any cycle of its stamp without a payload completion return. Both check the same space,
+  // which leaves room for a done push and a payload return one cycle apart.
+  assign done_pop        = done_member & ~read_completion_return & completion_space;
   assign completion_push = read_completion_return | done_pop;
 
   always_comb begin
@@ -789,12 +869,14 @@ module home_tracker #(
       search_cluster <= read_cluster;
       search_core    <= payload_core;
       search_tag     <= payload_tag;
+      search_unique  <= payload_opcode != OP_READ_SHARED;
     end else if (search_direct) begin
       search_entry   <= stage2_entry;
       search_address <= stage2_address;
       search_cluster <= stage2_cluster;
       search_core    <= stage2_core;
       search_tag     <= stage2_tag;
+      search_unique  <= 1'b0;
     end
   end
 

@@ -37,6 +37,7 @@ module home_wb_buffer (
   input  logic [5:0]    search_cluster,
   input  logic [7:0]    search_core,
   input  logic [7:0]    search_tag,
+  input  logic          search_unique,
   output logic          result_valid,
   output logic [6:0]    result_entry,
   output logic          result_hit,
@@ -60,8 +61,12 @@ module home_wb_buffer (
   input  logic [39:0]   forward_address,
   input  logic [7:0]    forward_core,
   input  logic [7:0]    forward_tag,
+  input  logic          forward_unique,
 
   // COMPLETIONS OF LINES SENT
+  input  logic [7:0]    finish_stamp,
+  output logic          done_push,
+  output logic [7:0]    done_stamp,
   output logic          done_valid,
   output logic [6:0]    done_entry,
   output logic          done_drain,
@@ -352,6 +357,7 @@ module home_wb_buffer (
   logic [5:0]       hit_cluster;
   logic [7:0]       hit_core;
   logic [7:0]       hit_tag;
+  logic             hit_unique;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -379,13 +385,13 @@ module home_wb_buffer (
   end
 
   // Compare result and key, in gated groups
-  localparam int HIT_BITS   = 9 + 69;
+  localparam int HIT_BITS   = 9 + 70;
   localparam int HIT_GROUPS = (HIT_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
   logic [HIT_BITS-1:0] hit_next;
   logic [HIT_BITS-1:0] hit_stage;
 
-  assign hit_next = {search_first, search_entry, search_address, search_cluster, search_core, search_tag};
+  assign hit_next = {search_first, search_entry, search_address, search_cluster, search_core, search_tag, search_unique};
 
   for (genvar g = 0; g < HIT_GROUPS; g++) begin : g_hit
     localparam int LOW   = g * GROUP_BITS;
@@ -408,7 +414,7 @@ module home_wb_buffer (
     assign hit_stage[LOW +: WIDTH] = group_data;
   end
 
-  assign {hit_found, hit_clean, result_slot, result_entry, hit_address, hit_cluster, hit_core, hit_tag} = hit_stage;
+  assign {hit_found, hit_clean, result_slot, result_entry, hit_address, hit_cluster, hit_core, hit_tag, hit_unique} = hit_stage;
   assign result_hit = hit_found;
 
   // JOB QUEUE STATE
@@ -441,6 +447,9 @@ module home_wb_buffer (
   logic                 claim_push;
   logic                 seen_free_row;
   logic                 seen_ready;
+  logic [WAIT_ROWS-1:0] claim_after;          // rows above the last one claimed
+  logic [WAIT_ROWS-1:0] ready_upper;
+  logic [WAIT_ROWS-1:0] ready_pool;
   wait_key_t            claim_key;
   logic [6:0]           claim_slot;
   logic                 claim_clean;
@@ -458,8 +467,14 @@ module home_wb_buffer (
       wait_match[r]      = ingress_valid & wait_valid[r] & ~wait_arrived[r] & (wait_key[r].address == arrival_address) &
                            (wait_key[r].cluster == arrival_cluster);
       wait_ready[r]      = wait_valid[r] & wait_arrived[r];
-      claim_first[r]     = wait_ready[r] & ~seen_ready;
-      seen_ready         = seen_ready | wait_ready[r];
+    end
+
+    // Claims go round the rows from the last one claimed, so a row whose line is in never waits behind newer ones
+    ready_upper = wait_ready & claim_after;
+    ready_pool  = (|ready_upper) ? ready_upper : wait_ready;
+    for (int r = 0; r < WAIT_ROWS; r++) begin
+      claim_first[r] = ready_pool[r] & ~seen_ready;
+      seen_ready     = seen_ready | ready_pool[r];
     end
   end
 
@@ -490,8 +505,26 @@ module home_wb_buffer (
     end
   end
 
-  // A row is claimed one cycle after its line arrived, when the line is in the macros, and ahead of a search result
-  assign claim_push = (|wait_ready) & (drain_count < 3'(DRAIN_DEPTH));
+  // A row is claimed one cycle after its line arrived, when the line is in the macros. A claim and a search hit take
+  // turns at the drain queue input when both are there, because claims alone kept the EVICTs that search for their
+  // lines retrying for as long as lines kept arriving.
+  logic claim_yield;
+  logic claim_yielded;
+
+  assign claim_yield = result_valid & hit_found & ~claim_yielded;
+  assign claim_push  = (|wait_ready) & (drain_count < 3'(DRAIN_DEPTH)) & ~claim_yield;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_yielded <= 1'b0;
+      claim_after   <= '1;
+    end else begin
+      claim_yielded <= claim_yield & (|wait_ready);
+      if (claim_push) begin
+        claim_after <= ~((claim_first << 1) - WAIT_ROWS'(1));
+      end
+    end
+  end
 
   always_comb begin
     claim_key   = '0;
@@ -535,6 +568,7 @@ module home_wb_buffer (
     logic [39:0] address;
     logic [7:0]  core;
     logic [7:0]  tag;
+    logic        handover;   // hands the line and its ownership to the requester
   } forward_job_t;
 
   forward_job_t forward_queue [FORWARD_DEPTH];
@@ -553,7 +587,7 @@ module home_wb_buffer (
   logic [4:0]   forward_credits;
 
   assign forward_in_valid = forward_push | result_forward;
-  assign search_job       = {result_slot, result_entry, hit_address, hit_core, hit_tag};
+  assign search_job       = {result_slot, result_entry, hit_address, hit_core, hit_tag, hit_unique};
 
   always_comb begin
     if (forward_push) begin
@@ -562,12 +596,14 @@ module home_wb_buffer (
       forward_in.address = forward_address;
       forward_in.core    = forward_core;
       forward_in.tag     = forward_tag;
+      forward_in.handover = forward_unique;
     end else begin
       forward_in.slot    = result_slot;
       forward_in.entry   = result_entry;
       forward_in.address = hit_address;
       forward_in.core    = hit_core;
       forward_in.tag     = hit_tag;
+      forward_in.handover = hit_unique;
     end
   end
 
@@ -673,6 +709,26 @@ module home_wb_buffer (
   assign issue      = forward_issue | drain_issue;
   assign issue_slot = forward_issue ? forward_head.slot : drain_head.slot;
 
+  // HANDED SLOTS
+  // A unique forward gives the line, its ownership and its dirty data to the requester, so the old owner's EVICT later
+  // drains that slot as clean and memory keeps whatever the new owner writes back. The flag is read a cycle after the
+  // drain issues, which is still before a new line can clear it.
+  logic [SLOTS-1:0] slot_handed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_handed <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (header_write[s]) begin
+          slot_handed[s] <= 1'b0;
+        end else if (forward_issue & forward_head.handover & (forward_head.slot == 7'(s))) begin
+          slot_handed[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid      <= '0;
@@ -700,6 +756,7 @@ module home_wb_buffer (
   logic         read_valid;
   logic         read_drain;
   logic [1:0]   read_kind;
+  logic [6:0]   read_slot;
   logic [6:0]   read_entry;
   logic [39:0]  read_address;
   logic [7:0]   read_core;
@@ -734,6 +791,7 @@ module home_wb_buffer (
     end else if (drain_issue) begin
       read_drain   <= 1'b1;
       read_kind    <= drain_head.clean ? OUT_DRAIN_CLEAN : OUT_DRAIN_DIRTY;
+      read_slot    <= drain_head.slot;
       read_entry   <= drain_head.entry;
       read_address <= drain_head.address;
       read_core    <= drain_head.core;
@@ -744,7 +802,7 @@ module home_wb_buffer (
   always_ff @(posedge clk) begin
     if (read_valid) begin
       data_drain   <= read_drain;
-      data_kind    <= read_kind;
+      data_kind    <= (read_drain & slot_handed[read_slot]) ? OUT_DRAIN_CLEAN : read_kind;
       data_entry   <= read_entry;
       data_address <= read_address;
       data_core    <= read_core;
@@ -838,6 +896,7 @@ module home_wb_buffer (
     logic [39:0] address;
     logic [7:0]  core;
     logic [7:0]  tag;
+    logic [7:0]  stamp;
   } done_t;
 
   localparam int DONE_POINTER_BITS = $clog2(DONE_DEPTH);
@@ -852,7 +911,8 @@ module home_wb_buffer (
   logic [DONE_COUNT_BITS-1:0]   done_reserved;      // jobs issued whose completion has not been taken
   logic [DONE_COUNT_BITS-1:0]   done_kept;
 
-  assign done_in   = {data_entry, data_drain, data_address, data_core, data_tag};
+  assign done_in   = {data_entry, data_drain, data_address, data_core, data_tag, finish_stamp};
+  assign done_push = data_valid;
   assign done_kept = done_reserved - DONE_COUNT_BITS'(done_pop);
 
   for (genvar d = 0; d < DONE_DEPTH; d++) begin : g_done
@@ -896,6 +956,7 @@ module home_wb_buffer (
   assign done_address = done_head.address;
   assign done_core    = done_head.core;
   assign done_tag     = done_head.tag;
+  assign done_stamp   = done_head.stamp;
 
   assign idle = (forward_credits == forward_limit) & (drain_credits == drain_limit) & (forward_count == 2'd0) & (drain_count == 3'd0) & (done_reserved == '0) & ~(|wait_valid) & ~dat_out_valid;
 

@@ -174,6 +174,7 @@ module hagfish_home #(
   logic [7:0]    search_core;
   logic [7:0]    search_tag;
   logic          search_unique;
+  logic          search_retried;
   logic          result_valid;
   logic [6:0]    result_entry;
   logic          result_hit;
@@ -269,6 +270,7 @@ module hagfish_home #(
     .search_core           (search_core),
     .search_tag            (search_tag),
     .search_unique         (search_unique),
+    .search_retried        (search_retried),
     .result_valid          (result_valid),
     .result_entry          (result_entry),
     .result_hit            (result_hit),
@@ -406,6 +408,7 @@ module hagfish_home #(
     .search_core     (search_core),
     .search_tag      (search_tag),
     .search_unique   (search_unique),
+    .search_retried  (search_retried),
     .result_valid    (result_valid),
     .result_entry    (result_entry),
     .result_hit      (result_hit),

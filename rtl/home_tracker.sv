@@ -79,6 +79,7 @@ module home_tracker #(
   output logic [7:0]                   search_core,
   output logic [7:0]                   search_tag,
   output logic                         search_unique,
+  output logic                         search_retried,     // a hit of this search goes ahead of a claim
   input  logic                         result_valid,
   input  logic [6:0]                   result_entry,
   input  logic                         result_hit,
@@ -221,6 +222,7 @@ module home_tracker #(
   logic [N-1:0] entry_completed;        // completion sent, kept only for late acks
   logic [7:0]   entry_timer [N];
   logic [N-1:0] entry_restart;          // predecessor done, waiting to start
+  logic [N-1:0] entry_retried;          // an EVICT's hit lost the drain queue input
 
   // PAYLOAD READ RETURN
   logic         read_valid;
@@ -232,6 +234,7 @@ module home_tracker #(
   logic         read_timed_out;
   logic         read_owner_error;
   logic         read_forward_done;
+  logic         read_retried;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  payload_read_data;      // bits [63:60] are spare
   /* verilator lint_on UNUSEDSIGNAL */
@@ -705,6 +708,7 @@ module home_tracker #(
     logic       timed_out;
     logic       owner_error;
     logic       forward_done;
+    logic       retried;
   } side_t;
 
   side_t        entry_side [N];
@@ -717,6 +721,7 @@ module home_tracker #(
   logic         select_timed_out;
   logic         select_owner_error;
   logic         select_forward_done;
+  logic         select_retried;
 
   assign fast_onehot = decode(fast_search_entry);
   assign read_select = forward_grant_onehot | (fast_onehot & {N{grant_fast}}) | again_grant_onehot | completion_grant_onehot |
@@ -725,7 +730,7 @@ module home_tracker #(
   always_comb begin
     select_side = '0;
     for (int e = 0; e < N; e++) begin
-      entry_side[e] = {entry_slot[e], entry_cluster[e], entry_forward[e], entry_timed_out[e], entry_owner_error[e], entry_forward_done[e]};
+      entry_side[e] = {entry_slot[e], entry_cluster[e], entry_forward[e], entry_timed_out[e], entry_owner_error[e], entry_forward_done[e], entry_retried[e]};
       select_side   = select_side | (entry_side[e] & {$bits(side_t){read_select[e]}});
     end
   end
@@ -736,6 +741,7 @@ module home_tracker #(
   assign select_timed_out    = select_side.timed_out;
   assign select_owner_error  = select_side.owner_error;
   assign select_forward_done = select_side.forward_done;
+  assign select_retried      = select_side.retried;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -754,6 +760,7 @@ module home_tracker #(
       read_timed_out       <= select_timed_out;
       read_owner_error     <= select_owner_error;
       read_forward_done    <= select_forward_done;
+      read_retried         <= select_retried;
       if (grant_forward) begin
         read_user <= USER_FORWARD;
       end else if (grant_fast | grant_again) begin
@@ -870,6 +877,7 @@ module home_tracker #(
       search_core    <= payload_core;
       search_tag     <= payload_tag;
       search_unique  <= payload_opcode != OP_READ_SHARED;
+      search_retried <= read_retried;
     end else if (search_direct) begin
       search_entry   <= stage2_entry;
       search_address <= stage2_address;
@@ -877,6 +885,7 @@ module home_tracker #(
       search_core    <= stage2_core;
       search_tag     <= stage2_tag;
       search_unique  <= 1'b0;
+      search_retried <= 1'b0;
     end
   end
 
@@ -1009,6 +1018,7 @@ module home_tracker #(
       entry_timed_out       <= '0;
       entry_completed       <= '0;
       entry_restart         <= '0;
+      entry_retried         <= '0;
       for (int e = 0; e < N; e++) begin
         entry_count[e] <= 7'd0;
         entry_timer[e] <= 8'd0;
@@ -1091,6 +1101,12 @@ module home_tracker #(
           entry_again[e] <= 1'b1;
         end else if (again_grant_onehot[e]) begin
           entry_again[e] <= 1'b0;
+        end
+
+        if (allocate[e]) begin
+          entry_retried[e] <= 1'b0;
+        end else if (retry_onehot[e]) begin
+          entry_retried[e] <= 1'b1;
         end
 
         if (allocate[e]) begin

@@ -38,6 +38,7 @@ module home_wb_buffer (
   input  logic [7:0]    search_core,
   input  logic [7:0]    search_tag,
   input  logic          search_unique,
+  input  logic          search_retried,
   output logic          result_valid,
   output logic [6:0]    result_entry,
   output logic          result_hit,
@@ -358,6 +359,7 @@ module home_wb_buffer (
   logic [7:0]       hit_core;
   logic [7:0]       hit_tag;
   logic             hit_unique;
+  logic             hit_retried;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -385,13 +387,13 @@ module home_wb_buffer (
   end
 
   // Compare result and key, in gated groups
-  localparam int HIT_BITS   = 9 + 70;
+  localparam int HIT_BITS   = 9 + 71;
   localparam int HIT_GROUPS = (HIT_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
   logic [HIT_BITS-1:0] hit_next;
   logic [HIT_BITS-1:0] hit_stage;
 
-  assign hit_next = {search_first, search_entry, search_address, search_cluster, search_core, search_tag, search_unique};
+  assign hit_next = {search_first, search_entry, search_address, search_cluster, search_core, search_tag, search_unique, search_retried};
 
   for (genvar g = 0; g < HIT_GROUPS; g++) begin : g_hit
     localparam int LOW   = g * GROUP_BITS;
@@ -414,7 +416,7 @@ module home_wb_buffer (
     assign hit_stage[LOW +: WIDTH] = group_data;
   end
 
-  assign {hit_found, hit_clean, result_slot, result_entry, hit_address, hit_cluster, hit_core, hit_tag, hit_unique} = hit_stage;
+  assign {hit_found, hit_clean, result_slot, result_entry, hit_address, hit_cluster, hit_core, hit_tag, hit_unique, hit_retried} = hit_stage;
   assign result_hit = hit_found;
 
   // JOB QUEUE STATE
@@ -506,12 +508,12 @@ module home_wb_buffer (
   end
 
   // A row is claimed one cycle after its line arrived, when the line is in the macros. A claim and a search hit take
-  // turns at the drain queue input when both are there, because claims alone kept the EVICTs that search for their
-  // lines retrying for as long as lines kept arriving.
+  // turns at the drain queue input when both are there, and a hit that lost once goes first, because claims alone
+  // kept the EVICTs that search for their lines retrying for as long as lines kept arriving.
   logic claim_yield;
   logic claim_yielded;
 
-  assign claim_yield = result_valid & hit_found & ~claim_yielded;
+  assign claim_yield = result_valid & hit_found & (~claim_yielded | hit_retried);
   assign claim_push  = (|wait_ready) & (drain_count < 3'(DRAIN_DEPTH)) & ~claim_yield;
 
   always_ff @(posedge clk) begin

@@ -132,6 +132,7 @@ module tb_home_tracker_drop;
     .search_core           (search_core),
     .search_tag            (search_tag),
     .search_unique         (),
+    .search_retried        (),
     .result_valid          (1'b0),
     .result_entry          (7'd0),
     .result_hit            (1'b0),

@@ -8,7 +8,7 @@ export NUM_CORES
 # so that no routing runs beside a sign-off run.
 ROUTE_CORES ?= 14
 
-.PHONY: all test unit ci ci_flow early floorcheck clean
+.PHONY: all test unit line_rate ci ci_flow early floorcheck clean
 
 all: test
 
@@ -25,6 +25,9 @@ test:
 
 unit:
 	bash tests/unit/run.sh
+
+line_rate:
+	bash tests/line_rate/run.sh build/line_rate
 
 EARLY_OUT ?= build/signoff/early
 

@@ -115,6 +115,10 @@ Memory side:
 * A completion with source memory is the request for that memory read. The
   memory side must serve it after every drain of that line that left
   ``dat_out`` before the completion left ``cpl``.
+* The memory side writes a ``DRAIN_DIRTY`` line into memory and drops a
+  ``DRAIN_CLEAN`` line. A clean line is either the copy that memory already
+  holds or one whose ownership a unique forward from the buffer has passed to
+  another cluster, which writes it back itself.
 * Forward-class and drain-class lines use separate credits, and forwards must
   not wait behind drains in the neighbour's buffers.
 
@@ -129,6 +133,11 @@ Reset:
   responses, since ``home_up`` is low. Home does not raise ``home_up`` before
   ``home_drained`` is high, so a late response never meets a new request that
   reuses its entry.
+* Because ``rst_home_n`` falls at any time, ``home_up`` and home's valid, ready
+  and credit outputs fall asynchronously to ``clk_home``. Each neighbour takes
+  the fall of ``home_up`` through a two-flop synchroniser and starts its flush
+  from that copy, which drops whatever it took from home's outputs around the
+  fall. The rise of ``home_up`` is synchronous.
 * A reset of home alone loses the transactions in flight, the buffered lines and
   the configuration. The chip's reset sequence must bring the directory and the
   clusters back into step for those lines, and send the ``CONFIG`` again if it had

@@ -209,7 +209,7 @@ pulse and a transfer in the same cycle are both counted.
    * - ``dat_in``
      - neighbour
      - at most 8 outstanding
-     - home grants 8 after ``home_up`` rises, then one per line written into the buffer
+     - home grants 8 after ``home_up`` rises, then one per line written into the buffer (a line is written at the edge after it is taken)
 
 Home's egress counters hold their limits when ``home_up`` rises and fall by one
 per transfer. Counting from the rise of ``home_up``, or from the last ``CONFIG``,
@@ -260,7 +260,7 @@ Request
    * - [129:66]
      - sharer vector; bit c is cluster c, which is in quadrant c/16
    * - [159:130]
-     - zero
+     - zero for every opcode; home ignores them
 
 Probe
 ~~~~~
@@ -433,8 +433,8 @@ The ``CONFIG`` then applies every field in one cycle, sets each egress credit
 counter to its new limit, and sends ``CONFIG_DONE`` (source none, core and tag
 echoed, address zero), which uses one completion credit of the new limit. No
 request taken after the ``CONFIG`` starts before it has applied. ``req_ready``
-is low while the ``CONFIG`` waits, except that one more request may be taken in
-the cycle after the ``CONFIG`` is taken, and that request waits behind it.
+is low while the ``CONFIG`` waits, except that one more request may be taken
+while it waits, and that request waits behind it.
 Response and data ingress credits are not affected.
 
 For a quadrant disabled in the new configuration, the ``CONFIG`` waits for
@@ -523,7 +523,10 @@ holds a line yet, the entry waits until that line arrives on ``dat_in``. Home
 sends the corrected line with kind ``FORWARD``, the forward class, the requester
 core and tag, and the poison bit of the line. The completion follows in a later
 cycle. The slot stays in the buffer, because it belongs to the owner's
-``EVICT``.
+``EVICT``. A forward for a ``READ_UNIQUE``, or for an ``UPGRADE`` served as one,
+hands the line, its ownership and its dirty data to the requester, so the
+owner's ``EVICT`` later drains that slot with kind ``DRAIN_CLEAN``. A forward for
+a ``READ_SHARED`` leaves the slot's kind as it came in.
 
 Evictions
 ~~~~~~~~~
@@ -534,7 +537,9 @@ it is active, it claims the slot with the same line address and source cluster,
 and waits for the line if it has not arrived. It then drains the line on
 ``dat_out`` (drain class, kind ``DRAIN_DIRTY`` or ``DRAIN_CLEAN`` from the ingress
 kind, destination {2'b00, cluster}, tag zero), frees the slot, and in a later
-cycle sends ``WB_DONE`` (source none).
+cycle sends ``WB_DONE`` (source none). A slot that a unique forward has handed
+on drains with kind ``DRAIN_CLEAN`` (section Reads and upgrades), so that an old
+owner's write-back never overwrites the new owner's.
 
 An arriving line takes a free slot and waits there for its ``EVICT``. It holds no
 tracker entry and never holds ``req_ready``. An ``EVICT`` and its line may arrive
@@ -545,8 +550,8 @@ Reserved opcodes
 ~~~~~~~~~~~~~~~~
 
 Opcodes 5 to 7 complete with ``ERR_OPCODE``, source none, with core, tag and
-address echoed. They allocate nothing visible, although they may hold an entry
-for a few cycles.
+address echoed. They hold a tracker entry and chain by hash like a read, so
+they complete in their chain's order.
 
 Completions at a glance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -693,7 +698,12 @@ Ordering
   them.
 * Across different hashes, completions go out in the order their entries finish.
   ``CONFIG`` and reserved opcodes complete in that order too, relative to
-  requests.
+  requests. An entry finishes when it becomes active with nothing to wait for
+  (a ``CONFIG``, a reserved opcode, or a read or ``UPGRADE`` without probes),
+  when its last response is taken, when it times out, or, for a forward from the
+  buffer and for an ``EVICT``, when its line leaves. Entries that finish in the
+  same cycle complete in any order among themselves. A completion therefore
+  waits only for completions of entries that finished before it.
 * The probes of one quadrant go out in the order their entries became active.
   The order of one entry's probes is free, and so is the order across quadrants.
 * When a forward and a drain are ready in the same cycle, the forward goes out
@@ -727,7 +737,9 @@ A timed-out entry stays out of the free pool until late responses bring its
 count to zero, or until home is reset. These responses are counted and do
 nothing else, so a late ``FWD_EVICTED`` sends no line and no second completion
 follows. Probes still queued when the entry times out are sent all the same,
-unless a ``CONFIG`` discards them (section Configuration). Probes that have not
+unless a ``CONFIG`` discards them (section Configuration). Each quadrant's probe
+queue has two places. Each place holds one request's probes for that quadrant,
+up to 16 ``INV`` and one forward, and every probe of a queued place is sent. Probes that have not
 yet entered their queues, because the probe stage is stalled behind a full
 queue, are never sent once their entry times out: the entry then owes
 responses only for the probes already queued or sent, and the probe stage moves
@@ -761,10 +773,12 @@ Sustained, home takes one request, sends four probes, takes four responses,
 sends one completion, takes one line and sends one line per cycle. With 64-byte
 payload lines at 800 MHz that is 51.2 GB/s each way. The line rate must hold
 whatever the order of an ``EVICT`` and its line, including when every line
-arrives up to 9 cycles after its ``EVICT`` has become active, and it must hold
-for lines forwarded from the buffer as well as for drains. Lines that arrive
-later than that are still drained, at a lower rate (about 34 GB/s at 10 cycles
-and 26 GB/s at 20).
+arrives up to 9 cycles after its ``EVICT`` is taken, and it must hold
+for lines forwarded from the buffer as well as for drains. The design holds it
+for lines up to 14 cycles after their ``EVICT``. Later lines are still drained,
+but below the required rate: in a stream of one ``EVICT`` a cycle with every
+credit returned after 2 cycles, from the 750th ``EVICT`` on, 45.2 GB/s at 15
+cycles, 46.7 at 20 and 48.1 at 30 with 64 entries (run rtl-03).
 
 The testbench measures this in four phases, with neighbours that return
 credits 2 cycles after a transfer:
@@ -847,7 +861,8 @@ Same line and same hash
 * Different addresses with the same hash: handled exactly as one line. The
   waiting request does not use the other's data.
 * A chain of any length is served in arrival order. Every waiting request holds a
-  tracker entry, and ``req_ready`` falls when the tracker is full.
+  tracker entry. Once the tracker is full, up to two more requests are taken
+  into the request registers, and then ``req_ready`` falls.
 
 Evictions and forwards
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -902,7 +917,8 @@ Credits and full resources
 * Probe credits withheld on one port: that quadrant's probes wait in order, and
   the other quadrants carry on until the waiting queue fills and ``req_ready``
   falls. Entries waiting for those probes may time out.
-* Tracker full: ``req_ready`` is low. Buffer full: data credits are withheld.
+* Tracker full: up to two more requests are taken into the request registers,
+  then ``req_ready`` is low. Buffer full: data credits are withheld.
 
 Configuration under traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -121,7 +121,7 @@ Size and run time
 -----------------
 
 Both runs use four threads. The times are from one ``make model`` run from a
-clean build folder, which took 2 min 18 s with rumur and the C compiler.
+clean build folder, which took 2 min 20 s with rumur and the C compiler.
 
 .. list-table::
    :header-rows: 1
@@ -132,13 +132,13 @@ clean build folder, which took 2 min 18 s with rumur and the C compiler.
      - rules fired
      - run time
    * - ``home_message``
-     - 1,354,622
-     - 5,851,068
-     - 21 s
+     - 1,354,526
+     - 5,850,780
+     - 24 s
    * - ``home_pipeline``
      - 1,700,441
      - 7,255,430
-     - 97 s
+     - 98 s
 
 The message model first had four requests in a run, then three. Neither
 finished within ten minutes (more than 37 million states at three requests), so
@@ -204,6 +204,12 @@ neighbours must behave the same way.
 
 For home itself:
 
+* A forward from the buffer for a ``READ_UNIQUE`` hands the line to the
+  requester, which takes it modified. The owner's ``EVICT`` then frees that slot
+  without a memory write (on the ports, a ``DRAIN_CLEAN``), so memory keeps the
+  new owner's write-back. The message model stops at two requests and cannot
+  reach a second write-back of the line, so the testbench covers that race (run
+  handover).
 * A timeout is counted only while an entry waits for responses (case 5 below).
 * After a timeout the line of that entry is lost. Queued probes of the
   timed-out entry still go out after its successor has started, so a stale

@@ -220,12 +220,25 @@ a forward from the buffer are built from the job and wait in a done queue of 4
 in the buffer. A job is issued only while that queue has room for its
 completion. An ``EVICT`` whose slot search misses parks its address and cluster
 in one of 8 wait rows, and an arriving line is compared with the rows in full and
-claimed into the drain queue ahead of search results. A line that arrives in the
+claimed into the drain queue. A line that arrives in the
 cycle of the compare, or of the parking, is caught by a bypass compare against
 the ingress register or the key being parked. With the rows full, the ``EVICT``
 falls back to the hash match, payload read and search. A line that follows its
-``EVICT`` by up to 9 cycles therefore costs no payload read and one search, and
-the line rate holds. The opcode field in ``u_payload`` carries a fetch flag
+``EVICT`` by up to 9 cycles therefore costs no payload read and one search.
+Claims and search hits share the drain queue input and take turns when both
+are there, and a hit that lost once goes first on its next try. Claims and
+re-searches go round the rows and entries from the last one granted, so that
+no ``EVICT`` waits behind newer ones.
+
+Completions leave in finish order. Each entry takes an eight-bit finish stamp
+in the cycle it becomes a completion candidate, and each line that leaves the
+buffer stamps its done-queue place the same way. One stamp is served at a time,
+the lowest entry first within it, and the done queue's head only when its
+stamp is served. At most every entry and the 4 done-queue places hold a stamp at
+once (132 with 128 entries), so eight bits never wrap onto a waiting stamp. A
+unique forward from the
+buffer sets a flag on its slot, and the drain of a flagged slot has kind
+``DRAIN_CLEAN``. The opcode field in ``u_payload`` carries a fetch flag
 (bit 59), set for reads and for an ``UPGRADE`` from a cluster without a copy,
 from which the completion's data source is taken.
 

@@ -62,6 +62,7 @@ type
     line: line_t;                            -- undefined when the slot is free
     source: cluster_t;
     value: value_t;
+    handed: boolean;                         -- a unique forward gave the line to its requester
   end;
 
   completion_rec: record
@@ -782,13 +783,18 @@ ruleset e: entry_t do
     end;
 
     if entry[e].opcode = EVICT then
-      memory[l] := slot[s].value;
+      if !slot[s].handed then
+        memory[l] := slot[s].value;
+      end;
       undefine slot[s];
       send_completion(requester, l, WB_DONE, SOURCE_NONE);
     elsif entry[e].forward = OWNER_EVICTED then
       assert broken[l] | slot[s].value = last_written[l] "buffer forwards a stale line";
       send_fill(requester, l, slot[s].value);
       send_completion(requester, l, OK, SOURCE_BUFFER);
+      if entry[e].opcode != READ_SHARED then
+        slot[s].handed := true;
+      end;
     elsif entry[e].forward = FORWARDED then
       send_completion(requester, l, OK, SOURCE_OWNER);
     elsif entry[e].opcode = UPGRADE then
@@ -904,6 +910,7 @@ ruleset c: cluster_t; l: line_t do
     slot[s].line := l;
     slot[s].source := c;
     slot[s].value := line_flight[c][l];
+    slot[s].handed := false;
     undefine line_flight[c][l];
   endrule;
 endruleset;

@@ -13,15 +13,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,starve",
       "+test=same_line",
       "+test=evict_race",
       "+test=ecc",
-      "+test=credits",
-      "+test=timeout",
+      "+test=credits,order",
+      "+test=timeout,stray",
       "+test=config",
       "+test=reset",
-      "+test=ownership",
+      "+test=ownership,handover",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

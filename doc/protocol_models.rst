@@ -209,7 +209,7 @@ For home itself:
   without a memory write (on the ports, a ``DRAIN_CLEAN``), so memory keeps the
   new owner's write-back. The message model stops at two requests and cannot
   reach a second write-back of the line, so the testbench covers that race (run
-  handover).
+  ownership,handover).
 * A timeout is counted only while an entry waits for responses (case 5 below).
 * After a timeout the line of that entry is lost. Queued probes of the
   timed-out entry still go out after its successor has started, so a stale

@@ -121,6 +121,10 @@ module hagfish_home_tb;
   // BENCH STATE
   real               period_ns = 1.25;
   string             test_name = "random";
+  string             current_test = "random";
+  int                test_start = 0;       // the watchdog counts from here
+  int                origin = 0;           // edge 0 of a directed case, see fresh_home
+  int                first_up_edge = -1;
   int unsigned       seed = 1;
   int                cycle = 0;
   int                max_cycles = 20000;
@@ -183,8 +187,8 @@ module hagfish_home_tb;
     #1;
     forever begin
       #(period_ns * 100.0);
-      if (cycle > max_cycles) begin
-        $display("BENCH FAIL cycle %0d: watchdog, %s did not finish", cycle, test_name);
+      if (cycle - test_start > max_cycles) begin
+        $display("BENCH FAIL cycle %0d: watchdog, %s did not finish", cycle, current_test);
         score.dump_open();
         $finish;
       end
@@ -288,6 +292,7 @@ module hagfish_home_tb;
       end
       up = 1;
       up_edge = cycle;
+      if (first_up_edge < 0) first_up_edge = cycle;
       if (drained_edge < 0 || drained_edge >= up_edge)
         score.fail($sformatf("home_up rose %0d cycles after reset release with home_drained low", up_edge - release_edge));
       if (release_edge >= 0) begin
@@ -315,6 +320,7 @@ module hagfish_home_tb;
     end
     if (cpl_valid === 1'b1) begin
       score.on_completion(cpl_data, cycle);
+      memory_read(cpl_data);
       cpl_sink.transfer(cycle);
     end
     for (int q = 0; q < 4; q++)
@@ -328,7 +334,7 @@ module hagfish_home_tb;
       if (in_window(cycle, data_window_start, data_window_end)) window_lines_out++;
       if (in_window(cycle, evict_first_start, evict_first_end)) evict_first_lines_out++;
       if (dat_out_hdr[1:0] == 2'd0 && in_window(cycle, forward_start, forward_end)) forward_lines_out++;
-      if (dat_out_hdr[1:0] == 2'd1 || dat_out_hdr[1:0] == 2'd2) data.on_drain();
+      if (dat_out_hdr[1:0] == 2'd1 || dat_out_hdr[1:0] == 2'd2) data.on_drain(dat_out_hdr, dat_out_data);
       score.on_data_out(dat_out_hdr, dat_out_data, cycle);
       if (dat_out_hdr[58]) drain_sink.transfer(cycle);
       else forward_sink.transfer(cycle);
@@ -365,6 +371,15 @@ module hagfish_home_tb;
     if (rsp_credit != 0 || dat_in_credit === 1'b1) $display("%0d credits rsp %b dat_in %b", cycle, rsp_credit, dat_in_credit);
     if (prb_credit != 0 || cpl_credit || dat_out_credit != 0)
       $display("%0d returned prb %b cpl %b dat_out %b (this edge)", cycle, prb_credit, cpl_credit, dat_out_credit);
+  endfunction
+
+  // A completion with source memory reads the line as the drains before it left it.
+  function automatic void memory_read(bit [63:0] d);
+    home_txn t;
+    t = score.lookup(d[13:6], d[21:14]);
+    if (t == null || d[3:0] != home_ref_model::OK || d[5:4] != home_ref_model::SOURCE_MEMORY) return;
+    t.memory_read = data.memory_holds(d[61:22]);
+    if (t.memory_read) t.memory_data = data.memory[d[61:22]];
   endfunction
 
   // HOME_UP: egress credits at their reset limits, ingress credits still to come
@@ -2926,6 +2941,282 @@ module hagfish_home_tb;
     end
   endtask
 
+  // DIRECTED CASES FROM A FRESH HOME
+  // A case that follows another test in the same run first resets home, and its edges then count from the same
+  // distance to home_up as in a run of its own.
+  task automatic fresh_home();
+    if (score.history.size() != 0 || data.lines_in != 0) reset_home(6);
+    origin = up_edge - first_up_edge;
+  endtask
+
+  function automatic int edge_at(int n);
+    return origin + n;
+  endfunction
+
+  // STRAY FWD_EVICTED PAST THE TRACKER
+  // The tracker has 64 entries, so a FWD_EVICTED that names entry 64 or more must be dropped and change nothing.
+  // Each round holds an EVICT in entry 0 with its line kept back, sends strays while it waits, and then lets the
+  // line in. Another line of the same address follows, from a cluster that has not sent its EVICT yet. That line
+  // must wait in its slot until its own EVICT claims it. In the first rounds it comes from cluster 0, and in the
+  // last ones from another cluster, with a CONFIG taken behind it that must still apply.
+  task automatic test_stray();
+    int stray_entry [8] = '{64, 65, 127, 96, 100, 71, 64, 120};
+    max_cycles = 6000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 2;
+    fresh_home();
+    for (int round = 0; round < 8; round++) begin
+      bit        other;
+      bit [39:0] addr;
+      bit [5:0]  evicting;
+      bit [5:0]  second_cluster;
+      home_line  first;
+      home_line  second;
+      home_txn   e;
+      home_txn   again;
+      int        base;
+      int        port;
+      other = round >= 6;
+      addr = round == 0 ? 40'h49_436a_3980 : fresh_addr();
+      evicting = round == 0 ? 6'd15 : 6'(9 + 7 * round);
+      second_cluster = other ? 6'(33 + round) : 6'd0;
+      base = round == 0 ? edge_at(15) : cycle + 6;
+      port = round % 4;
+
+      // EVICT IN ENTRY 0, ITS LINE 18 CYCLES LATER
+      first = new_line(addr, evicting);
+      first.clean = 0;
+      e = request(EVICT, addr, round == 0 ? 8'd60 : core_of(evicting));
+      send(e, base);
+      send_line(first, base + 18);
+
+      // STRAYS WHILE IT WAITS: one, two in one cycle, or one on every port in turn
+      clusters.inject(port, stray_entry[round], 2'd2, evicting, base + 10);
+      if (round % 3 == 1) clusters.inject((port + 2) % 4, stray_entry[round] + 1, 2'd2, 6'(round), base + 10);
+      if (round % 3 == 2)
+        for (int q = 1; q < 4; q++) clusters.inject((port + q) % 4, 64 + 8 * q + round, 2'd2, 6'(16 * q), base + 10 + q);
+
+      // A SECOND LINE OF THE ADDRESS, ITS EVICT NOT YET SENT
+      second = new_line(addr, second_cluster);
+      send_line(second, base + 35);
+      wait_for(e, 200, "EVICT with a stray FWD_EVICTED");
+      while (!second.sent && cycle < base + 200) @(cycle_event);
+      wait_cycles(30);
+      if (!first.drained || first.drain_edge < first.sent_edge)
+        score.fail($sformatf("stray round %0d: %s was not drained for its EVICT", round, first.describe()));
+      if (second.drained)
+        score.fail($sformatf("stray round %0d: %s drained at edge %0d, before its EVICT was sent", round,
+                             second.describe(), second.drain_edge));
+
+      if (other) begin
+        home_txn cfg;
+        cfg = config_packet(4'hf, 0, 0, 0, 0, 0);
+        send(cfg);
+        wait_for(cfg, 200, "CONFIG after a stray FWD_EVICTED");
+      end
+
+      again = request(EVICT, addr, core_of(second_cluster));
+      send(again);
+      wait_for(again, 200, "EVICT of the second line");
+      if (!second.drained)
+        score.fail($sformatf("stray round %0d: %s was not drained for its own EVICT", round, second.describe()));
+      settle(400);
+      if (round == 0)
+        $display("stray: EVICT taken at edge %0d, its line in at %0d and drained at %0d, WB_DONE at %0d; second line in at %0d, drained at %0d",
+                 e.req_edge - origin, first.sent_edge - origin, first.drain_edge - origin, e.cpl_edge - origin,
+                 second.sent_edge - origin, second.drain_edge - origin);
+    end
+  endtask
+
+  // COMPLETIONS IN FINISH ORDER
+  // A read with no owner and no sharer finishes as it becomes active, so reads of different hashes taken back
+  // to back finish in take order and must complete in that order. A low completion credit limit, with credits
+  // returned at once or held for 100 cycles, backs the completions up while their entries are freed and taken again.
+  task automatic test_order();
+    int reversed;
+    int pairs;
+    max_cycles = 15000;
+    fresh_home();
+    reversed = 0;
+    pairs = 0;
+    for (int round = 0; round < 24; round++) begin
+      home_txn reads [$];
+      int      limit;
+      limit = 2 + 29 * round / 23;
+      cpl_sink.delay = round % 2 == 1 ? 100 : 1;
+      apply_config(config_packet(4'hf, 0, limit, 0, 0, 0));
+      for (int i = 0; i < 24; i++) begin
+        reads.push_back(request(READ_UNIQUE, fresh_addr(), 8'(24 * round + i)));
+        send(reads[i]);
+      end
+      settle();
+      for (int i = 1; i < 24; i++) begin
+        pairs++;
+        if (reads[i].cpl_seen && reads[i - 1].cpl_seen && reads[i].cpl_edge > reads[i - 1].cpl_edge) continue;
+        reversed++;
+        if (reversed <= 8)
+          score.fail($sformatf("order, limit %0d: read taken at edge %0d completed at edge %0d, the one taken at %0d at edge %0d",
+                               limit, reads[i].req_edge, reads[i].cpl_edge, reads[i - 1].req_edge, reads[i - 1].cpl_edge));
+      end
+    end
+    $display("order: %0d of %0d adjacent pairs out of take order", reversed, pairs);
+    if (reversed != 0) score.fail($sformatf("%0d of %0d completions out of finish order", reversed, pairs));
+    cpl_sink.delay = 2;
+    apply_config(config_packet(4'hf, 0, 16, 0, 0, 0));
+  endtask
+
+  // A FORWARD'S COMPLETION AMONG A STREAM OF COMPLETIONS
+  // Cluster 6 has its line of Y in the buffer and its EVICT held back. Cluster 7 reads Y naming owner 6, which
+  // answers FWD_EVICTED, and the owner's EVICT follows the read. Then the directory offers one read of another
+  // line every cycle, each completing at once from memory. The forward's completion comes from the buffer's done
+  // queue and must not wait behind that stream, and neither may the owner's drain.
+  task automatic test_starve();
+    home_txn r;
+    home_txn e;
+    home_txn stream [$];
+    int      stop;
+    int      late;
+    int      window_start;
+    int      window_completions;
+    max_cycles = 8000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 1;
+    fresh_home();
+
+    r = forward_read(READ_UNIQUE, fresh_addr(), 8'd28, '0, 6'd6);
+    send_line(r.line);
+    while (!r.line.sent) @(cycle_event);
+    wait_cycles(4);
+    e = evict(r.line);
+    send(r);
+    send(e);
+    for (int i = 0; i < 3000; i++) begin
+      stream.push_back(request(READ_UNIQUE, fresh_addr(), 8'(i)));
+      send(stream[i]);
+    end
+    while (stream[2999].req_edge < 0) @(cycle_event);
+    stop = stream[2999].req_edge;
+    settle();
+
+    $display("starve: FWD_EVICTED at edge %0d, FORWARD at %0d, completion at %0d; owner's drain at %0d, WB_DONE at %0d; stream taken from %0d to %0d",
+             r.fwd_rsp_edge - origin, r.fwd_out_edge - origin, r.cpl_edge - origin, e.drain_edge - origin,
+             e.cpl_edge - origin, stream[0].req_edge - origin, stop - origin);
+    if (!r.fwd_out_seen)
+      score.fail($sformatf("starve: %s was not served from the buffer", r.describe()));
+    else if (!r.cpl_seen || r.cpl_edge > r.fwd_out_edge + 40)
+      score.fail($sformatf("starve: %s completed at edge %0d, %0d cycles after its FORWARD line", r.describe(),
+                           r.cpl_edge, r.cpl_edge - r.fwd_out_edge));
+    if (!e.cpl_seen || e.cpl_status != home_ref_model::WB_DONE || e.cpl_edge > stop)
+      score.fail($sformatf("starve: owner's %s drained at edge %0d and completed at edge %0d, stream over at %0d",
+                           e.describe(), e.drain_edge, e.cpl_edge, stop));
+
+    // FINISH ORDER AGAINST THE STREAM
+    late = 0;
+    foreach (stream[i])
+      if (r.fwd_out_seen && stream[i].req_edge > r.fwd_out_edge && stream[i].cpl_edge < r.cpl_edge) late++;
+    if (late != 0)
+      score.fail($sformatf("starve: %0d reads taken after the FORWARD line at edge %0d completed before its completion",
+                           late, r.fwd_out_edge));
+
+    // SUSTAINED RATE: the stream is taken and completed at one per cycle
+    if (stop - stream[0].req_edge > 3000)
+      score.fail($sformatf("starve: 3000 reads took %0d cycles to be taken", stop - stream[0].req_edge + 1));
+    window_start = stream[200].req_edge;
+    window_completions = 0;
+    foreach (stream[i]) if (stream[i].cpl_edge >= window_start && stream[i].cpl_edge < window_start + 2000) window_completions++;
+    $display("starve: %0d completions of the stream in the 2000 cycles from edge %0d", window_completions,
+             window_start - origin);
+    if (window_completions < 1980)
+      score.fail($sformatf("starve: %0d stream completions in 2000 cycles, goal one per cycle", window_completions));
+  endtask
+
+  // OLD OWNER'S EVICT AFTER A UNIQUE FORWARD
+  // Cluster 1 owns X dirty and has evicted it. Its line (version 1) is in the buffer while its EVICT is still on
+  // the way, and a READ_UNIQUE from cluster 59 names it as owner, so cluster 1 answers FWD_EVICTED and home
+  // forwards version 1 from the slot with the ownership. Cluster 59 writes version 2 and evicts it at once. The old
+  // owner's EVICT must then drain its slot as DRAIN_CLEAN, so memory keeps version 2 for a READ_SHARED that
+  // follows. Rounds vary the request (READ_UNIQUE, UPGRADE from a cluster without a copy, READ_SHARED), the order
+  // of the two EVICTs and how the forward starts. A READ_SHARED hands nothing on, so the old owner drains dirty.
+  task automatic test_handover();
+    max_cycles = 6000;
+    clusters.delay_min = 2;
+    clusters.delay_max = 2;
+    fresh_home();
+    for (int round = 0; round < 10; round++) handover_round(round);
+  endtask
+
+  task automatic handover_round(int round);
+    bit [2:0]  op;
+    bit        old_first;
+    bit        line_late;
+    bit        sharer_late;
+    bit [39:0] addr;
+    home_line  old_line;
+    home_line  write_back;
+    home_line  latest;
+    home_txn   r;
+    home_txn   old_evict;
+    home_txn   new_evict;
+    home_txn   reader;
+    int        base;
+    int        at;
+    op = round < 6 ? (round % 3 == 2 ? UPGRADE : READ_UNIQUE) : (round < 8 ? READ_SHARED : UPGRADE);
+    old_first = round % 2 == 1;
+    line_late = round == 3 || round == 7;
+    sharer_late = round == 4 || round == 9;
+    addr = round == 0 ? 40'h40_397d_4e7e : fresh_addr();
+    base = round == 0 ? edge_at(15) : cycle + 6;
+
+    // CLUSTER 1'S LINE IN THE BUFFER, READ FROM CLUSTER 59 NAMING OWNER 1
+    r = forward_read(op, addr, round == 0 ? 8'd239 : core_of(59), sharer_late ? 64'd1 << 20 : '0, 6'd1);
+    old_line = r.line;
+    old_line.clean = 0;
+    if (sharer_late) r.hold_mask[20] = 1'b1;
+    send_line(old_line, line_late ? base + 12 : base);
+    send(r, base);
+    if (sharer_late) begin
+      wait_probes(r, 40);
+      r.release_edge = cycle + 12;
+    end
+    wait_for(r, 200, "read served from the old owner's slot");
+    if (!r.fwd_out_seen) score.fail($sformatf("handover round %0d: %s was not served from the buffer", round, r.describe()));
+
+    // NEW OWNER WRITES BACK AT ONCE, OLD OWNER'S EVICT ARRIVES, THEN A READER
+    at = cycle + 2;
+    old_evict = request(EVICT, addr, round == 0 ? 8'd6 : core_of(1));
+    new_evict = null;
+    latest = old_line;
+    if (op != READ_SHARED) begin
+      write_back = new_line(addr, 6'd59);
+      write_back.clean = 0;
+      latest = write_back;
+      new_evict = request(EVICT, addr, round == 0 ? 8'd237 : core_of(59));
+      send_line(write_back, old_first ? at + 1 : at);
+    end
+    if (old_first) send(old_evict, at);
+    if (new_evict != null) send(new_evict, old_first ? at + 1 : at);
+    if (!old_first) send(old_evict, at + 1);
+    reader = request(READ_SHARED, addr, round == 0 ? 8'd172 : core_of(43));
+    send(reader, at + 2);
+    if (reader.owner_valid || reader.sharers != 0)
+      score.fail($sformatf("bench: handover round %0d reader names owner %0d/%0d sharers %h", round,
+                           reader.owner_valid, reader.owner, reader.sharers));
+    settle(400);
+
+    if (round == 0)
+      $display("handover: line and read in at edges %0d and %0d, FWD_EVICTED at %0d, FORWARD at %0d, completion at %0d; new owner's drain at %0d, old owner's at %0d, reader taken at %0d and completed at %0d",
+               old_line.sent_edge - origin, r.req_edge - origin, r.fwd_rsp_edge - origin, r.fwd_out_edge - origin,
+               r.cpl_edge - origin, write_back.drain_edge - origin, old_line.drain_edge - origin,
+               reader.req_edge - origin, reader.cpl_edge - origin);
+    if (!data.memory_holds(addr) || data.memory[addr] != latest.expect_data)
+      score.fail($sformatf("handover round %0d: memory does not hold %s after both drains", round,
+                           op == READ_SHARED ? "the old owner's line" : "the new owner's write-back"));
+    if (!reader.cpl_seen || !reader.memory_read || reader.memory_data != latest.expect_data)
+      score.fail($sformatf("handover round %0d: %s read %s from memory", round, reader.describe(),
+                           !reader.memory_read ? "nothing" :
+                           (reader.memory_data == old_line.expect_data ? "the old owner's line" : "another line")));
+  endtask
+
   // RANDOM
   task automatic test_random();
     int n;
@@ -2983,7 +3274,33 @@ module hagfish_home_tb;
       @(cycle_event);
     end
 
-    case (test_name)
+    // +test takes one name, or several separated by commas that run one after another
+    begin
+      string names [$];
+      int    from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          settle();
+          test_start = cycle;
+        end
+        current_test = names[i];
+        run_test(names[i]);
+      end
+    end
+
+    settle();
+    final_checks();
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":   test_workload();
       "latency":    test_latency();
       "same_line":  test_same_line();
@@ -2995,13 +3312,13 @@ module hagfish_home_tb;
       "reset":      test_reset();
       "ownership":  test_ownership();
       "random":     test_random();
-      default:      score.fail($sformatf("unknown test %s", test_name));
+      "stray":      test_stray();
+      "order":      test_order();
+      "starve":     test_starve();
+      "handover":   test_handover();
+      default:      score.fail($sformatf("unknown test %s", name));
     endcase
-
-    settle();
-    final_checks();
-    finish_run();
-  end
+  endtask
 
   // END OF RUN
   function automatic void summary();

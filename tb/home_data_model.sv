@@ -25,6 +25,7 @@ class home_data_model;
   int            lines_out;
   int            last_pulse;
   int            due [$];         // edge by which each credit owed must be back, oldest first
+  bit [575:0]    memory [bit [39:0]];
 
   function new(home_ref_model score, home_random random);
     this.score = score;
@@ -80,9 +81,15 @@ class home_data_model;
     foreach (due[i]) if (due[i] <= cycle) due[i] = cycle + 4;
   endfunction
 
-  function void on_drain();
+  // MEMORY SIDE: a DRAIN_DIRTY line is written, a DRAIN_CLEAN line is dropped
+  function void on_drain(bit [63:0] header, bit [575:0] line);
     held--;
     lines_out++;
+    if (header[1:0] == 2'd1) memory[header[41:2]] = line;
+  endfunction
+
+  function bit memory_holds(bit [39:0] addr);
+    return memory.exists(addr);
   endfunction
 
   // DRIVE FOR THE NEXT EDGE

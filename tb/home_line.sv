@@ -23,6 +23,7 @@ class home_line;
   bit         drained;
   int         drain_edge = -1;
   bit         orphan;           // its EVICT timed out against the rules, so it stays in the buffer
+  bit         handed;           // forwarded to a READ_UNIQUE, which took the line and its ownership
   home_txn    evict;
 
   function void fill(bit [511:0] payload, bit [575:0] flips);

@@ -89,6 +89,7 @@ class home_ref_model;
     foreach (entry_user[e]) entry_user[e] = null;
     foreach (own[c]) own[c].delete();
     foreach (last_independent[q]) last_independent[q] = -1;
+    finish_open.delete();
   endfunction
 
   function home_txn lookup(bit [7:0] core, bit [7:0] tag);
@@ -162,6 +163,7 @@ class home_ref_model;
 
     expect_probes(t);
     own[t.core[7:2]].push_back(t);
+    if (t.n_expected == 0 && !t.owner_disabled && t.pred == null && t.independent) finish_event(t, 0, at);
   endfunction
 
   // PROBES A READ OR UPGRADE MUST SEND
@@ -404,6 +406,50 @@ class home_ref_model;
     end else if (kind == 2'd1) begin
       t.fwd_rsp_edge = at;
     end
+    if (t.is_probing() && t.n_expected > 0 && t.n_rsp == t.n_expected && !t.fwd_evicted_rsp) finish_event(t, 1, at);
+  endfunction
+
+  // FINISH ORDER ACROSS HASHES
+  // An entry finishes a fixed number of cycles after one port event, which depends on its class:
+  //   0: a read or UPGRADE with no probe that waits behind nothing, at the edge that takes it
+  //   1: an entry with probes and no FWD_EVICTED, at its last response
+  //   2: a forward from the buffer or an EVICT, when its line leaves dat_out
+  // Within a class, completions of different hashes must follow the order of these edges. Across classes the
+  // internal latencies differ and are not specified, so pairs from two classes are not compared. Chained reads
+  // without probes finish when their predecessor lets them start, which no port shows, so they are left out.
+  home_txn finish_open [$];
+
+  function void finish_event(home_txn t, int class_index, int at);
+    if (t.finish_class >= 0) return;
+    t.finish_class = class_index;
+    t.finish_edge = at;
+    finish_open.push_back(t);
+  endfunction
+
+  // An entry answered close to its earliest expiry may still time out, and then finishes at its expiry.
+  function bit finish_exact(home_txn t);
+    if (t.finish_class != 1) return 1;
+    return t.last_rsp_edge + 12 < earliest_expiry(t);
+  endfunction
+
+  function void check_finish_order(home_txn t);
+    int  k;
+    bit  judged;
+    k = t.finish_class;
+    if (k < 0) return;
+    judged = (t.cpl_status == OK || t.cpl_status == WB_DONE) && finish_exact(t);
+    for (int i = finish_open.size() - 1; i >= 0; i--) begin
+      home_txn other;
+      other = finish_open[i];
+      if (other.cpl_seen) begin
+        finish_open.delete(i);
+        continue;
+      end
+      if (judged && other.finish_class == k && other.finish_edge < t.finish_edge && other.hash != t.hash &&
+          finish_exact(other))
+        fail($sformatf("%s completed ahead of %s, which finished earlier (class %0d, edge %0d against %0d)",
+                       t.describe(), other.describe(), k, other.finish_edge, t.finish_edge));
+    end
   endfunction
 
   function void on_line(home_line line, int at);
@@ -437,6 +483,7 @@ class home_ref_model;
       foreach (configs[i])
         if (configs[i].id < t.id)
           fail($sformatf("%s completed before the older CONFIG", t.describe()));
+    check_finish_order(t);
 
     if (t.op == home_txn::CONFIG) begin
       config_done(t, status, source, addr);
@@ -645,6 +692,8 @@ class home_ref_model;
       if (addr != t.addr) fail($sformatf("FORWARD for %s carries addr %h", t.describe(), addr));
       t.fwd_out_seen = 1;
       t.fwd_out_edge = at;
+      if (t.op != home_txn::READ_SHARED) line.handed = 1;
+      finish_event(t, 2, at);
       if (t.measure_line) begin
         int latency;
         latency = at - t.last_rsp_edge;
@@ -675,11 +724,15 @@ class home_ref_model;
           fail($sformatf("drain of %s before %s of the same hash finished", line.describe(),
                          line.evict.pred.describe()));
         line.evict.drain_edge = at;
+        finish_event(line.evict, 2, at);
       end
       if (!line.sent || line.sent_edge >= at)
         fail($sformatf("drain of %s before it arrived", line.describe()));
-      if (kind != (line.clean ? 2'd2 : 2'd1))
-        fail($sformatf("drain of %s has kind %0d", line.describe(), kind));
+      // A slot handed on by a unique forward drains clean, so the old owner's data never reaches memory.
+      if (kind != ((line.clean || line.handed) ? 2'd2 : 2'd1))
+        fail($sformatf("drain of %s has kind %0d, expected %0d (%s, %s)", line.describe(), kind,
+                       (line.clean || line.handed) ? 2 : 1, line.clean ? "came in clean" : "came in dirty",
+                       line.handed ? "handed on by a unique forward" : "not handed on"));
       line.drained = 1;
       line.drain_edge = at;
       lines.delete(key);

@@ -75,10 +75,14 @@ class home_txn;
   int         cpl_edge = -1;
   bit [3:0]   cpl_status;
   bit [1:0]   cpl_source;
+  bit         memory_read;      // completed with source memory and memory held the line
+  bit [575:0] memory_data;      // what memory returned for it
   home_txn    pred;
   home_txn    blocker;          // CONFIG or reserved opcode ahead, which it may wait for
   bit         independent;
   bit         timeout_reported;
+  int         finish_class = -1;
+  int         finish_edge = -1;
   bit         config_checked;
 
   static function bit [13:0] hash_of(bit [39:0] a);

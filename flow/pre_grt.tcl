@@ -11,9 +11,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # and M3 (EOL, eolKeepOut, spacing and shorts), where global routing had used
 # 40% and 42% of the resources, while M5 to M7 carried 11%, 14% and 0.2%
 # (runs/route-01). Less global-route capacity on M2 and M3 moves the longer
-# connections up; the platform's 0.25 stays on the other layers.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
+# connections up; the platform's 0.25 stays on the other layers. At 0.5 and
+# 0.4 the RTL of a163817 kept an overflow of 6 at two macros' corners after 30
+# congestion iterations (runs/route-14); 0.45 and 0.35 routed with none.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
 create_ndr -name clock_trunk -spacing {M5 *2 M6 *2}
 
 set block [ord::get_db_block]

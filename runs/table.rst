@@ -478,3 +478,23 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (router)
      - 13,899 / 13,907
      - :doc:`route-13-make-signoff`
+   * - rtl-03 line rate of late lines
+     - 8b403ea, a163817
+     - standalone testbench, 12 streams
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`rtl-03-line-rate`
+   * - route-14 first layout of the RTL of a163817
+     - a163817 to e7a9062
+     - global routing stopped, overflow 6 (GRT-0116)
+     - +26.6 (placed, flow)
+     - 0.000
+     - -6.1 (placed, flow)
+     - 6
+     - 
+     - 14,217 (synthesis)
+     - :doc:`route-14-new-rtl`

@@ -21,34 +21,39 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-**`hagfish_home` is signed off (SIGNOFF PASS)** from one `make signoff` on
-an empty build folder at commit 29f07a1 (runs/route-12): a whole `signoff
-run --record` with the lock check, recorded in `runs/signoff.csv`, every own
-check passing and each bad case failing on the same database, the hand-off
-views built and checked, and the layout picture. Its frozen routed database
-is the one that b81dd55 first built (runs/route-11), every figure equal: the
-timing ECO routes only the nets it touched and their neighbours' nets, with
-every other net held as a special net (`ECO_ROUTE = special`). The RTL is
-that of commit aa33be5 on the fixed outline of 259.2 by 129.6 um.
+**The RTL of this commit is not signed off.** Commit a163817 mends four
+faults at the ports and lifts the line rate of late lines (see RTL below);
+its first layout (runs/route-14, `make signoff` from an empty folder) stopped
+at global routing with a total overflow of 6 at the corners of two macros,
+and global-routing trials on its clock-tree database follow in the same
+record. Neither level has a database of this RTL, and release 1.0 is not
+made.
 
-**`hagfish_home_eco`, the kit-update ECO on that database, gives SIGNOFF
-PASS** in a whole `signoff run --record` on the updated kit (runs/kit-04):
-setup +8.2 ps at SS, hold +2.1 ps at FF, no banned instance, and ports,
-pins, pin order, outline and logic as frozen. It ran in `make signoff_eco`
-alone, in the same clone and build folder at 29f07a1, because the ECO level
-of route-12's `make signoff` was killed for lack of memory beside the
-frozen level's checks. The project's clock-tree check fails on the ECO
-database by a hair: 80.0 ps of skew at SS against its 80 ps limit (sign-off
-reads 65.9 ps), listed in `signoff/pending`. From commit cf30db7 `make
-signoff` runs the ECO level after the frozen level's checks; no single
-`make signoff` then ended both levels for the first time at 987620f
-(runs/route-13, 4 h 49 min from an empty folder): SIGNOFF PASS for both,
-every figure equal to route-12's and kit-04's, and the same clock-skew miss.
-Release 1.0 is not made.
+The sign-offs below are of the RTL of aa33be5, at commits up to 8b403ea, and
+are kept as the reference for the flow and its checks:
 
-Database freeze: the frozen routed database is the one `make final` builds
-at 29f07a1 (and from b81dd55 on); later commits change no input of the
-frozen level. It keeps +52.9 ps of setup at SS (design review D12 aims at
+- **`hagfish_home`, SIGNOFF PASS** from one `make signoff` on an empty
+  build folder at commit 29f07a1 (runs/route-12): a whole `signoff run
+  --record` with the lock check, recorded in `runs/signoff.csv`, every own
+  check passing and each bad case failing on the same database, the
+  hand-off views built and checked, and the layout picture. Its timing ECO
+  routes only the nets it touched and their neighbours' nets, with every
+  other net held as a special net (`ECO_ROUTE = special`), on the fixed
+  outline of 259.2 by 129.6 um.
+- **`hagfish_home_eco`, the kit-update ECO on that database, SIGNOFF PASS**
+  in a whole `signoff run --record` on the updated kit (runs/kit-04): setup
+  +8.2 ps at SS, hold +2.1 ps at FF, no banned instance, and ports, pins,
+  pin order, outline and logic as frozen. The project's clock-tree check
+  failed there by a hair: 80.0 ps of skew at SS against its 80 ps limit
+  (sign-off read 65.9 ps), listed in `signoff/pending`. One `make signoff`
+  at 987620f ended both levels (runs/route-13, 4 h 49 min from an empty
+  folder) with SIGNOFF PASS for both, every figure equal, and the same
+  clock-skew miss. The early-leaf step of cefa7bb that answers it has not
+  run in a `make signoff`.
+
+Database freeze (RTL of aa33be5): the frozen routed database is the one
+`make final` builds at 29f07a1 (and from b81dd55 on to 8b403ea); a163817
+changes the RTL, so that database is no longer the one this commit builds. It keeps +52.9 ps of setup at SS (design review D12 aims at
 50 ps and asks for at least the update's cost) and +9.2 ps on the updated
 kit before the kit-update ECO (`scripts/kit_update_timing.tcl`, project's
 extraction), so the update costs it 43.7 ps. Route-08 to route-10 signed off
@@ -56,16 +61,27 @@ the database of f053f16's flow (routing every net again in the timing ECO,
 +46.5 ps at SS); `ECO_ROUTE=all` on make's command line selects that mode,
 not run from b81dd55.
 
-RTL freeze: commit aa33be5 (runs/freeze-02), moved from bd3cc4d because the
-routed timing of route-02 showed the payload read arbitration and the
-buffer's forward-queue decision as the worst paths. Both modules are proved
-equivalent to the frozen RTL of bd3cc4d (`tests/equiv/run.sh`). Later RTL
-changes need a reason from a report, a review or a failing test.
+RTL: commit a163817. It mends four faults seen at the ports of the RTL of
+aa33be5 (tests `stray`, `order`, `starve` and `handover`, each failing on
+the old RTL): a `FWD_EVICTED` with an entry number past the tracker is
+dropped, completions of both paths leave in finish order, a done-queue
+completion no longer starves behind payload completions, and the old owner's
+`EVICT` of a slot that a unique forward handed on drains as `DRAIN_CLEAN`.
+Re-searches and wait-row claims go round robin, which lifts the line rate of
+late lines (runs/rtl-03). The earlier freeze was aa33be5 (runs/freeze-02),
+moved from bd3cc4d because the routed timing of route-02 showed the payload
+read arbitration and the buffer's forward-queue decision as the worst paths;
+`tests/equiv/run.sh` proves both modules of aa33be5 equivalent to those of
+bd3cc4d and runs at commits up to 8b403ea, since a163817 changes their
+function. RTL changes need a reason from a report, a review or a failing
+test.
 
 The figures below come from route-12's sign-off run of the frozen level at
-commit 29f07a1, in `make signoff` from an empty build folder
-(runs/route-12), unless a row names another run. Bench, coverage and
-mutants ran in the same sign-off run on the RTL of aa33be5.
+commit 29f07a1, on the RTL of aa33be5, in `make signoff` from an empty build
+folder (runs/route-12), unless a row names another run. Bench, coverage and
+mutants ran in the same sign-off run on that RTL; on the RTL of a163817 the
+bench gives the same figures in its rows (`signoff run --only
+lock,design,bench` on the tree of e7a9062).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -117,15 +133,19 @@ Closed:
 - Specification, interface and integration notes, and the design review
   table (D1 to D27) with a covering test or run for each finding.
 - Message and pipeline models (`make model`, outside CI).
-- RTL of every unit at full size, frozen at aa33be5; the testbench with its
-  reference model, twelve runs all passing, coverage and mutants in CI. Credit
+- RTL of every unit at full size, at a163817; the testbench with its
+  reference model, twelve runs all passing (the four tests of a163817's
+  mends run after an existing test of the same theme), coverage (802 of 802
+  lines, 314 of 315 branches) and mutants (30 of 30, 20 of 20) in CI. The
+  message model frees a handed-on slot without a memory write (`make model`,
+  no error). Credit
   pulses during a backlog are held to one per cycle from each credit's due
   edge, and a chained request's timeout is measured from its predecessor's
   last response, or from the line it waited for; each tightened check was
   seen to fail on its own RTL copy (`tests/cases/make_bench_mutant.sh`
   `response_credit_late`, `data_credit_late`, `timer_before_line`).
-- Sign-off of the frozen level: SIGNOFF PASS from one `make signoff` on an
-  empty build folder (route-12, commit 29f07a1; first on route-08), with the
+- Sign-off of the frozen level of the RTL of aa33be5: SIGNOFF PASS from one
+  `make signoff` on an empty build folder (route-12, commit 29f07a1; first on route-08), with the
   lock check, the own checks and their bad cases, the hand-off views and the
   picture. The causes fixed on the way: synthesis without FSM
   recoding and five constant flops listed as retimed, `scan_out` buffers from
@@ -143,41 +163,40 @@ Closed:
   seconds and gave 86,630 held wires back unchanged
   (`scripts/check_held_wires.tcl` passed), and it routed the kit-update ECO.
 - Hand-off views (`make handoff`) of the frozen database (route-12) and of
-  the ECO database (kit-04): GDS, abstract, netlists, SPEF, SDC per mode, and
+  the ECO database (kit-04), both of the RTL of aa33be5: GDS, abstract, netlists, SPEF, SDC per mode, and
   late and early timing models at SS, TT and FF, each model within 0.6 ps of
   full timing on the checked ports.
 - Kit-update scripts: the kit copy only inside the build folder, a check of
   the installed kit, the ECO's sign-off configuration with its `[frozen]`
   table and its own targets, each seen to fail on a bad case
   (`scripts/check_eco.tcl`), and `make kit_eco`.
-- Kit-update ECO: SIGNOFF PASS of `hagfish_home_eco` on route-12's frozen
-  database (runs/kit-04), with no banned instance, 100.0% of instances in
+- Kit-update ECO of the RTL of aa33be5: SIGNOFF PASS of `hagfish_home_eco`
+  on route-12's frozen database (runs/kit-04), with no banned instance, 100.0% of instances in
   place and every other own target of the ECO and its bad cases passing;
   only the clock-skew figure of the project's clock-tree check misses (Open).
 - The planned size corrected in the specification (Units, Size), and the
   insertion delay defined there by sign-off's figure (Clocking).
 
 Open (also listed in `signoff/pending` where a check judges it):
-- The kit-update ECO misses the project's clock-skew target by a hair: 80.0
-  ps at SS on the raised RC (`scripts/check_clock_tree.tcl`, latest less
-  earliest arrival over all 17,157 sinks; 77.7 ps on the frozen database),
-  against 80 ps; sign-off's clocks check passed with 65.9 ps. Listed in
-  `signoff/pending` (`eco_clock_skew`; runs/kit-04). A repair stands in the
-  kit-update ECO from commit cefa7bb: before each round,
-  `flow/eco_skew.tcl` gives each leaf clock buffer whose sink lies more than
-  78 ps ahead of the latest sink a slower flavour of the same cell. Applied
-  to kit-04's ECO database, its one swap (a `BUFx12f` from SLVT to LVT) gave
-  77.9 ps at SS, TT and FF unchanged; no `make signoff` has run with it yet.
-- Release 1.0 is not made. Route-13's `make signoff` at 987620f ended both
-  levels with SIGNOFF PASS each, but failed on the clock-skew miss above,
-  since 987620f has no repair for it; no `make signoff` has run at cefa7bb or
-  later. Before route-13: Route-12's `make signoff` at 29f07a1 signed the frozen level off from
-  an empty folder; its ECO level's routing was killed for lack of memory
-  beside the frozen level's checks, and the ECO level then passed sign-off in
-  `make signoff_eco` alone (kit-04). From cf30db7 `make signoff` runs the
-  levels one after the other (route-13 ran it whole): on route-12's machine
-  kind that is about 2 h 45 min for the frozen level and about 2 h 15 min for
-  the ECO level, about 5 h in all.
+- Layout of the RTL of a163817: route-14's global routing ended with a total
+  overflow of 6 at the corners of `u_wb_buffer.u_wb3` and `u_tracker.u_payload`
+  (runs/route-14), so neither level of this RTL has a database, a sign-off
+  run or hand-off views. The stage that fixed route-08's cut-spacing marker
+  lists no place for the new layout (`flow/cut_fix_points.txt`; the old place
+  applies at commits up to 8b403ea).
+- Release 1.0 is not made. It needs one `make signoff` that ends both levels
+  of this RTL with SIGNOFF PASS and every own check passing.
+- The kit-update ECO of the RTL of aa33be5 missed the project's clock-skew
+  target by a hair: 80.0 ps at SS on the raised RC
+  (`scripts/check_clock_tree.tcl`, latest less earliest arrival over all
+  17,157 sinks; 77.7 ps on the frozen database), against 80 ps; sign-off's
+  clocks check passed with 65.9 ps. Listed in `signoff/pending`
+  (`eco_clock_skew`; runs/kit-04, runs/route-13). From commit cefa7bb,
+  before each round, `flow/eco_skew.tcl` gives each leaf clock buffer whose
+  sink lies more than 78 ps ahead of the latest sink a slower flavour of the
+  same cell. Applied to kit-04's ECO database, its one swap (a `BUFx12f`
+  from SLVT to LVT) gave 77.9 ps at SS, TT and FF unchanged; no `make
+  signoff` has run with it.
 - On route-11's machine kind the frozen level alone took 5 h 5 min to GDS
   (first detailed routing 2 h 51 min), so one `make signoff` of both levels
   takes longer than a working session there.
@@ -193,13 +212,31 @@ Open (also listed in `signoff/pending` where a check judges it):
 - Dead quadrant: a stall behind a quadrant that keeps its credits clears one
   timeout at a time, so each stalled request costs a full timeout
   (interface, Configuration under traffic).
-- Line rate after `EVICT`s: 51.2 GB/s holds for lines up to 9 cycles after their
-  `EVICT` (8 wait rows), about 34 GB/s at 10 and 26 GB/s at 20.
+- Line rate of lines that come late after their `EVICT`: 51.2 GB/s holds
+  for lines up to 14 cycles after the `EVICT` is taken. Later lines are
+  drained below the required 51.2 GB/s: 45.2 GB/s at 15 cycles, 46.7 at 20
+  and 48.1 at 30 with 64 entries (46.7 and 48.0 at 20 and 30 with 128), in a
+  stream of one `EVICT` a cycle with every credit returned after 2 cycles,
+  counted from the 750th `EVICT` (`make line_rate`, runs/rtl-03 at a163817).
+  Other streams were not measured.
 - `tb/pending` is not kept, because `signoff` takes one pending list (it stops
   with "there are two lists of open items"); `signoff/pending` holds every
   open item.
 
 Known weaknesses of the testbench:
+- The finish-order check compares entries only within three classes whose
+  finish edge is exact at the ports (no probe and nothing ahead, last
+  response, line on `dat_out`); pairs from two classes are not compared.
+- Memory contents are checked only in the `handover` test; random traffic
+  checks drain kinds, not the latest value written.
+- The `starve` test's bound (completion within 40 cycles of the forwarded
+  line, 1,980 completions in 2,000 cycles) is the testbench's own, not a
+  figure of the interface.
+- The first `stray` variant fails on the old RTL only because an
+  out-of-range entry number read back as cluster 0 in Verilator; the second
+  variant (a `CONFIG` that never applied) does not depend on it.
+- The line-rate testbench (`tests/line_rate/`) measures one stream shape and
+  is outside CI.
 - The check that a probe port was held while a timed-out request left probes
   unsent takes a full probe queue as proof of a held port. A few queue slots of
   16 `INV` packets to one quadrant could stall the probe stage for longer than a

@@ -498,3 +498,13 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 14,217 (synthesis)
      - :doc:`route-14-new-rtl`
+   * - route-15 route-14 continued, M2 0.45 and M3 0.35 kept back
+     - 5959524 (flow), fdfe611
+     - global routing without overflow; detailed routing under way
+     - +45.3 (grt repair, flow)
+     - 
+     - +8.0 (grt repair, flow)
+     - 0
+     - 24,226, then 2,894 (iterations 0 and 1)
+     - 
+     - :doc:`route-15-grt-setting`

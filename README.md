@@ -24,10 +24,12 @@ Status
 **The RTL of this commit is not signed off.** Commit a163817 mends four
 faults at the ports and lifts the line rate of late lines (see RTL below);
 its first layout (runs/route-14, `make signoff` from an empty folder) stopped
-at global routing with a total overflow of 6 at the corners of two macros,
-and global-routing trials on its clock-tree database follow in the same
-record. Neither level has a database of this RTL, and release 1.0 is not
-made.
+at global routing with a total overflow of 6 at the corners of two macros.
+With 0.45 of M2 and 0.35 of M3 kept back (commit 5959524) global routing of
+the same clock-tree database ended with no overflow, and `make signoff` went
+on from there (runs/route-15); it was in detailed routing when this README
+was written. Neither level has a finished database of this RTL, and release
+1.0 is not made.
 
 The sign-offs below are of the RTL of aa33be5, at commits up to 8b403ea, and
 are kept as the reference for the flow and its checks:
@@ -180,8 +182,10 @@ Closed:
 Open (also listed in `signoff/pending` where a check judges it):
 - Layout of the RTL of a163817: route-14's global routing ended with a total
   overflow of 6 at the corners of `u_wb_buffer.u_wb3` and `u_tracker.u_payload`
-  (runs/route-14), so neither level of this RTL has a database, a sign-off
-  run or hand-off views. The stage that fixed route-08's cut-spacing marker
+  (runs/route-14); with the setting of 5959524 it routed globally with none,
+  and route-15 continued from there into detailed routing (runs/route-15).
+  Neither level of this RTL has a finished database, a sign-off run or
+  hand-off views. The stage that fixed route-08's cut-spacing marker
   lists no place for the new layout (`flow/cut_fix_points.txt`; the old place
   applies at commits up to 8b403ea).
 - Release 1.0 is not made. It needs one `make signoff` that ends both levels
@@ -305,6 +309,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+35 minutes 52 seconds from commit fdfe611 at low priority beside route-15's
+detailed routing (mutants alone took 746 s there), in
 10 minutes 3 seconds from commit cf30db7 at low priority beside the
 kit-update ECO's routing (runs/kit-04), in
 16 minutes 10 seconds from commit b81dd55 at low priority beside route-11's

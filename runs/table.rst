@@ -500,7 +500,7 @@ global-route overflow, DRC is the detailed router's count.
      - :doc:`route-14-new-rtl`
    * - route-15 route-14 continued, M2 0.45 and M3 0.35 kept back
      - 5959524 (flow), fdfe611
-     - global routing without overflow; detailed routing under way
+     - global routing without overflow; detailed routing continued in route-16
      - +45.3 (grt repair, flow)
      - 
      - +8.0 (grt repair, flow)
@@ -508,3 +508,13 @@ global-route overflow, DRC is the detailed router's count.
      - 24,226, then 2,894 (iterations 0 and 1)
      - 
      - :doc:`route-15-grt-setting`
+   * - route-16 route-15's make signoff continued to the frozen level's sign-off
+     - fdfe611
+     - GDS and sign-off run of the frozen level: SIGNOFF FAIL, setup at SS
+     - -16.1 (sign-off)
+     - -0.016
+     - +2.6 (timing ECO's extraction, FF)
+     - 0
+     - 0 (detailed routing; timing ECO's routing in attempt 2)
+     - 
+     - :doc:`route-16-new-rtl-signoff`

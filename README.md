@@ -22,21 +22,31 @@ Status
 ------
 
 **The RTL of this commit is not signed off.** Commit a163817 mends four
-faults at the ports and lifts the line rate of late lines (see RTL below);
-its first layout (runs/route-14, `make signoff` from an empty folder) stopped
+faults at the ports and lifts the line rate of late lines (see RTL below).
+Its first layout (runs/route-14, `make signoff` from an empty folder) stopped
 at global routing with a total overflow of 6 at the corners of two macros.
-With 0.45 of M2 and 0.35 of M3 kept back (commit 5959524) global routing of
-the same clock-tree database ended with no overflow, and `make signoff` went
-on from there (runs/route-15); it was in detailed routing when this README
-was written. Neither level has a finished database of this RTL, and release
-1.0 is not made.
+With 0.45 of M2 and 0.35 of M3 kept back (commit 5959524), global routing of
+the same clock-tree database ended with no overflow (runs/route-15). The same
+`make signoff` then went on to GDS and to the frozen level's whole sign-off
+run (runs/route-16, clone at fdfe611). That run ended **SIGNOFF FAIL**: setup
+at SS misses by 16.1 ps on one of 37,300 endpoints
+(`u_tracker.entry_completed[58]` to `u_tracker.read_forward`). Every other
+check of sign-off passed, and so did every own check of the frozen level
+and each bad case failed (the lock check did not run, since the clone sat
+away from the locked limits). The path runs through a gate
+that the timing ECO's setup repair cloned, and the repair timed the clone's
+new net with no wire (`EST-0027`). Before the ECO the database had +18.3 ps
+at SS, and the ECO is meant to raise that. The ECO level of this RTL had
+not ended when this README was written. Release 1.0 is not made.
 
 The sign-offs below are of the RTL of aa33be5, at commits up to 8b403ea, and
 are kept as the reference for the flow and its checks:
 
 - **`hagfish_home`, SIGNOFF PASS** from one `make signoff` on an empty
   build folder at commit 29f07a1 (runs/route-12): a whole `signoff run
-  --record` with the lock check, recorded in `runs/signoff.csv`, every own
+  --record` with the lock check, recorded in `runs/signoff.csv` until
+  route-16's failing run of the RTL of a163817 replaced its `hagfish_home`
+  rows (the `hagfish_home_eco` rows are still kit-04's and route-13's), every own
   check passing and each bad case failing on the same database, the
   hand-off views built and checked, and the layout picture. Its timing ECO
   routes only the nets it touched and their neighbours' nets, with every
@@ -180,14 +190,16 @@ Closed:
   insertion delay defined there by sign-off's figure (Clocking).
 
 Open (also listed in `signoff/pending` where a check judges it):
-- Layout of the RTL of a163817: route-14's global routing ended with a total
-  overflow of 6 at the corners of `u_wb_buffer.u_wb3` and `u_tracker.u_payload`
-  (runs/route-14); with the setting of 5959524 it routed globally with none,
-  and route-15 continued from there into detailed routing (runs/route-15).
-  Neither level of this RTL has a finished database, a sign-off run or
-  hand-off views. The stage that fixed route-08's cut-spacing marker
-  lists no place for the new layout (`flow/cut_fix_points.txt`; the old place
-  applies at commits up to 8b403ea).
+- Layout of the RTL of a163817: its frozen level misses setup at SS by
+  16.1 ps on one endpoint after the timing ECO (runs/route-16; listed in
+  `signoff/pending`). The ECO's setup repair cloned a gate on the path and
+  timed its new net with no wire. The proposed mends are a setup repair
+  without gate cloning, or a second round of extraction, repair and held
+  routing on the routed database. Neither has run. The kit-update ECO of
+  this RTL has no finished run. The stage that fixed route-08's cut-spacing
+  marker lists no place for the new layout (`flow/cut_fix_points.txt`; the
+  old place applies at commits up to 8b403ea), and route-16's drc found no
+  judged marker in its default draw.
 - Release 1.0 is not made. It needs one `make signoff` that ends both levels
   of this RTL with SIGNOFF PASS and every own check passing.
 - The kit-update ECO of the RTL of aa33be5 missed the project's clock-skew
@@ -309,6 +321,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+21 minutes 35 seconds from commit a0084bd at low priority beside route-16's
+timing-ECO routing, in
 35 minutes 52 seconds from commit fdfe611 at low priority beside route-15's
 detailed routing (mutants alone took 746 s there), in
 10 minutes 3 seconds from commit cf30db7 at low priority beside the
@@ -335,7 +349,9 @@ folder on a machine shared with other runs: synthesis 6 minutes, floorplan and
 placement 20, the clock tree 14, global routing with its repair 40 and
 detailed routing 94. On the machine of route-05 detailed routing took 3 h
 38 min for the same result, while the stages before it took about as long as
-on route-04's (runs/route-05); on route-07's, 1 h 37 min on 14 threads. Detailed routing peaks at about 34 GB of memory, so
+on route-04's (runs/route-05); on route-07's, 1 h 37 min on 14 threads. On route-16's, for the RTL of a163817,
+detailed routing took 2 h 27 min on 14 threads and the timing ECO's routing
+1 h 51 min in two attempts. Detailed routing peaks at about 34 GB of memory, so
 nothing else large may run beside it: an ECO trial beside a placement and a
 clock-tree run (runs/eco-01) and the kit-update ECO's routing beside the
 start of a sign-off run (runs/kit-02) and beside the frozen level's

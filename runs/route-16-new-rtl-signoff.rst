@@ -159,10 +159,18 @@ repair without gate cloning, or a second round of extraction, repair and
 held routing on the routed database, as the kit-update ECO has. Neither has
 run.
 
+The layout picture of the frozen database (``6_final.odb``), drawn by the
+same script as ``make route_picture`` (``flow/picture_run.tcl``) in a
+session of its own while the make was in the hand-off views. The dark band
+in the upper middle and the thin rows along the south edge lie between the
+placed cells, where the picture shows no cell:
+
+.. image:: pictures/route-16.png
+
 State at the end of this record
 -------------------------------
 
 ``make signoff`` went on to the hand-off views and the layout picture of the
 frozen level, and then to the ECO level on the failing frozen database. Both
 were still running when this record was written, so nothing of the ECO
-level is known, and the layout picture of this run is not in the tree.
+level is known.

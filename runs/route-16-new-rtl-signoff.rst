@@ -161,9 +161,7 @@ run.
 
 The layout picture of the frozen database (``6_final.odb``), drawn by the
 same script as ``make route_picture`` (``flow/picture_run.tcl``) in a
-session of its own while the make was in the hand-off views. The dark band
-in the upper middle and the thin rows along the south edge lie between the
-placed cells, where the picture shows no cell:
+session of its own while the make was in the hand-off views:
 
 .. image:: pictures/route-16.png
 

@@ -321,6 +321,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+22 minutes 10 seconds from commit c9a2827 at low priority beside the
+hand-off views and the kit-update ECO of route-16, in
 21 minutes 35 seconds from commit a0084bd at low priority beside route-16's
 timing-ECO routing, in
 35 minutes 52 seconds from commit fdfe611 at low priority beside route-15's

@@ -250,7 +250,14 @@ if {[info exists ::env(ECO_SLEW_RULE)] && $::env(ECO_SLEW_RULE)} {
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 fix_scan_hold $::env(ECO_HOLD_MARGIN) eco_scan_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 2000 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations 2000 -verbose
+# The setup repair only resizes, swaps threshold flavours and swaps pins: a
+# move that makes a net or merges two (a clone, a buffer, a buffer removed)
+# is timed with no wire, since the extraction has no parasitics for that net
+# (EST-0027). On route-16 a gate that this repair cloned drove 22 fF at a
+# slew of 178 ps once routed, and the path through it, +47.7 ps before the
+# ECO and +52.5 ps on the repair's estimate, came out at -16.1 ps.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations 2000 \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 
 # LEGALISATION
 # Unchanged cells are locked, so only new and resized cells move.

@@ -111,14 +111,38 @@ $(ECO_STAGE_ODB): $(DRT_ODB) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh f
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_after ECO_EXTRACT_DB=5_2_eco.odb ECO_EXTRACT_LABEL=after \
 	  ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_2_eco_after.spef
 
+# PIN-SHORT FIX
+# The ECO's routing holds every net that kept its wire, and the router does
+# not judge a held wire against the pins of a cell that the edit resized or
+# moved under it: on route-17 a NOR3x1 that the setup repair made a NOR3x2,
+# one row up, put its M2 input bar under the held M2 wire of another net, and
+# only sign-off's lvs and routing checks found the short. flow/pin_short.tcl
+# finds each signal wire that overlaps or touches a pin of another net and
+# destroys it, flow/eco_route.sh routes those nets again with every other
+# net held as a special net, and the script then runs again on the result,
+# which must have none. With none found the stage copies the ECO's database.
+PIN_FIX_ROUTE ?= special
+PIN_FIX_ODB    = $(FLOW_RESULTS)/5_2_pin_fix.odb
+PIN_FIX_LIST   = $(FLOW_RESULTS)/5_2_pin_fix_list.txt
+
+$(PIN_FIX_ODB): $(ECO_STAGE_ODB) flow/pin_short.tcl flow/eco_route.tcl flow/eco_route.sh flow/special_wires.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pin_short.tcl RUN_LOG_NAME_STEM=5_2_pin_short PIN_SHORT_INPUT_DB=5_2_eco.odb \
+	  PIN_SHORT_OUTPUT_DB=$(abspath $(FLOW_RESULTS))/5_2_pin_fix_edit.odb PIN_SHORT_LIST=$(abspath $(PIN_FIX_LIST))
+	if test -s $(PIN_FIX_LIST); then \
+	  ECO_EDIT_NAME=5_2_pin_fix_edit.odb ECO_ROUTE_STEM=5_2_pin_fix_route flow/eco_route.sh $(FLOW_RESULTS) \
+	    $(FLOW_WORK)/logs/asap7/$(DESIGN)/base $(abspath $@) $(ECO_ROUTE_ATTEMPTS) $(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_ROUTE=$(PIN_FIX_ROUTE); \
+	else cp $(ECO_STAGE_ODB) $@; fi
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pin_short.tcl RUN_LOG_NAME_STEM=5_2_pin_short_after PIN_SHORT_INPUT_DB=5_2_pin_fix.odb
+	grep -q "^pin short: 0 wires over pins of other nets" $(FLOW_WORK)/logs/asap7/$(DESIGN)/base/5_2_pin_short_after.log
+
 # CUT-SPACING FIX
 # The router does not model the deck's V1 corner rule for cuts with M2
 # end-caps (V1.S.2). Each place in flow/cut_fix_points.txt, a marker of an
 # earlier sign-off run on the same inputs (the flow repeats exactly at its
 # thread counts), gets its V1 cuts blocked and their nets routed again with
 # every other wire kept (flow/cut_fix.tcl, flow/eco_route.sh,
-# flow/cut_fix_release.tcl). With no place listed the stage copies the ECO's
-# database. Its routing holds every other net as a special net
+# flow/cut_fix_release.tcl). With no place listed the stage copies the
+# pin-short fix's database. Its routing holds every other net as a special net
 # (ECO_ROUTE = special): routed with the other wires kept as they were, the
 # one clock net of route-08's marker stopped with DRT-1231 on the scan enable
 # pin of a flop nearby, the pin that had stopped route-04's and route-07's
@@ -127,9 +151,9 @@ CUT_FIX_ROUTE  ?= special
 CUT_FIX_POINTS = flow/cut_fix_points.txt
 CUT_FIX_ODB    = $(FLOW_RESULTS)/5_2_cut_fix.odb
 
-$(CUT_FIX_ODB): $(ECO_STAGE_ODB) $(CUT_FIX_POINTS) flow/cut_fix.tcl flow/cut_fix_release.tcl flow/special_wires.tcl
+$(CUT_FIX_ODB): $(PIN_FIX_ODB) $(CUT_FIX_POINTS) flow/cut_fix.tcl flow/cut_fix_release.tcl flow/special_wires.tcl
 	if grep -qv '^[[:space:]]*\(#\|$$\)' $(CUT_FIX_POINTS); then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cut_fix.tcl RUN_LOG_NAME_STEM=5_2_cut_fix CUT_FIX_INPUT_DB=5_2_eco.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cut_fix.tcl RUN_LOG_NAME_STEM=5_2_cut_fix CUT_FIX_INPUT_DB=5_2_pin_fix.odb \
 	    CUT_FIX_POINTS=$(abspath $(CUT_FIX_POINTS)) CUT_FIX_OUTPUT_DB=$(abspath $(FLOW_RESULTS))/5_2_cut_fix_edit.odb \
 	    CUT_FIX_LIST=$(abspath $(FLOW_RESULTS))/5_2_cut_fix_list.txt && \
 	  ECO_EDIT_NAME=5_2_cut_fix_edit.odb ECO_ROUTE_STEM=5_2_cut_fix_route flow/eco_route.sh $(FLOW_RESULTS) \
@@ -137,7 +161,7 @@ $(CUT_FIX_ODB): $(ECO_STAGE_ODB) $(CUT_FIX_POINTS) flow/cut_fix.tcl flow/cut_fix
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cut_fix_release.tcl RUN_LOG_NAME_STEM=5_2_cut_fix_release \
 	    CUT_FIX_ROUTED_DB=5_2_cut_fix_routed.odb CUT_FIX_LIST=$(abspath $(FLOW_RESULTS))/5_2_cut_fix_list.txt \
 	    CUT_FIX_OUTPUT_DB=$(abspath $@); \
-	else cp $(ECO_STAGE_ODB) $@; fi
+	else cp $(PIN_FIX_ODB) $@; fi
 
 $(ROUTED_ODB): $(CUT_FIX_ODB)
 	cp $(CUT_FIX_ODB) $(FLOW_RESULTS)/5_2_route.odb

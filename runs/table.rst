@@ -518,3 +518,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (detailed routing; timing ECO's routing in attempt 2)
      - 
      - :doc:`route-16-new-rtl-signoff`
+   * - route-17 timing ECO without clones or new buffers, pin-short fix
+     - d0ee8c0, 4a03d39
+     - GDS and sign-off run of the frozen level: SIGNOFF PASS (after one run stopped on a short under a held wire)
+     - +41.8 (sign-off)
+     - 0.000
+     - +2.6 (sign-off, FF)
+     - 0
+     - 0 (timing ECO's routing in attempt 2; pin-short routing)
+     - 14,713 (sign-off)
+     - :doc:`route-17-eco-repair`

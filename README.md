@@ -21,23 +21,33 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-**The RTL of this commit is not signed off.** Commit a163817 mends four
-faults at the ports and lifts the line rate of late lines (see RTL below).
-Its first layout (runs/route-14, `make signoff` from an empty folder) stopped
-at global routing with a total overflow of 6 at the corners of two macros.
-With 0.45 of M2 and 0.35 of M3 kept back (commit 5959524), global routing of
-the same clock-tree database ended with no overflow (runs/route-15). The same
-`make signoff` then went on to GDS and to the frozen level's whole sign-off
-run (runs/route-16, clone at fdfe611). That run ended **SIGNOFF FAIL**: setup
-at SS misses by 16.1 ps on one of 37,300 endpoints
-(`u_tracker.entry_completed[58]` to `u_tracker.read_forward`). Every other
-check of sign-off passed, and so did every own check of the frozen level
-and each bad case failed (the lock check did not run, since the clone sat
-away from the locked limits). The path runs through a gate
-that the timing ECO's setup repair cloned, and the repair timed the clone's
-new net with no wire (`EST-0027`). Before the ECO the database had +18.3 ps
-at SS, and the ECO is meant to raise that. The ECO level of this RTL had
-not ended when this README was written. Release 1.0 is not made.
+**The frozen level of the RTL of this commit is signed off; its kit-update
+ECO level is not.** Commit a163817 mends four faults at the ports and lifts
+the line rate of late lines (see RTL below). Its first layout (runs/route-14)
+stopped at global routing with an overflow of 6 at the corners of two
+macros; with 0.45 of M2 and 0.35 of M3 kept back (commit 5959524) global
+routing ended with none (runs/route-15). Route-16's sign-off run then missed
+setup at SS by 16.1 ps through a gate that the timing ECO's setup repair had
+cloned and timed with no wire. From d0ee8c0 that repair only resizes, swaps
+threshold flavours and swaps pins, and from 4a03d39 a pin-short stage after
+the ECO routes again any held wire that lies over a pin of another net
+(route-17's first sign-off run found one, in lvs and routing).
+
+- **`hagfish_home` of the RTL of a163817, SIGNOFF PASS** in a whole `signoff
+  run --record` with the lock check, inside `make signoff` at 4a03d39
+  (runs/route-17): setup +41.8 ps at SS, hold +2.6 ps at FF, clock latency
+  292.1 ps and skew 57.5 ps, utilisation 56.4%, 0 router violations and 0
+  judged DRC markers, IR drop 2.00%, 79.2 mW, lines 100% and branches
+  99.68%, mutants 100% and 100%; `runs/signoff.csv` holds its
+  `hagfish_home` rows. Every own check of the frozen level passed and each
+  bad case failed; +5.4 ps at SS on the updated kit before the kit-update
+  ECO (project's extraction). The run continued the build folder of
+  route-14 to route-16, so it is not one `make signoff` from an empty
+  folder.
+- **`hagfish_home_eco` of the RTL of a163817 has no result**: `make
+  signoff` had gone on to it when this README was written. The
+  `hagfish_home_eco` rows of `runs/signoff.csv` are still kit-04's and
+  route-13's, of the RTL of aa33be5. Release 1.0 is not made.
 
 The sign-offs below are of the RTL of aa33be5, at commits up to 8b403ea, and
 are kept as the reference for the flow and its checks:
@@ -45,7 +55,7 @@ are kept as the reference for the flow and its checks:
 - **`hagfish_home`, SIGNOFF PASS** from one `make signoff` on an empty
   build folder at commit 29f07a1 (runs/route-12): a whole `signoff run
   --record` with the lock check, recorded in `runs/signoff.csv` until
-  route-16's failing run of the RTL of a163817 replaced its `hagfish_home`
+  route-17's run of the RTL of a163817 replaced its `hagfish_home`
   rows (the `hagfish_home_eco` rows are still kit-04's and route-13's), every own
   check passing and each bad case failing on the same database, the
   hand-off views built and checked, and the layout picture. Its timing ECO
@@ -142,6 +152,12 @@ Closed and open
 ---------------
 
 Closed:
+- Sign-off of the frozen level of the RTL of a163817: SIGNOFF PASS with the
+  lock check, the own checks passing and their bad cases failing
+  (runs/route-17, `make signoff` at 4a03d39 continuing route-16's build
+  folder), after the timing ECO's setup repair without clones or new
+  buffers (d0ee8c0) and the pin-short stage (4a03d39). Its hand-off views
+  were being built when this README was written.
 - Specification, interface and integration notes, and the design review
   table (D1 to D27) with a covering test or run for each finding.
 - Message and pipeline models (`make model`, outside CI).
@@ -190,16 +206,20 @@ Closed:
   insertion delay defined there by sign-off's figure (Clocking).
 
 Open (also listed in `signoff/pending` where a check judges it):
-- Layout of the RTL of a163817: its frozen level misses setup at SS by
-  16.1 ps on one endpoint after the timing ECO (runs/route-16; listed in
-  `signoff/pending`). The ECO's setup repair cloned a gate on the path and
-  timed its new net with no wire. The proposed mends are a setup repair
-  without gate cloning, or a second round of extraction, repair and held
-  routing on the routed database. Neither has run. The kit-update ECO of
-  this RTL has no finished run. The stage that fixed route-08's cut-spacing
-  marker lists no place for the new layout (`flow/cut_fix_points.txt`; the
-  old place applies at commits up to 8b403ea), and route-16's drc found no
-  judged marker in its default draw.
+- Kit-update ECO of the RTL of a163817: no finished run (runs/route-17
+  ends with `make signoff` in it). Its routing has no pin-short stage of its
+  own; its sign-off's lvs and routing checks judge it. The stage that fixed
+  route-08's cut-spacing marker lists no place for the new layout
+  (`flow/cut_fix_points.txt`; the old place applies at commits up to
+  8b403ea), and route-17's drc found no judged marker in its default draw.
+- The pin-short stage (`flow/pin_short.tcl`) takes the router's patches as
+  squares of 23 database units round their point, and wires of nets with a
+  non-default rule at the layer's default width, so it can miss a short
+  there; sign-off's lvs and routing checks remain the judges.
+- The timing ECO's routing left 2 violations against the same two held nets
+  (`clknet_leaf_21_clk_home_regs`, `u_wb_buffer.u_wb0.read_data[19]`) in
+  its first attempt on route-16 and route-17, so each ECO takes a second
+  attempt of about 50 minutes.
 - Release 1.0 is not made. It needs one `make signoff` that ends both levels
   of this RTL with SIGNOFF PASS and every own check passing.
 - The kit-update ECO of the RTL of aa33be5 missed the project's clock-skew
@@ -216,7 +236,7 @@ Open (also listed in `signoff/pending` where a check judges it):
 - On route-11's machine kind the frozen level alone took 5 h 5 min to GDS
   (first detailed routing 2 h 51 min), so one `make signoff` of both levels
   takes longer than a working session there.
-- Hold at FF keeps 0.8 ps. Tool notes for this kit report hold inside a block
+- Hold at FF keeps 0.8 ps on route-12 and 2.6 ps on route-17. Tool notes for this kit report hold inside a block
   4 to 6 ps worse in flat timing at a top than alone, so the chip's timing
   must confirm it (doc/integration.rst).
 - The deck judges a fifth of the die's windows in each run. On the database
@@ -313,7 +333,7 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make ci` | the test command: the unit tests, `signoff` on lock, design, bench, coverage and mutants, a quick flow through global placement in `build/ci` with the placement checks, `signoff --early` on it, and the floorplan check with its bad case, side by side |
 | `make test` | `signoff run signoff/hagfish_home.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (`NUM_CORES`, 12 by default, and `ROUTE_CORES`, 14, for detailed routing, at which runs repeat); `make route` includes the timing ECO |
-| `make eco` | the timing ECO alone: the router's database extracted, edited, routed again (only the touched nets and their neighbours' nets, every other net held as a special net; `ECO_ROUTE=all` routes every net again within its guides, as up to route-10), and extracted again, each in its own session; then the cut-spacing fix of the places in `flow/cut_fix_points.txt` |
+| `make eco` | the timing ECO alone: the router's database extracted, edited, routed again (only the touched nets and their neighbours' nets, every other net held as a special net; `ECO_ROUTE=all` routes every net again within its guides, as up to route-10), and extracted again, each in its own session; `make route` then adds the pin-short fix (`flow/pin_short.tcl`) and the cut-spacing fix of the places in `flow/cut_fix_points.txt` |
 | `make kit_copy`, `make kit_eco` | the updated kit as a copy under `build/`, and the kit-update ECO on a copy of the frozen routed database, in two rounds with every untouched net held, to GDS, in `build/hagfish_home_eco` |
 | `make handoff` | the hand-off views of the frozen database in `build/handoff/base` (`HANDOFF_LEVEL=eco` and its variables for the ECO database), and the check of each timing model against full timing |
 | `make signoff` | both levels, one after the other: the flow to GDS and the kit-update ECO, a whole sign-off run with `--record` for each, the own checks with their bad cases, the bump feed points, the kit-update timing and the hand-off views (`make signoff_frozen` and `make signoff_eco` run one level) |
@@ -321,6 +341,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+22 minutes 8 seconds from commit d0ee8c0 at low priority beside route-17's
+timing ECO, in
 22 minutes 10 seconds from commit c9a2827 at low priority beside the
 hand-off views and the kit-update ECO of route-16, in
 21 minutes 35 seconds from commit a0084bd at low priority beside route-16's

@@ -341,6 +341,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+23 minutes 57 seconds from commit cf927cc at low priority beside route-17's
+hand-off views and kit-update ECO, in
 22 minutes 8 seconds from commit d0ee8c0 at low priority beside route-17's
 timing ECO, in
 22 minutes 10 seconds from commit c9a2827 at low priority beside the

@@ -44,7 +44,7 @@ eco_check:
 ifeq ($(filter held special,$(KIT_ECO_ROUTE)),)
 	@echo "SKIP  eco-held-wires: KIT_ECO_ROUTE is $(KIT_ECO_ROUTE), the ECO keeps no wire" >> $(ECO_SUMMARY)
 else
-	@$(call verdict,eco-held-wires,EDIT_DB=$(KIT_ECO_RESULTS)/5_2_eco_edit.odb ROUTED_DB=$(KIT_ECO_RESULTS)/5_2_route.odb ACCESS_NETS=$(KIT_ECO_RESULTS)/5_2_eco_access_nets.txt $(ECO_OPENROAD) scripts/check_held_wires.tcl > $(ECO_CHECKS)/held_wires.log 2>&1; grep "^\(PASS\|FAIL\)" $(ECO_CHECKS)/held_wires.log; grep -q "^check_held_wires: PASS" $(ECO_CHECKS)/held_wires.log)
+	@$(call verdict,eco-held-wires,EDIT_DB=$(KIT_ECO_RESULTS)/5_2_eco_edit.odb ROUTED_DB=$(KIT_ECO_RESULTS)/5_2_eco_route_r2.odb ACCESS_NETS=$(KIT_ECO_RESULTS)/5_2_eco_access_nets.txt $(ECO_OPENROAD) scripts/check_held_wires.tcl > $(ECO_CHECKS)/held_wires.log 2>&1; grep "^\(PASS\|FAIL\)" $(ECO_CHECKS)/held_wires.log; grep -q "^check_held_wires: PASS" $(ECO_CHECKS)/held_wires.log)
 endif
 	@$(call verdict,eco-utilization-case,CASE_DB=$(ECO_ODB) CROWDED_DB=$(ECO_CHECKS)/crowded_case.odb $(ECO_OPENROAD) tests/cases/make_crowded_case.tcl && ! ECO_DB=$(ECO_CHECKS)/crowded_case.odb $(CHECK_ECO) > $(ECO_CHECKS)/crowded_case.log && grep -q "^FAIL  utilization" $(ECO_CHECKS)/crowded_case.log)
 
@@ -65,8 +65,15 @@ endif
 # split there routed the leaf's parent net again and cost five scan links
 # their hold at FF. Both rounds buffer by rule each net with a pin still over
 # the slew limit less the margin after repair_design (ECO_SLEW_RULE = 1).
+# After the second round's routing comes the pin-short fix of the timing ECO
+# (PIN-SHORT FIX in mk/flow.mk), for the same cause: both rounds resize cells
+# under held wires, and on route-17 the timing ECO's resizing put a pin under
+# a held wire of another net that the router did not flag. It reads every
+# wire, so it covers the first round's routing as well. The second round's
+# routing is kept as 5_2_eco_route_r2.odb, which the held-wires check reads.
 KIT_ECO_FLOW    = $(ECO_WORK)/flow
 KIT_ECO_RESULTS = $(KIT_ECO_FLOW)/results/asap7/$(DESIGN)/base
+KIT_ECO_PIN_LIST = $(KIT_ECO_RESULTS)/5_2_pin_fix_list.txt
 KIT_ECO_GDS     = $(ECO_WORK)/6_final.gds
 KIT_ORFS = $(MAKE) -j1 --no-print-directory -C $(KIT_ECO_FLOW) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
@@ -104,7 +111,7 @@ $(KIT_COPY)/banned_cells.txt: scripts/kit_update.sh scripts/check_kit_update.sh
 
 kit_eco: $(KIT_ECO_GDS)
 
-$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/special_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl
+$(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco_route.sh flow/held_wires.tcl flow/special_wires.tcl flow/eco_extract.tcl flow/hold_fix.tcl flow/pin_short.tcl
 	rm -rf $(KIT_ECO_FLOW)
 	mkdir -p $(KIT_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(KIT_ECO_RESULTS)/5_2_drt.odb
@@ -126,6 +133,14 @@ $(KIT_ECO_GDS): $(FINAL_GDS) $(KIT_COPY)/banned_cells.txt flow/eco.tcl flow/eco_
 	  ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef ECO_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_edit.odb
 	flow/eco_route.sh $(KIT_ECO_RESULTS) $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base $(abspath $(KIT_ECO_RESULTS))/5_2_route.odb \
 	  $(ECO_ROUTE_ATTEMPTS) $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES)
+	cp $(KIT_ECO_RESULTS)/5_2_route.odb $(KIT_ECO_RESULTS)/5_2_eco_route_r2.odb
+	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pin_short.tcl RUN_LOG_NAME_STEM=5_2_pin_short PIN_SHORT_INPUT_DB=5_2_route.odb \
+	  PIN_SHORT_OUTPUT_DB=$(abspath $(KIT_ECO_RESULTS))/5_2_pin_fix_edit.odb PIN_SHORT_LIST=$(abspath $(KIT_ECO_PIN_LIST))
+	if test -s $(KIT_ECO_PIN_LIST); then \
+	  ECO_EDIT_NAME=5_2_pin_fix_edit.odb ECO_ROUTE_STEM=5_2_pin_fix_route flow/eco_route.sh $(KIT_ECO_RESULTS) \
+	    $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base $(abspath $(KIT_ECO_RESULTS))/5_2_route.odb $(ECO_ROUTE_ATTEMPTS) $(KIT_ORFS) NUM_CORES=$(ROUTE_CORES); fi
+	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pin_short.tcl RUN_LOG_NAME_STEM=5_2_pin_short_after PIN_SHORT_INPUT_DB=5_2_route.odb
+	grep -q "^pin short: 0 wires over pins of other nets" $(KIT_ECO_FLOW)/logs/asap7/$(DESIGN)/base/5_2_pin_short_after.log
 	$(KIT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_after \
 	  ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_LABEL=after ECO_SPEF=$(abspath $(KIT_ECO_RESULTS))/5_2_eco_after.spef
 	$(KIT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

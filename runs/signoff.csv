@@ -34,16 +34,16 @@ hagfish_home_eco,bench_req_to_probe_cycles,4
 hagfish_home_eco,bench_requests_per_cycle,1
 hagfish_home_eco,bench_responses_per_cycle,4
 hagfish_home_eco,bench_rsp_to_line_cycles,7
-hagfish_home_eco,cell_area_um2,13906.7
+hagfish_home_eco,cell_area_um2,14718.9
 hagfish_home_eco,core_area_um2,31931.4
 hagfish_home_eco,die_area_um2,33592.3
-hagfish_home_eco,excepted_endpoints,5822
+hagfish_home_eco,excepted_endpoints,6512
 hagfish_home_eco,exceptions,6
-hagfish_home_eco,hold_slack_ns,0.002063
+hagfish_home_eco,hold_slack_ns,0.003573
 hagfish_home_eco,max_delays_ns,11.25
 hagfish_home_eco,period_ns,1.25
-hagfish_home_eco,power_mw,77.4553
-hagfish_home_eco,setup_slack_ns,0.008195
-hagfish_home_eco,synth_cells,67972
-hagfish_home_eco,timed_endpoints,73027
-hagfish_home_eco,wire_length_um,649451
+hagfish_home_eco,power_mw,79.4269
+hagfish_home_eco,setup_slack_ns,0.013966
+hagfish_home_eco,synth_cells,73090
+hagfish_home_eco,timed_endpoints,76607
+hagfish_home_eco,wire_length_um,702450

@@ -528,3 +528,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (timing ECO's routing in attempt 2; pin-short routing)
      - 14,713 (sign-off)
      - :doc:`route-17-eco-repair`
+   * - kit-05 kit-update ECO of route-17's frozen database, pin-short fix after its second round
+     - 318b3aa
+     - GDS and sign-off run of the ECO level: SIGNOFF PASS
+     - +14.0 (sign-off, updated kit)
+     - 0.000
+     - +3.6 (sign-off, FF)
+     - 
+     - 0 (round 1 in attempt 1, round 2 in attempt 2; pin-short fix found none)
+     - 14,719 (sign-off)
+     - :doc:`kit-05-new-rtl-eco`

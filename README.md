@@ -21,8 +21,8 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-**The frozen level of the RTL of this commit is signed off; its kit-update
-ECO level is not.** Commit a163817 mends four faults at the ports and lifts
+**Both levels of the RTL of a163817 are signed off: the frozen level and
+its kit-update ECO.** Commit a163817 mends four faults at the ports and lifts
 the line rate of late lines (see RTL below). Its first layout (runs/route-14)
 stopped at global routing with an overflow of 6 at the corners of two
 macros; with 0.45 of M2 and 0.35 of M3 kept back (commit 5959524) global
@@ -31,7 +31,8 @@ setup at SS by 16.1 ps through a gate that the timing ECO's setup repair had
 cloned and timed with no wire. From d0ee8c0 that repair only resizes, swaps
 threshold flavours and swaps pins, and from 4a03d39 a pin-short stage after
 the ECO routes again any held wire that lies over a pin of another net
-(route-17's first sign-off run found one, in lvs and routing).
+(route-17's first sign-off run found one, in lvs and routing); from 318b3aa
+the kit-update ECO runs the same stage after its second round.
 
 - **`hagfish_home` of the RTL of a163817, SIGNOFF PASS** in a whole `signoff
   run --record` with the lock check, inside `make signoff` at 4a03d39
@@ -42,12 +43,19 @@ the ECO routes again any held wire that lies over a pin of another net
   `hagfish_home` rows. Every own check of the frozen level passed and each
   bad case failed; +5.4 ps at SS on the updated kit before the kit-update
   ECO (project's extraction). The run continued the build folder of
-  route-14 to route-16, so it is not one `make signoff` from an empty
-  folder.
-- **`hagfish_home_eco` of the RTL of a163817 has no result**: `make
-  signoff` had gone on to it when this README was written. The
-  `hagfish_home_eco` rows of `runs/signoff.csv` are still kit-04's and
-  route-13's, of the RTL of aa33be5. Release 1.0 is not made.
+  route-14 to route-16.
+- **`hagfish_home_eco` of the RTL of a163817, SIGNOFF PASS** in a whole
+  `signoff run --record` with the lock check, inside `make signoff_eco` at
+  318b3aa on route-17's frozen database (runs/kit-05): setup +14.0 ps at SS
+  on the updated kit, hold +3.6 ps at FF, no banned instance, ports, pins,
+  pin order, outline and logic as frozen, clock latency 299.1 ps and skew
+  58.5 ps, 0 router violations and 0 judged DRC markers, IR drop 2.01%,
+  79.4 mW; `runs/signoff.csv` holds its `hagfish_home_eco` rows. Every own
+  check of the ECO level passed and each bad case failed; the project's
+  clock-tree check reads 73.3 ps of skew at SS (limit 80 ps).
+- The two levels come from two makes in the same build folder, which
+  continued route-14's to route-16's, not from one `make signoff` on an
+  empty folder. Release 1.0 is not made.
 
 The sign-offs below are of the RTL of aa33be5, at commits up to 8b403ea, and
 are kept as the reference for the flow and its checks:
@@ -55,8 +63,8 @@ are kept as the reference for the flow and its checks:
 - **`hagfish_home`, SIGNOFF PASS** from one `make signoff` on an empty
   build folder at commit 29f07a1 (runs/route-12): a whole `signoff run
   --record` with the lock check, recorded in `runs/signoff.csv` until
-  route-17's run of the RTL of a163817 replaced its `hagfish_home`
-  rows (the `hagfish_home_eco` rows are still kit-04's and route-13's), every own
+  route-17's and kit-05's runs of the RTL of a163817 replaced its rows,
+  every own
   check passing and each bad case failing on the same database, the
   hand-off views built and checked, and the layout picture. Its timing ECO
   routes only the nets it touched and their neighbours' nets, with every
@@ -67,18 +75,19 @@ are kept as the reference for the flow and its checks:
   +8.2 ps at SS, hold +2.1 ps at FF, no banned instance, and ports, pins,
   pin order, outline and logic as frozen. The project's clock-tree check
   failed there by a hair: 80.0 ps of skew at SS against its 80 ps limit
-  (sign-off read 65.9 ps), listed in `signoff/pending`. One `make signoff`
-  at 987620f ended both levels (runs/route-13, 4 h 49 min from an empty
-  folder) with SIGNOFF PASS for both, every figure equal, and the same
-  clock-skew miss. The early-leaf step of cefa7bb that answers it has not
-  run in a `make signoff`.
+  (sign-off read 65.9 ps). One `make signoff` at 987620f ended both levels
+  (runs/route-13, 4 h 49 min from an empty folder) with SIGNOFF PASS for
+  both, every figure equal, and the same clock-skew miss.
 
-Database freeze (RTL of aa33be5): the frozen routed database is the one
-`make final` builds at 29f07a1 (and from b81dd55 on to 8b403ea); a163817
-changes the RTL, so that database is no longer the one this commit builds. It keeps +52.9 ps of setup at SS (design review D12 aims at
-50 ps and asks for at least the update's cost) and +9.2 ps on the updated
-kit before the kit-update ECO (`scripts/kit_update_timing.tcl`, project's
-extraction), so the update costs it 43.7 ps. Route-08 to route-10 signed off
+Database freeze: the frozen routed database is route-17's `6_final.odb`
+(RTL of a163817, `make signoff` at 4a03d39 continuing route-16's build
+folder), on which the kit-update ECO of runs/kit-05 ran. It keeps +41.8 ps
+of setup at SS and +5.4 ps on the updated kit before the kit-update ECO
+(`scripts/kit_update_timing.tcl`, project's extraction), so the update
+costs it 36.4 ps: at least the update's cost, as design review D12 asks, but
+under the 50 ps it aims at. The earlier freeze, of the RTL of aa33be5, was
+the database that `make final` builds at 29f07a1 (and from b81dd55 on to
+8b403ea), with +52.9 ps at SS and an update cost of 43.7 ps. Route-08 to route-10 signed off
 the database of f053f16's flow (routing every net again in the timing ECO,
 +46.5 ps at SS); `ECO_ROUTE=all` on make's command line selects that mode,
 not run from b81dd55.
@@ -98,12 +107,11 @@ bd3cc4d and runs at commits up to 8b403ea, since a163817 changes their
 function. RTL changes need a reason from a report, a review or a failing
 test.
 
-The figures below come from route-12's sign-off run of the frozen level at
-commit 29f07a1, on the RTL of aa33be5, in `make signoff` from an empty build
-folder (runs/route-12), unless a row names another run. Bench, coverage and
-mutants ran in the same sign-off run on that RTL; on the RTL of a163817 the
-bench gives the same figures in its rows (`signoff run --only
-lock,design,bench` on the tree of e7a9062).
+The figures below come from route-17's sign-off run of the frozen level at
+commit 4a03d39, on the RTL of a163817, in `make signoff` continuing
+route-16's build folder (runs/route-17), unless a row names another run.
+Bench, coverage and mutants ran in the same sign-off run. Route-12's
+figures for the RTL of aa33be5 are in runs/route-12.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -113,40 +121,40 @@ lock,design,bench` on the tree of e7a9062).
 | line data in, out | at least 51.2 GB/s | 51.2, 51.2; with each line 3 cycles after its `EVICT`, 51.2, 51.2; forwards from the buffer, 51.2 out | bench `workload` |
 | request to first probe | at most 5 cycles | 4 | bench `latency` |
 | last response to forwarded line out | at most 7 cycles | 7 | bench `latency` |
-| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +52.9 ps (`u_wb_buffer.g_hit[1].group_data[31]` to `u_tracker.entry_slot[9][0]`) | route-12 sign-off |
-| hold at FF, 8 ps uncertainty | 0 ps | +0.8 ps (`dat_in_hdr[6]` to `u_wb_buffer.arrival_address[4]`; +19.4 ps at SS) | route-12 sign-off |
-| kit-update setup margin (design review D12) | at least the update's cost | +52.9 ps on the installed kit and +9.2 ps on the updated kit (project extraction), so the update costs 43.7 ps | `scripts/kit_update_timing.tcl`, route-12 |
-| clock latency, skew at SS | at most 350 ps, 80 ps | 296.7 ps, 63.6 ps; port skew 30.6 ps (limit 62.5) | route-12 sign-off |
-| clock slew at TT | at most 60 ps | 44.4 ps | route-12 sign-off |
-| slew, capacitance | at most 0.32 ns, 23.04 fF | 0 pins over; worst 0.300 ns and 14.9 fF at SS | route-12 sign-off |
-| utilization | 53% | 53.9% | route-12 sign-off |
-| routing | no overflow, no DRC | no global-route overflow, 0 router violations, 0 opens and shorts; 0 judged DRC markers in the 68 of 338 windows the deck ran (route-09 found 0 in two more draws of 68 on the database of f053f16's flow) | route-12 sign-off |
-| static IR drop | at most 2.5% per rail | 1.61% VDD, 2.32% VSS | route-12 sign-off |
-| power at the workload | | 77.2 mW, 53.8 mW of it in the macros | route-12 sign-off |
-| cells | about 50,000 planned | 67,972 at synthesis (frozen RTL, 64 entries), 62,979 without buffers and ties; 85,094 placed | route-12 sign-off |
-| coverage | 90% of lines and branches | 100% lines, 99.65% branches | route-12 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | route-12 sign-off |
+| setup at SS, 1.25 ns, 40 ps uncertainty, 5% derate | 0 ps, with 35 ps kept for the kit update (50 ps aimed) | +41.8 ps (`u_tracker.g_entry[59].evict_field` to `u_tracker.forward_slot[3]`) | route-17 sign-off |
+| hold at FF, 8 ps uncertainty | 0 ps | +2.6 ps (`u_wb_buffer.g_ingress[0].group_data[18]` to `u_wb_buffer.u_wb0.u_macro/wdata_in[18]`; +17.7 ps at SS) | route-17 sign-off |
+| kit-update setup margin (design review D12) | at least the update's cost | +41.8 ps on the installed kit and +5.4 ps on the updated kit (project extraction), so the update costs 36.4 ps | `scripts/kit_update_timing.tcl`, route-17 |
+| clock latency, skew at SS | at most 350 ps, 80 ps | 292.1 ps, 57.5 ps; port skew 19.6 ps (limit 62.5) | route-17 sign-off |
+| clock slew at TT | at most 60 ps | 41.1 ps | route-17 sign-off |
+| slew, capacitance | at most 0.32 ns, 23.04 fF | 0 pins over; worst 0.298 ns at SS and 16.2 fF at FF | route-17 sign-off |
+| utilization | 53% | 56.4% (the project's ECO check allows 5 points over) | route-17 sign-off |
+| routing | no overflow, no DRC | no global-route overflow (route-15), 0 router violations, 0 opens and shorts; 0 judged DRC markers in the 68 of 338 windows of the deck's default draw | route-17 sign-off |
+| static IR drop | at most 2.5% per rail | 1.69% VDD, 2.00% VSS | route-17 sign-off |
+| power at the workload | | 79.2 mW, 53.8 mW of it in the macros | route-17 sign-off |
+| cells | about 50,000 planned | 73,090 at synthesis (RTL of a163817, 64 entries), 67,882 without buffers and ties; 90,888 placed | route-17 sign-off |
+| coverage | 90% of lines and branches | 100% lines, 99.68% branches | route-17 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | route-17 sign-off |
 
-The kit-update ECO's figures (runs/kit-04, `make signoff_eco` at 29f07a1 on
-route-12's frozen database; sign-off on the updated kit unless a row names
-the project's scripts):
+The kit-update ECO's figures (runs/kit-05, `make signoff_eco` at 318b3aa on
+route-17's frozen database; sign-off on the updated kit unless a row names
+the project's scripts; kit-04's, of the RTL of aa33be5, are in runs/kit-04):
 
-| target | limit | frozen (route-12) | ECO (kit-04) |
+| target | limit | frozen (route-17) | ECO (kit-05) |
 |---|---|---|---|
-| banned instances | none | 14 | 0 |
-| setup at SS, WNS and TNS | 0 ps | +52.9 ps, 0 (installed kit); +9.2 ps on the updated kit before the ECO (project's extraction) | +8.2 ps, 0 |
-| hold at FF, WNS and TNS | 0 ps | +0.8 ps, 0 | +2.1 ps, 0 (+23.6 ps at SS) |
-| clock latency, skew at SS (sign-off) | 350 ps, 80 ps | 296.7 ps, 63.6 ps | 302.6 ps, 65.9 ps |
-| clock insertion, skew at SS (`scripts/check_clock_tree.tcl`) | 350 ps, 80 ps | 324.8 ps, 77.7 ps | 332.7 ps, **80.0 ps (fails)** |
-| clock slew at TT | 60 ps | 44.4 ps | 53.8 ps |
-| slew, capacitance, worst over the corners | 0.32 ns, 23.04 fF | 0.300 ns, 15.3 fF | 0.288 ns, 16.1 fF |
-| static IR drop | 2.5% per rail | 1.61% VDD, 2.32% VSS | 1.62% VDD, 2.37% VSS |
-| power at the workload | | 77.2 mW | 77.5 mW |
-| instances in place (project's check) | at least 90% | | 89,449 of 89,451 (100.0%); 2 moved or gone |
-| SLVT share, utilization | at most 32%, 53% | 10.1%, 53.9% | 10.0%, 53.9% |
-| cells placed, cell area | | 85,094, 13,899 um2 | 85,193, 13,907 um2 |
-| wire, vias | no DRC | 649,347 um, 916,463; 0 router violations, 0 judged markers | 649,451 um, 927,086; 0, 0 |
-| nets routed again | | | 2,102 in round 1, 630 in round 2, every held wire unchanged |
+| banned instances | none | 36 | 0 |
+| setup at SS, WNS and TNS | 0 ps | +41.8 ps, 0 (installed kit); +5.4 ps on the updated kit before the ECO (project's extraction) | +14.0 ps, 0 |
+| hold at FF, WNS and TNS | 0 ps | +2.6 ps, 0 | +3.6 ps, 0 (+18.3 ps at SS) |
+| clock latency, skew at SS (sign-off) | 350 ps, 80 ps | 292.1 ps, 57.5 ps | 299.1 ps, 58.5 ps |
+| clock insertion, skew at SS (`scripts/check_clock_tree.tcl`) | 350 ps, 80 ps | 322.0 ps, 72.5 ps | 328.3 ps, 73.3 ps |
+| clock slew at TT | 60 ps | 41.1 ps | 40.4 ps |
+| slew, capacitance, worst over the corners | 0.32 ns, 23.04 fF | 0.298 ns, 16.2 fF | 0.287 ns, 17.0 fF |
+| static IR drop | 2.5% per rail | 1.69% VDD, 2.00% VSS | 1.71% VDD, 2.01% VSS |
+| power at the workload | | 79.2 mW | 79.4 mW |
+| instances in place (project's check) | at least 90% | | 95,243 of 95,245 (100.0%); 2 moved or gone |
+| SLVT share, utilization | at most 32%, 53% | 10.8%, 56.4% | 10.7%, 56.4% |
+| cells placed, cell area | | 90,888, 14,713 um2 | 90,967, 14,719 um2 |
+| wire, vias | no DRC | 702,681 um, 995,355; 0 router violations, 0 judged markers | 702,450 um, 1,002,457; 0, 0 |
+| nets routed again | | | 1,275 in round 1, 937 in round 2, every held wire unchanged; the pin-short fix found none |
 
 Closed and open
 ---------------
@@ -157,7 +165,16 @@ Closed:
   (runs/route-17, `make signoff` at 4a03d39 continuing route-16's build
   folder), after the timing ECO's setup repair without clones or new
   buffers (d0ee8c0) and the pin-short stage (4a03d39). Its hand-off views
-  were being built when this README was written.
+  were built and checked (each model within 0.4 ps of full timing on the
+  checked ports), and its layout picture is runs/pictures/route-17.png.
+- Sign-off of the kit-update ECO level of the RTL of a163817: SIGNOFF PASS
+  of `hagfish_home_eco` with the lock check on route-17's frozen database
+  (runs/kit-05, `make signoff_eco` at 318b3aa), no banned instance, 100.0%
+  of instances in place, every own target of the level passing and each
+  bad case failing, the clock-tree check among them (73.3 ps of skew at SS),
+  its hand-off views (each model within 0.4 ps of full timing on the
+  checked ports) and its picture. Its routing ends with the
+  pin-short fix (318b3aa), which found no wire there.
 - Specification, interface and integration notes, and the design review
   table (D1 to D27) with a covering test or run for each finding.
 - Message and pipeline models (`make model`, outside CI).
@@ -190,8 +207,9 @@ Closed:
   every earlier attempt to keep wires. On route-08 it routed the cut-spacing fix's net in 8
   seconds and gave 86,630 held wires back unchanged
   (`scripts/check_held_wires.tcl` passed), and it routed the kit-update ECO.
-- Hand-off views (`make handoff`) of the frozen database (route-12) and of
-  the ECO database (kit-04), both of the RTL of aa33be5: GDS, abstract, netlists, SPEF, SDC per mode, and
+- Hand-off views (`make handoff`) of the frozen database and of the ECO
+  database, for the RTL of a163817 (route-17, kit-05) and of aa33be5
+  (route-12, kit-04): GDS, abstract, netlists, SPEF, SDC per mode, and
   late and early timing models at SS, TT and FF, each model within 0.6 ps of
   full timing on the checked ports.
 - Kit-update scripts: the kit copy only inside the build folder, a check of
@@ -201,17 +219,18 @@ Closed:
 - Kit-update ECO of the RTL of aa33be5: SIGNOFF PASS of `hagfish_home_eco`
   on route-12's frozen database (runs/kit-04), with no banned instance, 100.0% of instances in
   place and every other own target of the ECO and its bad cases passing;
-  only the clock-skew figure of the project's clock-tree check misses (Open).
+  only the clock-skew figure of the project's clock-tree check missed there
+  (80.0 ps at SS against 80 ps; sign-off's clocks check read 65.9 ps). On
+  kit-05's database, of the RTL of a163817, the same check reads 73.3 ps.
 - The planned size corrected in the specification (Units, Size), and the
   insertion delay defined there by sign-off's figure (Clocking).
 
-Open (also listed in `signoff/pending` where a check judges it):
-- Kit-update ECO of the RTL of a163817: no finished run (runs/route-17
-  ends with `make signoff` in it). Its routing has no pin-short stage of its
-  own; its sign-off's lvs and routing checks judge it. The stage that fixed
-  route-08's cut-spacing marker lists no place for the new layout
-  (`flow/cut_fix_points.txt`; the old place applies at commits up to
-  8b403ea), and route-17's drc found no judged marker in its default draw.
+Open (no check of `signoff` or of the project fails on these, so
+`signoff/pending` is empty at this commit):
+- The stage that fixed route-08's cut-spacing marker lists no place for the
+  layout of the RTL of a163817 (`flow/cut_fix_points.txt`; the old place
+  applies at commits up to 8b403ea); route-17's and kit-05's drc found no
+  judged marker in their default draws, and no other draw has run on them.
 - The pin-short stage (`flow/pin_short.tcl`) takes the router's patches as
   squares of 23 database units round their point, and wires of nets with a
   non-default rule at the layer's default width, so it can miss a short
@@ -219,24 +238,26 @@ Open (also listed in `signoff/pending` where a check judges it):
 - The timing ECO's routing left 2 violations against the same two held nets
   (`clknet_leaf_21_clk_home_regs`, `u_wb_buffer.u_wb0.read_data[19]`) in
   its first attempt on route-16 and route-17, so each ECO takes a second
-  attempt of about 50 minutes.
+  attempt of about 50 minutes. The kit-update ECO's second round on kit-05
+  also took a second attempt (17 minutes), after the first had kept one to
+  five violations against the held net `_024390_` to the router's last
+  (57th) iteration.
+- `make signoff` does not run the hand-off model check's bad cases (`make
+  handoff_check_case`); they ran by hand on route-17's and kit-05's views.
 - Release 1.0 is not made. It needs one `make signoff` that ends both levels
   of this RTL with SIGNOFF PASS and every own check passing.
-- The kit-update ECO of the RTL of aa33be5 missed the project's clock-skew
-  target by a hair: 80.0 ps at SS on the raised RC
-  (`scripts/check_clock_tree.tcl`, latest less earliest arrival over all
-  17,157 sinks; 77.7 ps on the frozen database), against 80 ps; sign-off's
-  clocks check passed with 65.9 ps. Listed in `signoff/pending`
-  (`eco_clock_skew`; runs/kit-04, runs/route-13). From commit cefa7bb,
-  before each round, `flow/eco_skew.tcl` gives each leaf clock buffer whose
-  sink lies more than 78 ps ahead of the latest sink a slower flavour of the
-  same cell. Applied to kit-04's ECO database, its one swap (a `BUFx12f`
-  from SLVT to LVT) gave 77.9 ps at SS, TT and FF unchanged; no `make
-  signoff` has run with it.
+- The early-leaf step of the kit-update ECO (`flow/eco_skew.tcl`, from
+  cefa7bb) gives each leaf clock buffer whose sink lies more than 78 ps ahead
+  of the latest sink a slower flavour of the same cell. It was written for
+  kit-04's miss on the RTL of aa33be5 (80.0 ps at SS against the project's
+  80 ps); applied to kit-04's ECO database, its one swap gave 77.9 ps. In
+  kit-05, the only `make` that has run it, the skew stayed below 78 ps (73.6
+  and 73.5 ps before the rounds) and it swapped nothing, so no make has seen
+  it act.
 - On route-11's machine kind the frozen level alone took 5 h 5 min to GDS
   (first detailed routing 2 h 51 min), so one `make signoff` of both levels
   takes longer than a working session there.
-- Hold at FF keeps 0.8 ps on route-12 and 2.6 ps on route-17. Tool notes for this kit report hold inside a block
+- Hold at FF keeps 0.8 ps on route-12, 2.6 ps on route-17 and 3.6 ps on kit-05. Tool notes for this kit report hold inside a block
   4 to 6 ps worse in flat timing at a top than alone, so the chip's timing
   must confirm it (doc/integration.rst).
 - The deck judges a fifth of the die's windows in each run. On the database
@@ -257,7 +278,7 @@ Open (also listed in `signoff/pending` where a check judges it):
   Other streams were not measured.
 - `tb/pending` is not kept, because `signoff` takes one pending list (it stops
   with "there are two lists of open items"); `signoff/pending` holds every
-  open item.
+  open item that a check judges.
 
 Known weaknesses of the testbench:
 - The finish-order check compares entries only within three classes whose
@@ -308,15 +329,19 @@ samples), a flop cut from its clock, a leaf driver weakened to a hold cell
 signal wire on M8 and 3,000 um2 of added buffers (the floorplan check, which
 CI also runs on a pin moved to the wrong edge), an installed Liberty file
 with one update mark, an ECO database with an SLVT flop, with 15% of its
-instances moved, with 46.4% SLVT and at 62.9% utilization, and timing models
-with a clock-to-output arc 60 ps late or an early arc 20 ps late, and an ECO
+instances moved, with 46.4% SLVT and at 62.9% utilization, and an ECO
 routing with a kept wire lost, one left held and a touched net unrouted (the
 held wires' check, seen to fail on each on the flow's `gcd`, runs/route-06).
+The hand-off model check's bad cases, timing models with a clock-to-output
+arc 60 ps late or an early arc 20 ps late, run with `make
+handoff_check_case`, which `make signoff` does not call (Open); on the views
+of route-17 and kit-05 they ran by hand after it, and each was rejected
+(runs/kit-05).
 On route-12 the checks of the frozen level passed in `make signoff` and
 each bad case failed, the held wires' check among them (79,065 kept wires
 unchanged, 6,723 nets routed). The ECO level's checks ran in `make
-signoff_eco` (runs/kit-04): all passed and each bad case failed, except the
-clock-tree check's skew at SS (Open). The clock-tree check also prints the worst sink slew
+signoff_eco`: on kit-05 all passed and each bad case failed; on kit-04 all
+but the clock-tree check's skew at SS, 80.0 ps against 80 ps. The clock-tree check also prints the worst sink slew
 and the widest leaf and gate, and judges the slew at TT. The design is flat,
 so its timing is the `signoff` command's own.
 
@@ -334,13 +359,15 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make test` | `signoff run signoff/hagfish_home.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in `build/hagfish_home`, each stage from the one before (`NUM_CORES`, 12 by default, and `ROUTE_CORES`, 14, for detailed routing, at which runs repeat); `make route` includes the timing ECO |
 | `make eco` | the timing ECO alone: the router's database extracted, edited, routed again (only the touched nets and their neighbours' nets, every other net held as a special net; `ECO_ROUTE=all` routes every net again within its guides, as up to route-10), and extracted again, each in its own session; `make route` then adds the pin-short fix (`flow/pin_short.tcl`) and the cut-spacing fix of the places in `flow/cut_fix_points.txt` |
-| `make kit_copy`, `make kit_eco` | the updated kit as a copy under `build/`, and the kit-update ECO on a copy of the frozen routed database, in two rounds with every untouched net held, to GDS, in `build/hagfish_home_eco` |
+| `make kit_copy`, `make kit_eco` | the updated kit as a copy under `build/`, and the kit-update ECO on a copy of the frozen routed database, in two rounds with every untouched net held and the pin-short fix after the second, to GDS, in `build/hagfish_home_eco` |
 | `make handoff` | the hand-off views of the frozen database in `build/handoff/base` (`HANDOFF_LEVEL=eco` and its variables for the ECO database), and the check of each timing model against full timing |
 | `make signoff` | both levels, one after the other: the flow to GDS and the kit-update ECO, a whole sign-off run with `--record` for each, the own checks with their bad cases, the bump feed points, the kit-update timing and the hand-off views (`make signoff_frozen` and `make signoff_eco` run one level) |
 | `make unit_picture` | the placement picture with the main units in their own colours |
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+24 minutes 46 seconds from commit 318b3aa at low priority beside kit-05's
+sign-off run, in
 23 minutes 57 seconds from commit cf927cc at low priority beside route-17's
 hand-off views and kit-update ECO, in
 22 minutes 8 seconds from commit d0ee8c0 at low priority beside route-17's

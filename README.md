@@ -366,6 +366,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+23 minutes 38 seconds from commit accb79d at low priority with no flow run
+beside it, in
 24 minutes 46 seconds from commit 318b3aa at low priority beside kit-05's
 sign-off run, in
 23 minutes 57 seconds from commit cf927cc at low priority beside route-17's

@@ -26,9 +26,11 @@ HANDOFF_COMPARE = $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/check/compare_%.txt)
 .PHONY: handoff handoff_views handoff_check handoff_check_case
 
 # Every openroad and sta session here loads the whole block, so they run one at a time.
+# The bad models (handoff_check_case) run with every level's views, so that
+# make signoff sees the model check reject them on the same views it passed.
 handoff:
 	$(MAKE) --no-print-directory -j1 handoff_views
-	$(MAKE) --no-print-directory -j1 -k handoff_check
+	$(MAKE) --no-print-directory -j1 -k handoff_check handoff_check_case
 
 handoff_views: $(HANDOFF_VIEWS)
 

@@ -242,8 +242,6 @@ Open (no check of `signoff` or of the project fails on these, so
   also took a second attempt (17 minutes), after the first had kept one to
   five violations against the held net `_024390_` to the router's last
   (57th) iteration.
-- `make signoff` does not run the hand-off model check's bad cases (`make
-  handoff_check_case`); they ran by hand on route-17's and kit-05's views.
 - Release 1.0 is not made. It needs one `make signoff` that ends both levels
   of this RTL with SIGNOFF PASS and every own check passing.
 - The early-leaf step of the kit-update ECO (`flow/eco_skew.tcl`, from
@@ -333,10 +331,11 @@ instances moved, with 46.4% SLVT and at 62.9% utilization, and an ECO
 routing with a kept wire lost, one left held and a touched net unrouted (the
 held wires' check, seen to fail on each on the flow's `gcd`, runs/route-06).
 The hand-off model check's bad cases, timing models with a clock-to-output
-arc 60 ps late or an early arc 20 ps late, run with `make
-handoff_check_case`, which `make signoff` does not call (Open); on the views
-of route-17 and kit-05 they ran by hand after it, and each was rejected
-(runs/kit-05).
+arc 60 ps late or an early arc 20 ps late (`make handoff_check_case`), run
+inside `make handoff` from commit f56a33b; before it `make signoff` did not
+call them, and on the views of route-17 and kit-05 they ran by hand after
+it, each rejected (runs/kit-05). `make handoff` at f56a33b on route-17's views
+rejected both again; no `make signoff` has run since.
 On route-12 the checks of the frozen level passed in `make signoff` and
 each bad case failed, the held wires' check among them (79,065 kept wires
 unchanged, 6,723 nets routed). The ECO level's checks ran in `make

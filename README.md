@@ -365,6 +365,8 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+20 minutes 35 seconds from commit e92e348 at low priority with no flow run
+beside it, in
 23 minutes 38 seconds from commit accb79d at low priority with no flow run
 beside it, in
 24 minutes 46 seconds from commit 318b3aa at low priority beside kit-05's

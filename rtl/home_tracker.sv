@@ -241,6 +241,12 @@ module home_tracker #(
   logic         read_forward_return;
   logic         read_search_return;
   logic         read_completion_return;
+  logic         done_return;              // done queue head taken in the previous cycle
+  logic [6:0]   done_return_entry;
+  logic         done_return_drain;
+  logic [39:0]  done_return_address;
+  logic [7:0]   done_return_core;
+  logic [7:0]   done_return_tag;
   logic         read_restart_return;
   logic [N-1:0] release_onehot;
 
@@ -248,7 +254,7 @@ module home_tracker #(
   assign read_search_return     = read_valid & (read_user == USER_SEARCH);
   assign read_completion_return = read_valid & (read_user == USER_COMPLETION);
   assign read_restart_return    = read_valid & (read_user == USER_RESTART);
-  assign release_onehot         = (decode(read_entry) & {N{read_completion_return}}) | (decode(done_entry) & {N{done_pop}});
+  assign release_onehot         = (decode(read_entry) & {N{read_completion_return}}) | (decode(done_return_entry) & {N{done_return}});
 
   // STAGE 1: MATCH AND ALLOCATE
   logic         request_config;
@@ -307,7 +313,7 @@ module home_tracker #(
   // probe ports that the new enables turn off are not waited for.
   // Such an entry can still have a completion in the payload read, which reaches its queue after the idle check. The
   // CONFIG waits for it and for stage 2 to push, because its credit load would otherwise also count the credits they take.
-  assign tracker_settled = ~|(entry_valid & ~(entry_timed_out & entry_completed)) & ~read_completion_return & ~push_valid;
+  assign tracker_settled = ~|(entry_valid & ~(entry_timed_out & entry_completed)) & ~read_completion_return & ~done_return & ~push_valid;
   assign probes_settled  = &(probe_idle | ~request_address[3:0]);
 
   // A tail that is released in this same cycle has already read its empty link, so the new request starts at once instead of linking.
@@ -556,13 +562,15 @@ module home_tracker #(
   logic [N-1:0] restart_grant_onehot;
 
   // EVICT searches wait on the drain space of the previous cycle, which keeps the buffer's counter out of this path. The result checks the space again, so a stale value only costs a retry or a cycle.
+  // A place that a wait-row claim takes still counts as space, because a search hit goes ahead of a claim. Claims can
+  // fill every place that frees for as long as lines keep arriving, and would otherwise hold such a search off.
   logic         drain_space_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_space_seen <= 1'b1;
     end else begin
-      drain_space_seen <= drain_space;
+      drain_space_seen <= drain_space | claim_valid;
     end
   end
 
@@ -668,7 +676,7 @@ module home_tracker #(
   logic         want_restart;
   logic         restart_first;
 
-  assign want_completion  = any_completion & completion_space;
+  assign want_completion  = any_completion & completion_space & ~done_member;
   assign want_restart     = any_restart & ~restart_valid & ~read_restart_return & ~queue_write;
   assign grant_forward    = any_forward & forward_empty & ~read_forward_return;
   assign grant_fast       = ~grant_forward & fast_search_valid;
@@ -795,18 +803,38 @@ module home_tracker #(
   assign forward_unique  = payload_opcode != OP_READ_SHARED;
 
   // COMPLETION PUSH
-  // The done queue pushes in any cycle of its stamp without a payload completion return. Both check the same space,
-  // which leaves room for a done push and a payload return one cycle apart.
-  assign done_pop        = done_member & ~read_completion_return & completion_space;
-  assign completion_push = read_completion_return | done_pop;
+  // The done queue's head is registered when it is taken, so it reaches the completion queue one cycle later, as a
+  // payload read does. A taken head and a payload grant are never in the same cycle, and the head of the stamp being
+  // served goes first, so alternating kinds keep one completion a cycle.
+
+  assign done_pop        = done_member & completion_space;
+  assign completion_push = read_completion_return | done_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_return <= 1'b0;
+    end else begin
+      done_return <= done_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_pop) begin
+      done_return_entry   <= done_entry;
+      done_return_drain   <= done_drain;
+      done_return_address <= done_address;
+      done_return_core    <= done_core;
+      done_return_tag     <= done_tag;
+    end
+  end
 
   always_comb begin
     completion_source = SOURCE_NONE;
-    if (done_pop) begin
-      completion_core    = done_core;
-      completion_tag     = done_tag;
-      completion_address = done_address;
-      if (done_drain) begin
+    if (done_return) begin
+      completion_core    = done_return_core;
+      completion_tag     = done_return_tag;
+      completion_address = done_return_address;
+      if (done_return_drain) begin
         completion_status = STATUS_WB_DONE;
       end else begin
         completion_status = STATUS_OK;

@@ -3130,6 +3130,119 @@ module hagfish_home_tb;
       score.fail($sformatf("starve: %0d stream completions in 2000 cycles, goal one per cycle", window_completions));
   endtask
 
+  // EVICTIONS IN A STREAM OF READS
+  // The directory offers one request per cycle, an EVICT and a READ_UNIQUE in turn, 3000 in all. Each EVICT comes
+  // from the next cluster in turn with fewer than two evictions outstanding, and its line follows the take by a fixed
+  // number of cycles. The reads name no owner and no sharer, so each completes from memory at once. When every
+  // cluster already has two evictions outstanding, a read goes in the place of the EVICT, so the stream keeps its rate.
+  // A request is built two edges before it is offered, so the outstanding counts it sees are one cycle old.
+  task automatic test_evict_stream();
+    int delays [4] = '{0, 5, 9, 14};
+    max_cycles = 30000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 1;
+    foreach (delays[i]) evict_stream(delays[i]);
+  endtask
+
+  task automatic evict_stream(int delay);
+    localparam int WAIT_LIMIT = 64;   // cycles from the take of an EVICT to its WB_DONE
+    home_txn stream [$];
+    home_txn evicts [$];
+    home_txn reads [$];
+    home_txn outstanding [64][$];
+    int      turn;
+    int      span;
+    int      done;
+    int      longest;
+    int      total;
+    int      over;
+    int      lines_off;
+    int      missing;
+    fresh_home();
+    turn = 0;
+
+    // STREAM
+    for (int i = 0; i < 3000; i++) begin
+      home_txn t;
+      int      cluster;
+      int      at;
+      while (dir.queue.size() > 1) @(cycle_event);
+      at = cycle + 2;
+      cluster = -1;
+      for (int k = 0; k < 64 && cluster < 0 && i % 2 == 0; k++) begin
+        int c;
+        int held;
+        c = (turn + k) % 64;
+        held = 0;
+        foreach (outstanding[c][j]) if (!outstanding[c][j].cpl_seen) held++;
+        if (held < 2) cluster = c;
+      end
+      if (cluster >= 0) begin
+        home_line line;
+        line = new_line(fresh_addr(), 6'(cluster));
+        t = evict(line);
+        // line_delay 0 would put the line one edge after the take, so the line is offered with its EVICT instead
+        if (delay == 0) send_line(line, at);
+        else t.line_delay = delay;
+        outstanding[cluster].push_back(t);
+        evicts.push_back(t);
+        turn = (cluster + 1) % 64;
+      end else begin
+        t = request(READ_UNIQUE, fresh_addr(), 8'(i));
+        reads.push_back(t);
+      end
+      send(t, at);
+      stream.push_back(t);
+      @(cycle_event);
+    end
+    while (stream[$].req_edge < 0) @(cycle_event);
+    settle();
+
+    // EVICT TO WB_DONE
+    done = 0;
+    longest = 0;
+    total = 0;
+    over = 0;
+    lines_off = 0;
+    foreach (evicts[i]) begin
+      home_txn e;
+      int      cycles;
+      e = evicts[i];
+      if (e.line == null || e.line.sent_edge - e.req_edge != delay) lines_off++;
+      if (!e.cpl_seen || e.cpl_status != home_ref_model::WB_DONE) begin
+        over++;
+        if (over <= 8)
+          score.fail($sformatf("evict stream, lines %0d cycles after their EVICT: %s taken at edge %0d has no WB_DONE",
+                               delay, e.describe(), e.req_edge));
+        continue;
+      end
+      cycles = e.cpl_edge - e.req_edge;
+      done++;
+      total += cycles;
+      if (cycles > longest) longest = cycles;
+      if (cycles > WAIT_LIMIT) begin
+        over++;
+        if (over <= 8)
+          score.fail($sformatf("evict stream, lines %0d cycles after their EVICT: %s taken at edge %0d waited %0d cycles for WB_DONE, limit %0d",
+                               delay, e.describe(), e.req_edge, cycles, WAIT_LIMIT));
+      end
+    end
+    span = stream[$].req_edge - stream[0].req_edge + 1;
+    $display("evict stream, lines %0d cycles after their EVICT: %0d EVICTs, WB_DONE at most %0d and on average %0.1f cycles after the take, %0d over %0d; %0d requests in %0d cycles, %0.3f per cycle; %0d lines off the offset",
+             delay, evicts.size(), longest, done == 0 ? 0.0 : real'(total) / done, over, WAIT_LIMIT, stream.size(), span,
+             real'(stream.size()) / span, lines_off);
+
+    // RATE AND READS
+    if (span > 3100)
+      score.fail($sformatf("evict stream, lines %0d cycles after their EVICT: %0d requests took %0d cycles to be taken, limit 3100",
+                           delay, stream.size(), span));
+    missing = 0;
+    foreach (reads[i]) if (!reads[i].cpl_seen) missing++;
+    if (missing != 0)
+      score.fail($sformatf("evict stream, lines %0d cycles after their EVICT: %0d of %0d reads did not complete", delay,
+                           missing, reads.size()));
+  endtask
+
   // OLD OWNER'S EVICT AFTER A UNIQUE FORWARD
   // Cluster 1 owns X dirty and has evicted it. Its line (version 1) is in the buffer while its EVICT is still on
   // the way, and a READ_UNIQUE from cluster 59 names it as owner, so cluster 1 answers FWD_EVICTED and home
@@ -3316,6 +3429,7 @@ module hagfish_home_tb;
       "order":      test_order();
       "starve":     test_starve();
       "handover":   test_handover();
+      "evict_stream": test_evict_stream();
       default:      score.fail($sformatf("unknown test %s", name));
     endcase
   endtask

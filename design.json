@@ -14,6 +14,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,starve,evict_stream",
+      "+test=slow_drain",
       "+test=same_line",
       "+test=evict_race",
       "+test=ecc",

@@ -775,10 +775,9 @@ payload lines at 800 MHz that is 51.2 GB/s each way. The line rate must hold
 whatever the order of an ``EVICT`` and its line, including when every line
 arrives up to 9 cycles after its ``EVICT`` is taken, and it must hold
 for lines forwarded from the buffer as well as for drains. The design holds it
-for lines up to 14 cycles after their ``EVICT``. Later lines are still drained,
-but below the required rate: in a stream of one ``EVICT`` a cycle with every
-credit returned after 2 cycles, from the 750th ``EVICT`` on, 45.2 GB/s at 15
-cycles, 46.7 at 20 and 48.1 at 30 with 64 entries (run rtl-03).
+at every lag measured, from 9 to 40 cycles after the ``EVICT``, in a stream of one
+``EVICT`` a cycle with every credit returned after 2 cycles, from the 750th
+``EVICT`` on, with 64 and 128 entries (run rtl-04).
 
 The testbench measures this in four phases, with neighbours that return
 credits 2 cycles after a transfer:

@@ -538,3 +538,13 @@ global-route overflow, DRC is the detailed router's count.
      - 0 (round 1 in attempt 1, round 2 in attempt 2; pin-short fix found none)
      - 14,719 (sign-off)
      - :doc:`kit-05-new-rtl-eco`
+   * - rtl-04 EVICTs among reads and behind slow drains
+     - a163817, 51e4dc1
+     - bench tests evict_stream and slow_drain, standalone line-rate testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`rtl-04-evict-stream`

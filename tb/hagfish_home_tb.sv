@@ -3243,6 +3243,104 @@ module hagfish_home_tb;
                            missing, reads.size()));
   endtask
 
+  // LATE LINES BEHIND SLOW DRAINS
+  // The directory offers 2,000 EVICTs to distinct lines as fast as home takes them, each from the next cluster in
+  // turn with fewer than two evictions outstanding, and each line follows the take by a fixed lag of 14 to 30
+  // cycles. The drain neighbour returns each credit 15 to 17 cycles after its transfer, so the drain queue stays full
+  // and the tracker fills with EVICTs. The wait rows then overflow, and an EVICT that cannot park must search again
+  // when its line arrives, between claims from the wait rows that take every drain place that frees.
+  task automatic test_slow_drain();
+    int lags [4]   = '{14, 15, 16, 30};
+    int delays [4] = '{15, 16, 17, 16};
+    max_cycles = 40000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 1;
+    foreach (lags[i]) slow_drain(lags[i], delays[i]);
+  endtask
+
+  task automatic slow_drain(int lag, int credit_delay);
+    // With 64 EVICTs ahead of it and eight drains per 19 cycles, an EVICT waits about 150 cycles. The limit leaves
+    // room for the uneven service of the design, whose longest wait here is about 700 cycles.
+    localparam int WAIT_LIMIT = 1200;   // cycles from the take of an EVICT to its WB_DONE
+    home_txn evicts [$];
+    home_txn outstanding [64][$];
+    int      turn;
+    int      span;
+    int      done;
+    int      longest;
+    int      total;
+    int      over;
+    int      lines_off;
+    fresh_home();
+    drain_sink.delay = credit_delay;
+    turn = 0;
+
+    // STREAM
+    for (int i = 0; i < 2000; i++) begin
+      home_txn  t;
+      home_line line;
+      int       cluster;
+      cluster = -1;
+      while (cluster < 0) begin
+        while (dir.queue.size() > 1) @(cycle_event);
+        for (int k = 0; k < 64 && cluster < 0; k++) begin
+          int c;
+          int held;
+          c = (turn + k) % 64;
+          held = 0;
+          foreach (outstanding[c][j]) if (!outstanding[c][j].cpl_seen) held++;
+          if (held < 2) cluster = c;
+        end
+        if (cluster < 0) @(cycle_event);
+      end
+      line = new_line(fresh_addr(), 6'(cluster));
+      t = evict(line);
+      t.line_delay = lag;
+      outstanding[cluster].push_back(t);
+      evicts.push_back(t);
+      turn = (cluster + 1) % 64;
+      send(t, cycle + 2);
+      @(cycle_event);
+    end
+    while (evicts[$].req_edge < 0) @(cycle_event);
+    settle(8000);
+    drain_sink.delay = 2;
+
+    // EVICT TO WB_DONE
+    done = 0;
+    longest = 0;
+    total = 0;
+    over = 0;
+    lines_off = 0;
+    foreach (evicts[i]) begin
+      home_txn e;
+      int      cycles;
+      e = evicts[i];
+      if (e.line == null || e.line.sent_edge - e.req_edge != lag) lines_off++;
+      if (!e.cpl_seen || e.cpl_status != home_ref_model::WB_DONE) begin
+        over++;
+        if (over <= 8)
+          score.fail($sformatf("slow drain, lines %0d cycles late, credits back after %0d: %s taken at edge %0d has no WB_DONE",
+                               lag, credit_delay, e.describe(), e.req_edge));
+        continue;
+      end
+      cycles = e.cpl_edge - e.req_edge;
+      done++;
+      total += cycles;
+      if (cycles > longest) longest = cycles;
+      if (cycles > WAIT_LIMIT) begin
+        over++;
+        if (over <= 8)
+          score.fail($sformatf("slow drain, lines %0d cycles late, credits back after %0d: %s taken at edge %0d waited %0d cycles for WB_DONE, limit %0d",
+                               lag, credit_delay, e.describe(), e.req_edge, cycles, WAIT_LIMIT));
+      end
+    end
+    span = evicts[$].req_edge - evicts[0].req_edge + 1;
+    $display("slow drain, lines %0d cycles late, credits back after %0d: %0d EVICTs, WB_DONE at most %0d and on average %0.1f cycles after the take, %0d over %0d; taken in %0d cycles, %0.3f per cycle; %0d lines off the lag",
+             lag, credit_delay, evicts.size(), longest, done == 0 ? 0.0 : real'(total) / done, over, WAIT_LIMIT, span,
+             real'(evicts.size()) / span, lines_off);
+  endtask
+
   // OLD OWNER'S EVICT AFTER A UNIQUE FORWARD
   // Cluster 1 owns X dirty and has evicted it. Its line (version 1) is in the buffer while its EVICT is still on
   // the way, and a READ_UNIQUE from cluster 59 names it as owner, so cluster 1 answers FWD_EVICTED and home
@@ -3430,6 +3528,7 @@ module hagfish_home_tb;
       "starve":     test_starve();
       "handover":   test_handover();
       "evict_stream": test_evict_stream();
+      "slow_drain":   test_slow_drain();
       default:      score.fail($sformatf("unknown test %s", name));
     endcase
   endtask

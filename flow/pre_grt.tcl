@@ -16,6 +16,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # congestion iterations (runs/route-14); 0.45 and 0.35 routed with none.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
+
+# Clock nets have only M5 and M6. With the RTL of 51e4dc1 global routing kept an
+# overflow of 49 there after 30 congestion iterations, at most 2 a gcell edge and
+# every edge on a clock-gate root or trunk net (runs/route-18), while the two
+# layers carried 23% and 19% of their resources. 0.15 in place of the
+# platform's 0.25 gives those nets the tracks back.
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
 create_ndr -name clock_trunk -spacing {M5 *2 M6 *2}
 
 set block [ord::get_db_block]

@@ -14,11 +14,10 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,starve,evict_stream",
-      "+test=slow_drain",
       "+test=same_line",
       "+test=evict_race",
       "+test=ecc",
-      "+test=credits,order",
+      "+test=credits,order,slow_drain",
       "+test=timeout,stray",
       "+test=config",
       "+test=reset",

@@ -226,17 +226,22 @@ the ingress register or the key being parked. With the rows full, the ``EVICT``
 falls back to the hash match, payload read and search. A line that follows its
 ``EVICT`` by up to 9 cycles therefore costs no payload read and one search.
 Claims and search hits share the drain queue input and take turns when both
-are there, and a hit that lost once goes first on its next try. Claims and
-re-searches go round the rows and entries from the last one granted, so that
-no ``EVICT`` waits behind newer ones.
+are there, and a hit that lost once goes first on its next try. A re-search
+of an ``EVICT`` waits while the drain queue was full in the previous cycle, and
+a place that a claim takes counts as free for it, since its hit can go ahead
+of the claim. Claims and re-searches go round the rows and entries from the last
+one granted, so that no ``EVICT`` waits behind newer ones.
 
 Completions leave in finish order. Each entry takes an eight-bit finish stamp
 in the cycle it becomes a completion candidate, and each line that leaves the
 buffer stamps its done-queue place the same way. One stamp is served at a time,
 the lowest entry first within it, and the done queue's head only when its
-stamp is served. At most every entry and the 4 done-queue places hold a stamp at
-once (132 with 128 entries), so eight bits never wrap onto a waiting stamp. A
-unique forward from the
+stamp is served. Within a stamp the done queue's head goes ahead of the
+payload read. The head is registered when it is taken and reaches the
+completion queue one cycle later, as a payload read does, so the two never
+meet and completions of both kinds in turn leave at one a cycle. At most every
+entry and the 4 done-queue places hold a stamp at once (132 with 128 entries),
+so eight bits never wrap onto a waiting stamp. A unique forward from the
 buffer sets a flag on its slot, and the drain of a flagged slot has kind
 ``DRAIN_CLEAN``. The opcode field in ``u_payload`` carries a fetch flag
 (bit 59), set for reads and for an ``UPGRADE`` from a cluster without a copy,

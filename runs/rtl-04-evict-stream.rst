@@ -111,8 +111,9 @@ RTL's worst wait in the scan was 913 cycles (lag 28, credit delay 20), against
 an average of 153 to 170.
 
 Requests were taken at 0.999 a cycle at L = 5 and 9 on a163817, and at 1.000
-at every L on 51e4dc1. The whole bench passes at 51e4dc1 with both tests, and
-``make test`` at 51e4dc1 without them passed bench, coverage and mutants.
+at every L on 51e4dc1. ``make test`` with both tests (commit c50a632, RTL of
+51e4dc1) passed bench (12 runs), coverage (814 of 814 lines, 318 of 319
+branches) and mutants (30 of 30, 20 of 20 in control).
 
 ``bash tests/line_rate/run.sh`` at 51e4dc1, the stream of runs/rtl-03 (one
 ``EVICT`` a cycle, every credit back after 2 cycles), sustained from the

@@ -548,3 +548,13 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 
      - :doc:`rtl-04-evict-stream`
+   * - route-18 the RTL of 51e4dc1 from an empty folder, 0.15 of M5 and M6 kept back from the second global routing
+     - 51e4dc1, 6c33c28
+     - global routing with its repair; the first global routing stopped with overflow 49 (GRT-0116)
+     - +43.1 (global route, flow)
+     - 
+     - -22.1 (global route, flow, FF)
+     - 0
+     - 
+     - 
+     - :doc:`route-18-new-rtl`

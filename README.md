@@ -21,18 +21,27 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-**Both levels of the RTL of a163817 are signed off: the frozen level and
-its kit-update ECO.** Commit a163817 mends four faults at the ports and lifts
-the line rate of late lines (see RTL below). Its first layout (runs/route-14)
-stopped at global routing with an overflow of 6 at the corners of two
-macros; with 0.45 of M2 and 0.35 of M3 kept back (commit 5959524) global
-routing ended with none (runs/route-15). Route-16's sign-off run then missed
-setup at SS by 16.1 ps through a gate that the timing ECO's setup repair had
-cloned and timed with no wire. From d0ee8c0 that repair only resizes, swaps
-threshold flavours and swaps pins, and from 4a03d39 a pin-short stage after
-the ECO routes again any held wire that lies over a pin of another net
-(route-17's first sign-off run found one, in lvs and routing); from 318b3aa
-the kit-update ECO runs the same stage after its second round.
+**The RTL of 51e4dc1, which this commit holds, is not signed off; both
+signed-off levels are of the RTL of a163817.** Commit 51e4dc1 mends the starvation of
+`EVICT`s among reads at one request a cycle and behind slow drains, which
+also lifts the line rate of late lines (see RTL below). Its layout,
+route-18, began on an empty build folder at 51e4dc1 and ended global routing
+with no overflow once 0.15 of M5 and M6 was kept back (6c33c28), with setup
++43.1 ps at SS and hold -22.1 ps at FF left by the repair on the flow's
+estimate (runs/route-18). Neither level of this RTL has a detailed routing,
+a GDS or a sign-off run yet.
+
+The layout of the RTL of a163817 went as follows. Its first layout
+(runs/route-14) stopped at global routing with an overflow of 6 at the
+corners of two macros; with 0.45 of M2 and 0.35 of M3 kept back (commit
+5959524) global routing ended with none (runs/route-15). Route-16's
+sign-off run then missed setup at SS by 16.1 ps through a gate that the
+timing ECO's setup repair had cloned and timed with no wire. From d0ee8c0
+that repair only resizes, swaps threshold flavours and swaps pins, and from
+4a03d39 a pin-short stage after the ECO routes again any held wire that
+lies over a pin of another net (route-17's first sign-off run found one, in
+lvs and routing); from 318b3aa the kit-update ECO runs the same stage after
+its second round.
 
 - **`hagfish_home` of the RTL of a163817, SIGNOFF PASS** in a whole `signoff
   run --record` with the lock check, inside `make signoff` at 4a03d39
@@ -92,7 +101,13 @@ the database of f053f16's flow (routing every net again in the timing ECO,
 +46.5 ps at SS); `ECO_ROUTE=all` on make's command line selects that mode,
 not run from b81dd55.
 
-RTL: commit a163817. It mends four faults seen at the ports of the RTL of
+RTL: commit 51e4dc1. The done queue's head is registered when it is taken,
+so that `WB_DONE`s and payload completions in turn keep one completion a
+cycle, and an `EVICT` that searches again counts a drain-queue place that a
+wait-row claim takes as space (tests `evict_stream` and `slow_drain`, each
+failing on the RTL of a163817; runs/rtl-04). With it, lines up to 40 cycles
+after their `EVICT` hold 51.2 GB/s in the line-rate stream. Commit a163817
+before it mends four faults seen at the ports of the RTL of
 aa33be5 (tests `stray`, `order`, `starve` and `handover`, each failing on
 the old RTL): a `FWD_EVICTED` with an entry number past the tracker is
 dropped, completions of both paths leave in finish order, a done-queue
@@ -110,8 +125,10 @@ test.
 The figures below come from route-17's sign-off run of the frozen level at
 commit 4a03d39, on the RTL of a163817, in `make signoff` continuing
 route-16's build folder (runs/route-17), unless a row names another run.
-Bench, coverage and mutants ran in the same sign-off run. Route-12's
-figures for the RTL of aa33be5 are in runs/route-12.
+Bench, coverage and mutants ran in the same sign-off run. On the RTL of
+51e4dc1, `make test` at c50a632 gives the same bench figures, with coverage
+and mutants as under Closed. Route-12's figures for the RTL of aa33be5 are
+in runs/route-12.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -178,10 +195,11 @@ Closed:
 - Specification, interface and integration notes, and the design review
   table (D1 to D27) with a covering test or run for each finding.
 - Message and pipeline models (`make model`, outside CI).
-- RTL of every unit at full size, at a163817; the testbench with its
-  reference model, twelve runs all passing (the four tests of a163817's
-  mends run after an existing test of the same theme), coverage (802 of 802
-  lines, 314 of 315 branches) and mutants (30 of 30, 20 of 20) in CI. The
+- RTL of every unit at full size, at 51e4dc1; the testbench with its
+  reference model, twelve runs all passing (the tests of the mends of
+  a163817 and 51e4dc1 run after an existing test of the same theme),
+  coverage (814 of 814 lines, 318 of 319 branches) and mutants (30 of 30,
+  20 of 20) in CI (`make test` at c50a632). The
   message model frees a handed-on slot without a memory write (`make model`,
   no error). Credit
   pulses during a backlog are held to one per cycle from each credit's due
@@ -225,8 +243,9 @@ Closed:
 - The planned size corrected in the specification (Units, Size), and the
   insertion delay defined there by sign-off's figure (Clocking).
 
-Open (no check of `signoff` or of the project fails on these, so
-`signoff/pending` is empty at this commit):
+Open (`signoff/pending` is empty at this commit; the RTL of 51e4dc1 has no
+layout yet for a sign-off run to judge, and no check of `signoff` or of the
+project failed on the layouts it did judge):
 - The stage that fixed route-08's cut-spacing marker lists no place for the
   layout of the RTL of a163817 (`flow/cut_fix_points.txt`; the old place
   applies at commits up to 8b403ea); route-17's and kit-05's drc found no
@@ -267,13 +286,12 @@ Open (no check of `signoff` or of the project fails on these, so
 - Dead quadrant: a stall behind a quadrant that keeps its credits clears one
   timeout at a time, so each stalled request costs a full timeout
   (interface, Configuration under traffic).
-- Line rate of lines that come late after their `EVICT`: 51.2 GB/s holds
-  for lines up to 14 cycles after the `EVICT` is taken. Later lines are
-  drained below the required 51.2 GB/s: 45.2 GB/s at 15 cycles, 46.7 at 20
-  and 48.1 at 30 with 64 entries (46.7 and 48.0 at 20 and 30 with 128), in a
-  stream of one `EVICT` a cycle with every credit returned after 2 cycles,
-  counted from the 750th `EVICT` (`make line_rate`, runs/rtl-03 at a163817).
-  Other streams were not measured.
+- The RTL of 51e4dc1 has no layout past global routing (runs/route-18), so
+  neither level of it is signed off. The frozen level needs detailed
+  routing, the timing ECO, GDS and a sign-off run, and the ECO level a
+  kit-update ECO of that database. Route-18's repair after global routing
+  left hold at -22.1 ps at FF (flow estimate), with 1,737 endpoints before
+  it against route-15's 299, for a cause not yet found.
 - `tb/pending` is not kept, because `signoff` takes one pending list (it stops
   with "there are two lists of open items"); `signoff/pending` holds every
   open item that a check judges.
@@ -287,11 +305,19 @@ Known weaknesses of the testbench:
 - The `starve` test's bound (completion within 40 cycles of the forwarded
   line, 1,980 completions in 2,000 cycles) is the testbench's own, not a
   figure of the interface.
+- The bounds of `evict_stream` (every `WB_DONE` within 64 cycles of its
+  `EVICT`) and `slow_drain` (within 1,200 cycles) are the testbench's own.
+  `slow_drain` uses four of 72 stream shapes scanned; the RTL without the
+  re-search change starved an `EVICT` in only those four, so a small change
+  of timing could hide that fault from it. The mended RTL's longest wait in
+  the scan was 913 cycles, against an average of 153 to 170 (runs/rtl-04).
+- The line-rate testbench (`tests/line_rate/`) and the two tests above
+  measure three stream shapes; other mixes of reads, forwards and `EVICT`s
+  with late lines were not measured.
 - The first `stray` variant fails on the old RTL only because an
   out-of-range entry number read back as cluster 0 in Verilator; the second
   variant (a `CONFIG` that never applied) does not depend on it.
-- The line-rate testbench (`tests/line_rate/`) measures one stream shape and
-  is outside CI.
+- The line-rate testbench (`tests/line_rate/`) is outside CI.
 - The check that a probe port was held while a timed-out request left probes
   unsent takes a full probe queue as proof of a held port. A few queue slots of
   16 `INV` packets to one quadrant could stall the probe stage for longer than a

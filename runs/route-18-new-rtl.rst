@@ -95,9 +95,27 @@ rule added 2,497 ahead of 1,083, and 1,737 endpoints began at -54.3 ps. The
 worst endpoint of each step of the repair was a data ingress register
 (``u_wb_buffer.g_ingress[*]``), a search result register (``g_hit``) or a
 wait-row key's scan input; the other endpoints were not listed. The clock-tree stage had already needed
-4,706 hold buffers against route-14's 3,851. The cause is not known yet: the
-paths and the clock arrivals at those registers were not read at this stage,
-and whether the new M5 and M6 setting plays a part was not settled. A side
+4,706 hold buffers against route-14's 3,851. The cause is not known yet, and
+whether the new M5 and M6 setting plays a part was not settled.
+
+One reading was made after the stage, with a script of our own on both
+global-routing databases (``load_design``, ``read_guides`` and
+``estimate_parasitics -global_routing``, outside the flow's own set-up, so
+its figures are not the flow's): at FF, 517 hold endpoints at or below zero
+slack here, worst -48.7 ps and total -6,480.7 ps, against 173, -22.7 ps and
+-891.9 ps on route-15's database. Here the worst path is a scan link in the
+probe fan-out from a flop behind a slot's clock gate (clock at 116.8 ps) to
+a flop of the register tree (179.4 ps)::
+
+    u_probe_fanout.g_quadrant[2].g_slot[0].stored[10]$_DFF_P_ to u_probe_fanout.g_quadrant[2].read_pointer[1]$_SDFF_PP0_/SI
+      97.7 ^ u_probe_fanout.g_quadrant[2].g_slot[0].u_slot_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_L)
+     176.0 ^ clkbuf_leaf_69_clk_home_regs_split1/Y (BUFx24_ASAP7_75t_SL)
+     -46.8   slack (VIOLATED)
+
+On route-15's database the worst path was a write-data pin of ``u_wb8``
+(-22.7 ps). Both trees have the same three delay buffers at the root of the
+register tree. The spread between the clock-gate branches and the register
+tree at the routed stage is where the next reading should start. A side
 run of global routing alone from the clock-tree database at both settings,
 outside the flow's timing set-up, gave the same wire for 0.15 as the flow
 (911,682 um) but timing figures that match neither run, and the 0.25 routing

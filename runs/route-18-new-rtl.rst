@@ -103,7 +103,8 @@ global-routing databases (``load_design``, ``read_guides`` and
 ``estimate_parasitics -global_routing``, outside the flow's own set-up, so
 its figures are not the flow's): at FF, 517 hold endpoints at or below zero
 slack here, worst -48.7 ps and total -6,480.7 ps, against 173, -22.7 ps and
--891.9 ps on route-15's database. Here the worst path is a scan link in the
+-891.9 ps on route-15's database. Of those endpoints 355 are scan inputs
+(``SI``) here and 97 on route-15's. Here the worst path is a scan link in the
 probe fan-out from a flop behind a slot's clock gate (clock at 116.8 ps) to
 a flop of the register tree (179.4 ps)::
 

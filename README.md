@@ -391,6 +391,10 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 | `make model` | the two Murphi models |
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
+19 minutes 50 seconds from commit dcae942 at low priority beside short
+timing readings of route-18's database (later commits change only run
+records), in 22 minutes 50 seconds
+from commit 4e6d647 beside route-18's repair after global routing, in
 20 minutes 35 seconds from commit e92e348 at low priority with no flow run
 beside it, in
 23 minutes 38 seconds from commit accb79d at low priority with no flow run

@@ -246,6 +246,12 @@ Closed:
 Open (`signoff/pending` is empty at this commit; the RTL of 51e4dc1 has no
 layout yet for a sign-off run to judge, and no check of `signoff` or of the
 project failed on the layouts it did judge):
+- The RTL of 51e4dc1 has no layout past global routing (runs/route-18), so
+  neither level of it is signed off. The frozen level needs detailed
+  routing, the timing ECO, GDS and a sign-off run, and the ECO level a
+  kit-update ECO of that database. Route-18's repair after global routing
+  left hold at -22.1 ps at FF (flow estimate), with 1,737 endpoints before
+  it against route-15's 299, for a cause not yet found.
 - The stage that fixed route-08's cut-spacing marker lists no place for the
   layout of the RTL of a163817 (`flow/cut_fix_points.txt`; the old place
   applies at commits up to 8b403ea); route-17's and kit-05's drc found no
@@ -286,12 +292,6 @@ project failed on the layouts it did judge):
 - Dead quadrant: a stall behind a quadrant that keeps its credits clears one
   timeout at a time, so each stalled request costs a full timeout
   (interface, Configuration under traffic).
-- The RTL of 51e4dc1 has no layout past global routing (runs/route-18), so
-  neither level of it is signed off. The frozen level needs detailed
-  routing, the timing ECO, GDS and a sign-off run, and the ECO level a
-  kit-update ECO of that database. Route-18's repair after global routing
-  left hold at -22.1 ps at FF (flow estimate), with 1,737 endpoints before
-  it against route-15's 299, for a cause not yet found.
 - `tb/pending` is not kept, because `signoff` takes one pending list (it stops
   with "there are two lists of open items"); `signoff/pending` holds every
   open item that a check judges.

@@ -245,7 +245,7 @@ Closed:
 
 Open (`signoff/pending` is empty at this commit; the RTL of 51e4dc1 has no
 layout yet for a sign-off run to judge, and no check of `signoff` or of the
-project failed on the layouts it did judge):
+project failed on the layouts signed off):
 - The RTL of 51e4dc1 has no layout past global routing (runs/route-18), so
   neither level of it is signed off. The frozen level needs detailed
   routing, the timing ECO, GDS and a sign-off run, and the ECO level a

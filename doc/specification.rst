@@ -207,12 +207,19 @@ Last response to forwarded line out
    * - 7
      - ``dat_out_valid`` high
 
-The single read port of ``u_payload`` serves, in this order, forward headers, line
-address compares, completions and restarts of waiting requests, so the forward
-header is never pushed past cycle 4. The forward's slot is found by a search of
-the slot-header flops that compares the full 40-bit address and the owner
-cluster, started from the response capture register when the ``FWD_EVICTED``
-arrives, so a line of another address with the same hash is never sent.
+The single read port of ``u_payload`` serves forward headers first and the fast
+line address compare of a ``FWD_EVICTED`` second, so the forward header is never
+pushed past cycle 4. Below them come completions, then re-searches of entries
+that wait for a line, then restarts of waiting requests. A re-search goes ahead
+once completions have taken the port over it three times, and a restart that
+lost to either goes ahead of both, so none of the three waits without bound.
+Completions go ahead of re-searches because the re-search of an ``EVICT`` that
+finds the drain queue full only retries, while the completions it would hold
+back are what free the done queue, and with it the drain queue. The forward's
+slot is found by a search of the slot-header flops that compares the full
+40-bit address and the owner cluster, started from the response capture
+register when the ``FWD_EVICTED`` arrives, so a line of another address with
+the same hash is never sent.
 
 Drains and buffer forwards need no completion read. Their drain or forward job
 already carries the requester core and tag, so ``WB_DONE`` and the completion of

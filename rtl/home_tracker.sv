@@ -531,7 +531,7 @@ module home_tracker #(
   );
 
   // PAYLOAD READ ARBITRATION
-  // One read a cycle: forward headers, then slot searches, then completions, then restarts.
+  // One read a cycle: forward headers, then fast slot searches, then completions, re-searches and restarts in turn.
   // Every class has its own encoder, worked out beside the grants, so only a five-way select of the indices stands
   // between the grants and the macro address.
   logic [N-1:0] forward_candidates;
@@ -671,27 +671,45 @@ module home_tracker #(
   // The combiner raises the fast search only for an entry number inside the tracker.
   assign fast_index = fast_search_entry;
 
-  // A restart that lost to a completion goes ahead of the next one, so a steady stream of completions cannot hold a chain back.
+  // Below the forward headers and the fast search, completions go first, then re-searches, then restarts. A
+  // re-search goes ahead once completions have taken the port over it three times, and a restart that lost to either
+  // goes ahead of both. Re-searches of EVICTs that find the drain queue full would otherwise take the port from the
+  // completions that free it, and a steady stream of completions could hold a re-search or a chain back.
   logic         want_completion;
   logic         want_restart;
   logic         restart_first;
+  logic [1:0]   again_losses;           // completions granted over a waiting re-search
+  logic         again_first;
+  logic         lower_free;             // no forward header and no fast search this cycle
+  logic         restart_ahead;
 
   assign want_completion  = any_completion & completion_space & ~done_member;
   assign want_restart     = any_restart & ~restart_valid & ~read_restart_return & ~queue_write;
   assign grant_forward    = any_forward & forward_empty & ~read_forward_return;
   assign grant_fast       = ~grant_forward & fast_search_valid;
-  assign grant_again      = ~grant_forward & ~fast_search_valid & any_again;
-  assign grant_completion = ~grant_forward & ~fast_search_valid & ~any_again & want_completion & ~(restart_first & want_restart);
-  assign grant_restart    = ~grant_forward & ~fast_search_valid & ~any_again & ~grant_completion & want_restart;
-  assign use_restart      = ~grant_forward & ~fast_search_valid & ~any_again & ~grant_completion;
+  assign lower_free       = ~grant_forward & ~fast_search_valid;
+  assign restart_ahead    = restart_first & want_restart;
+  assign again_first      = &again_losses;
+  assign grant_again      = lower_free & any_again & ~restart_ahead & (again_first | ~want_completion);
+  assign grant_completion = lower_free & want_completion & ~restart_ahead & ~(again_first & any_again);
+  assign grant_restart    = lower_free & want_restart & ~grant_again & ~grant_completion;
+  assign use_restart      = lower_free & ~grant_again & ~grant_completion;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_first <= 1'b0;
-    end else if (grant_restart) begin
-      restart_first <= 1'b0;
-    end else if (grant_completion & want_restart) begin
-      restart_first <= 1'b1;
+      again_losses  <= 2'd0;
+    end else begin
+      if (grant_restart) begin
+        restart_first <= 1'b0;
+      end else if (want_restart & (grant_completion | grant_again)) begin
+        restart_first <= 1'b1;
+      end
+      if (grant_again) begin
+        again_losses <= 2'd0;
+      end else if (any_again & grant_completion) begin
+        again_losses <= again_losses + 2'd1;
+      end
     end
   end
 

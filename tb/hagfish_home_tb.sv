@@ -3136,16 +3136,18 @@ module hagfish_home_tb;
   // number of cycles. The reads name no owner and no sharer, so each completes from memory at once. When every
   // cluster already has two evictions outstanding, a read goes in the place of the EVICT, so the stream keeps its rate.
   // A request is built two edges before it is offered, so the outstanding counts it sees are one cycle old.
+  // With one EVICT every second cycle, about L/2 of them wait for their lines at once. Past about 16 cycles the 8 wait
+  // rows overflow, and the rest must search again when their lines arrive.
   task automatic test_evict_stream();
-    int delays [4] = '{0, 5, 9, 14};
-    max_cycles = 30000;
+    int delays [7] = '{0, 5, 9, 14, 25, 30, 40};
+    max_cycles = 60000;
     clusters.delay_min = 1;
     clusters.delay_max = 1;
     foreach (delays[i]) evict_stream(delays[i]);
   endtask
 
   task automatic evict_stream(int delay);
-    localparam int WAIT_LIMIT = 64;   // cycles from the take of an EVICT to its WB_DONE
+    int      wait_limit;              // cycles from the take of an EVICT to its WB_DONE
     home_txn stream [$];
     home_txn evicts [$];
     home_txn reads [$];
@@ -3158,8 +3160,22 @@ module hagfish_home_tb;
     int      over;
     int      lines_off;
     int      missing;
+    int      waits [$];               // per EVICT in take order, -1 without WB_DONE
+    int      overflow;                // EVICTs waiting for lines beyond the wait rows
+    real     early_mean;
+    real     late_mean;
     fresh_home();
     turn = 0;
+
+    // WAIT LIMIT
+    // The limit is the lag, 50 cycles from the line to WB_DONE as at the short lags, and two rounds of re-searches.
+    // About L/2 EVICTs wait for their lines at once, and those beyond the 8 wait rows must search again. All of them
+    // can be ahead of one re-search in the round, and completions can take the read port three times before each
+    // re-search, so a round costs up to 4 cycles for each. A hit that finds the drain queue full retries in the next
+    // round, where it goes ahead of the claims. The 50 cycles cover the drain queue, the buffer read, the done queue
+    // and the completions ahead in finish order, which stay few because a job issues only into done-queue room.
+    overflow = (delay + 1) / 2 - 8 > 0 ? (delay + 1) / 2 - 8 : 0;
+    wait_limit = delay + 50 + 8 * overflow > 64 ? delay + 50 + 8 * overflow : 64;
 
     // STREAM
     for (int i = 0; i < 3000; i++) begin
@@ -3211,26 +3227,42 @@ module hagfish_home_tb;
       if (e.line == null || e.line.sent_edge - e.req_edge != delay) lines_off++;
       if (!e.cpl_seen || e.cpl_status != home_ref_model::WB_DONE) begin
         over++;
+        waits.push_back(-1);
         if (over <= 8)
           score.fail($sformatf("evict stream, lines %0d cycles after their EVICT: %s taken at edge %0d has no WB_DONE",
                                delay, e.describe(), e.req_edge));
         continue;
       end
       cycles = e.cpl_edge - e.req_edge;
+      waits.push_back(cycles);
       done++;
       total += cycles;
       if (cycles > longest) longest = cycles;
-      if (cycles > WAIT_LIMIT) begin
+      if (cycles > wait_limit) begin
         over++;
         if (over <= 8)
           score.fail($sformatf("evict stream, lines %0d cycles after their EVICT: %s taken at edge %0d waited %0d cycles for WB_DONE, limit %0d",
-                               delay, e.describe(), e.req_edge, cycles, WAIT_LIMIT));
+                               delay, e.describe(), e.req_edge, cycles, wait_limit));
       end
     end
+
+    // LEVEL THROUGH THE STREAM
+    // At one request a cycle the completion output has no spare cycle, so a delay that builds up is not worked off
+    // while the stream goes on. The mean wait of the last 500 EVICTs may exceed that of EVICTs 250 to 749 by at most
+    // 4 cycles, which is two more WB_DONEs ahead at one every second cycle.
+    early_mean = mean_wait(waits, 250, 750);
+    late_mean = mean_wait(waits, waits.size() - 500, waits.size());
+    if (waits.size() < 1000)
+      score.fail($sformatf("evict stream, lines %0d cycles after their EVICT: %0d EVICTs in the stream, 1000 needed",
+                           delay, waits.size()));
+    else if (late_mean > early_mean + 4.0)
+      score.fail($sformatf("evict stream, lines %0d cycles after their EVICT: mean wait for WB_DONE %0.1f cycles over the last 500 EVICTs against %0.1f over EVICTs 250 to 749",
+                           delay, late_mean, early_mean));
+
     span = stream[$].req_edge - stream[0].req_edge + 1;
-    $display("evict stream, lines %0d cycles after their EVICT: %0d EVICTs, WB_DONE at most %0d and on average %0.1f cycles after the take, %0d over %0d; %0d requests in %0d cycles, %0.3f per cycle; %0d lines off the offset",
-             delay, evicts.size(), longest, done == 0 ? 0.0 : real'(total) / done, over, WAIT_LIMIT, stream.size(), span,
-             real'(stream.size()) / span, lines_off);
+    $display("evict stream, lines %0d cycles after their EVICT: %0d EVICTs, WB_DONE at most %0d and on average %0.1f cycles after the take, %0d over %0d, mean %0.1f early and %0.1f late; %0d requests in %0d cycles, %0.3f per cycle; %0d lines off the offset",
+             delay, evicts.size(), longest, done == 0 ? 0.0 : real'(total) / done, over, wait_limit, early_mean,
+             late_mean, stream.size(), span, real'(stream.size()) / span, lines_off);
 
     // RATE AND READS
     if (span > 3100)
@@ -3242,6 +3274,19 @@ module hagfish_home_tb;
       score.fail($sformatf("evict stream, lines %0d cycles after their EVICT: %0d of %0d reads did not complete", delay,
                            missing, reads.size()));
   endtask
+
+  function automatic real mean_wait(int waits [$], int first, int last);
+    int sum;
+    int count;
+    sum = 0;
+    count = 0;
+    for (int i = first < 0 ? 0 : first; i < last && i < waits.size(); i++) begin
+      if (waits[i] < 0) continue;
+      sum += waits[i];
+      count++;
+    end
+    return count == 0 ? 0.0 : real'(sum) / count;
+  endfunction
 
   // LATE LINES BEHIND SLOW DRAINS
   // The directory offers 2,000 EVICTs to distinct lines as fast as home takes them, each from the next cluster in

@@ -53,7 +53,7 @@ value() {
   awk -v prefix="line_rate: $2 " -v key="$3" 'index($0, prefix) == 1 { for (i = 1; i < NF; i++) if ($i == key) print $(i + 1) }' "$1"
 }
 
-lags="9 10 14 15 20 30"
+lags="9 10 14 15 20 25 30 40"
 runs=$((2 * $(echo $lags | wc -w)))
 rows=()
 window_rows=()

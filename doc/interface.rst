@@ -777,7 +777,10 @@ arrives up to 9 cycles after its ``EVICT`` is taken, and it must hold
 for lines forwarded from the buffer as well as for drains. The design holds it
 at every lag measured, from 9 to 40 cycles after the ``EVICT``, in a stream of one
 ``EVICT`` a cycle with every credit returned after 2 cycles, from the 750th
-``EVICT`` on, with 64 and 128 entries (run rtl-04).
+``EVICT`` on, with 64 and 128 entries (run rtl-04). In a stream of one request
+a cycle, an ``EVICT`` and a ``READ_UNIQUE`` in turn, it takes one request a
+cycle with every line 0 to 40 cycles after its ``EVICT``, with 64 and 128
+entries (run rtl-05).
 
 The testbench measures this in four phases, with neighbours that return
 credits 2 cycles after a transfer:

@@ -232,6 +232,9 @@ cycle of the compare, or of the parking, is caught by a bypass compare against
 the ingress register or the key being parked. With the rows full, the ``EVICT``
 falls back to the hash match, payload read and search. A line that follows its
 ``EVICT`` by up to 9 cycles therefore costs no payload read and one search.
+The slot search has one address input, so an ``EVICT`` whose first search
+falls in the cycle of a search result from the port searches through the port
+instead.
 Claims and search hits share the drain queue input and take turns when both
 are there, and a hit that lost once goes first on its next try. A re-search
 of an ``EVICT`` waits while the drain queue was full in the previous cycle, and

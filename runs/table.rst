@@ -558,3 +558,13 @@ global-route overflow, DRC is the detailed router's count.
      - 
      - 
      - :doc:`route-18-new-rtl`
+   * - rtl-05 EVICTs among reads with lines 25 to 40 cycles late
+     - 51e4dc1, abfb88c
+     - bench test evict_stream at lags 25, 30 and 40, standalone line-rate testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`rtl-05-late-lines`

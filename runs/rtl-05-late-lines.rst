@@ -13,11 +13,10 @@ Cause
 
 At these lags about L/2 ``EVICT``\ s wait for their lines at once, more than
 the 8 wait rows hold, so the rest search again through the payload read port
-when their lines arrive. Re-searches went ahead of completions at that port.
-About 60 of every 92 re-search grants in the steady state were ``EVICT`` hits
-that found the drain queue full and only retried, and since 51e4dc1 a place
-that a claim takes counts as free for a re-search, so they kept running
-against a full queue. Completions, which leave in finish order, then held
+when their lines arrive. Re-searches went ahead of completions at that port,
+and an ``EVICT`` hit that finds the drain queue full only retries. Since
+51e4dc1 a place that a claim takes counts as free for a re-search, so
+re-searches kept running against a full queue. Completions, which leave in finish order, then held
 the ``WB_DONE``\ s behind them in the done queue. Drains issue only into
 done-queue room, so the drain queue stayed full and the loop held for as
 long as the stream lasted.

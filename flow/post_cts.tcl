@@ -28,43 +28,6 @@ $port_buffer setPlacementStatus PLACED
 global_connect
 puts "post_cts: clk_home buffered at the port, [llength $loads] loads moved"
 
-# ROOT REPEATERS
-# The port buffer drove the root buffer of the gated tree across 128 um. Global
-# routing took that wire, which runs along the tree's trunks, on a detour of
-# about 50 um north, and the root stage read 101.6 ps at FF against 41.5 ps on
-# the placement estimate, so every gated register arrived 55 ps later there
-# than at this stage on average, and the register tree 9 ps (runs/route-19). A
-# load further than 35 um from the port buffer is reached through repeaters at
-# most 30 um apart on the straight line, as the register tree's root delay
-# buffers already are.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-lassign [$port_buffer getLocation] port_x port_y
-set repeaters 0
-foreach iterm [$port_out getITerms] {
-  if {![$iterm isInputSignal]} { continue }
-  lassign [[$iterm getInst] getLocation] load_x load_y
-  set distance [expr {abs($load_x - $port_x) + abs($load_y - $port_y)}]
-  if {$distance <= 35 * $dbu} { continue }
-  set stages [expr {int(ceil(double($distance) / (30 * $dbu)))}]
-  set upstream $port_out
-  for {set stage 1} {$stage < $stages} {incr stage} {
-    incr repeaters
-    set repeater [odb::dbInst_create [ord::get_db_block] $port_master clk_home_root_repeater_$repeaters]
-    set net [odb::dbNet_create [ord::get_db_block] clk_home_root_repeater_net_$repeaters]
-    $net setSigType CLOCK
-    [$repeater findITerm A] connect $upstream
-    [$repeater findITerm Y] connect $net
-    $repeater setLocation [expr {$port_x + ($load_x - $port_x) * $stage / $stages}] \
-      [expr {$port_y + ($load_y - $port_y) * $stage / $stages}]
-    $repeater setPlacementStatus PLACED
-    set upstream $net
-  }
-  $iterm disconnect
-  $iterm connect $upstream
-}
-if {$repeaters} { global_connect }
-puts "post_cts: $repeaters root repeaters between the port buffer and its far loads"
-
 # The port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before the tree is trimmed and timing repaired.
 set ::clock_tree_built 1

@@ -54,10 +54,14 @@ if {$trunk_count == 0} { error "pre_grt: no clock trunk nets found" }
 # Scan links short of the hold margin get their buffers by rule first
 # (flow/hold_fix.tcl): on route-03 the repair sat at -17.8 ps on one scan link
 # for about 1,070 iterations and added about 900 buffers there.
+# The register tree is balanced against the routed gated tree first
+# (flow/clock_balance.tcl).
 source $::env(FLOW_SCRIPTS)/hold_fix.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 if {[info commands ::stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
+    balance_register_tree
     fix_scan_hold $::env(HOLD_SLACK_MARGIN) grt_scan_hold
     ::stock_repair_timing_helper -max_iterations 1500 {*}$args
   }

@@ -84,7 +84,7 @@ $(CTS_ODB): $(PLACED_ODB) flow/pre_cts.tcl flow/post_cts.tcl
 	$(ORFS) do-cts
 
 # ROUTING
-$(GRT_ODB): $(CTS_ODB) flow/pre_grt.tcl flow/hold_fix.tcl
+$(GRT_ODB): $(CTS_ODB) flow/pre_grt.tcl flow/hold_fix.tcl flow/clock_balance.tcl
 	$(ORFS) do-5_1_grt
 
 # The router's database is kept as 5_2_drt.odb. The timing ECO extracts it,

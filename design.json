@@ -13,7 +13,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency,starve,evict_stream",
+      "+test=latency,starve,evict_stream,search_again",
       "+test=same_line",
       "+test=evict_race",
       "+test=ecc",

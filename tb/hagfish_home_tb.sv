@@ -3288,6 +3288,69 @@ module hagfish_home_tb;
     return count == 0 ? 0.0 : real'(sum) / count;
   endfunction
 
+  // A RE-SEARCH AMONG A STREAM OF COMPLETIONS
+  // Eight EVICTs fill the wait rows and keep their lines back. A ninth EVICT is taken inside a stream of one read a
+  // cycle, each read completing from memory at once, so completions want the payload read port in every cycle. The
+  // ninth finds the rows full and waits unparked, and when its line arrives it must search again through the port,
+  // where completions may go ahead of it only three times. Its WB_DONE must then follow the line within 54 cycles,
+  // while the stream still runs. The line lag steps from 12 to 19 cycles, each well after the first search of the
+  // EVICT, so the re-search starts at eight successive points of the stream.
+  task automatic test_search_again();
+    max_cycles = 8000;
+    clusters.delay_min = 1;
+    clusters.delay_max = 1;
+    fresh_home();
+    for (int lag = 12; lag < 20; lag++) search_again(lag);
+  endtask
+
+  task automatic search_again(int lag);
+    // The re-search waits at most 4 cycles for the port, and the 50 cycles that evict_stream allows from the line to
+    // WB_DONE at the short lags cover the rest.
+    localparam int WAIT_LIMIT = 54;     // cycles from the line to WB_DONE
+    home_line parked [8];
+    home_line line;
+    home_txn  e;
+    home_txn  stream [$];
+    int       last;
+    int       between;
+
+    // WAIT ROWS FULL
+    for (int i = 0; i < 8; i++) begin
+      parked[i] = new_line(fresh_addr(), 6'(40 + i));
+      send(evict(parked[i]));
+    end
+    wait_cycles(30);
+
+    // READ STREAM WITH THE NINTH EVICT
+    line = new_line(fresh_addr(), 6'd48);
+    e = evict(line);
+    e.line_delay = lag;
+    for (int i = 0; i < 300; i++) begin
+      if (i == 60) send(e);
+      stream.push_back(request(READ_UNIQUE, fresh_addr(), 8'(i)));
+      send(stream[i]);
+    end
+    while (stream[$].req_edge < 0) @(cycle_event);
+    last = stream[$].req_edge;
+    wait_for(e, 400, "EVICT beyond the wait rows");
+    foreach (parked[i]) send_line(parked[i]);
+    settle();
+
+    between = 0;
+    foreach (stream[i]) if (stream[i].cpl_edge > line.sent_edge && stream[i].cpl_edge <= e.cpl_edge) between++;
+    $display("search again, line %0d cycles after its EVICT: EVICT taken at edge %0d, line in at %0d, drained at %0d, WB_DONE at %0d (%0d cycles after the line, %0d reads completed between); stream taken until %0d",
+             lag, e.req_edge - origin, line.sent_edge - origin, line.drain_edge - origin, e.cpl_edge - origin,
+             e.cpl_edge - line.sent_edge, between, last - origin);
+    if (!line.sent || line.sent_edge - e.req_edge != lag)
+      score.fail($sformatf("bench: line of %s %0d cycles after the take, not %0d", e.describe(),
+                           line.sent_edge - e.req_edge, lag));
+    if (last < line.sent_edge + WAIT_LIMIT + 20)
+      score.fail($sformatf("bench: read stream over at edge %0d, line in at %0d", last, line.sent_edge));
+    if (!e.cpl_seen || e.cpl_status != home_ref_model::WB_DONE || e.cpl_edge - line.sent_edge > WAIT_LIMIT)
+      score.fail($sformatf("search again, line %0d cycles after its EVICT: %s completed at edge %0d, %0d cycles after its line, limit %0d",
+                           lag, e.describe(), e.cpl_edge, e.cpl_edge - line.sent_edge, WAIT_LIMIT));
+  endtask
+
   // LATE LINES BEHIND SLOW DRAINS
   // The directory offers 2,000 EVICTs to distinct lines as fast as home takes them, each from the next cluster in
   // turn with fewer than two evictions outstanding, and each line follows the take by a fixed lag of 14 to 30
@@ -3574,6 +3637,7 @@ module hagfish_home_tb;
       "handover":   test_handover();
       "evict_stream": test_evict_stream();
       "slow_drain":   test_slow_drain();
+      "search_again": test_search_again();
       default:      score.fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -99,6 +99,22 @@ of runs/rtl-03 with lags 25 and 40 added::
 
 Every lag from 9 to 40 holds 51.2 GB/s in and out with both sizes.
 
+Mutants
+-------
+
+``make test`` in CI at f063ca6 passed bench, coverage (100% of lines,
+99.69% of branches) and mutants (30 of 30, 19 of 20 in control). The
+survivor, mutant 101, inverts the condition that counts completions granted
+over a waiting re-search. The count then fills in idle cycles, so a
+re-search goes first as soon as it appears, but it never moves while
+completions are wanted in every cycle, and a re-search that arrives then
+waits as long as they are. The bench test ``search_again`` (commit 919ec28,
+in the latency run) makes that case: the wait rows full, a ninth ``EVICT``
+whose line arrives inside a stream of 300 reads at one a cycle, and its
+``WB_DONE`` required within 54 cycles of the line while the stream runs. At
+919ec28 each of its eight rounds (lags 12 to 19) takes 14 cycles; on the
+mutant 6 of the 8 take 235 to 241 cycles, until the stream ends.
+
 Weaknesses
 ----------
 

@@ -7,7 +7,8 @@
 # 16 ps each at SS, until the two means are within one buffer.
 proc balance_register_tree {} {
   set block [ord::get_db_block]
-  if {[$block findInst clkbuf_regs_0_clk_home] eq "NULL"} {
+  set root [$block findInst clkbuf_regs_0_clk_home]
+  if {$root eq "NULL"} {
     error "clock balance: no register tree root clkbuf_regs_0_clk_home"
   }
   set added 0
@@ -37,7 +38,7 @@ proc balance_register_tree {} {
       incr added
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins clkbuf_regs_0_clk_home/A] \
         -buffer_name clock_balance_$added -net_name clock_balance_net_$added
-      [$block findNet clock_balance_net_$added] setSigType CLOCK
+      [[$root findITerm A] getNet] setSigType CLOCK
     }
     detailed_placement
     global_route -end_incremental

@@ -21,15 +21,19 @@ protocol models (`doc/protocol_models.rst`). Runs are recorded in `runs/`, and
 Status
 ------
 
-**The RTL of 51e4dc1, which this commit holds, is not signed off; both
-signed-off levels are of the RTL of a163817.** Commit 51e4dc1 mends the starvation of
-`EVICT`s among reads at one request a cycle and behind slow drains, which
-also lifts the line rate of late lines (see RTL below). Its layout,
-route-18, began on an empty build folder at 51e4dc1 and ended global routing
-with no overflow once 0.15 of M5 and M6 was kept back (6c33c28), with setup
-+43.1 ps at SS and hold -22.1 ps at FF left by the repair on the flow's
-estimate (runs/route-18). Neither level of this RTL has a detailed routing,
-a GDS or a sign-off run yet.
+**The RTL of abfb88c, which this commit holds, is not signed off; both
+signed-off levels are of the RTL of a163817.** Commit abfb88c changes the
+order at the payload read port so that `EVICT`s among reads no longer
+starve with lines 25 to 40 cycles late, and 51e4dc1 before it mended the
+same starvation with earlier lines and behind slow drains (see RTL below).
+Its layout, route-19, began on an empty build folder at abfb88c. Global
+routing now balances the register tree against the routed gated tree
+(fceb3ad), which took the hold repair after global routing from route-18's
+1,737 endpoints to 245, and the stage ended with no overflow, setup +33.1
+ps at SS and hold +8.0 ps at FF on the flow's estimate (runs/route-19).
+Detailed routing had started on that database when this commit was made;
+neither level of this RTL has a detailed routing, a GDS or a sign-off run
+yet.
 
 The layout of the RTL of a163817 went as follows. Its first layout
 (runs/route-14) stopped at global routing with an overflow of 6 at the
@@ -101,13 +105,20 @@ the database of f053f16's flow (routing every net again in the timing ECO,
 +46.5 ps at SS); `ECO_ROUTE=all` on make's command line selects that mode,
 not run from b81dd55.
 
-RTL: commit 51e4dc1. The done queue's head is registered when it is taken,
-so that `WB_DONE`s and payload completions in turn keep one completion a
-cycle, and an `EVICT` that searches again counts a drain-queue place that a
-wait-row claim takes as space (tests `evict_stream` and `slow_drain`, each
-failing on the RTL of a163817; runs/rtl-04). With it, lines up to 40 cycles
-after their `EVICT` hold 51.2 GB/s in the line-rate stream. Commit a163817
-before it mends four faults seen at the ports of the RTL of
+RTL: commit abfb88c. Below forward headers and fast searches, the payload
+read port serves completions first, then re-searches, then restarts; a
+re-search goes ahead once completions have taken the port over it three
+times, and a restart that lost to either goes ahead of both. With it the
+stream of an `EVICT` and a read in turn is taken at one request a cycle
+with lines up to 40 cycles after their `EVICT` (test `evict_stream` at
+lags 25, 30 and 40, failing on the RTL of 51e4dc1; test `search_again` for
+the turn rule; runs/rtl-05). Commit 51e4dc1 before it registers the done
+queue's head when it is taken, so that `WB_DONE`s and payload completions
+in turn keep one completion a cycle, and an `EVICT` that searches again
+counts a drain-queue place that a wait-row claim takes as space (tests
+`evict_stream` and `slow_drain`, each failing on the RTL of a163817;
+runs/rtl-04). Lines up to 40 cycles after their `EVICT` hold 51.2 GB/s in
+the line-rate stream. Commit a163817 before those mends four faults seen at the ports of the RTL of
 aa33be5 (tests `stray`, `order`, `starve` and `handover`, each failing on
 the old RTL): a `FWD_EVICTED` with an entry number past the tracker is
 dropped, completions of both paths leave in finish order, a done-queue
@@ -126,8 +137,10 @@ The figures below come from route-17's sign-off run of the frozen level at
 commit 4a03d39, on the RTL of a163817, in `make signoff` continuing
 route-16's build folder (runs/route-17), unless a row names another run.
 Bench, coverage and mutants ran in the same sign-off run. On the RTL of
-51e4dc1, `make test` at c50a632 gives the same bench figures, with coverage
-and mutants as under Closed. Route-12's figures for the RTL of aa33be5 are
+abfb88c, `make test` in `.ci/run` at affa3f8 gives the same bench figures
+(1.000 requests, 4 probes and 4 responses a cycle, 51.2 GB/s in every line
+figure, 4 and 7 cycles of latency), with coverage and mutants as under
+Closed. Route-12's figures for the RTL of aa33be5 are
 in runs/route-12.
 
 | target | limit | measured | run |
@@ -195,11 +208,11 @@ Closed:
 - Specification, interface and integration notes, and the design review
   table (D1 to D27) with a covering test or run for each finding.
 - Message and pipeline models (`make model`, outside CI).
-- RTL of every unit at full size, at 51e4dc1; the testbench with its
+- RTL of every unit at full size, at abfb88c; the testbench with its
   reference model, twelve runs all passing (the tests of the mends of
-  a163817 and 51e4dc1 run after an existing test of the same theme),
-  coverage (814 of 814 lines, 318 of 319 branches) and mutants (30 of 30,
-  20 of 20) in CI (`make test` at c50a632). The
+  a163817, 51e4dc1 and abfb88c run after an existing test of the same
+  theme), coverage (820 of 820 lines, 322 of 323 branches) and mutants (30
+  of 30, 20 of 20) in CI (`make test` in `.ci/run` at affa3f8). The
   message model frees a handed-on slot without a memory write (`make model`,
   no error). Credit
   pulses during a backlog are held to one per cycle from each credit's due
@@ -243,15 +256,16 @@ Closed:
 - The planned size corrected in the specification (Units, Size), and the
   insertion delay defined there by sign-off's figure (Clocking).
 
-Open (`signoff/pending` is empty at this commit; the RTL of 51e4dc1 has no
+Open (`signoff/pending` is empty at this commit; the RTL of abfb88c has no
 layout yet for a sign-off run to judge, and no check of `signoff` or of the
 project failed on the layouts signed off):
-- The RTL of 51e4dc1 has no layout past global routing (runs/route-18), so
+- The RTL of abfb88c has no layout past global routing (runs/route-19), so
   neither level of it is signed off. The frozen level needs detailed
   routing, the timing ECO, GDS and a sign-off run, and the ECO level a
-  kit-update ECO of that database. Route-18's repair after global routing
-  left hold at -22.1 ps at FF (flow estimate), with 1,737 endpoints before
-  it against route-15's 299, for a cause not yet found.
+  kit-update ECO of that database. Route-19's setup repair after global
+  routing started at -275.3 ps on the payload read's side-field registers
+  (+45.1 ps at placement) and needed 840 resized cells, 260 buffers and 13
+  cloned gates; the cause of that drop was not read.
 - The stage that fixed route-08's cut-spacing marker lists no place for the
   layout of the RTL of a163817 (`flow/cut_fix_points.txt`; the old place
   applies at commits up to 8b403ea); route-17's and kit-05's drc found no
@@ -306,7 +320,12 @@ Known weaknesses of the testbench:
   line, 1,980 completions in 2,000 cycles) is the testbench's own, not a
   figure of the interface.
 - The bounds of `evict_stream` (every `WB_DONE` within 64 cycles of its
-  `EVICT`) and `slow_drain` (within 1,200 cycles) are the testbench's own.
+  `EVICT`, and at lags past 14 the lag, 50 cycles and 8 for each `EVICT`
+  that the wait rows cannot hold), `search_again` (within 54 cycles of the
+  line) and `slow_drain` (within 1,200 cycles) are the testbench's own.
+  The `evict_stream` limit counts one retry of each re-search, which the
+  documents do not bound, and at lag 40 the payload read port is busy in
+  about 99% of cycles (runs/rtl-05).
   `slow_drain` uses four of 72 stream shapes scanned; the RTL without the
   re-search change starved an `EVICT` in only those four, so a small change
   of timing could hide that fault from it. The mended RTL's longest wait in

@@ -159,3 +159,12 @@ abfb88c. The figures of the two readings of route-18's tree are from an own
 script outside the flow's timing set-up, and only their means are compared;
 the hold and setup figures above are the flow's. The global routing of the
 first try is not kept.
+
+A reading of the second try's ``5_1_grt.odb`` in a session of its own
+(``read_guides`` of its ``route.guide``, then ``estimate_parasitics
+-global_routing``) gave setup +79.5 ps and hold -67.0 ps, with the root
+stages of the clock at their placement-estimate delays (``clkbuf_0_clk_home``
+21.9 ps at SS). Such a reading does not reproduce the flow's global-route
+parasitics, and route-18's own reading of its database was made that way.
+The readings in the tables above ran ``global_route`` in their own session
+instead.

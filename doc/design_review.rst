@@ -88,7 +88,7 @@ rules already answered D22 and D25, and their fix column names those rules.
      - Other users of the payload SRAM's read port can delay a forward header past the 7-cycle bound.
      - minor
      - Forward headers first and fast address compares second. Below them completions, re-searches and restarts, where a re-search that lost to completions three times and a restart that lost once go ahead.
-     - bench run latency; bench runs random; bench test evict_stream (lines 25 to 40 cycles late)
+     - bench run latency; bench runs random; bench tests evict_stream (lines 25 to 40 cycles late) and search_again (the turn rule)
    * - D15
      - An entry that sends no probe loads a zero count and is never done, because only a response sets the done flag.
      - minor

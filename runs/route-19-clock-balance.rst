@@ -2,8 +2,8 @@ Nineteenth pass: the RTL of abfb88c, and the register tree balanced after global
 ========================================================================================
 
 The flow ran from an empty build folder on the RTL of abfb88c (runs/rtl-05),
-in a clone beside the locked limits, with 12 threads to the clock tree and
-14 for global routing. Beside it, the clock tree and global routing of
+in a clone beside the locked limits, with 12 threads to the clock tree, 14
+for global routing and 14 for detailed routing. Beside it, the clock tree and global routing of
 route-18 were made again from an empty folder at 0142f37 (the RTL of
 51e4dc1), only to read where route-18's hold misses came from.
 
@@ -39,6 +39,11 @@ Flow
      - 61 min (00:07 to 01:15)
      - no overflow, 934,496 um; setup +33.1 ps at SS at the stage's end,
        hold +8.0 ps at FF after the repair (flow estimate)
+   * - detailed routing (14 threads)
+     - 80 min (01:15 to 02:35)
+     - 0 violations after 7 iterations (25,021, 3,142, 2,088, 52, 3, 3, 0),
+       0 antenna violations, 731,884 um of wire and 1,004,847 vias, 18,279 um2 at 57%
+       utilization, peak 36.7 GB
 
 Where route-18's hold misses came from
 --------------------------------------
@@ -151,9 +156,10 @@ Picture
 Not done
 --------
 
-Detailed routing (``5_2_drt.odb``) was started on this database at 01:15 on
-14 threads and had not ended when this record was written; nothing after
-global routing is known. The timing ECO, GDS and sign-off of the frozen
+Detailed routing (``5_2_drt.odb``) ended with no violation, but no timing
+was read on it: the timing ECO, which extracts it, takes about two hours
+here and was not started inside the working session, so nothing is known of
+the routed timing. The timing ECO, GDS and sign-off of the frozen
 level, and the kit-update ECO and its sign-off, have not run on the RTL of
 abfb88c. The figures of the two readings of route-18's tree are from an own
 script outside the flow's timing set-up, and only their means are compared;

@@ -570,11 +570,11 @@ global-route overflow, DRC is the detailed router's count.
      - :doc:`rtl-05-late-lines`
    * - route-19 the RTL of abfb88c from an empty folder; root repeaters tried and taken out, the register tree balanced after global routing
      - abfb88c, 89b0202, fceb3ad
-     - global routing with its repair; detailed routing started
+     - detailed routing, before the timing ECO
      - +33.1 (global route, flow)
      - 
      - +8.0 (global route, flow, FF)
      - 0
-     - 
+     - 0
      - 
      - :doc:`route-19-clock-balance`

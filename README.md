@@ -31,9 +31,9 @@ routing now balances the register tree against the routed gated tree
 (fceb3ad), which took the hold repair after global routing from route-18's
 1,737 endpoints to 245, and the stage ended with no overflow, setup +33.1
 ps at SS and hold +8.0 ps at FF on the flow's estimate (runs/route-19).
-Detailed routing had started on that database when this commit was made;
-neither level of this RTL has a detailed routing, a GDS or a sign-off run
-yet.
+Detailed routing of that database then ended with no violation in 80
+minutes. Neither level of this RTL has a timing ECO, a GDS or a sign-off run
+yet, and no timing has been read on the routed database.
 
 The layout of the RTL of a163817 went as follows. Its first layout
 (runs/route-14) stopped at global routing with an overflow of 6 at the
@@ -259,9 +259,9 @@ Closed:
 Open (`signoff/pending` is empty at this commit; the RTL of abfb88c has no
 layout yet for a sign-off run to judge, and no check of `signoff` or of the
 project failed on the layouts signed off):
-- The RTL of abfb88c has no layout past global routing (runs/route-19), so
-  neither level of it is signed off. The frozen level needs detailed
-  routing, the timing ECO, GDS and a sign-off run, and the ECO level a
+- The RTL of abfb88c has no layout past detailed routing (runs/route-19),
+  so neither level of it is signed off. The frozen level needs the timing
+  ECO, GDS and a sign-off run, and the ECO level a
   kit-update ECO of that database. Route-19's setup repair after global
   routing started at -275.3 ps on the payload read's side-field registers
   (+45.1 ps at placement) and needed 840 resized cells, 260 buffers and 13

@@ -411,7 +411,7 @@ KLayout, Verilator, Icarus Verilog, and rumur (Debian package, only for
 
 `.ci/run` passed from a clean checkout with an empty HOME on 12 threads: in
 29 minutes 17 seconds from commit 2fe56df at low priority beside route-19's
-detailed routing (later commits change only the README and run records), in 12 minutes 17
+detailed routing (later commits change only the README, run records and a test list in the design review), in 12 minutes 17
 seconds from commit affa3f8 at low priority beside route-19's global
 routing, in 19 minutes 50 seconds from commit dcae942 at low priority beside short
 timing readings of route-18's database (later commits change only run
